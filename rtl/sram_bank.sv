@@ -1,0 +1,41 @@
+module sram_bank (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic ce,
+  input  logic we,
+  input  logic [7:0] addr,
+  input  logic [127:0] wdata,
+  input  logic capture,
+  output logic [127:0] rdata
+);
+
+  logic [127:0] ram_rdata;
+  logic read_clk;
+
+  fakeram_256x128 u_ram (
+    .rd_out(ram_rdata),
+    .addr_in(addr),
+    .we_in(we),
+    .wd_in(wdata),
+    .clk(clk),
+    .ce_in(ce)
+  );
+
+  // read register
+  clock_gate u_read_gate (
+    .clk(clk),
+    .en(capture | !rst_n),
+    .test_en(scan_en),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= ram_rdata;
+    end
+  end
+
+endmodule
