@@ -1,0 +1,90 @@
+module axi_response_channel #(
+  parameter int WIDTH = 6,
+  parameter int DEPTH = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic port_valid,
+  output logic port_ready,
+  input  logic [WIDTH-1:0] port_data,
+  output logic out_valid,
+  input  logic out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic port_ready_q;
+  logic input_valid_q;
+  logic [WIDTH-1:0] input_q;
+  logic queue_push_ready;
+  logic [COUNT_BITS-1:0] queue_count;
+  logic [COUNT_BITS+1:0] committed;
+
+  // input register, loaded straight from the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid_q <= 1'b0;
+    end else begin
+      input_valid_q <= port_valid & port_ready_q;
+    end
+  end
+
+  if (WIDTH >= 32) begin : g_gated
+    logic input_gclk;
+
+    clock_gate u_cg (
+      .clk(clk),
+      .en(port_ready_q | !rst_n),
+      .test_en(scan_en),
+      .gclk(input_gclk)
+    );
+
+    always_ff @(posedge input_gclk) begin
+      if (!rst_n) begin
+        input_q <= '0;
+      end else begin
+        input_q <= port_data;
+      end
+    end
+  end else begin : g_plain
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        input_q <= '0;
+      end else if (port_ready_q) begin
+        input_q <= port_data;
+      end
+    end
+  end
+
+  // Ready is a register, so it counts every beat that may still land (queue,
+  // input register, a transfer in this cycle) against the queue and ignores pops.
+  assign committed = (COUNT_BITS+2)'(queue_count) + (COUNT_BITS+2)'(input_valid_q) + (COUNT_BITS+2)'(port_ready_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_ready_q <= 1'b0;
+    end else begin
+      port_ready_q <= (committed < (COUNT_BITS+2)'(DEPTH));
+    end
+  end
+
+  assign port_ready = port_ready_q;
+
+  axi_data_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push_valid(input_valid_q),
+    .push_ready(queue_push_ready),
+    .push_data(input_q),
+    .pop_valid(out_valid),
+    .pop_ready(out_ready),
+    .pop_data(out_data),
+    .count(queue_count)
+  );
+
+  queue_room: assert property (@(posedge clk) disable iff (!rst_n) !input_valid_q || queue_push_ready);
+
+endmodule

@@ -1,0 +1,415 @@
+module h2b_writer import vailima_pkg::*; (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  // packets and segments from the walker
+  input  logic packet_valid,
+  output logic packet_ready,
+  input  logic [53:0] packet_data,
+  input  logic segment_valid,
+  output logic segment_ready,
+  input  logic [11:0] segment_data,
+  // crossbar reader port
+  output logic request_valid,
+  input  logic request_ready,
+  output logic [3:0] request_bank,
+  output logic [7:0] request_line,
+  input  logic read_valid,
+  input  logic [127:0] read_data,
+  // burst events to the contexts
+  output logic burst_open,
+  output logic [4:0] burst_open_ctx,
+  output logic burst_done,
+  output logic [4:0] burst_done_ctx,
+  output logic burst_done_error,
+  // segment release
+  input  logic drop_free_valid,
+  output logic drop_free_ready,
+  input  logic [8:0] drop_free_seg,
+  output logic free_valid,
+  input  logic free_ready,
+  output logic [8:0] free_seg,
+  // axi write side
+  output logic aw_valid,
+  input  logic aw_ready,
+  output logic [3:0] aw_id,
+  output logic [39:0] aw_addr,
+  output logic [7:0] aw_len,
+  output logic w_valid,
+  input  logic w_ready,
+  output logic [127:0] w_data,
+  output logic [15:0] w_strb,
+  output logic w_last,
+  input  logic b_valid,
+  output logic b_ready,
+  input  logic [3:0] b_id,
+  input  logic [1:0] b_resp
+);
+
+  localparam int SLOTS = 16;
+  localparam int SLOT_SEGMENTS = 5;
+
+  // burst slots, one per AWID
+  logic [SLOTS-1:0] slot_busy_q;
+  logic [SLOTS-1:0][4:0] slot_ctx_q;
+  logic [SLOTS-1:0][2:0] slot_count_q;
+  logic [SLOTS-1:0][SLOT_SEGMENTS-1:0][8:0] slot_segments_q;
+  logic slot_available;
+  logic [3:0] slot_free;
+
+  always_comb begin
+    slot_free = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!slot_busy_q[i]) begin
+        slot_free = 4'(i);
+      end
+    end
+  end
+
+  assign slot_available = !(&slot_busy_q);
+
+  // burst planning
+  logic plan_loaded_q;
+  logic plan_length_valid_q;
+  logic [4:0] plan_ctx_q;
+  logic [35:0] plan_addr_q;
+  logic [8:0] plan_lines_q;
+  logic [3:0] plan_tail_q;
+  logic [5:0] plan_length_q;
+  logic [8:0] lines_to_boundary;
+  logic [8:0] length_limit;
+  logic plan_final;
+  logic plan_issue;
+  logic aw_free;
+  logic burst_queue_ready;
+  logic [12:0] packet_bytes;
+
+  logic aw_valid_q;
+  logic [3:0] aw_id_q;
+  logic [35:0] aw_addr_q;
+  logic [4:0] aw_len_q;
+  logic aw_gclk;
+
+  assign packet_bytes = packet_data[12:0];
+  assign packet_ready = !plan_loaded_q;
+  assign lines_to_boundary = 9'd256 - {1'b0, plan_addr_q[7:0]};
+  assign length_limit = (lines_to_boundary < plan_lines_q) ? lines_to_boundary : plan_lines_q;
+  assign plan_final = (plan_lines_q == {3'b0, plan_length_q});
+  assign aw_free = !aw_valid_q | aw_ready;
+  assign plan_issue = plan_length_valid_q & slot_available & aw_free & burst_queue_ready;
+
+  // A burst takes two cycles to plan: its length from the address and the
+  // lines left, then the slot, the AW and the address step.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plan_loaded_q <= 1'b0;
+      plan_length_valid_q <= 1'b0;
+      plan_ctx_q <= '0;
+      plan_addr_q <= '0;
+      plan_lines_q <= '0;
+      plan_tail_q <= '0;
+      plan_length_q <= '0;
+    end else begin
+      if (!plan_loaded_q) begin
+        if (packet_valid) begin
+          plan_loaded_q <= 1'b1;
+          plan_ctx_q <= packet_data[53:49];
+          plan_addr_q <= packet_data[48:13];
+          plan_lines_q <= 9'((14'(packet_bytes) + 14'd15) >> 4);
+          plan_tail_q <= packet_bytes[3:0];
+        end
+      end else if (!plan_length_valid_q) begin
+        plan_length_valid_q <= 1'b1;
+        plan_length_q <= (length_limit > 9'd32) ? 6'd32 : length_limit[5:0];
+      end else if (plan_issue) begin
+        plan_length_valid_q <= 1'b0;
+        plan_addr_q <= plan_addr_q + 36'(plan_length_q);
+        plan_lines_q <= plan_lines_q - 9'(plan_length_q);
+        if (plan_final) begin
+          plan_loaded_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // every burst but a packet's last holds the context open; the packet itself
+  // did so until its last burst opened
+  assign burst_open = plan_issue & !plan_final;
+  assign burst_open_ctx = plan_ctx_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_valid_q <= 1'b0;
+    end else if (plan_issue) begin
+      aw_valid_q <= 1'b1;
+    end else if (aw_ready) begin
+      aw_valid_q <= 1'b0;
+    end
+  end
+
+  clock_gate u_cg_aw (
+    .clk(clk),
+    .en(plan_issue | !rst_n),
+    .test_en(scan_en),
+    .gclk(aw_gclk)
+  );
+
+  always_ff @(posedge aw_gclk) begin
+    if (!rst_n) begin
+      aw_id_q <= '0;
+      aw_addr_q <= '0;
+      aw_len_q <= '0;
+    end else begin
+      aw_id_q <= slot_free;
+      aw_addr_q <= plan_addr_q;
+      aw_len_q <= 5'(plan_length_q - 6'd1);
+    end
+  end
+
+  assign aw_valid = aw_valid_q;
+  assign aw_id = aw_id_q;
+  assign aw_addr = {aw_addr_q, 4'd0};
+  assign aw_len = {3'b0, aw_len_q};
+
+  // bursts waiting for their lines: {slot, length - 1, final, tail}
+  logic burst_valid;
+  logic burst_pop;
+  logic [13:0] burst_data;
+  logic [2:0] burst_count;
+  logic [3:0] burst_slot;
+  logic [4:0] burst_last_beat;
+  logic burst_is_final;
+  logic [3:0] burst_tail;
+
+  fifo #(.WIDTH(14), .DEPTH(4)) u_bursts (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push_valid(plan_issue),
+    .push_ready(burst_queue_ready),
+    .push_data({slot_free, 5'(plan_length_q - 6'd1), plan_final, plan_tail_q}),
+    .pop_valid(burst_valid),
+    .pop_ready(burst_pop),
+    .pop_data(burst_data),
+    .count(burst_count)
+  );
+
+  assign burst_slot = burst_data[13:10];
+  assign burst_last_beat = burst_data[9:5];
+  assign burst_is_final = burst_data[4];
+  assign burst_tail = burst_data[3:0];
+
+  // line reads
+  // Each read becomes a W beat without a handshake when it returns, so a read
+  // is issued only while the W FIFO reserves room for every read in flight.
+  logic request_valid_q;
+  logic [3:0] request_bank_q;
+  logic [7:0] request_line_q;
+  logic [4:0] beat_q;
+  logic [2:0] line_q;
+  logic info_ready;
+  logic info_valid;
+  logic [5:0] info_data;
+  logic [3:0] info_count;
+  logic issue;
+  logic beat_last;
+  logic line_last;
+  logic [8:0] segment;
+
+  assign segment = segment_data[11:3];
+  assign beat_last = (beat_q == burst_last_beat);
+  assign line_last = (line_q == segment_data[2:0]);
+  assign issue = burst_valid & segment_valid & info_ready & w_ready & (!request_valid_q | request_ready);
+  assign burst_pop = issue & beat_last;
+  assign segment_ready = issue & line_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+      request_bank_q <= '0;
+      request_line_q <= '0;
+      beat_q <= '0;
+      line_q <= '0;
+    end else begin
+      if (issue) begin
+        request_valid_q <= 1'b1;
+        request_bank_q <= segment[8:5];
+        request_line_q <= {segment[4:0], line_q};
+        beat_q <= beat_last ? 5'd0 : beat_q + 5'd1;
+        line_q <= line_last ? 3'd0 : line_q + 3'd1;
+      end else if (request_ready) begin
+        request_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  assign request_valid = request_valid_q;
+  assign request_bank = request_bank_q;
+  assign request_line = request_line_q;
+
+  // beat attributes of the reads in flight: {last, packet end, tail}
+  fifo #(.WIDTH(6), .DEPTH(8)) u_info (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push_valid(issue),
+    .push_ready(info_ready),
+    .push_data({beat_last, burst_is_final & beat_last, burst_tail}),
+    .pop_valid(info_valid),
+    .pop_ready(read_valid),
+    .pop_data(info_data),
+    .count(info_count)
+  );
+
+  // W register
+  logic w_valid_q;
+  logic w_last_q;
+  logic [15:0] w_strb_q;
+  logic [127:0] w_data_q;
+  logic w_gclk;
+  logic [15:0] tail_strobes;
+
+  assign tail_strobes = (info_data[4] && info_data[3:0] != '0) ? ((16'd1 << info_data[3:0]) - 16'd1) : 16'hFFFF;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid_q <= 1'b0;
+      w_last_q <= 1'b0;
+      w_strb_q <= '0;
+    end else begin
+      w_valid_q <= read_valid;
+      if (read_valid) begin
+        w_last_q <= info_data[5];
+        w_strb_q <= tail_strobes;
+      end
+    end
+  end
+
+  clock_gate u_cg_w (
+    .clk(clk),
+    .en(read_valid | !rst_n),
+    .test_en(scan_en),
+    .gclk(w_gclk)
+  );
+
+  always_ff @(posedge w_gclk) begin
+    if (!rst_n) begin
+      w_data_q <= '0;
+    end else begin
+      w_data_q <= read_data;
+    end
+  end
+
+  assign w_valid = w_valid_q;
+  assign w_last = w_last_q;
+  assign w_strb = w_strb_q;
+  assign w_data = w_data_q;
+
+  // B responses and segment release
+  // A B response copies its slot's segment list into the release register and
+  // frees the slot at once; the segments then go out one per cycle.
+  logic b_take;
+  logic release_busy_q;
+  logic [2:0] release_index_q;
+  logic [2:0] release_last_q;
+  logic [SLOT_SEGMENTS-1:0][8:0] release_segments_q;
+  logic free_valid_q;
+  logic [8:0] free_seg_q;
+  logic free_load;
+  logic release_step;
+  logic burst_done_q;
+  logic [4:0] burst_done_ctx_q;
+  logic burst_done_error_q;
+
+  assign b_ready = !release_busy_q;
+  assign b_take = b_valid & !release_busy_q;
+  assign free_load = !free_valid_q | free_ready;
+  assign release_step = release_busy_q & free_load;
+  assign drop_free_ready = free_load & !release_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_busy_q <= 1'b0;
+      release_index_q <= '0;
+      release_last_q <= '0;
+      release_segments_q <= '0;
+      free_valid_q <= 1'b0;
+      free_seg_q <= '0;
+      burst_done_q <= 1'b0;
+      burst_done_ctx_q <= '0;
+      burst_done_error_q <= 1'b0;
+    end else begin
+      burst_done_q <= b_take;
+      if (b_take) begin
+        burst_done_ctx_q <= slot_ctx_q[b_id];
+        burst_done_error_q <= (b_resp != RESP_OKAY);
+      end
+
+      if (b_take) begin
+        release_busy_q <= (slot_count_q[b_id] != '0);
+        release_index_q <= '0;
+        release_last_q <= slot_count_q[b_id] - 3'd1;
+        release_segments_q <= slot_segments_q[b_id];
+      end else if (release_step) begin
+        release_index_q <= release_index_q + 3'd1;
+        if (release_index_q == release_last_q) begin
+          release_busy_q <= 1'b0;
+        end
+      end
+
+      if (release_step) begin
+        free_valid_q <= 1'b1;
+        free_seg_q <= release_segments_q[release_index_q];
+      end else if (drop_free_valid && drop_free_ready) begin
+        free_valid_q <= 1'b1;
+        free_seg_q <= drop_free_seg;
+      end else if (free_ready) begin
+        free_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  assign burst_done = burst_done_q;
+  assign burst_done_ctx = burst_done_ctx_q;
+  assign burst_done_error = burst_done_error_q;
+  assign free_valid = free_valid_q;
+  assign free_seg = free_seg_q;
+
+  // slot bookkeeping
+  // A segment is listed on the burst that carries its last line.
+  logic append;
+
+  assign append = issue & line_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy_q <= '0;
+      slot_ctx_q <= '0;
+      slot_count_q <= '0;
+      slot_segments_q <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (plan_issue && slot_free == 4'(i)) begin
+          slot_busy_q[i] <= 1'b1;
+          slot_ctx_q[i] <= plan_ctx_q;
+          slot_count_q[i] <= '0;
+        end else begin
+          if (b_take && b_id == 4'(i)) begin
+            slot_busy_q[i] <= 1'b0;
+          end
+          if (append && burst_slot == 4'(i)) begin
+            slot_count_q[i] <= slot_count_q[i] + 3'd1;
+            for (int k = 0; k < SLOT_SEGMENTS; k++) begin
+              if (slot_count_q[i] == 3'(k)) begin
+                slot_segments_q[i][k] <= segment;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  response_slot_busy: assert property (@(posedge clk) disable iff (!rst_n) !b_take || slot_busy_q[b_id]);
+  slot_list_room: assert property (@(posedge clk) disable iff (!rst_n) !append || (slot_count_q[burst_slot] < 3'(SLOT_SEGMENTS)));
+  return_expected: assert property (@(posedge clk) disable iff (!rst_n) !read_valid || info_valid);
+
+endmodule
