@@ -1,0 +1,80 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work. Each finding below has the
+case that failed, its severity, the fix now in the specification, and the testbench run or flow
+check that covers it. Testbench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+=====  ========  ===============================================  =================================  ===========================
+No.    Severity  Failing case                                     Fix                                Covered by
+=====  ========  ===============================================  =================================  ===========================
+1      serious   with plain round-robin over six requesters,      two arbitration classes with the   ``workload``, ``split``
+                 every host access to the bank that h2b reads     back end first and promotion of a
+                 costs h2b a cycle, and h2b fell to 0.83 to 0.5   host request after 16 cycles;
+                 lines per cycle                                  allocation avoids busy banks
+2      serious   one descriptor per 256 B packet needs about      descriptors describe commands;     ``workload`` (256 B PCIe
+                 0.9 register writes per control cycle            h2b matches packets to 16          packets)
+                                                                  contexts per side by tag
+3      serious   an inbound packet and a b2h command on one       packets at most 4 KB; b2h hands    ``reserve``
+                 side could each hold segments the other needs,   over each packet when written and
+                 and a 64 KB b2h command deadlocked alone         keeps a 32-segment reserve; a
+                                                                  side keeps two banks
+4      serious   under traffic a bank always holds live           two-phase move: the bank leaves    ``move``
+                 segments, so a move that needed an empty bank    allocation at once and changes
+                 was refused for ever                             side when its segments are free
+5      serious   a read error mid-command sent bad data or        stop, drain, free the packets not  ``axi_error``
+                 leaked segments                                  handed over, post an error
+6      serious   free lists in an unreset SRAM gave an unknown    never-used counter per bank; the   ``resets``, gate-level
+                 head at the first allocation                     list is read only after 32 uses    runs from random starts
+7      serious   a push and a pop, or two pops within the read    one list operation in flight per   ``reuse``, ``random``, the
+                 latency, handed out a segment still in a chain   bank; a pop waits for its read;    table pipeline model
+                                                                  a free counts after its write
+8      serious   the kit's SRAM models OR a write into the old    the project's own SRAM models      ``reuse``
+                 word, so reused lines read back wrong
+9      serious   a core reset alone left AXI bursts half sent     the core reset is the stream and   ``resets``
+                 and let the configuration slave accept a write   AXI ports' interface reset;
+                 that the register file dropped                   ``cfg_`` ready low during it
+10     serious   the floorplan regions added up to more than      widths re-budgeted to the core     floorplan check in CI
+                 the core width
+11     minor     the ring macros have no byte mask, so a 32-bit   128-bit staging register written   ``directed``
+                 write would clobber its neighbour                to the ring in one cycle
+12     minor     a synchronous reset never reached registers      the reset is part of every clock   four-state simulation
+                 behind a gate that is off during reset           gate's enable
+13     minor     a divided ``clk_ctl`` ran at 20 ns in shift      ``clk_ctl`` is its own 10 ns       shift mode sign-off, scan
+                 mode                                             clock in shift mode                shift simulation
+14     minor     16 um channels with 2 um halos left rows too     17 um channels, halo at most 1 um  tap rule of the early
+                 narrow for taps                                                                     sign-off run
+15     minor     reading "three-input stack" as three inputs      remove AOI and OAI cells with a    cell-list script and its
+                 dropped AO and OA cells and kept AOI211          three-deep series stack            failing-netlist test
+16     minor     one 128 B burst per segment covered only about   bursts of up to four segments      ``workload``
+                 140 cycles of latency
+=====  ========  ===============================================  =================================  ===========================
+
+Second review
+-------------
+
+=====  ========  ===============================================  =================================  ===========================
+No.    Severity  Failing case                                     Fix                                Covered by
+=====  ========  ===============================================  =================================  ===========================
+R1     serious   read bursts of one command returning out of      a packet is handed over only when  ``reorder``
+                 order handed packet 1 to the host before         whole and after every earlier
+                 packet 0                                         packet of its command
+R2     serious   a one-beat packet's record was pushed before     the record is pushed only after    ``contexts``, ownership
+                 its line write was granted, so h2b could read    the last line write is granted     model
+                 the old line                                     and the last entry written
+R3     serious   skew between the ``clk_core`` and ``clk_ctl``    the integration notes bound the    constraints, timing
+                 ports was unbounded, so the bridge could fail    port skew and the constraints add  sign-off
+                 hold                                             it to the inter-clock uncertainty
+R4     serious   a core reset during a configuration access left  the slave's response state is on   ``resets``
+                 the master waiting for a response                the control reset; a cancelled
+                                                                  access answers SLVERR
+R5     serious   a 17th h2b command's data was dropped as         HEAD counts opened descriptors;    ``contexts``
+                 unmatched while all contexts were busy           firmware sends data only after
+                                                                  HEAD has passed the descriptor
+R6     serious   an idle writer's spare segment blocked a bank    a spare in a leaving bank is       ``reserve``, ownership
+                 move and, at two banks, the b2h reserve          returned; the spare counts         model
+                                                                  towards the reserve
+=====  ========  ===============================================  =================================  ===========================

@@ -1,0 +1,314 @@
+Vailima-BDM specification
+=========================
+
+Vailima-BDM is the bridge data mover of a portable SSD controller. It moves data between two
+host-side stream ports and the flash back end through a shared 64 KB buffer. The UAS port
+serves a USB device controller speaking UAS, and the PCIe port serves a USB4 or Thunderbolt
+adapter tunneling PCIe. Both host controllers sit outside the block. The back end is reached
+through a 128-bit AXI4 master on the system interconnect. Firmware configures the block over
+a 32-bit AXI4-Lite slave at half the core clock.
+
+The block is implemented flat on ASAP7 at 1.06 GHz (943 ps) with the yield-approved cell list.
+The port and register level behaviour is specified in the interface description
+(Vailima-BDM interface). This document gives the function of every unit, the pipeline, the
+buffer organisation, resets, clocking, scan and the floorplan.
+
+Units
+-----
+
+============  ============================  ==================================================
+Unit          Instances                     Contents
+============  ============================  ==================================================
+stream_in     u_uas_in, u_pcie_in           receive FIFO, spare segment, line writes, table
+                                            entries, inbound packet queue
+stream_out    u_uas_out, u_pcie_out         outbound packet queue, chain walk, line reads,
+                                            transmit FIFO, segment release
+buffer        u_bufmgr                      segment table (two 256x64 macros), never-used
+manager                                     counters, free lists, partition map, bank moves,
+                                            credits, allocation
+ring_engine   u_ring_h2b, u_ring_b2h        128-entry descriptor ring (two 128x64 macros),
+                                            command contexts or packet cutting, bursts,
+                                            completions
+axi_master    u_axi                         AW, W, B, AR and R channels, W data FIFO
+xbar          u_xbar                        six requester ports, a round-robin arbiter per
+                                            bank, bank muxes, read return buses
+sram_bank     g_bank[0..15].u_bank          one 256x128 macro and its read data register
+cfg_slave     u_cfg                         AXI4-Lite slave on clk_ctl
+cfg_bridge    u_bridge                      request and acknowledge between clk_ctl and
+                                            clk_core
+reg_file      u_regs                        registers, in the core domain
+pass_pipe     u_pass0, u_pass1              two clk_flash register stages of 272 bits
+reset_sync    u_rst_core, u_rst_ctl,        two-stage reset synchronizer per clock domain
+              u_rst_flash
+============  ============================  ==================================================
+
+The SRAMs, clock gates and synchronizers are used only through wrappers (``sram_bank``,
+``table_ram``, ``ring_ram``, ``clock_gate``, ``reset_sync``). Every other cell is inferred.
+
+Data flow
+---------
+
+Descriptors describe commands, not packets. Firmware writes a descriptor as four 32-bit words
+into a staging register of the engine. The fourth word writes the 128-bit entry into both ring
+macros in one cycle. Writing the ring's tail pointer starts the engine.
+
+Inbound (host to back end)
+   An h2b descriptor opens a command context (side, tag, system address, byte count). Each
+   side has 16 contexts. A descriptor is taken from the ring only when a context of its side
+   is free, so the ring's head pointer counts the opened descriptors. Firmware must let the
+   host send a command's data only after the head has passed that descriptor.
+
+   A stream-in port writes each beat as one 16-byte line into its current segment. It holds one
+   spare segment at all times, which becomes the current segment at the first beat of a packet
+   and after every eighth line. A segment's table entry is written when the segment is full or
+   at tlast, once the following segment is known. After the last line write of a packet has
+   been granted and its last table entry written, the port pushes a packet record (head segment,
+   tag, byte count) into its inbound queue. An inbound packet is at most 4 KB.
+
+   The h2b engine takes the records of both sides in arrival order, finds the open context of
+   that side and tag (the first opened if two match), and writes the packet's chain to the
+   context's current address in AXI write bursts. The address then advances by the packet's
+   byte count rounded up to 16, and the remaining count falls by the byte count. A segment is
+   freed when the write response of the burst that holds its last line arrives. The command
+   completes when the remaining count reaches zero or below and every burst of it has its
+   response. A packet with no open context, or one that arrived longer than 4 KB, is freed and
+   reported as an error.
+
+Outbound (back end to host)
+   A b2h descriptor names the side, tag, byte count, system address and maximum packet size
+   (128 B to 4 KB). The b2h engine takes one command at a time, cuts it into packets, allocates
+   segments from the side, issues AXI read bursts, and writes the R beats into the segments. A
+   packet is handed to its side's stream-out port when all its lines are written and its table
+   entries are in place, and only after every earlier packet of the command has been handed
+   over. Read data can return out of order across IDs, so this ordering rule keeps the packets
+   of a command in order at the host. The stream-out port sends the lines with the tag and
+   tlast, and frees each segment after its last line has been read.
+
+   The b2h engine allocates only while its side has more than 32 free segments, counting the
+   stream-in port's spare as free. A maximum inbound packet can therefore always complete.
+
+An AXI burst covers up to four consecutive segments of a chain (512 B) and never crosses a 4 KB
+boundary. With 16 bursts outstanding in each direction, 0.9 beats per cycle is sustained with
+up to about 500 core cycles of round-trip latency.
+
+Buffer organisation
+-------------------
+
+The buffer has ``NUM_BANKS`` single-port banks of 256 lines of 16 B (16 banks, 64 KB). A bank
+holds 32 segments of 128 B. A segment number has 9 bits, with the bank in bits 8 to 5 and the
+slot in bits 4 to 0. The line address within a bank is the slot followed by the line number
+within the segment.
+
+Segment table
+   One 64-bit entry for each of the 512 segments, in two 256x64 macros. Banks 0 to 7 use the
+   first macro and banks 8 to 15 the second, so two table operations on different halves
+   proceed in the same cycle.
+
+   =====  ======  ===========================================================
+   Bits   Field   Meaning
+   =====  ======  ===========================================================
+   8:0    next    following segment of the chain (when last is 0)
+   16:9   tag     stream or TLP tag of the packet
+   24:17  bytes   valid bytes in this segment, 1 to 128
+   25     side    owner side (0 UAS, 1 PCIe)
+   26     last    last segment of its packet
+   63:27          zero
+   =====  ======  ===========================================================
+
+Free lists and never-used counters
+   Each bank has a never-used counter and a free list threaded through the table's next field,
+   with head and count registers. Allocation takes segment ``bank * 32 + counter`` while the
+   counter is below 32, and pops the list after that. No table entry is therefore read before it
+   was written, and credits are right from the first cycle after reset. A bank has at most one
+   list operation in flight. A pop waits until its head read has returned, and the bank is not
+   offered for allocation meanwhile. A free pushes the segment at the head by writing its entry,
+   and the segment counts as free only once that write is done.
+
+Allocation
+   Allocation rotates over the banks of the requesting side that are owned, not leaving and not
+   empty. Where another bank qualifies, it skips the banks that other requesters use now or
+   will use next (the current and next segment of each chain walk and of each writer).
+
+Partition and bank moves
+   At reset the lower half of the banks belongs to the UAS side and the upper half to the PCIe
+   side. A move request marks the bank as leaving, which takes it out of allocation and out of
+   its side's credit count at once. The move completes when all 32 segments of the bank are
+   free and no list operation is in flight. The bank then changes side and the move status
+   reads done. A writer whose spare segment lies in a leaving bank returns it and takes
+   another, so an idle port never holds a move back. A move is refused for an invalid bank,
+   for a bank already on the requested side, while another move is pending, or when it would
+   leave a side with fewer than two banks.
+
+Credits
+   A side's credit counter (``uas_credit``, ``pcie_credit``) is the number of free segments in
+   the banks that the side owns and that are not leaving. It is computed by a pipelined sum and
+   lags events by at most three cycles. Credits are advisory, and ``tready`` remains the flow
+   control. After reset each stream-in port holds its spare, so an idle side reads 32 segments
+   per bank less one.
+
+Crossbar and pipeline
+---------------------
+
+The six requesters are the two stream-in ports and the b2h engine (writers), and the two
+stream-out ports and the h2b engine (readers). A host requester may use only the banks of its
+own side. The b2h and h2b requesters may use every bank.
+
+Each requester port holds a two-entry request queue whose head is the request register, so its
+ready signal comes from registers. Each bank's arbiter grants in one cycle under the partition
+mask, by round-robin within two classes. The back-end class (b2h, h2b) is served ahead of the
+host class (the four ports). A host request that has waited 16 cycles joins the back-end class.
+Plain round-robin over six requesters would hold h2b below 0.9 lines per cycle, because every
+host access to the bank that h2b is reading costs it a cycle.
+
+=====  ===================================================================  =====================
+Cycle  Action                                                               Where
+=====  ===================================================================  =====================
+A      the request register drives its bank's arbiter, which grants; the    arbiters in the
+       grant returns to the port, which moves the request into its access   middle of the bank
+       register and pops the queue; the bank's select is registered         field
+B      the registered select drives the bank's address, write data and      bank channel
+       enable muxes; the SRAM captures them at the end of the cycle
+C      the SRAM reads; its output is registered beside the bank             bank channel
+D      the bank register drives the return bus of the reader that was       spine
+       granted; the reader registers the line
+=====  ===================================================================  =====================
+
+A read therefore returns at the requester port 4 cycles after its request was accepted, with no
+contention. A stream-out port adds one output register, so a line reaches ``uas_out_tdata`` 5
+cycles after its request. Both figures are within the six cycles that the block may take from a
+port request to port data. A write is visible to every read granted after it.
+
+Each reader has one 128-bit return bus, an AND-OR of all banks' read registers. Each writer
+broadcasts its access register along the spine. The registers on these paths have clock gates,
+and every clock gate's enable includes its domain's synchronous reset, so gated registers reset
+too.
+
+Descriptors, contexts and completions
+-------------------------------------
+
+=======  =======  =============================================================
+Bits     Field    Meaning
+=======  =======  =============================================================
+39:0     addr     system address, 16-byte aligned (bits 3:0 are ignored)
+63:40    count    command byte count; a zero count completes at once with OK
+71:64    tag      stream or TLP tag
+72       side     0 UAS, 1 PCIe
+75:73    mps      b2h only: maximum packet size 128 << mps bytes (6 and 7: 4 KB)
+95:80    id       command id, returned in the completion
+=======  =======  =============================================================
+
+Other bits are reserved and ignored. Completions are posted in ring order, from a 16-entry queue
+per engine, with status 0 (OK), 1 (an AXI response was not OKAY) or 2 (h2b: a packet exceeded
+the command's remaining bytes, and the whole packet was written).
+
+Error handling
+--------------
+
+On a read error response the b2h engine stops issuing reads for the command, waits for the
+command's outstanding bursts, frees the segments of every packet not handed over, and posts
+status 1. The packets already handed over are whole and correct. On a write error response the
+h2b engine finishes the command and posts status 1. An inbound packet without an open context,
+or longer than 4 KB, is freed and counted in the error registers, and no command is affected.
+
+Resets
+------
+
+Each clock domain has its own active-low reset input, synchronized by two flops of that clock.
+The synchronized reset asserts two edges after the input falls and releases two edges after it
+rises. Every register then resets synchronously. ``test_mode`` holds the synchronized resets
+inactive.
+
+===============  =========================  ==================================================
+Reset            Minimum length             Clears
+===============  =========================  ==================================================
+``rst_core_n``   8 ``clk_core`` cycles      every core register: buffer manager, rings,
+                                            contexts, AXI master, stream ports, register file,
+                                            the core half of the bridge
+``rst_ctl_n``    4 ``clk_ctl`` cycles       the AXI4-Lite slave and both halves of the bridge
+``rst_flash_n``  4 ``clk_flash`` cycles     both pass-through pipes
+===============  =========================  ==================================================
+
+The minimum covers the two synchronizer stages and one clearing edge, with margin, and for the
+core reset also two ``clk_ctl`` edges, because the bridge's control half must see it.
+
+``rst_core_n`` is also the interface reset of the ``uas_``, ``pcie_`` and ``axi_`` ports. The
+host controllers and the interconnect port are reset with it, as AXI requires of a shared
+reset, so outstanding transactions are forgotten on both sides. While the core domain is in
+reset, no stream or AXI port accepts a transfer or presents one, the credits read zero, and the
+AXI4-Lite slave accepts no address. An AXI4-Lite access that the slave has accepted and that the
+core reset cancels is answered with SLVERR, and a response already presented is held until it
+is accepted. A control-clock reset alone clears only the AXI4-Lite interface and the bridge. A
+flash reset alone clears the pass-through pipes, whose outputs read zero until new data arrive.
+
+Clocking
+--------
+
+``clk_core`` (943 ps) clocks every unit but the AXI4-Lite slave and the pass-through pipes. It
+has one tree for the flops, the clock gates and the 22 SRAM clock pins. ``clk_ctl`` is divided by
+two from ``clk_core`` outside the block, with rising edges aligned, and enters on its own port.
+The bridge paths between the two are timed as synchronous, so ``clk_ctl`` has its own tree
+balanced to the core tree. In test mode the SoC's clock controller bypasses its divider, and in
+shift mode ``clk_ctl`` is a 10 ns clock in phase with ``clk_core``. ``clk_flash`` (1,250 ps) is
+asynchronous to both and serves only the pass-through stages and their reset synchronizer, so no
+path crosses between it and the other clocks.
+
+Scan and clock gating
+---------------------
+
+Scan replacement uses the kit's SDFH flops, which have only an inverted output, so the chains
+invert. Chains hold at most 350 flops, each within one clock, and the pass-through flops form
+chains of their own. The block has ``SCAN_CHAINS`` (44) scan inputs and outputs. Clock gates
+take ``scan_en`` on their test enable. The reset synchronizers are scannable flops.
+
+Cell list
+---------
+
+Synthesis, placement, the clock tree and every repair step use only the approved cell list,
+generated from the installed kit's Liberty at build time. It removes every combinational cell
+with a fractional drive strength (such as ``xp33``, ``x1p5`` and ``x5p33``, hold buffers and
+clock inverters included), every AOI and OAI cell with three transistors in series (three or
+more input groups, or a group of three inputs, such as AOI211, AOI221 and AOI31), and every
+SLVT flop, latch and clock gate. AO and OA cells stay, and nothing is added, so the kit's decks
+still apply. SLVT stays at or below 32% of instances.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) a core cycle has 943 ps less 28 ps of uncertainty, with
+5% derates on cells and nets. The SRAM models have a typical view only, so their 218 ps
+clock-to-output is derated by 10% to 240 ps and their 50 ps setup and hold to 55 ps. The paths
+that set the clock are the arbitration round trip in cycle A, the select fan-out to the bank
+muxes in cycle B, and the return bus in cycle D, each up to about 300 um of wire.
+
+Floorplan
+---------
+
+The die is a rectangle 1.5 times as wide as it is tall. Its core is sized so that the cells and
+macros fill 46% of it after scan replacement and taps, before any buffering, because the
+crossbar is wire-bound. From west to east the core holds these regions:
+
+=====================  ============================================================
+Region                 Contents
+=====================  ============================================================
+host                   stream ports (UAS north, PCIe south), AXI4-Lite slave, bridge,
+                       register file
+bank field             north row of banks 0 to 7 flush with the top edge, south row of
+                       banks 8 to 15 flush with the bottom edge, and a central band with
+                       the spine and the sixteen arbiters
+pass-through corridor  no macros; the four pass-through buses run north, with stage 1 at
+                       one third and stage 2 at two thirds of the height
+macro column           segment table macros in the north-east, ring macros in the
+                       south-east, mirrored so that their pins face east
+east                   buffer manager, ring engines, AXI master, AXI pins
+=====================  ============================================================
+
+Each bank row is four pairs. A pair is a mirrored bank (pins east), a 17 um channel, and an
+unmirrored bank (pins west), so both banks' pins face the channel, which holds that pair's
+muxes, hold buffers and read registers. A bank is 16.72 um wide, so a pair is 50.44 um and the
+bank field 201.8 um wide. Each channel's macro row halo is at most 1 um a side, so its rows are
+at least 15 um wide and get taps. The macros block M1 to M4, so the spine and the corridor are
+the only places where those layers are free across the block.
+
+Signals use M1 to M7. The power grid uses the M1 and M2 rails and an M8 and M9 mesh, with via
+stacks down to the rails and to the SRAMs' M4 supply pins. The static IR drop is at most 3% on
+each rail, with 4 mW for each bank and 2 mW for each smaller macro.
