@@ -53,7 +53,8 @@ Port           Dir  Width  Description
 
 Both directions follow AXI4-Stream. ``tkeep`` is all ones on every beat but the last. On the
 last beat it is a contiguous run of ones from bit 0, at least one. A packet's length is 16 bytes
-for each beat but the last, plus the ones of the last beat's ``tkeep``. An inbound packet must
+for each beat but the last, plus the ones of the last beat's ``tkeep``. A last beat whose
+``tkeep`` is all zeros breaks the rule and counts as one byte, so that no packet is empty. An inbound packet must
 not exceed 4,096 bytes. A longer one is accepted to its tlast, its first 4,096 bytes are kept,
 and it is dropped and counted as an error. Outbound ``tdata``, ``tkeep``, ``tid`` and ``tlast``
 are undefined while ``tvalid`` is low.

@@ -71,8 +71,13 @@ Inbound (host to back end)
    byte count rounded up to 16, and the remaining count falls by the byte count. A segment is
    freed when the write response of the burst that holds its last line arrives. The command
    completes when the remaining count reaches zero or below and every burst of it has its
-   response. A packet with no open context, or one that arrived longer than 4 KB, is freed and
-   reported as an error.
+   response. A context whose remaining count has reached zero takes no further packets and only
+   waits for its responses. A packet with no open context, or one that arrived longer than 4 KB,
+   is freed and reported as an error. An oversize packet's record closes at 4,096 bytes, and the
+   port drops the rest of its beats up to tlast.
+
+   Completions of both sides are posted in ring order, so the contexts of a side form a circular
+   list in opening order, and the oldest open context of either side posts first.
 
 Outbound (back end to host)
    A b2h descriptor names the side, tag, byte count, system address and maximum packet size
