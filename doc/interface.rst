@@ -136,7 +136,15 @@ cfg_irq       out  1      OR of IRQ_STATUS and IRQ_ENABLE, registered on ``clk_c
 
 The slave takes one access at a time. A write needs both its address and its data. Between a
 waiting read and a waiting write the one that arrived first is taken, and the read on a tie.
+The address readies rise again only after the previous response has been accepted, so the
+master must not hold ``cfg_bready`` or ``cfg_rready`` back until it sees an address ready.
 An access to an unmapped address reads zero and answers DECERR, and a write there has no effect.
+A write to a read-only register has no effect and answers OKAY.
+
+An access takes at least five ``clk_ctl`` cycles from its address handshake to the next
+address handshake. ``cfg_awready`` and ``cfg_arready`` fall at the first ``clk_ctl`` edge
+after the core reset has taken effect, so an address can still be accepted in the first one or
+two ``clk_core`` cycles of that reset, and it is answered with SLVERR.
 
 Pass-through buses
 ------------------
@@ -174,7 +182,8 @@ Address  Name         Access  Fields
 0x0030   UAS_FREE     RO      [9:0] the UAS credit
 0x0034   PCIE_FREE    RO      [9:0] the PCIe credit
 0x0040   BANK_FREE    RO      one word per bank at 0x0040 + 4 * bank: [5:0] free segments
-0x0080   ERR_COUNT    RW      [15:0] inbound packets dropped, saturating; any write clears it
+0x0080   ERR_COUNT    RW      [15:0] inbound packets dropped, saturating; any write clears it (a
+                              drop in the same cycle then counts 1)
 0x0084   ERR_LAST     RO      [7:0] tag, [8] side, [9] oversize, of the last dropped packet
 =======  ===========  ======  ====================================================================
 
@@ -224,8 +233,9 @@ engine's read of the ring
 a register write and a core       the event wins for IRQ_STATUS bits (set wins over clear); the
 event in one cycle                write wins for CTRL and TAIL
 a register access and a core      no address is accepted while the core is in reset; an accepted
-reset                             access not yet executed answers SLVERR; a presented response is
-                                  held until accepted
+reset                             access whose response is not yet presented answers SLVERR (a
+                                  write may have taken effect before the reset cleared it); a
+                                  presented response is held until accepted
 two open contexts with one side   the context opened first takes the packet
 and tag
 ================================  =================================================================
