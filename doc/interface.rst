@@ -142,9 +142,10 @@ An access to an unmapped address reads zero and answers DECERR, and a write ther
 A write to a read-only register has no effect and answers OKAY.
 
 An access takes at least five ``clk_ctl`` cycles from its address handshake to the next
-address handshake. ``cfg_awready`` and ``cfg_arready`` fall at the first ``clk_ctl`` edge
-after the core reset has taken effect, so an address can still be accepted in the first one or
-two ``clk_core`` cycles of that reset, and it is answered with SLVERR.
+address handshake. ``cfg_awready`` and ``cfg_arready`` are registered on ``clk_ctl`` and fall at
+the first ``clk_ctl`` edge after the core reset has taken effect, because that reset can begin
+on a ``clk_core`` edge in the middle of a ``clk_ctl`` cycle. An address accepted at that edge is
+answered with SLVERR.
 
 Pass-through buses
 ------------------
@@ -232,8 +233,9 @@ a descriptor write and the        the write wins; the engine reads in the next c
 engine's read of the ring
 a register write and a core       the event wins for IRQ_STATUS bits (set wins over clear); the
 event in one cycle                write wins for CTRL and TAIL
-a register access and a core      no address is accepted while the core is in reset; an accepted
-reset                             access whose response is not yet presented answers SLVERR (a
+a register access and a core      no address is accepted after the first ``clk_ctl`` edge of the
+reset                             core reset; an accepted
+                                  access whose response is not yet presented answers SLVERR (a
                                   write may have taken effect before the reset cleared it); a
                                   presented response is held until accepted
 two open contexts with one side   the context opened first takes the packet

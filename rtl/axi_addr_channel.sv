@@ -64,7 +64,7 @@ module axi_addr_channel (
     end
   end
 
-  assign port_valid = port_valid_q;
+  assign port_valid = port_valid_q & rst_n;
   assign port_id = port_q[47:44];
   assign port_addr = {port_q[43:8], 4'd0};
   assign port_len = port_q[7:0];

@@ -167,7 +167,7 @@ module axi_master (
     end
   end
 
-  assign axi_wvalid = axi_wvalid_q;
+  assign axi_wvalid = axi_wvalid_q & rst_n;
   assign axi_wlast = axi_w_q[144];
   assign axi_wstrb = axi_w_q[143:128];
   assign axi_wdata = axi_w_q[127:0];

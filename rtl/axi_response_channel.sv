@@ -70,7 +70,7 @@ module axi_response_channel #(
     end
   end
 
-  assign port_ready = port_ready_q;
+  assign port_ready = port_ready_q & rst_n;
 
   axi_data_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_queue (
     .clk(clk),

@@ -275,7 +275,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
 
   // outputs to the stream ports and the free port
   logic [1:0] out_valid_q;
-  logic [30:0] out_record_q [2];
+  logic [PKT_REC_BITS-1:0] out_record_q [2];
   logic free_valid_q;
   logic [8:0] free_seg_q;
   logic [3:0] write_bank_q;
@@ -959,7 +959,10 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
       for (int s = 0; s < 2; s++) begin
         if (retire_handover && retire_side_q == 1'(s)) begin
           out_valid_q[s] <= 1'b1;
-          out_record_q[s] <= {1'b0, record_bytes, retire_tag_q, record_head};
+          out_record_q[s][REC_HEAD_LSB +: SEG_BITS] <= record_head;
+          out_record_q[s][REC_TAG_LSB +: 8] <= retire_tag_q;
+          out_record_q[s][REC_BYTES_LSB +: PKT_BYTES_BITS] <= record_bytes;
+          out_record_q[s][REC_ERROR_BIT] <= 1'b0;
         end else if (out_packet_ready[s]) begin
           out_valid_q[s] <= 1'b0;
         end

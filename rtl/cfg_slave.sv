@@ -236,12 +236,12 @@ module cfg_slave import vailima_pkg::*; (
     end
   end
 
-  assign cfg_awready = awready_q;
-  assign cfg_wready = wready_q;
-  assign cfg_arready = arready_q;
-  assign cfg_bvalid = bvalid_q;
+  assign cfg_awready = awready_q & rst_n;
+  assign cfg_wready = wready_q & rst_n;
+  assign cfg_arready = arready_q & rst_n;
+  assign cfg_bvalid = bvalid_q & rst_n;
   assign cfg_bresp = bresp_q;
-  assign cfg_rvalid = rvalid_q;
+  assign cfg_rvalid = rvalid_q & rst_n;
   assign cfg_rresp = rresp_q;
   assign cfg_rdata = rdata_q;
   assign cfg_irq = irq_q;

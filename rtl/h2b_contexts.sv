@@ -69,8 +69,11 @@ module h2b_contexts import vailima_pkg::*; (
   logic [15:0] match_q;
   logic hit_q;
   logic [3:0] winner_q;
+  logic [8:0] record_lines_q;
   logic [35:0] read_addr_q;
-  logic [24:0] read_remaining_q;
+  logic [35:0] update_addr_q;
+  logic [24:0] update_remaining_q;
+  logic update_active_q;
   logic error_valid_q;
   logic [9:0] error_info_q;
 
@@ -87,8 +90,8 @@ module h2b_contexts import vailima_pkg::*; (
   logic record_error;
   logic [4:0] match_ctx;
   logic discard;
-  logic [24:0] new_remaining;
-  logic [8:0] record_lines;
+  logic [35:0] selected_addr;
+  logic [24:0] selected_remaining;
   logic update_done;
   logic update_write;
 
@@ -109,8 +112,6 @@ module h2b_contexts import vailima_pkg::*; (
   assign record_error = record_q[REC_ERROR_BIT];
   assign match_ctx = {record_side_q, winner_q};
   assign discard = record_error | !hit_q;
-  assign record_lines = 9'((14'(record_bytes) + 14'd15) >> 4);
-  assign new_remaining = read_remaining_q - 25'(record_bytes);
 
   // record selection
   // Of two waiting records the one seen first goes first, and UAS goes first
@@ -141,6 +142,7 @@ module h2b_contexts import vailima_pkg::*; (
       record_side_q <= 1'b0;
       record_q <= '0;
       match_q <= '0;
+      record_lines_q <= '0;
       hit_q <= 1'b0;
       winner_q <= '0;
       error_valid_q <= 1'b0;
@@ -177,6 +179,7 @@ module h2b_contexts import vailima_pkg::*; (
       end
 
       if (state_q == MATCH) begin
+        record_lines_q <= record_bytes[12:4] + 9'(record_bytes[3:0] != '0);
         for (int i = 0; i < 16; i++) begin
           match_q[i] <= ctx_valid_q[{record_side_q, 4'(i)}] & ctx_active_q[{record_side_q, 4'(i)}] & (ctx_tag[{record_side_q, 4'(i)}] == record_tag);
         end
@@ -204,8 +207,13 @@ module h2b_contexts import vailima_pkg::*; (
     return result;
   endfunction
 
-  // context read
+  // context read and step
+  // The address and count are stepped here, so that UPDATE only fans registered
+  // values out to the 32 contexts.
   logic read_gclk;
+
+  assign selected_addr = ctx_addr[match_ctx];
+  assign selected_remaining = ctx_remaining[match_ctx];
 
   clock_gate u_cg_read (
     .clk(clk),
@@ -217,10 +225,20 @@ module h2b_contexts import vailima_pkg::*; (
   always_ff @(posedge read_gclk) begin
     if (!rst_n) begin
       read_addr_q <= '0;
-      read_remaining_q <= '0;
+      update_addr_q <= '0;
+      update_remaining_q <= '0;
     end else begin
-      read_addr_q <= ctx_addr[match_ctx];
-      read_remaining_q <= ctx_remaining[match_ctx];
+      read_addr_q <= selected_addr;
+      update_addr_q <= selected_addr + 36'(record_lines_q);
+      update_remaining_q <= selected_remaining - 25'(record_bytes);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_active_q <= 1'b0;
+    end else if (state_q == READ) begin
+      update_active_q <= (selected_remaining > 25'(record_bytes));
     end
   end
 
@@ -229,11 +247,16 @@ module h2b_contexts import vailima_pkg::*; (
   assign job_data = {discard, match_ctx, read_addr_q, record_bytes, record_head};
 
   // completion, oldest open context first
+  // The head and the done flags are registered to keep the close path short, so a new
+  // head loads in the cycle after a close and a completion takes at least two cycles.
   logic order_valid;
   logic order_side;
   logic order_push_ready;
+  logic order_pop;
   logic [5:0] order_count;
-  logic [4:0] head_ctx;
+  logic [CONTEXTS-1:0] ctx_done_q;
+  logic head_valid_q;
+  logic [4:0] head_ctx_q;
   logic head_done;
   logic cpl_valid_q;
   logic [1:0] cpl_status_q;
@@ -247,16 +270,29 @@ module h2b_contexts import vailima_pkg::*; (
     .push_ready(order_push_ready),
     .push_data(cmd_side),
     .pop_valid(order_valid),
-    .pop_ready(close),
+    .pop_ready(order_pop),
     .pop_data(order_side),
     .count(order_count)
   );
 
-  assign head_ctx = {order_side, free_ptr_q[order_side][3:0]};
-  assign head_done = order_valid & ctx_valid_q[head_ctx] & !ctx_active_q[head_ctx] & (ctx_busy_q[head_ctx] == '0);
+  assign order_pop = !head_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      head_ctx_q <= '0;
+    end else if (!head_valid_q) begin
+      head_valid_q <= order_valid;
+      head_ctx_q <= {order_side, free_ptr_q[order_side][3:0]};
+    end else if (close) begin
+      head_valid_q <= 1'b0;
+    end
+  end
+
+  assign head_done = head_valid_q & ctx_done_q[head_ctx_q];
   assign close = head_done & (!cpl_valid_q | cpl_ready);
-  assign close_side = order_side;
-  assign close_ctx = head_ctx;
+  assign close_side = head_ctx_q[4];
+  assign close_ctx = head_ctx_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -266,9 +302,9 @@ module h2b_contexts import vailima_pkg::*; (
       cpl_id_q <= '0;
     end else if (!cpl_valid_q || cpl_ready) begin
       cpl_valid_q <= head_done;
-      cpl_status_q <= ctx_axi_error_q[head_ctx] ? CPL_AXI_ERROR : ctx_overrun_q[head_ctx] ? CPL_OVERRUN : CPL_OK;
-      cpl_index_q <= ctx_index[head_ctx];
-      cpl_id_q <= ctx_id[head_ctx];
+      cpl_status_q <= ctx_axi_error_q[head_ctx_q] ? CPL_AXI_ERROR : ctx_overrun_q[head_ctx_q] ? CPL_OVERRUN : CPL_OK;
+      cpl_index_q <= ctx_index[head_ctx_q];
+      cpl_id_q <= ctx_id[head_ctx_q];
     end
   end
 
@@ -311,8 +347,10 @@ module h2b_contexts import vailima_pkg::*; (
       ctx_axi_error_q <= '0;
       ctx_overrun_q <= '0;
       ctx_busy_q <= '0;
+      ctx_done_q <= '0;
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
+        ctx_done_q[c] <= ctx_valid_q[c] & !ctx_active_q[c] & (ctx_busy_q[c] == '0) & !(close && close_ctx == 5'(c));
         if (cmd_take && open_ctx == 5'(c)) begin
           ctx_valid_q[c] <= 1'b1;
           ctx_active_q[c] <= (cmd_desc[DESC_COUNT_LSB +: 24] != '0);
@@ -324,8 +362,8 @@ module h2b_contexts import vailima_pkg::*; (
             ctx_valid_q[c] <= 1'b0;
           end
           if (update_write && match_ctx == 5'(c)) begin
-            ctx_active_q[c] <= !new_remaining[24] & (new_remaining != '0);
-            ctx_overrun_q[c] <= ctx_overrun_q[c] | new_remaining[24];
+            ctx_active_q[c] <= update_active_q;
+            ctx_overrun_q[c] <= ctx_overrun_q[c] | update_remaining_q[24];
           end
           if (burst_done && burst_done_ctx == 5'(c) && burst_done_error) begin
             ctx_axi_error_q[c] <= 1'b1;
@@ -388,8 +426,8 @@ module h2b_contexts import vailima_pkg::*; (
         addr_q <= cmd_desc[DESC_ADDR_LSB + 4 +: 36];
         remaining_q <= {1'b0, cmd_desc[DESC_COUNT_LSB +: 24]};
       end else begin
-        addr_q <= read_addr_q + 36'(record_lines);
-        remaining_q <= new_remaining;
+        addr_q <= update_addr_q;
+        remaining_q <= update_remaining_q;
       end
     end
 
@@ -405,6 +443,7 @@ module h2b_contexts import vailima_pkg::*; (
 
   order_room: assert property (@(posedge clk) disable iff (!rst_n) !cmd_take || order_push_ready);
   busy_at_done: assert property (@(posedge clk) disable iff (!rst_n) !burst_done || (ctx_busy_q[burst_done_ctx] != '0));
+  head_open: assert property (@(posedge clk) disable iff (!rst_n) !head_valid_q || ctx_valid_q[head_ctx_q]);
   valid_at_open: assert property (@(posedge clk) disable iff (!rst_n) !burst_open || ctx_valid_q[burst_open_ctx]);
 
 endmodule

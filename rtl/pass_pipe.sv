@@ -20,6 +20,6 @@ module pass_pipe #(
     end
   end
 
-  assign out_data = stage2_q;
+  assign out_data = rst_n ? stage2_q : '0;
 
 endmodule

@@ -205,7 +205,7 @@ module stream_in import vailima_pkg::*; #(
   assign spare_take = write_accept & needs_spare;
   assign spare_release = spare_valid_q & spare_leaving_q & !free_valid_q & !(write_valid & needs_spare);
   assign alloc_request = rst_n & !spare_valid_q & !alloc_grant;
-  assign spare_held = spare_valid_q;
+  assign spare_held = spare_valid_q & !spare_leaving_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
