@@ -1,0 +1,26 @@
+DESIGN = vailima_bdm
+BUILD_DIR = build
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+
+.PHONY: all test bench lint signoff clean
+
+all: place
+
+# RTL lint with the simulator's front end
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  --top-module $(DESIGN) $(RTL_FILES) sim/*.sv
+
+# lock, design and testbench through the sign-off command
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# the checks of every landing
+test: lint bench check-cells-negative place check-floorplan early
+
+clean:
+	rm -rf $(BUILD_DIR)/*
