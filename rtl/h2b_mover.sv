@@ -37,6 +37,7 @@ module h2b_mover import vailima_pkg::*; #(
   input  logic [1:0] in_packet_valid,
   output logic [1:0] in_packet_ready,
   input  logic [1:0][30:0] in_packet_record,
+  input  logic [1:0] in_packet_pushed,
   output logic [4:0] open_uas,
   output logic [4:0] open_pcie,
   output logic error_valid,
@@ -76,6 +77,65 @@ module h2b_mover import vailima_pkg::*; #(
   logic [4:0] burst_done_ctx;
   logic burst_done_error;
 
+  // arrival order of inbound records
+  // The order is a shift register with its head in entry 0 and a thermometer of the
+  // occupied entries, so the intake mask and the insert position come from flops.
+  // Each stream_in queue holds 8 records, so 16 entries cover both.
+  logic [15:0] order_side_q;
+  logic [15:0] order_full_q;
+  logic push_first;
+  logic push_second;
+  logic first_side;
+  logic [16:0] first_free;
+  logic [15:0] stay_first;
+  logic [15:0] stay_second;
+  logic [15:0] shift_first;
+  logic [15:0] shift_second;
+  logic [15:0] shifted_side;
+  logic [15:0] stay_side;
+  logic [15:0] shift_side;
+  logic [15:0] stay_full;
+  logic [15:0] shift_full;
+  logic [1:0] intake_valid;
+  logic order_pop;
+
+  // uas first when both sides push in one cycle
+  assign push_first = |in_packet_pushed;
+  assign push_second = &in_packet_pushed;
+  assign first_side = !in_packet_pushed[SIDE_UAS];
+  assign first_free = {order_full_q, 1'b1} & ~{1'b0, order_full_q};
+
+  // insert without a pop
+  assign stay_first = first_free[15:0] & {16{push_first}};
+  assign stay_second = {first_free[14:0], 1'b0} & {16{push_second}};
+  assign stay_side = (order_side_q & ~stay_first & ~stay_second) | (stay_first & {16{first_side}}) | stay_second;
+  assign stay_full = push_second ? {order_full_q[13:0], 2'b11} : push_first ? {order_full_q[14:0], 1'b1} : order_full_q;
+
+  // insert with a pop
+  assign shifted_side = {1'b0, order_side_q[15:1]};
+  assign shift_first = first_free[16:1] & {16{push_first}};
+  assign shift_second = first_free[15:0] & {16{push_second}};
+  assign shift_side = (shifted_side & ~shift_first & ~shift_second) | (shift_first & {16{first_side}}) | shift_second;
+  assign shift_full = push_second ? {order_full_q[14:0], 1'b1} : push_first ? order_full_q : {1'b0, order_full_q[15:1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_side_q <= '0;
+      order_full_q <= '0;
+    end else if (order_pop) begin
+      order_side_q <= shift_side;
+      order_full_q <= shift_full;
+    end else begin
+      order_side_q <= stay_side;
+      order_full_q <= stay_full;
+    end
+  end
+
+  // only the side at the head may be taken
+  assign intake_valid[SIDE_UAS] = in_packet_valid[SIDE_UAS] & order_full_q[0] & !order_side_q[0];
+  assign intake_valid[SIDE_PCIE] = in_packet_valid[SIDE_PCIE] & order_full_q[0] & order_side_q[0];
+  assign order_pop = |(intake_valid & in_packet_ready);
+
   h2b_contexts u_contexts (
     .clk(clk),
     .rst_n(rst_n),
@@ -89,7 +149,7 @@ module h2b_mover import vailima_pkg::*; #(
     .cpl_status(cpl_status),
     .cpl_index(cpl_index),
     .cpl_id(cpl_id),
-    .in_packet_valid(in_packet_valid),
+    .in_packet_valid(intake_valid),
     .in_packet_ready(in_packet_ready),
     .in_packet_record(in_packet_record),
     .job_valid(job_valid),
@@ -171,5 +231,11 @@ module h2b_mover import vailima_pkg::*; #(
     .b_id(b_id),
     .b_resp(b_resp)
   );
+
+  order_room: assert property (@(posedge clk) disable iff (!rst_n)
+    !(push_first && order_full_q[15] && !order_pop) && !(push_second && (order_full_q[15] || (order_full_q[14] && !order_pop))));
+
+  head_waiting: assert property (@(posedge clk) disable iff (!rst_n)
+    !order_full_q[0] || in_packet_valid[order_side_q[0]]);
 
 endmodule

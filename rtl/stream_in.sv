@@ -32,7 +32,8 @@ module stream_in import vailima_pkg::*; #(
   output logic                     spare_held,
   output logic                     packet_valid,
   input  logic                     packet_ready,
-  output logic [PKT_REC_BITS-1:0]  packet_record
+  output logic [PKT_REC_BITS-1:0]  packet_record,
+  output logic                     packet_pushed
 );
 
   localparam int BEAT_BITS = 8 + 1 + LINE_BYTES + LINE_BITS;
@@ -425,6 +426,7 @@ module stream_in import vailima_pkg::*; #(
   );
 
   assign packet_valid = queue_valid & rst_n;
+  assign packet_pushed = record_leaving;
 
   // allocation hint
   logic [MAX_BANKS-1:0] busy_banks_q;

@@ -176,6 +176,7 @@ module vailima_bdm import vailima_pkg::*; #(
   logic [1:0]                               in_packet_valid;
   logic [1:0]                               in_packet_ready;
   logic [1:0][PKT_REC_BITS-1:0]             in_packet_record;
+  logic [1:0]                               in_packet_pushed;
   logic [1:0]                               out_packet_valid;
   logic [1:0]                               out_packet_ready;
   logic [1:0][PKT_REC_BITS-1:0]             out_packet_record;
@@ -337,7 +338,8 @@ module vailima_bdm import vailima_pkg::*; #(
     .spare_held(spare_held[SIDE_UAS]),
     .packet_valid(in_packet_valid[SIDE_UAS]),
     .packet_ready(in_packet_ready[SIDE_UAS]),
-    .packet_record(in_packet_record[SIDE_UAS])
+    .packet_record(in_packet_record[SIDE_UAS]),
+    .packet_pushed(in_packet_pushed[SIDE_UAS])
   );
 
   stream_in #(
@@ -374,7 +376,8 @@ module vailima_bdm import vailima_pkg::*; #(
     .spare_held(spare_held[SIDE_PCIE]),
     .packet_valid(in_packet_valid[SIDE_PCIE]),
     .packet_ready(in_packet_ready[SIDE_PCIE]),
-    .packet_record(in_packet_record[SIDE_PCIE])
+    .packet_record(in_packet_record[SIDE_PCIE]),
+    .packet_pushed(in_packet_pushed[SIDE_PCIE])
   );
 
   stream_out #(
@@ -534,6 +537,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .in_packet_valid(in_packet_valid),
     .in_packet_ready(in_packet_ready),
     .in_packet_record(in_packet_record),
+    .in_packet_pushed(in_packet_pushed),
     .out_packet_valid(h2b_out_packet_valid),
     .out_packet_ready(2'b00),
     .out_packet_record(h2b_out_packet_record),
@@ -615,6 +619,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .in_packet_valid(2'b00),
     .in_packet_ready(b2h_in_packet_ready),
     .in_packet_record('0),
+    .in_packet_pushed(in_packet_pushed),
     .out_packet_valid(out_packet_valid),
     .out_packet_ready(out_packet_ready),
     .out_packet_record(out_packet_record),
