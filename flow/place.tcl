@@ -1,0 +1,24 @@
+source flow/setup.tcl
+load_stage 3_global_place
+estimate_parasitics -placement
+
+# port buffers, then slew, capacitance and fan-out repair (the scan enable gets its tree here)
+buffer_ports -inputs -outputs
+repair_design
+repair_timing -setup -skip_pin_swap
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/4_place_paths.rpt
+report_checks -path_delay min -group_path_count 5 >> $reports/4_place_paths.rpt
+report_worst_slack -max > $reports/4_place.rpt
+report_worst_slack -min >> $reports/4_place.rpt
+report_tns >> $reports/4_place.rpt
+report_design_area >> $reports/4_place.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/4_place.rpt
+
+save_stage 4_place
+write_def $results/${design}_placed.def
