@@ -60,7 +60,7 @@ module axi_master (
   // w_ready is a reservation: it is high while the W FIFO has room for
   // W_RESERVE more beats, because h2b issues buffer reads on it and pushes
   // their lines when they return, without a handshake.
-  localparam int W_DEPTH = 32;
+  localparam int W_DEPTH = 16;
   localparam int W_RESERVE = 12;
   localparam int RESPONSE_DEPTH = 4;
 
