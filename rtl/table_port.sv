@@ -1,0 +1,324 @@
+module table_port import vailima_pkg::*; #(
+  parameter logic HALF = 1'b0
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  // banks of this half
+  input  logic [7:0]             pop_wait,
+  input  logic [7:0][4:0]        head,
+  input  logic [7:0]             busy,
+  output logic [7:0]             pop_issue,
+  output logic [7:0]             push_issue,
+  output logic [7:0]             push_done,
+  output logic [4:0]             push_slot,
+  output logic [7:0]             pop_return,
+  output logic [4:0]             return_slot,
+  output logic [7:0]             push_selected,
+  // free holding registers
+  input  logic [5:0]             free_hold_valid,
+  input  logic [5:0][SEG_BITS-1:0] free_hold_seg,
+  output logic [5:0]             free_hold_taken,
+  // client holding registers, writes then reads
+  input  logic [2:0]             write_hold_valid,
+  input  logic [2:0][SEG_BITS-1:0] write_hold_seg,
+  input  logic [2:0][63:0]       write_hold_data,
+  input  logic [2:0]             read_hold_valid,
+  input  logic [2:0][SEG_BITS-1:0] read_hold_seg,
+  output logic [2:0]             write_taken,
+  output logic [2:0]             read_taken,
+  output logic [2:0]             write_done,
+  output logic [2:0]             read_return,
+  output logic [63:0]            read_data,
+  // macro
+  output logic                   macro_ce,
+  output logic                   macro_we,
+  output logic [7:0]             macro_addr,
+  output logic [63:0]            macro_wdata,
+  input  logic [63:0]            macro_rdata
+);
+
+  typedef enum logic [2:0] {
+    OP_NONE,
+    OP_POP,
+    OP_PUSH,
+    OP_WRITE,
+    OP_READ
+  } op_t;
+
+  // macro input registers and what they hold
+  logic        ce_q;
+  logic        we_q;
+  logic [7:0]  addr_q;
+  logic [63:0] wdata_q;
+  op_t         op_q;
+  logic [2:0]  op_bank_q;
+  logic [1:0]  op_client_q;
+
+  // read return stage
+  op_t         return_op_q;
+  logic [2:0]  return_bank_q;
+  logic [1:0]  return_client_q;
+
+  // push selected last cycle
+  logic        select_valid_q;
+  logic [2:0]  select_client_q;
+  logic [5:0]  select_pointer_q;
+  logic [5:0]  client_pointer_q;
+
+  logic        pop_now;
+  logic [2:0]  pop_bank;
+  logic [SEG_BITS-1:0] select_seg;
+  logic [2:0]  select_bank;
+  logic        push_now;
+  logic [5:0]  push_candidates;
+  logic        push_found;
+  logic [2:0]  push_pick;
+  logic [5:0]  client_candidates;
+  logic        client_found;
+  logic [2:0]  client_pick;
+  logic        client_now;
+  logic        data_enable;
+  logic        data_clk;
+  logic [2:0]  pick_bank;
+  logic [4:0]  pick_slot;
+  logic        pick_write;
+  logic [1:0]  pick_client;
+  logic [63:0] pick_data;
+
+  // pop read, at most one bank of a half waits
+  always_comb begin
+    pop_now = 1'b0;
+    pop_bank = '0;
+    for (int b = 0; b < 8; b++) begin
+      if (pop_wait[b]) begin
+        pop_now = 1'b1;
+        pop_bank = 3'(b);
+      end
+    end
+  end
+
+  // push selected last cycle goes unless its bank turned busy or a pop read takes the macro
+  assign select_seg = free_hold_seg[select_client_q];
+  assign select_bank = select_seg[7:5];
+  assign push_now = select_valid_q && !busy[select_bank] && !pop_now;
+
+  always_comb begin
+    push_selected = '0;
+    if (select_valid_q) begin
+      push_selected[select_bank] = 1'b1;
+    end
+  end
+
+  // push selection, round robin over free clients whose bank is idle
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      push_candidates[c] = free_hold_valid[c] && (free_hold_seg[c][8] == HALF)
+                           && !busy[free_hold_seg[c][7:5]] && !push_selected[free_hold_seg[c][7:5]];
+    end
+  end
+
+  always_comb begin
+    push_found = 1'b0;
+    push_pick = '0;
+    for (int i = 5; i >= 0; i--) begin
+      if (push_candidates[i] && !select_pointer_q[i]) begin
+        push_found = 1'b1;
+        push_pick = 3'(i);
+      end
+    end
+    if (!push_found) begin
+      for (int i = 5; i >= 0; i--) begin
+        if (push_candidates[i]) begin
+          push_found = 1'b1;
+          push_pick = 3'(i);
+        end
+      end
+    end
+  end
+
+  // client accesses, round robin over writes 0..2 and reads 3..5
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      client_candidates[c] = write_hold_valid[c] && (write_hold_seg[c][8] == HALF);
+      client_candidates[c + 3] = read_hold_valid[c] && (read_hold_seg[c][8] == HALF);
+    end
+  end
+
+  always_comb begin
+    client_found = 1'b0;
+    client_pick = '0;
+    for (int i = 5; i >= 0; i--) begin
+      if (client_candidates[i] && !client_pointer_q[i]) begin
+        client_found = 1'b1;
+        client_pick = 3'(i);
+      end
+    end
+    if (!client_found) begin
+      for (int i = 5; i >= 0; i--) begin
+        if (client_candidates[i]) begin
+          client_found = 1'b1;
+          client_pick = 3'(i);
+        end
+      end
+    end
+  end
+
+  assign client_now = client_found && !pop_now && !push_now;
+
+  always_comb begin
+    pick_write = (client_pick < 3'd3);
+    pick_client = pick_write ? client_pick[1:0] : 2'(client_pick - 3'd3);
+    pick_bank = pick_write ? write_hold_seg[pick_client][7:5] : read_hold_seg[pick_client][7:5];
+    pick_slot = pick_write ? write_hold_seg[pick_client][4:0] : read_hold_seg[pick_client][4:0];
+    pick_data = write_hold_data[pick_client];
+  end
+
+  // issue strobes
+  always_comb begin
+    pop_issue = '0;
+    push_issue = '0;
+    free_hold_taken = '0;
+    write_taken = '0;
+    read_taken = '0;
+    if (pop_now) begin
+      pop_issue[pop_bank] = 1'b1;
+    end
+    if (push_now) begin
+      push_issue[select_bank] = 1'b1;
+      free_hold_taken[select_client_q] = 1'b1;
+    end
+    if (client_now && pick_write) begin
+      write_taken[pick_client] = 1'b1;
+    end
+    if (client_now && !pick_write) begin
+      read_taken[pick_client] = 1'b1;
+    end
+  end
+
+  // macro control registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ce_q <= 1'b0;
+      we_q <= 1'b0;
+      addr_q <= '0;
+      op_q <= OP_NONE;
+      op_bank_q <= '0;
+      op_client_q <= '0;
+    end else begin
+      ce_q <= pop_now || push_now || client_now;
+      we_q <= !pop_now && (push_now || (client_now && pick_write));
+      if (pop_now) begin
+        op_q <= OP_POP;
+        op_bank_q <= pop_bank;
+        addr_q <= {pop_bank, head[pop_bank]};
+      end else if (push_now) begin
+        op_q <= OP_PUSH;
+        op_bank_q <= select_bank;
+        addr_q <= select_seg[7:0];
+      end else if (client_now) begin
+        op_q <= pick_write ? OP_WRITE : OP_READ;
+        op_bank_q <= pick_bank;
+        op_client_q <= pick_client;
+        addr_q <= {pick_bank, pick_slot};
+      end else begin
+        op_q <= OP_NONE;
+      end
+    end
+  end
+
+  // macro write data; a push links the freed segment to the current head
+  assign data_enable = push_now || (client_now && pick_write && !pop_now);
+
+  clock_gate u_data_gate (
+    .clk(clk),
+    .en(data_enable | !rst_n),
+    .test_en(scan_en),
+    .gclk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (!rst_n) begin
+      wdata_q <= '0;
+    end else if (push_now) begin
+      wdata_q <= 64'({HALF, select_bank, head[select_bank]});
+    end else begin
+      wdata_q <= pick_data;
+    end
+  end
+
+  assign macro_ce = ce_q;
+  assign macro_we = we_q;
+  assign macro_addr = addr_q;
+  assign macro_wdata = wdata_q;
+
+  // completion of the access in the macro register
+  always_comb begin
+    push_done = '0;
+    push_slot = addr_q[4:0];
+    if (op_q == OP_PUSH) begin
+      push_done[op_bank_q] = 1'b1;
+    end
+  end
+
+  // read return stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_op_q <= OP_NONE;
+      return_bank_q <= '0;
+      return_client_q <= '0;
+    end else begin
+      return_op_q <= (op_q == OP_POP || op_q == OP_READ) ? op_q : OP_NONE;
+      return_bank_q <= op_bank_q;
+      return_client_q <= op_client_q;
+    end
+  end
+
+  always_comb begin
+    pop_return = '0;
+    read_return = '0;
+    return_slot = macro_rdata[ENT_NEXT_LSB +: 5];
+    read_data = macro_rdata;
+    if (return_op_q == OP_POP) begin
+      pop_return[return_bank_q] = 1'b1;
+    end
+    if (return_op_q == OP_READ) begin
+      read_return[return_client_q] = 1'b1;
+    end
+  end
+
+  pop_read_in_own_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    (return_op_q == OP_POP) |-> (macro_rdata[ENT_NEXT_LSB + 5 +: 4] == {HALF, return_bank_q}));
+
+  // write done pulses one cycle after the macro write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_done <= '0;
+    end else begin
+      write_done <= '0;
+      if (op_q == OP_WRITE) begin
+        write_done[op_client_q] <= 1'b1;
+      end
+    end
+  end
+
+  // selection registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid_q <= 1'b0;
+      select_client_q <= '0;
+      select_pointer_q <= '0;
+      client_pointer_q <= '0;
+    end else begin
+      select_valid_q <= push_found;
+      select_client_q <= push_pick;
+      if (push_found) begin
+        select_pointer_q <= 6'((7'd2 << push_pick) - 7'd1);
+      end
+      if (client_now) begin
+        client_pointer_q <= 6'((7'd2 << client_pick) - 7'd1);
+      end
+    end
+  end
+
+endmodule
