@@ -215,6 +215,33 @@ status 1. The packets already handed over are whole and correct. On a write erro
 h2b engine finishes the command and posts status 1. An inbound packet without an open context,
 or longer than 4 KB, is freed and counted in the error registers, and no command is affected.
 
+Rules from the protocol models
+------------------------------
+
+Segment ownership and the buffer manager's table pipeline were model-checked before the buffer
+manager was written. The models, what they leave out and their counterexamples are described in
+Protocol models. They settled these rules:
+
+- A stream-in record and a b2h hand-over wait until every line write of the packet has been
+  granted and every table entry write is done.
+- A stream-in spare whose bank is leaving is returned and replaced. The spare counts towards the
+  b2h reserve, and the reserve test uses the exact free count of the side's owned banks that are
+  not leaving, less a grant still in the output register, plus the spare. A count that lags in
+  either direction either breaks the reserve or stops a 4 KB packet one segment short at a side
+  of two banks.
+- A b2h burst ends at the end of its packet.
+- A move request while another move is pending is refused and reads state 3, and the pending
+  move goes on. From the cycle after a request is registered, allocation masks the bank. The
+  bank's free segments leave the credit count in the cycle the move is accepted, and a free into
+  that bank in the same cycle is not added to the credits.
+- A segment is freed only after every line write and table write to it is done.
+- Allocation decides from candidates computed a cycle earlier, so a bank is never granted in two
+  consecutive cycles, and two pops on one bank are at least four cycles apart. The pop's table
+  read has the highest priority and is issued in the cycle after the grant, free pushes come
+  next, and client reads and writes last.
+- A table read returns three cycles after acceptance and a table write is done two cycles after
+  acceptance. Each client can issue one table request every two cycles.
+
 Resets
 ------
 
