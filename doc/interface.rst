@@ -18,8 +18,8 @@ rst_ctl_n        in   1       control reset, active low, asynchronous input
 rst_flash_n      in   1       flash reset, active low, asynchronous input
 scan_en          in   1       scan shift enable, 0 in functional mode
 test_mode        in   1       test mode, 0 in functional mode; holds the resets inactive
-scan_in          in   44      scan chain inputs
-scan_out         out  44      scan chain outputs (0 until the chains are stitched)
+scan_in          in   84      scan chain inputs
+scan_out         out  84      scan chain outputs (0 until the chains are stitched)
 ===============  ===  ======  ==============================================================
 
 Each reset must be held low for at least its minimum length with its clock running:

@@ -289,7 +289,10 @@ Scan and clock gating
 
 Scan replacement uses the kit's SDFH flops, which have only an inverted output, so the chains
 invert. Chains hold at most 350 flops, each within one clock, and the pass-through flops form
-chains of their own. The block has ``SCAN_CHAINS`` (44) scan inputs and outputs. Clock gates
+chains of their own. The first synthesis gave about 26,500 flops, so the block has
+``SCAN_CHAINS`` = 84 scan inputs and outputs: five chains on ``clk_flash`` (the four pass-through
+stages and the flash reset synchronizer), one on ``clk_ctl`` and 78 on ``clk_core``, which holds
+about 25,200 flops, or about 323 a chain. Clock gates
 take ``scan_en`` on their test enable. The reset synchronizers are scannable flops.
 
 Cell list

@@ -55,7 +55,7 @@ package vailima_pkg;
   localparam logic [1:0] CPL_OVERRUN = 2'd2;
 
   // scan chains: pass-through pipes first, then the control domain, then the core
-  localparam int SCAN_CHAINS = 44;
+  localparam int SCAN_CHAINS = 84;
 
   // AXI responses
   localparam logic [1:0] RESP_OKAY = 2'b00;
