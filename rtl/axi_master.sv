@@ -101,7 +101,7 @@ module axi_master (
   logic w_fifo_valid;
   logic w_fifo_pop;
   logic [144:0] w_fifo_data;
-  logic [5:0] w_fifo_count;
+  logic [$clog2(W_DEPTH+1)-1:0] w_fifo_count;
 
   axi_data_fifo #(.WIDTH(145), .DEPTH(W_DEPTH)) u_w_fifo (
     .clk(clk),
@@ -116,7 +116,7 @@ module axi_master (
     .count(w_fifo_count)
   );
 
-  assign w_ready = (w_fifo_count <= 6'(W_DEPTH - W_RESERVE));
+  assign w_ready = (w_fifo_count <= ($clog2(W_DEPTH+1))'(W_DEPTH - W_RESERVE));
 
   // bursts whose AW is queued and whose last W beat has not left
   logic [4:0] w_bursts_q;
@@ -235,13 +235,13 @@ module axi_master (
     end
   end
 
-  w_after_aw: assert property (@(posedge clk) disable iff (!rst_n) !axi_wvalid || (aw_ahead_q != '0));
-  w_reserve_kept: assert property (@(posedge clk) disable iff (!rst_n) !w_valid || w_fifo_push_ready);
-  aw_held: assert property (@(posedge clk) disable iff (!rst_n) !aw_stalled_q || axi_awvalid);
-  w_held: assert property (@(posedge clk) disable iff (!rst_n) !w_stalled_q || axi_wvalid);
-  ar_held: assert property (@(posedge clk) disable iff (!rst_n) !ar_stalled_q || axi_arvalid);
-  aw_in_page: assert property (@(posedge clk) disable iff (!rst_n) !axi_awvalid || ((axi_awlen <= 8'd31) && ({1'b0, axi_awaddr[11:4]} + {1'b0, axi_awlen} <= 9'd255) && (axi_awaddr[3:0] == 4'd0)));
-  ar_in_page: assert property (@(posedge clk) disable iff (!rst_n) !axi_arvalid || ((axi_arlen <= 8'd31) && ({1'b0, axi_araddr[11:4]} + {1'b0, axi_arlen} <= 9'd255) && (axi_araddr[3:0] == 4'd0)));
-  outstanding_limit: assert property (@(posedge clk) disable iff (!rst_n) (writes_outstanding_q <= 6'd16) && (reads_outstanding_q <= 6'd16));
+  w_after_aw: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !axi_wvalid || (aw_ahead_q != '0));
+  w_reserve_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !w_valid || w_fifo_push_ready);
+  aw_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !aw_stalled_q || axi_awvalid);
+  w_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !w_stalled_q || axi_wvalid);
+  ar_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !ar_stalled_q || axi_arvalid);
+  aw_in_page: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !axi_awvalid || ((axi_awlen <= 8'd31) && ({1'b0, axi_awaddr[11:4]} + {1'b0, axi_awlen} <= 9'd255) && (axi_awaddr[3:0] == 4'd0)));
+  ar_in_page: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !axi_arvalid || ((axi_arlen <= 8'd31) && ({1'b0, axi_araddr[11:4]} + {1'b0, axi_arlen} <= 9'd255) && (axi_araddr[3:0] == 4'd0)));
+  outstanding_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (writes_outstanding_q <= 6'd16) && (reads_outstanding_q <= 6'd16));
 
 endmodule

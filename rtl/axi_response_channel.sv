@@ -85,6 +85,6 @@ module axi_response_channel #(
     .count(queue_count)
   );
 
-  queue_room: assert property (@(posedge clk) disable iff (!rst_n) !input_valid_q || queue_push_ready);
+  queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !input_valid_q || queue_push_ready);
 
 endmodule

@@ -1005,26 +1005,26 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   assign granted_lines = ring_lines_q[granted_ring];
   assign packet_start_seg = ring_seg_q[packet_start_q[RING_BITS-1:0]];
 
-  line_written_once: assert property (@(posedge clk) !rst_n
+  line_written_once: assert property (@(posedge clk) rst_n !== 1'b1
     || (request_done -> granted_pop_valid && (granted_lines != '0)));
-  table_written_once: assert property (@(posedge clk) !rst_n
+  table_written_once: assert property (@(posedge clk) rst_n !== 1'b1
     || (table_write_done -> table_pop_valid && !ring_table_q[table_done_ring]));
-  write_queue_room: assert property (@(posedge clk) !rst_n
+  write_queue_room: assert property (@(posedge clk) rst_n !== 1'b1
     || (write_push -> write_push_ready));
-  slot_idle_at_issue: assert property (@(posedge clk) !rst_n
+  slot_idle_at_issue: assert property (@(posedge clk) rst_n !== 1'b1
     || (issue_fire -> !slot_busy_q[slot_pick_q]));
-  slot_busy_at_beat: assert property (@(posedge clk) !rst_n
+  slot_busy_at_beat: assert property (@(posedge clk) rst_n !== 1'b1
     || (r_accept -> slot_busy_q[r_id]));
-  no_4k_crossing: assert property (@(posedge clk) !rst_n
+  no_4k_crossing: assert property (@(posedge clk) rst_n !== 1'b1
     || (ar_valid_q -> ({1'b0, ar_addr_q[7:0]} + {1'b0, ar_len_q}) < 9'd256 && ar_len_q < 8'd32));
-  grant_requested: assert property (@(posedge clk) !rst_n
+  grant_requested: assert property (@(posedge clk) rst_n !== 1'b1
     || (alloc_grant -> $past(alloc_request) && (ring_used < (RING_BITS+1)'(RING_DEPTH))));
-  grant_in_range: assert property (@(posedge clk) !rst_n
+  grant_in_range: assert property (@(posedge clk) rst_n !== 1'b1
     || (alloc_grant -> 32'(alloc_seg[8:5]) < NUM_BANKS));
-  handover_in_order: assert property (@(posedge clk) !rst_n
+  handover_in_order: assert property (@(posedge clk) rst_n !== 1'b1
     || (retire_handover -> (record_head == packet_start_seg)
                          && ((retire_ptr_q - packet_start_q) == (RING_BITS+1)'(record_segs))));
-  free_when_idle: assert property (@(posedge clk) !rst_n
+  free_when_idle: assert property (@(posedge clk) rst_n !== 1'b1
     || (retire_free -> (slot_busy_q == '0) && (granted_count == '0) && (table_count == '0)));
 
 endmodule

@@ -405,38 +405,41 @@ module buffer_manager import vailima_pkg::*; #(
     end
   end
 
-  segment_allocated_twice: assert property (@(posedge clk) disable iff (!rst_n)
+  segment_allocated_twice: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (alloc_grant != '0) |-> !allocated_q[alloc_seg]);
 
   for (genvar c = 0; c < 6; c++) begin : g_free_check
-    free_of_free_segment: assert property (@(posedge clk) disable iff (!rst_n)
+    free_of_free_segment: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       free_valid[c] && free_ready[c] |-> allocated_q[free_seg[c]]
                                           || (alloc_grant != '0 && alloc_seg == free_seg[c]));
   end
 
-  one_grant_per_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+  one_grant_per_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(alloc_grant));
 
-  grant_in_own_bank_range: assert property (@(posedge clk) disable iff (!rst_n)
+  grant_in_own_bank_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (alloc_grant != '0) |-> (32'(alloc_seg[8:5]) < NUM_BANKS));
 
-  grant_from_leaving_bank: assert property (@(posedge clk) disable iff (!rst_n)
+  grant_from_leaving_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (alloc_grant != '0) |-> !bank_leaving[alloc_seg[8:5]]);
 
-  grant_on_wrong_side: assert property (@(posedge clk) disable iff (!rst_n)
+  grant_on_wrong_side: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     alloc_grant[0] |-> !bank_side[alloc_seg[8:5]]);
 
-  list_operation_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
+  list_operation_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ((grant_bank & ~from_counter & busy) == '0) && ((push_issue & busy) == '0));
 
-  pop_read_waits: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_read_waits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ((pop_wait & ~pop_issue) == '0));
 
-  credits_beyond_segments: assert property (@(posedge clk) disable iff (!rst_n)
+  credits_beyond_segments: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (uas_free <= 10'(NUM_BANKS * 32)) && (pcie_free <= 10'(NUM_BANKS * 32)));
 
-  credits_match_banks: assert property (@(posedge clk) disable iff (!rst_n)
-    (side_free[0] - 10'(grant_valid && !grant_side) == counted_free[0])
-    && (side_free[1] - 10'(grant_valid && grant_side) == counted_free[1]));
+  // The credits read 0 in reset, and the edge that ends the reset still samples them,
+  // so the sampled reset is tested as well as the current one.
+  credits_match_banks: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (rst_n !== 1'b1)
+    || ((side_free[0] - 10'(grant_valid && !grant_side) == counted_free[0])
+        && (side_free[1] - 10'(grant_valid && grant_side) == counted_free[1])));
 
 endmodule

@@ -441,9 +441,9 @@ module h2b_contexts import vailima_pkg::*; (
   assign error_valid = error_valid_q;
   assign error_info = error_info_q;
 
-  order_room: assert property (@(posedge clk) disable iff (!rst_n) !cmd_take || order_push_ready);
-  busy_at_done: assert property (@(posedge clk) disable iff (!rst_n) !burst_done || (ctx_busy_q[burst_done_ctx] != '0));
-  head_open: assert property (@(posedge clk) disable iff (!rst_n) !head_valid_q || ctx_valid_q[head_ctx_q]);
-  valid_at_open: assert property (@(posedge clk) disable iff (!rst_n) !burst_open || ctx_valid_q[burst_open_ctx]);
+  order_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !cmd_take || order_push_ready);
+  busy_at_done: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !burst_done || (ctx_busy_q[burst_done_ctx] != '0));
+  head_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !head_valid_q || ctx_valid_q[head_ctx_q]);
+  valid_at_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !burst_open || ctx_valid_q[burst_open_ctx]);
 
 endmodule

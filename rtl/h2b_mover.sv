@@ -232,10 +232,10 @@ module h2b_mover import vailima_pkg::*; #(
     .b_resp(b_resp)
   );
 
-  order_room: assert property (@(posedge clk) disable iff (!rst_n)
+  order_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push_first && order_full_q[15] && !order_pop) && !(push_second && (order_full_q[15] || (order_full_q[14] && !order_pop))));
 
-  head_waiting: assert property (@(posedge clk) disable iff (!rst_n)
+  head_waiting: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !order_full_q[0] || in_packet_valid[order_side_q[0]]);
 
 endmodule

@@ -169,7 +169,7 @@ module h2b_walker import vailima_pkg::*; (
 
   assign busy_banks = busy_banks_q;
 
-  return_expected: assert property (@(posedge clk) disable iff (!rst_n) !table_read_rvalid || (state_q == WAIT));
-  one_read_in_flight: assert property (@(posedge clk) disable iff (!rst_n) !read_issue || !table_read_valid_q);
+  return_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !table_read_rvalid || (state_q == WAIT));
+  one_read_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !read_issue || !table_read_valid_q);
 
 endmodule

@@ -311,6 +311,10 @@ module h2b_writer import vailima_pkg::*; (
   logic [2:0] release_index_q;
   logic [2:0] release_last_q;
   logic [SLOT_SEGMENTS-1:0][8:0] release_segments_q;
+  logic [7:0][8:0] release_padded;
+
+  // padded so that the index never reads past the end
+  assign release_padded = {{(8 - SLOT_SEGMENTS) * 9{1'b0}}, release_segments_q};
   logic free_valid_q;
   logic [8:0] free_seg_q;
   logic free_load;
@@ -357,7 +361,7 @@ module h2b_writer import vailima_pkg::*; (
 
       if (release_step) begin
         free_valid_q <= 1'b1;
-        free_seg_q <= release_segments_q[release_index_q];
+        free_seg_q <= release_padded[release_index_q];
       end else if (drop_free_valid && drop_free_ready) begin
         free_valid_q <= 1'b1;
         free_seg_q <= drop_free_seg;
@@ -408,8 +412,8 @@ module h2b_writer import vailima_pkg::*; (
     end
   end
 
-  response_slot_busy: assert property (@(posedge clk) disable iff (!rst_n) !b_take || slot_busy_q[b_id]);
-  slot_list_room: assert property (@(posedge clk) disable iff (!rst_n) !append || (slot_count_q[burst_slot] < 3'(SLOT_SEGMENTS)));
-  return_expected: assert property (@(posedge clk) disable iff (!rst_n) !read_valid || info_valid);
+  response_slot_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !b_take || slot_busy_q[b_id]);
+  slot_list_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !append || (slot_count_q[burst_slot] < 3'(SLOT_SEGMENTS)));
+  return_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !read_valid || info_valid);
 
 endmodule

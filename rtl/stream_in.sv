@@ -445,31 +445,31 @@ module stream_in import vailima_pkg::*; #(
   // port rules
   // Properties are plain expressions with $past, because some synthesis front ends
   // read no sequences. Only narrow fields are compared, to keep the $past flops few.
-  keep_full_on_body: assert property (@(posedge clk) disable iff (!rst_n)
+  keep_full_on_body: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(in_tvalid && !in_tlast) || in_tkeep == '1);
 
-  keep_contiguous_on_last: assert property (@(posedge clk) disable iff (!rst_n)
+  keep_contiguous_on_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(in_tvalid && in_tlast) || (in_tkeep != '0 && (in_tkeep & (in_tkeep + 16'd1)) == '0));
 
-  input_held: assert property (@(posedge clk) disable iff (!rst_n)
+  input_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !$past(rst_n && in_tvalid && !in_tready)
     || (in_tvalid && {in_tkeep, in_tlast, in_tid} == $past({in_tkeep, in_tlast, in_tid})));
 
   // handshakes with the crossbar and the buffer manager
-  request_held: assert property (@(posedge clk) disable iff (!rst_n)
+  request_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !$past(rst_n && request_valid && !request_ready)
     || (request_valid && {request_bank, request_line} == $past({request_bank, request_line})));
 
-  grant_only_when_requested: assert property (@(posedge clk) disable iff (!rst_n)
+  grant_only_when_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !alloc_grant || !spare_valid_q);
 
-  done_only_when_pending: assert property (@(posedge clk) disable iff (!rst_n)
+  done_only_when_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !request_done || writes_pending_q != '0);
 
-  pending_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+  pending_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !write_accept || writes_pending_q != 3'd7);
 
-  table_done_only_when_busy: assert property (@(posedge clk) disable iff (!rst_n)
+  table_done_only_when_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !table_write_done || table_busy_q);
 
 endmodule

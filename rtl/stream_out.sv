@@ -382,39 +382,39 @@ module stream_out import vailima_pkg::*; #(
   // record and handshake rules
   // Properties are plain expressions with $past, because some synthesis front ends
   // read no sequences. Only narrow fields are compared, to keep the $past flops few.
-  record_length_legal: assert property (@(posedge clk) disable iff (!rst_n)
+  record_length_legal: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(packet_valid && packet_ready)
     || (packet_record[REC_BYTES_LSB +: PKT_BYTES_BITS] != '0
         && packet_record[REC_BYTES_LSB +: PKT_BYTES_BITS] <= 13'(MAX_PKT_BYTES)));
 
-  record_held: assert property (@(posedge clk) disable iff (!rst_n)
+  record_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !$past(rst_n && packet_valid && !packet_ready)
     || (packet_valid && packet_record == $past(packet_record)));
 
-  output_held: assert property (@(posedge clk) disable iff (!rst_n)
+  output_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !$past(rst_n && out_tvalid && !out_tready)
     || (out_tvalid && {out_tkeep, out_tlast, out_tid} == $past({out_tkeep, out_tlast, out_tid})));
 
-  request_held: assert property (@(posedge clk) disable iff (!rst_n)
+  request_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !$past(rst_n && request_valid && !request_ready)
     || (request_valid && {request_bank, request_line} == $past({request_bank, request_line})));
 
-  return_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  return_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !read_valid || inflight_valid);
 
-  table_return_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  table_return_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !table_read_rvalid || walk_reading_q);
 
-  chain_continues_on_side: assert property (@(posedge clk) disable iff (!rst_n)
+  chain_continues_on_side: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !table_read_rvalid || (!table_read_rdata[ENT_LAST_BIT] && table_read_rdata[ENT_SIDE_BIT] == SIDE));
 
-  inflight_room: assert property (@(posedge clk) disable iff (!rst_n)
+  inflight_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !read_accept || inflight_push_ready);
 
-  transmit_room: assert property (@(posedge clk) disable iff (!rst_n)
+  transmit_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !transmit_push || transmit_push_ready);
 
-  free_room: assert property (@(posedge clk) disable iff (!rst_n)
+  free_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(read_valid && return_segment_end) || free_push_ready);
 
 endmodule

@@ -71,6 +71,7 @@ module table_port import vailima_pkg::*; #(
   logic [SEG_BITS-1:0] select_seg;
   logic [2:0]  select_bank;
   logic        push_now;
+  logic [5:0]  read_pending;
   logic [5:0]  push_candidates;
   logic        push_found;
   logic [2:0]  push_pick;
@@ -99,7 +100,18 @@ module table_port import vailima_pkg::*; #(
   end
 
   // push selected last cycle goes unless its bank turned busy or a pop read takes the macro
-  assign select_seg = free_hold_seg[select_client_q];
+  // padded to a power of two so that no select reads past the end
+  logic [7:0][SEG_BITS-1:0] free_seg_padded;
+  logic [3:0][SEG_BITS-1:0] write_seg_padded;
+  logic [3:0][SEG_BITS-1:0] read_seg_padded;
+  logic [3:0][63:0] write_data_padded;
+
+  assign free_seg_padded = {{2 * SEG_BITS{1'b0}}, free_hold_seg};
+  assign write_seg_padded = {{SEG_BITS{1'b0}}, write_hold_seg};
+  assign read_seg_padded = {{SEG_BITS{1'b0}}, read_hold_seg};
+  assign write_data_padded = {64'd0, write_hold_data};
+
+  assign select_seg = free_seg_padded[select_client_q];
   assign select_bank = select_seg[7:5];
   assign push_now = select_valid_q && !busy[select_bank] && !pop_now;
 
@@ -110,10 +122,24 @@ module table_port import vailima_pkg::*; #(
     end
   end
 
+  // A free waits while a client read of the same segment is held, because its push
+  // rewrites the next field that the reader fetches. Readers free a segment while its
+  // read can still wait here behind pops and pushes.
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      read_pending[c] = 1'b0;
+      for (int r = 0; r < 3; r++) begin
+        if (read_hold_valid[r] && (read_hold_seg[r] == free_hold_seg[c])) begin
+          read_pending[c] = 1'b1;
+        end
+      end
+    end
+  end
+
   // push selection, round robin over free clients whose bank is idle
   always_comb begin
     for (int c = 0; c < 6; c++) begin
-      push_candidates[c] = free_hold_valid[c] && (free_hold_seg[c][8] == HALF)
+      push_candidates[c] = free_hold_valid[c] && (free_hold_seg[c][8] == HALF) && !read_pending[c]
                            && !busy[free_hold_seg[c][7:5]] && !push_selected[free_hold_seg[c][7:5]];
     end
   end
@@ -169,9 +195,9 @@ module table_port import vailima_pkg::*; #(
   always_comb begin
     pick_write = (client_pick < 3'd3);
     pick_client = pick_write ? client_pick[1:0] : 2'(client_pick - 3'd3);
-    pick_bank = pick_write ? write_hold_seg[pick_client][7:5] : read_hold_seg[pick_client][7:5];
-    pick_slot = pick_write ? write_hold_seg[pick_client][4:0] : read_hold_seg[pick_client][4:0];
-    pick_data = write_hold_data[pick_client];
+    pick_bank = pick_write ? write_seg_padded[pick_client][7:5] : read_seg_padded[pick_client][7:5];
+    pick_slot = pick_write ? write_seg_padded[pick_client][4:0] : read_seg_padded[pick_client][4:0];
+    pick_data = write_data_padded[pick_client];
   end
 
   // issue strobes
@@ -287,8 +313,13 @@ module table_port import vailima_pkg::*; #(
     end
   end
 
-  pop_read_in_own_bank: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_read_in_own_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (return_op_q == OP_POP) |-> (macro_rdata[ENT_NEXT_LSB + 5 +: 4] == {HALF, return_bank_q}));
+
+  push_behind_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !push_now || !((read_hold_valid[0] && read_hold_seg[0] == select_seg)
+                   || (read_hold_valid[1] && read_hold_seg[1] == select_seg)
+                   || (read_hold_valid[2] && read_hold_seg[2] == select_seg)));
 
   // write done pulses one cycle after the macro write
   always_ff @(posedge clk) begin

@@ -141,7 +141,7 @@ module xbar import vailima_pkg::*; #(
     );
 
     // properties avoid implication and system functions, which synthesis does not read
-    one_grant_per_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    one_grant_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (bank_grant[b] & (bank_grant[b] - 1'b1)) == '0);
   end
 
@@ -157,11 +157,11 @@ module xbar import vailima_pkg::*; #(
       assign permitted = '1;
     end
 
-    bank_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+    bank_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(request_valid[r] && request_ready[r]) || ({1'b0, request_bank[r]} < 5'(NUM_BANKS)));
-    inside_partition: assert property (@(posedge clk) disable iff (!rst_n)
+    inside_partition: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (head_bank[r] & ~permitted) == '0);
-    one_bank_per_port: assert property (@(posedge clk) disable iff (!rst_n)
+    one_bank_per_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (port_grant[r] & (port_grant[r] - 1'b1)) == '0);
   end
 

@@ -53,6 +53,6 @@ module xbar_return import vailima_pkg::*; #(
     end
   end
 
-  read_owner_matches: assert property (@(posedge clk) disable iff (!rst_n) read_d_q == |bank_owner);
+  read_owner_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_d_q == |bank_owner);
 
 endmodule
