@@ -84,3 +84,94 @@ check-floorplan: $(PLACED_DEF)
 # constraints and taps before routing
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+# flow checks on the global placement: constraints in both modes, endpoints, macros and supplies
+GLOBAL_PLACE_DB = $(RESULTS_DIR)/3_global_place.odb
+CHECK_FLOW_DIR = $(BUILD_DIR)/check_flow
+
+.PHONY: check-flow check-flow-negative
+check-flow: $(GLOBAL_PLACE_DB)
+	mkdir -p $(CHECK_FLOW_DIR)
+	CHECK_DB=$< CHECK_SDC=constraints/func.sdc $(PNR_RUN) flow/check_flow.tcl > $(CHECK_FLOW_DIR)/func.log 2>&1 \
+	  || (grep -E "^FAIL|^Error|check_flow" $(CHECK_FLOW_DIR)/func.log; exit 1)
+	CHECKS=sdc CHECK_DB=$< CHECK_SDC=constraints/shift.sdc $(PNR_RUN) flow/check_flow.tcl > $(CHECK_FLOW_DIR)/shift.log 2>&1 \
+	  || (grep -E "^FAIL|^Error|check_flow" $(CHECK_FLOW_DIR)/shift.log; exit 1)
+	grep -h "check_flow" $(CHECK_FLOW_DIR)/func.log $(CHECK_FLOW_DIR)/shift.log
+
+# each case must fail its own check, with the fault named
+check-flow-negative: $(GLOBAL_PLACE_DB) $(CELLS_DIR)/dont_use.txt
+	mkdir -p $(CHECK_FLOW_DIR)
+	! CHECKS=endpoints CHECK_NETLIST=tests/cases/unclocked_flop.v CHECK_TOP=unclocked_flop CHECK_SDC=tests/cases/unclocked_flop.sdc \
+	  $(PNR_RUN) flow/check_flow.tcl > $(CHECK_FLOW_DIR)/unclocked_flop.log 2>&1
+	grep -q "^FAIL endpoints" $(CHECK_FLOW_DIR)/unclocked_flop.log
+	! CHECKS=sdc CHECK_NETLIST=tests/cases/unclocked_flop.v CHECK_TOP=unclocked_flop CHECK_SDC=tests/cases/missing_port.sdc \
+	  $(PNR_RUN) flow/check_flow.tcl > $(CHECK_FLOW_DIR)/missing_port.log 2>&1
+	grep -q "^FAIL tests/cases/missing_port.sdc.*q_late" $(CHECK_FLOW_DIR)/missing_port.log
+	! CHECKS=macros CHECK_DB=$(GLOBAL_PLACE_DB) CHECK_EDIT=tests/cases/macro_faults.tcl CHECK_SDC= \
+	  $(PNR_RUN) flow/check_flow.tcl > $(CHECK_FLOW_DIR)/macro_faults.log 2>&1
+	grep -Eq "^FAIL macro .*bank[^0-9]+1[^0-9].* pin .* is off the M4 tracks" $(CHECK_FLOW_DIR)/macro_faults.log
+	grep -Eq "^FAIL macro .*bank[^0-9]+3[^0-9].* is MX" $(CHECK_FLOW_DIR)/macro_faults.log
+	grep -Eq "^FAIL macro .*bank[^0-9]+(8|9)[^0-9].* overlaps .*bank[^0-9]+(8|9)[^0-9]" $(CHECK_FLOW_DIR)/macro_faults.log
+	grep -q "^FAIL macro .*table_hi.* lies outside the core" $(CHECK_FLOW_DIR)/macro_faults.log
+	! CHECKS=supply CHECK_DB=$(GLOBAL_PLACE_DB) CHECK_EDIT=tests/cases/supply_open.tcl CHECK_SDC= \
+	  $(PNR_RUN) flow/check_flow.tcl > $(CHECK_FLOW_DIR)/supply_open.log 2>&1
+	grep -q "^FAIL supply pin .*/VDD is not on a POWER net" $(CHECK_FLOW_DIR)/supply_open.log
+	grep -q "^FAIL supply pin .*u_ram/VSS is not on a GROUND net" $(CHECK_FLOW_DIR)/supply_open.log
+	@echo "the flow checks reject every case in tests/cases as expected"
+
+# netlist of a stage
+$(RESULTS_DIR)/%.v: $(RESULTS_DIR)/%.odb flow/write_netlist.tcl
+	mkdir -p $(LOG_DIR)
+	STAGE_DB=$< STAGE_NETLIST=$@ $(PNR_RUN) flow/write_netlist.tcl > $(LOG_DIR)/$*_netlist.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/$*_netlist.log; exit 1)
+
+# utilization and SLVT share of the placed design
+.PHONY: check-placed
+check-placed: check-cells-placed check-floorplan
+
+# clock tree, routing and hand-off; every stage from here on times the slow and fast corners
+CORNER_SETUP = flow/corners.tcl $(CELLS_DIR)/dont_use.txt $(FUNC_SDC_FILES)
+FINAL_DEF = $(RESULTS_DIR)/$(DESIGN).def
+FINAL_GDS = $(RESULTS_DIR)/$(DESIGN).gds
+ABSTRACT_DIR = $(BUILD_DIR)/abstract
+ABSTRACT_CORNERS = slow typical fast
+export ABSTRACT_DIR
+
+.PHONY: cts global_route detail_route finish gds routed_image abstract
+
+cts: $(RESULTS_DIR)/5_cts.odb
+$(RESULTS_DIR)/5_cts.odb: $(RESULTS_DIR)/4_place.odb flow/cts.tcl $(CORNER_SETUP)
+	$(call run_stage,flow/cts.tcl,5_cts)
+
+global_route: $(RESULTS_DIR)/6_global_route.odb
+$(RESULTS_DIR)/6_global_route.odb: $(RESULTS_DIR)/5_cts.odb flow/global_route.tcl $(CORNER_SETUP)
+	$(call run_stage,flow/global_route.tcl,6_global_route)
+
+detail_route: $(RESULTS_DIR)/7_route.odb
+$(RESULTS_DIR)/7_route.odb: $(RESULTS_DIR)/6_global_route.odb flow/detail_route.tcl $(CORNER_SETUP)
+	$(call run_stage,flow/detail_route.tcl,7_route)
+
+finish: $(FINAL_DEF)
+$(FINAL_DEF) $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN)_final.v $(RESULTS_DIR)/$(DESIGN).spef &: \
+  $(RESULTS_DIR)/7_route.odb flow/finish.tcl $(CORNER_SETUP)
+	$(call run_stage,flow/finish.tcl,8_finish)
+
+# GDS: the cells' layouts merged under the routed DEF; the SRAMs have no layout in the kit
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	klayout -zz -r flow/gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(FINAL_DEF) -rd out=$@ \
+	  -rd srams="$(SRAM_CELLS)" > $(LOG_DIR)/9_gds.log 2>&1 || (tail -20 $(LOG_DIR)/9_gds.log; exit 1)
+
+routed_image: $(BUILD_DIR)/$(DESIGN)_routed.png
+$(BUILD_DIR)/$(DESIGN)_routed.png: $(FINAL_DEF) flow/image.tcl
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl \
+	  > $(LOG_DIR)/routed_image.log 2>&1 || (tail -20 $(LOG_DIR)/routed_image.log; exit 1)
+
+# timing views, one session a corner, since a view written with several corners loaded mixes them;
+# the LEF view comes with the typical one
+abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(DESIGN)_$(corner).lib) $(ABSTRACT_DIR)/$(DESIGN).lef
+$(ABSTRACT_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN).spef flow/abstract.tcl $(CORNER_SETUP)
+	mkdir -p $(LOG_DIR)
+	PNR_CORNERS=$* $(PNR_RUN) flow/abstract.tcl > $(LOG_DIR)/abstract_$*.log 2>&1 \
+	  || (tail -40 $(LOG_DIR)/abstract_$*.log; exit 1)
+$(ABSTRACT_DIR)/$(DESIGN).lef: $(ABSTRACT_DIR)/$(DESIGN)_typical.lib

@@ -15,4 +15,4 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbSWire_destroy $wire
   }
 }
-save_image -width 1600 $::env(IMAGE_FILE)
+save_image -width 1500 $::env(IMAGE_FILE)

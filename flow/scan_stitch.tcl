@@ -142,3 +142,8 @@ foreach clock $scan_chain_clocks {
   puts "scan chain $index: $clock, [llength $chain] flops"
   incr index
 }
+
+# the output buffers came after the grid connected its supplies
+add_global_connection -net VDD -inst_pattern {scan_out_buffer_.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {scan_out_buffer_.*} -pin_pattern {^VSS$} -ground
+global_connect

@@ -23,6 +23,8 @@ sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/synth/vailima_bdm.v"
+def = "build/pnr/results/vailima_bdm.def"
+gds = "build/pnr/results/vailima_bdm.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

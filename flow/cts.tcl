@@ -1,0 +1,161 @@
+source flow/corners.tcl
+load_stage 4_place 0
+set block [ord::get_db_block]
+
+# the SRAM clock pins come off clk_core, so that the tree builder does not put them on a macro tree
+# of their own, clocked well before the registers around them
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clocks $pin
+  $pin disconnect
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins taken off the net"
+
+# trees
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list $clock_buffers -max_skew 30 -max_slew 55
+
+# each SRAM clock pin gets a buffer of its own beside the pin, fed from the net above the leaf buffer
+# nearest to it, so that it sees the latency of the registers around it
+proc clock_root {net} {
+  while {1} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || [dict exists $leaf_buffers [$driver getName]]} continue
+  if {[clock_root $net] ne "clk_core"} continue
+  dict set leaf_buffers [$driver getName] $driver
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+set sram_buffers {}
+foreach pin $sram_clocks {
+  set macro [$pin getInst]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  dict for {name driver} $leaf_buffers {
+    lassign [$driver getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set outline [$macro getBBox]
+  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+    set buffer_x [expr {[$outline xMin] - 2 * $dbu}]
+  } else {
+    set buffer_x [expr {[$outline xMax] + $dbu}]
+  }
+  set name [string map {. _ \\ {} [ {} ] {}} [$macro getName]]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  dict set sram_buffers $buffer [list $best $macro]
+}
+detailed_placement
+
+# a buffer that comes late moves up the tree a level at a time, to the register's latency or just ahead
+proc pin_arrival {inst pin} {
+  set name [$inst getName]/$pin
+  with_output_to_variable text [list report_arrival -scene slow [get_pins $name]]
+  if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "cts: no rising clk_core arrival at $name"
+  }
+  return $late
+}
+
+proc sample_register {leaf} {
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+}
+
+estimate_parasitics -placement
+dict for {buffer found} $sram_buffers {
+  lassign $found leaf macro
+  set target [pin_arrival [sample_register $leaf] CLK]
+  for {set level 0} {$level < 4} {incr level} {
+    set late [expr {[pin_arrival $macro clk] - $target}]
+    if {$late < 12.0} break
+    set source [net_driver [[$buffer findITerm A] getNet]]
+    if {$source eq "" || ![regexp {^BUF} [[$source getMaster] getName]]} break
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [[$source findITerm A] getNet]
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s clocked %.1f ps after its registers, %d levels up" [$macro getName] $late $level]
+}
+
+# clk_ctl starts at its own port, so its tree is delayed at the root until its mean latency
+# meets that of clk_core at the slow corner; the bridge paths are timed as synchronous
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set ctl_port_net [[$block findBTerm clk_ctl] getNet]
+set core_latency [mean_clock_arrival clk_core slow]
+set step 0
+for {set count 0} {$count < 20} {incr count} {
+  set gap [expr {$core_latency - [mean_clock_arrival clk_ctl slow]}]
+  puts [format "cts: clk_ctl %.1f ps ahead of clk_core" $gap]
+  if {$gap < $step / 2.0 + 1.0} break
+  set before [mean_clock_arrival clk_ctl slow]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$ctl_port_net getName] -buffer_name clkbuf_ctl_delay \
+    -net_name clknet_ctl_delay
+  estimate_parasitics -placement
+  set step [expr {[mean_clock_arrival clk_ctl slow] - $before}]
+}
+detailed_placement
+
+# timing behind the tree; the SDC is read again so that the port budgets count from the tree's latency
+read_constraints 1
+estimate_parasitics -placement
+report_corners 5_cts_tree
+repair_limits
+repair_timing -setup -skip_pin_swap
+repair_hold
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners 5_cts
+save_stage 5_cts
