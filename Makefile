@@ -20,7 +20,8 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # the checks of every landing
-test: lint bench check-cells-negative place check-floorplan early
+test: lint bench check-cells-negative reset-x reset-x-negative check-flow check-flow-negative equivalence \
+  check-placed early
 
 clean:
 	rm -rf $(BUILD_DIR)/*
