@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. The commit is the one whose files the run
+was made from. Slacks are at the slow corner (SS, 0.63 V, 100 C) in func mode, from the
+place-and-route tool's own timing with estimated wires and ideal clocks unless the record says
+otherwise. Cells count the placed standard cells without taps and fill.
+
+======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
+Run     Commit   Stage        WNS (ps)  TNS (ns)    Hold (ps)  Overflow  DRC    Area (um2)  Record
+======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
+r01     40654ee  synthesis    -132      -66.5       n/a        n/a       n/a    39,836      `First synthesis`_
+r02     74d3993  placement    +24.2     0.0         +33.2      n/a       n/a    42,960      `First placement`_
+======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
+
+.. _First synthesis: r01_first_synthesis.rst
+.. _First placement: r02_first_placement.rst

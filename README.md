@@ -1,0 +1,64 @@
+# Vailima-BDM
+
+Vailima-BDM is the bridge data mover of a portable SSD controller. It moves data between a UAS
+stream port, a PCIe-tunnel stream port and the flash back end's 128-bit AXI4 master through a
+64 KB buffer of sixteen 256x128 SRAM banks, with a buffer manager, two descriptor-ring engines
+and a 6x16 crossbar. It is implemented flat on ASAP7 at 1.06 GHz (943 ps) with a yield-approved
+subset of the cell library. The design is described in [the specification](doc/plan.rst),
+[the interface](doc/interface.rst), [the integration notes](doc/integration.rst) and
+[the design review](doc/design_review.rst).
+
+![Placed layout](doc/placed.png)
+
+The picture is drawn by `make image` from the placed database of run r02: the bank pairs west,
+the pass-through corridor with its two stage regions, the table and ring macros in the east
+column, and the logic along the central band.
+
+The design is **not signed off**. It is placed on its floorplan; the clock trees, routing and
+GDS are not yet part of the flow that CI runs.
+
+## Targets
+
+Figures from commit 74d3993 unless a row says otherwise; the runs are recorded in
+[runs/](runs/index.rst).
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Core clock, slow corner setup | 943 ps, WNS >= 0 | placed: +24.2 ps, TNS 0 (ideal clocks) | run r02 |
+| Hold, slow corner | >= 0 | placed: +33.2 ps (ideal clocks) | run r02 |
+| Cells as placed | about 51,000 | 103,208 (2.0 times) | run r02 |
+| Macros | 22 SRAMs | 22 | run r02 |
+| Starting utilization | 46% | 46.0% (47.1% after repair) | run r02 |
+| Outline | aspect 1.5 | core 369.792 x 246.780 um, die 374.112 x 251.100 um | run r02 |
+| SLVT share | <= 32% of instances | 2.8% | run r02 |
+| Cell list | only approved cells | every placed instance approved | run r02 |
+| Scan chains | <= 350 flops, one clock each | 84 chains, 26,490 flops | run r02 |
+| Throughput to back end | >= 0.9 beats per cycle | testbench workload run | `make bench` |
+| Throughput to host | >= 0.9 beats per cycle | testbench workload run | `make bench` |
+| Read latency | <= 6 cycles | 4 at the requester, 5 at the port | specification |
+
+## What is closed and what is open
+
+Closed: the specification and review table, the two protocol models, the RTL of every unit at
+full size, the self-checking testbench and reference model, the approved cell list and its
+check, constraints for the func and shift modes, synthesis, and the flow through placement on
+the designed floorplan with scan chains stitched.
+
+Open, and listed in [signoff/pending](signoff/pending):
+
+- the clock trees, routing, GDS, extraction and the whole sign-off run;
+- the cell count, which is twice the planned size;
+- coverage and mutants, which join CI at RTL freeze and from the first passing testbench.
+
+## Building and testing
+
+The test command is `make test`, which CI runs through `.ci/run`. It lints the RTL, runs the
+sign-off command's lock, design and testbench checks, checks the cell list against a bad netlist,
+synthesizes, places, and holds the placed design to the floorplan and scan targets. `make model`
+runs the two protocol models (outside CI). `make signoff` rebuilds the layout and runs the whole
+sign-off.
+
+The project needs the machine's `signoff` command (the project's sign-off), OpenROAD, Verilator,
+Yosys, KLayout, Python 3 and the Debian package `rumur`, plus the synthesis, place-and-route,
+simulation and equivalence tools described in [tools/README.rst](tools/README.rst), which also
+gives their versions and the step each one runs.
