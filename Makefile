@@ -2,6 +2,10 @@ DESIGN = vailima_bdm
 BUILD_DIR = build
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
+# the flow's platform files, where the machine does not say
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
