@@ -19,22 +19,24 @@ GDS are not yet part of the flow that CI runs.
 
 ## Targets
 
-Figures from commit 74d3993 unless a row says otherwise; the runs are recorded in
+Figures from commit a7c4da0 (run r03) unless a row says otherwise; the runs are recorded in
 [runs/](runs/index.rst).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner setup | 943 ps, WNS >= 0 | placed: +24.2 ps, TNS 0 (ideal clocks) | run r02 |
-| Hold, slow corner | >= 0 | placed: +33.2 ps (ideal clocks) | run r02 |
-| Cells as placed | about 51,000 | 103,208 (2.0 times) | run r02 |
-| Macros | 22 SRAMs | 22 | run r02 |
-| Starting utilization | 46% | 46.0% (47.1% after repair) | run r02 |
-| Outline | aspect 1.5 | core 369.792 x 246.780 um, die 374.112 x 251.100 um | run r02 |
-| SLVT share | <= 32% of instances | 2.8% | run r02 |
-| Cell list | only approved cells | every placed instance approved | run r02 |
-| Scan chains | <= 350 flops, one clock each | 84 chains, 26,490 flops | run r02 |
-| Throughput to back end | >= 0.9 beats per cycle | testbench workload run | `make bench` |
-| Throughput to host | >= 0.9 beats per cycle | testbench workload run | `make bench` |
+| Core clock, slow corner setup | 943 ps, WNS >= 0 | placed: +23.7 ps, TNS 0 (ideal clocks) | run r03 |
+| Hold, slow corner | >= 0 | placed: +27.0 ps (ideal clocks) | run r03 |
+| Cells as placed | about 51,000 | 103,882 (2.0 times) | run r03 |
+| Macros | 22 SRAMs | 22 | run r03 |
+| Starting utilization | 46% | 46.0% (47.1% after repair) | run r03 |
+| Outline | aspect 1.5 | core 370.062 x 246.780 um, die 374.382 x 251.100 um | run r03 |
+| SLVT share | <= 32% of instances | 3.3% | run r03 |
+| Cell list | only approved cells | every placed instance approved | run r03 |
+| Scan chains | <= 350 flops, one clock each | 84 chains, 26,490 flops | run r03 |
+| Throughput to back end | >= 0.9 beats per cycle | 0.948 | run r03, testbench workload |
+| Throughput to host | >= 0.9 beats per cycle | 0.948 | run r03, testbench workload |
+| Equivalence, placed netlist to RTL | proved | proved | run r03 |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3%, 80% | run r03 |
 | Read latency | <= 6 cycles | 4 at the requester, 5 at the port | specification |
 
 ## What is closed and what is open
@@ -48,7 +50,8 @@ Open, and listed in [signoff/pending](signoff/pending):
 
 - the clock trees, routing, GDS, extraction and the whole sign-off run;
 - the cell count, which is twice the planned size;
-- coverage and mutants, which join CI at RTL freeze and from the first passing testbench.
+- mutants, one short of the bar over all modules;
+- coverage, which joins CI at RTL freeze.
 
 ## Building and testing
 
