@@ -19,10 +19,10 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	  --top-module $(DESIGN) $(RTL_FILES) sim/*.sv
 
-# lock, design, testbench and mutants through the sign-off command
+# lock, design, testbench, coverage and mutants through the sign-off command
 SIGNOFF_CORES ?= 12
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 
 # the checks of every landing
 test: lint bench check-cells-negative reset-x reset-x-negative check-flow check-flow-negative equivalence \
