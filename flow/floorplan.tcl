@@ -116,13 +116,15 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # segment tables north-east, descriptor rings south-east, pins east
+# stacked macros keep ten M4 tracks apart, since abutted ones break M4 spacing at their pins
+set stack_gap 0.96
 set column_x [snap $column_x0 0.432]
 put_macro [find_macro {table_lo}] $column_x [snap_down [expr {$core_y1 - 42.0}] 0.048] MY
-put_macro [find_macro {table_hi}] $column_x [snap_down [expr {$core_y1 - 84.0}] 0.048] MY
+put_macro [find_macro {table_hi}] $column_x [snap_down [expr {$core_y1 - 84.0 - $stack_gap}] 0.048] MY
 set ring_y $core_y0
 foreach ring {ring_h2b.*ring_lo ring_h2b.*ring_hi ring_b2h.*ring_lo ring_b2h.*ring_hi} {
   put_macro [find_macro $ring] $column_x [snap $ring_y 0.048] MY
-  set ring_y [expr {$ring_y + 21.6}]
+  set ring_y [expr {$ring_y + 21.6 + $stack_gap}]
 }
 
 # pass-through stages in two bands of the corridor, pipe 0 west and pipe 1 east
