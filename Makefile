@@ -28,5 +28,21 @@ bench:
 test: lint bench check-cells-negative reset-x reset-x-negative check-flow check-flow-negative equivalence \
   check-placed early
 
+# a whole run of this size holds several timing sessions at once, so it gets fewer cores
+SIGNOFF_LAYOUT_CORES ?= 4
+FINAL_NETLIST = $(RESULTS_DIR)/$(DESIGN)_final.v
+
+# the whole level from RTL to GDS, the project's own scripts on the routed netlist, then the
+# sign-off command; every part runs, and the target fails if any part failed
+signoff: gds abstract routed_image
+	status=0; \
+	$(MAKE) scan-shift reset-x-netlist SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) scan-shift-negative || status=1; \
+	python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt $(addprefix --macro ,$(SRAM_CELLS)) \
+	  --slvt-max-pct 32 $(FINAL_DEF) || status=1; \
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --flow flow --package rtl/vailima_pkg.sv || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_LAYOUT_CORES) || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD_DIR)/*
