@@ -12,8 +12,10 @@ Run     Commit   Stage        WNS (ps)  TNS (ns)    Hold (ps)  Overflow  DRC    
 r01     40654ee  synthesis    -132      -66.5       n/a        n/a       n/a    39,836      `First synthesis`_
 r02     74d3993  placement    +24.2     0.0         +33.2      n/a       n/a    42,960      `First placement`_
 r03     a7c4da0  placement    +23.7     0.0         +27.0      n/a       n/a    43,030      `Clean build of the test target`_
+r04     a7c4da0  mutants      n/a       n/a         n/a        n/a       n/a    n/a         `Mutants`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
 .. _First placement: r02_first_placement.rst
 .. _Clean build of the test target: r03_test_target.rst
+.. _Mutants: r04_mutants.rst
