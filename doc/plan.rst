@@ -347,3 +347,20 @@ the only places where those layers are free across the block.
 Signals use M1 to M7. The power grid uses the M1 and M2 rails and an M8 and M9 mesh, with via
 stacks down to the rails and to the SRAMs' M4 supply pins. The static IR drop is at most 3% on
 each rail, with 4 mW for each bank and 2 mW for each smaller macro.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit cce795a. From there on an RTL change needs a reason from a report,
+a review or a failing test. The outline is fixed from the first synthesis at 46% starting
+utilization and an aspect of 1.5:
+
+=============  =====================  =============
+Outline        Size                   Area
+=============  =====================  =============
+die            374.382 x 251.100 um   94,007 um2
+core           370.062 x 246.780 um   91,324 um2
+=============  =====================  =============
+
+The core is inset 2.16 um on every side. The cells after scan replacement and taps take
+16,672 um2 and the 22 macros 25,321 um2, which fill 46.0% of the core.
