@@ -8,11 +8,11 @@ subset of the cell library. The design is described in [the specification](doc/p
 [the interface](doc/interface.rst), [the integration notes](doc/integration.rst) and
 [the design review](doc/design_review.rst).
 
-![Placed layout](doc/placed.png)
+![Routed layout](doc/layout.png)
 
-The picture is drawn by `make image` from the placed database of run r02: the bank pairs west,
-the pass-through corridor with its two stage regions, the table and ring macros in the east
-column, and the logic along the central band.
+The picture is drawn by `make routed_image` from the routed database of run r05: the bank pairs
+west, the pass-through corridor with its two stage regions and its buses running north, the
+table and ring macros in the east column, and the logic along the central band.
 
 The design is **not signed off**. It is placed on its floorplan; the clock trees, routing and
 GDS are not yet part of the flow that CI runs.
