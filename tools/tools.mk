@@ -63,6 +63,8 @@ $(SIM_CELLS_DIR)/models.f:
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(SIM_CELLS_DIR)/$$(basename $$model .v)_$$flavour.v; \
 	  done; \
 	done
+	python3 scripts/clock_gate_models.py --out $(SIM_CELLS_DIR)/clock_gates.v --skip ICGx1_ASAP7_75t_R \
+	  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_[LR]VT_SS_nldm_*.lib)
 	ls $(SIM_CELLS_DIR)/*.v > $@
 
 # scan shift at 10 ns through every chain of the placed netlist
