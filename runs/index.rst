@@ -4,7 +4,7 @@ Runs
 Each row is a run of the flow that decided something. The commit is the one whose files the run
 was made from. Slacks are at the slow corner (SS, 0.63 V, 100 C) in func mode, from the
 place-and-route tool's own timing with estimated wires and ideal clocks unless the record says
-otherwise. Cells count the placed standard cells without taps and fill.
+otherwise. Hold is at the fast corner once the clock trees are built. Cells count the placed standard cells without taps and fill.
 
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 Run     Commit   Stage        WNS (ps)  TNS (ns)    Hold (ps)  Overflow  DRC    Area (um2)  Record
@@ -13,9 +13,11 @@ r01     40654ee  synthesis    -132      -66.5       n/a        n/a       n/a    
 r02     74d3993  placement    +24.2     0.0         +33.2      n/a       n/a    42,960      `First placement`_
 r03     a7c4da0  placement    +23.7     0.0         +27.0      n/a       n/a    43,030      `Clean build of the test target`_
 r04     a7c4da0  mutants      n/a       n/a         n/a        n/a       n/a    n/a         `Mutants`_
+r05     cac4301  GDS          +17.5     0.0         +4.5       none      0      44,544      `First full pass to GDS`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
 .. _First placement: r02_first_placement.rst
 .. _Clean build of the test target: r03_test_target.rst
 .. _Mutants: r04_mutants.rst
+.. _First full pass to GDS: r05_first_full_pass.rst
