@@ -13,7 +13,7 @@ r01     40654ee  synthesis    -132      -66.5       n/a        n/a       n/a    
 r02     74d3993  placement    +24.2     0.0         +33.2      n/a       n/a    42,960      `First placement`_
 r03     a7c4da0  placement    +23.7     0.0         +27.0      n/a       n/a    43,030      `Clean build of the test target`_
 r04     a7c4da0  mutants      n/a       n/a         n/a        n/a       n/a    n/a         `Mutants`_
-r05     cac4301  GDS          +17.5     0.0         +4.5       none      0      44,544      `First full pass to GDS`_
+r05     cac4301  GDS          +17.5     0.0         +4.5       unknown   0      44,544      `First full pass to GDS`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
