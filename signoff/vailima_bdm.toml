@@ -41,3 +41,9 @@ reason = "every AXI burst starts on a 16-byte line, so the four low address bits
 what = "unread_input"
 names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
 reason = "the registers are 32-bit words, so the two low bits of a configuration address are ignored, as AXI4-Lite allows"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ctl_n", "rst_flash_n"]
+modes = ["func"]
+reason = "each reset is an asynchronous input of the SoC, sampled by its domain's two-stage synchronizer"
