@@ -28,3 +28,34 @@ are taken off the tree while it is built and hung back on buffers near their pin
 leaves the SRAMs up to about 40 ps early against their registers.
 
 The fast-corner hold slack of 4.5 ps is thin, because the repair aimed at a 10 ps margin.
+
+A whole sign-off run of this layout was started with ``make signoff`` (four cores) and stopped
+with the session after 72 minutes. The project's own scripts passed on the routed netlist
+first: the scan shift through all 84 chains, the four-state run, the cell list (SLVT 4.0%) and
+the floorplan check. The command's checks that finished:
+
+::
+
+    PASS  size         2 of 2 items passed
+    FAIL  structure    4 of 6 items passed
+            fail constant_output: 8 constant outputs not listed ... axi_araddr[0] ...
+            fail unread_input: 4 unread inputs not listed ... cfg_araddr[0] ...
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  crossings    1 of 2 items passed
+            fail unlisted/func: 3 crossings with no [[crossing]] entry: rst_core_n ...
+    FAIL  drc          3 of 5 items passed
+            fail rule/M5.W.3: 206 of 'M5 horizontal width may not be an even integer multiple ...'
+            fail rule/M7.W.2: 5524 of 'Max. horizontal width of M7 : 640nm' ...
+    PASS  mutants      2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+
+Its timing reports at the slow corner were complete: func setup +28.0 ps and hold +23.1 ps,
+shift hold +23.1 ps, and the worst slew 46 ps inside its limit. The typical and fast corners and
+the layout, power, drop and LVS checks were not judged. The structure and crossing failures are
+answered in the configuration (the low address bits are constant or unread by design, and the
+resets enter their synchronizers), and the two DRC rules are open. The run spent most of its
+time on about 1.55 million small filler cells, so the next pass fills with larger cells first.

@@ -14,8 +14,9 @@ The picture is drawn by `make routed_image` from the routed database of run r05:
 west, the pass-through corridor with its two stage regions and its buses running north, the
 table and ring macros in the east column, and the logic along the central band.
 
-The design is **not signed off**. It is placed on its floorplan; the clock trees, routing and
-GDS are not yet part of the flow that CI runs.
+The design is **not signed off**. It is routed and streamed to GDS, and a whole sign-off run was
+made on it but stopped before its layout and timing checks at the typical and fast corners
+finished. The RTL and the outline are frozen.
 
 ## Targets
 
@@ -24,8 +25,9 @@ Figures from commit a7c4da0 (run r03) unless a row says otherwise; the runs are 
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner setup | 943 ps, WNS >= 0 | placed: +23.7 ps, TNS 0 (ideal clocks) | run r03 |
-| Hold, slow corner | >= 0 | placed: +27.0 ps (ideal clocks) | run r03 |
+| Core clock, slow corner setup | 943 ps, WNS >= 0 | sign-off, func SS: +28.0 ps (routed, extracted) | run r05 |
+| Hold | >= 0 at SS and FF | sign-off, func SS: +23.1 ps; FF not yet judged (flow: +4.5 ps) | run r05 |
+| Setup at placement | WNS >= -47 ps | +23.7 ps, TNS 0 (ideal clocks) | run r03 |
 | Cells as placed | about 51,000 | 103,882 (2.0 times) | run r03 |
 | Macros | 22 SRAMs | 22 | run r03 |
 | Starting utilization | 46% | 46.0% (47.1% after repair) | run r03 |
@@ -36,6 +38,9 @@ Figures from commit a7c4da0 (run r03) unless a row says otherwise; the runs are 
 | Throughput to back end | >= 0.9 beats per cycle | 0.948 | run r03, testbench workload |
 | Throughput to host | >= 0.9 beats per cycle | 0.948 | run r03, testbench workload |
 | Equivalence, placed netlist to RTL | proved | proved | run r03 |
+| Equivalence and RTL match, routed netlist | pass | pass | run r05 |
+| DRC | no marker beyond a stock block's | 2 rules open (M5.W.3, M7.W.2) | run r05 |
+| Static IR drop | <= 3% per rail | not yet judged | run r05 |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 80% (16 of 20) | run r04, after the testbench was strengthened |
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | commit a7c4da0 |
 | Read latency | <= 6 cycles | 4 at the requester, 5 at the port | specification |
@@ -47,10 +52,18 @@ full size, the self-checking testbench and reference model, the approved cell li
 check, constraints for the func and shift modes, synthesis, and the flow through placement on
 the designed floorplan with scan chains stitched.
 
+Also closed: clock trees, routing with no router violation, fill, GDS, timing views, the
+project's own scan shift, four-state, cell-list and floorplan scripts on the routed netlist, and
+coverage in CI. The RTL is frozen at commit cce795a and the outline is fixed (die 374.382 x
+251.100 um, core 370.062 x 246.780 um); the specification gives both.
+
 Open, and listed in [signoff/pending](signoff/pending):
 
-- the clock trees, routing, GDS, extraction and the whole sign-off run;
+- a whole sign-off run that finishes: timing at the typical and fast corners, clocks,
+  electrical, layout, power, IR drop and LVS were not yet judged;
+- two DRC rules on M5 and M7;
 - the cell count, which is twice the planned size;
+- stage rebuilds keyed on content rather than dates;
 - three surviving mutants over all modules and four in control logic, within the bars but
   described in run r04, one of them a known weakness of the testbench.
 
