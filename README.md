@@ -70,10 +70,13 @@ Open, and listed in [signoff/pending](signoff/pending):
 ## Building and testing
 
 The test command is `make test`, which CI runs through `.ci/run`. It lints the RTL, runs the
-sign-off command's lock, design and testbench checks, checks the cell list against a bad netlist,
-synthesizes, places, and holds the placed design to the floorplan and scan targets. `make model`
-runs the two protocol models (outside CI). `make signoff` rebuilds the layout and runs the whole
-sign-off.
+sign-off command's lock, design, testbench, coverage and mutant checks, checks the cell list
+against a bad netlist, runs the four-state check, synthesizes and places the design, holds the
+global placement to its constraints, macros and supplies (each check also shown failing on a
+bad case), proves the global-placement netlist equal to the RTL, holds the placed design to the
+floorplan and scan targets, and runs the sign-off command's early checks on it. `make model`
+runs the two protocol models (outside CI). `make signoff` rebuilds the level from RTL to GDS,
+runs the project's own scripts on the routed netlist and then the whole sign-off.
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD, Verilator,
 Yosys, KLayout, Python 3 and the Debian package `rumur`, plus the synthesis, place-and-route,
