@@ -64,6 +64,6 @@ Budgets are counted from the mean clock arrival at the block's port registers, w
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh, which the SoC grid joins from
-above. Signals use M1 to M7. The static IR drop inside the block is at most 3% on each rail,
+The block's supplies are ``VDD`` and ``VSS`` on M9 straps, with M8 straps across them over the
+SRAMs; the SoC joins the M9 straps, which are the block's supply pins, from above. Signals use M1 to M7. The static IR drop inside the block is at most 3% on each rail,
 measured from the block's top straps. The SoC grid's own drop adds to it.

@@ -344,9 +344,16 @@ bank field 201.8 um wide. Each channel's macro row halo is at most 1 um a side, 
 at least 15 um wide and get taps. The macros block M1 to M4, so the spine and the corridor are
 the only places where those layers are free across the block.
 
-Signals use M1 to M7. The power grid uses the M1 and M2 rails and an M8 and M9 mesh, with via
-stacks down to the rails and to the SRAMs' M4 supply pins. The static IR drop is at most 3% on
-each rail, with 4 mW for each bank and 2 mW for each smaller macro.
+Signals use M1 to M7. The power grid has the M1 and M2 rails under the rows, M9 straps 1.2 um
+wide at a 12 um pitch over the whole core, and M8 straps 1.6 um wide at a 10 um pitch over the
+SRAMs, which join the M9 straps into a mesh there. Via stacks run from the M9 straps down to the
+rails and to the SRAMs' M4 supply pins. Each stack is four cuts wide, so that its landing pads
+on M5 (366 nm) and M7 (396 nm) stay within those layers' maximum widths and off the widths that
+the kit's rules bar. The M8 straps stop at the rows: a horizontal M8 strap there would cover the
+other net's horizontal rails along their whole length, and no stack could reach them. This
+departs from an M8 and M9 mesh over the whole core; the rows are fed by the M9 straps alone.
+The static IR drop is at most 3% on each rail, with 4 mW for each bank and 2 mW for each smaller
+macro.
 
 RTL freeze and outline
 ----------------------

@@ -14,8 +14,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.2 -pitch 12.0 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
-# the deck wants wider cut spacing than the default via arrays on V6 and V8, so one pitch serves the stack
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+# the deck wants wider cut spacing than the default via arrays on V6 and V8, so one pitch serves the stack;
+# four cuts a row keep each landing pad on M5 (366 nm) and M7 (396 nm) within those layers' maximum
+# widths (480 and 640 nm) and off the even multiples of their minimum widths, which a pad under the
+# whole 1.2 um strap broke
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 
 # over the SRAMs: M8 straps across M9, and stacks from M9 to the M4 supply pins
 # a horizontal M8 strap over the rows would shadow the rails beneath it, whose stacks could then not
@@ -23,7 +26,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo 1.0
 add_pdn_stripe -grid sram -layer M8 -width 1.6 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
 
 pdngen
 check_power_grid -net VDD
