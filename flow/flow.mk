@@ -19,6 +19,21 @@ export DESIGN PLATFORM_DIR THREADS CELLS_DIR RESULTS_DIR REPORTS_DIR NETLIST SDC
 
 FLOW_SETUP = flow/setup.tcl $(CELLS_DIR)/dont_use.txt $(FUNC_SDC_FILES)
 
+# a stage is redone when the content of an input changes, not its date: each stage depends on a
+# stamp with the checksums of its inputs, rewritten only when one differs; a new stamp takes the
+# date of its newest input, so a first run decides by dates
+STAMP_DIR = $(BUILD_DIR)/stamps
+.PHONY: FORCE
+FORCE:
+
+define stage_stamp
+$(STAMP_DIR)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) > $$@.new
+	@if [ ! -e $$@ ]; then mv $$@.new $$@; touch -r "$$$$(ls -t $(2) | head -1)" $$@; \
+	  elif cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
 # approved cell list
 .PHONY: cells synth floorplan pdn global_place place image check-cells check-cells-placed \
   check-cells-negative check-floorplan early
@@ -46,7 +61,8 @@ check-cells-negative: $(CELLS_DIR)/approved.txt
 
 # synthesis
 synth: $(SYNTH_DIR)/$(DESIGN).v
-$(SYNTH_DIR)/$(DESIGN).v: $(RTL_FILES) $(FUNC_SDC_FILES) $(CELLS_DIR)/dont_use.txt $(SYNTH_SCRIPT)
+$(eval $(call stage_stamp,synth,$(RTL_FILES) $(FUNC_SDC_FILES) $(CELLS_DIR)/dont_use.txt $(SYNTH_SCRIPT)))
+$(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth.sha
 	$(run_synthesis)
 
 # place and route, one database a stage
@@ -56,19 +72,23 @@ define run_stage
 endef
 
 floorplan: $(RESULTS_DIR)/1_floorplan.odb
-$(RESULTS_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_SETUP)
+$(eval $(call stage_stamp,1_floorplan,$(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_SETUP)))
+$(RESULTS_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.sha
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
 
 pdn: $(RESULTS_DIR)/2_pdn.odb
-$(RESULTS_DIR)/2_pdn.odb: $(RESULTS_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_SETUP)
+$(eval $(call stage_stamp,2_pdn,$(RESULTS_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_SETUP)))
+$(RESULTS_DIR)/2_pdn.odb: $(STAMP_DIR)/2_pdn.sha
 	$(call run_stage,flow/pdn.tcl,2_pdn)
 
 global_place: $(RESULTS_DIR)/3_global_place.odb
-$(RESULTS_DIR)/3_global_place.odb: $(RESULTS_DIR)/2_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_SETUP)
+$(eval $(call stage_stamp,3_global_place,$(RESULTS_DIR)/2_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_SETUP)))
+$(RESULTS_DIR)/3_global_place.odb: $(STAMP_DIR)/3_global_place.sha
 	$(call run_stage,flow/global_place.tcl,3_global_place)
 
 place: $(PLACED_DEF)
-$(PLACED_DEF) $(RESULTS_DIR)/4_place.odb: $(RESULTS_DIR)/3_global_place.odb flow/place.tcl $(FLOW_SETUP)
+$(eval $(call stage_stamp,4_place,$(RESULTS_DIR)/3_global_place.odb flow/place.tcl $(FLOW_SETUP)))
+$(PLACED_DEF) $(RESULTS_DIR)/4_place.odb: $(STAMP_DIR)/4_place.sha
 	$(call run_stage,flow/place.tcl,4_place)
 
 # layout picture, drawn by OpenROAD's GUI without a display
@@ -140,25 +160,30 @@ export ABSTRACT_DIR
 .PHONY: cts global_route detail_route finish gds routed_image abstract
 
 cts: $(RESULTS_DIR)/5_cts.odb
-$(RESULTS_DIR)/5_cts.odb: $(RESULTS_DIR)/4_place.odb flow/cts.tcl $(CORNER_SETUP)
+$(eval $(call stage_stamp,5_cts,$(RESULTS_DIR)/4_place.odb flow/cts.tcl $(CORNER_SETUP)))
+$(RESULTS_DIR)/5_cts.odb: $(STAMP_DIR)/5_cts.sha
 	$(call run_stage,flow/cts.tcl,5_cts)
 
 global_route: $(RESULTS_DIR)/6_global_route.odb
-$(RESULTS_DIR)/6_global_route.odb: $(RESULTS_DIR)/5_cts.odb flow/global_route.tcl $(CORNER_SETUP)
+$(eval $(call stage_stamp,6_global_route,$(RESULTS_DIR)/5_cts.odb flow/global_route.tcl $(CORNER_SETUP)))
+$(RESULTS_DIR)/6_global_route.odb: $(STAMP_DIR)/6_global_route.sha
 	$(call run_stage,flow/global_route.tcl,6_global_route)
 
 detail_route: $(RESULTS_DIR)/7_route.odb
-$(RESULTS_DIR)/7_route.odb: $(RESULTS_DIR)/6_global_route.odb flow/detail_route.tcl $(CORNER_SETUP)
+$(eval $(call stage_stamp,7_route,$(RESULTS_DIR)/6_global_route.odb flow/detail_route.tcl $(CORNER_SETUP)))
+$(RESULTS_DIR)/7_route.odb: $(STAMP_DIR)/7_route.sha
 	$(call run_stage,flow/detail_route.tcl,7_route)
 
 finish: $(FINAL_DEF)
+$(eval $(call stage_stamp,8_finish,$(RESULTS_DIR)/7_route.odb flow/finish.tcl $(CORNER_SETUP)))
 $(FINAL_DEF) $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN)_final.v $(RESULTS_DIR)/$(DESIGN).spef &: \
-  $(RESULTS_DIR)/7_route.odb flow/finish.tcl $(CORNER_SETUP)
+  $(STAMP_DIR)/8_finish.sha
 	$(call run_stage,flow/finish.tcl,8_finish)
 
 # GDS: the cells' layouts merged under the routed DEF; the SRAMs have no layout in the kit
 gds: $(FINAL_GDS)
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+$(eval $(call stage_stamp,9_gds,$(FINAL_DEF) flow/gds.py))
+$(FINAL_GDS): $(STAMP_DIR)/9_gds.sha
 	klayout -zz -r flow/gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(FINAL_DEF) -rd out=$@ \
 	  -rd srams="$(SRAM_CELLS)" > $(LOG_DIR)/9_gds.log 2>&1 || (tail -20 $(LOG_DIR)/9_gds.log; exit 1)
 
@@ -170,7 +195,8 @@ $(BUILD_DIR)/$(DESIGN)_routed.png: $(FINAL_DEF) flow/image.tcl
 # timing views, one session a corner, since a view written with several corners loaded mixes them;
 # the LEF view comes with the typical one
 abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(DESIGN)_$(corner).lib) $(ABSTRACT_DIR)/$(DESIGN).lef
-$(ABSTRACT_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN).spef flow/abstract.tcl $(CORNER_SETUP)
+$(eval $(call stage_stamp,abstract,$(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN).spef flow/abstract.tcl $(CORNER_SETUP)))
+$(ABSTRACT_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/abstract.sha
 	mkdir -p $(LOG_DIR)
 	PNR_CORNERS=$* $(PNR_RUN) flow/abstract.tcl > $(LOG_DIR)/abstract_$*.log 2>&1 \
 	  || (tail -40 $(LOG_DIR)/abstract_$*.log; exit 1)
