@@ -26,10 +26,10 @@ bench:
 
 # the checks of every landing
 test: lint bench check-cells-negative reset-x reset-x-negative check-flow check-flow-negative equivalence \
-  check-placed early
+  check-placed check-floorplan-negative early
 
-# a whole run of this size holds several timing sessions at once, so it gets fewer cores
-SIGNOFF_LAYOUT_CORES ?= 4
+# the whole run's DRC windows and simulations share these cores; its peak memory was about 16 GB
+SIGNOFF_LAYOUT_CORES ?= 10
 FINAL_NETLIST = $(RESULTS_DIR)/$(DESIGN)_final.v
 
 # the whole level from RTL to GDS, the project's own scripts on the routed netlist, then the
@@ -37,10 +37,11 @@ FINAL_NETLIST = $(RESULTS_DIR)/$(DESIGN)_final.v
 signoff: gds abstract routed_image
 	status=0; \
 	$(MAKE) scan-shift reset-x-netlist SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) scan-shift-negative || status=1; \
+	$(MAKE) scan-shift-negative reset-x-negative check-cells-negative || status=1; \
 	python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt $(addprefix --macro ,$(SRAM_CELLS)) \
 	  --slvt-max-pct 32 $(FINAL_DEF) || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --flow flow --package rtl/vailima_pkg.sv || status=1; \
+	$(MAKE) check-floorplan-negative || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_LAYOUT_CORES) || status=1; \
 	exit $$status
 

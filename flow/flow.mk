@@ -101,6 +101,20 @@ $(REPORTS_DIR)/placed.png: $(PLACED_DEF) flow/image.tcl
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow --package rtl/vailima_pkg.sv
 
+# the check must reject a placed design with a low utilization, a flipped bank and a cut chain
+CHECK_FLOORPLAN_DIR = $(BUILD_DIR)/check_floorplan
+.PHONY: check-floorplan-negative
+check-floorplan-negative: $(RESULTS_DIR)/4_place.odb
+	mkdir -p $(CHECK_FLOORPLAN_DIR)
+	STAGE_DB=$< STAGE_EDIT=tests/cases/floorplan_faults.tcl STAGE_DEF=$(CHECK_FLOORPLAN_DIR)/floorplan_faults.def \
+	  $(PNR_RUN) flow/write_def.tcl > $(CHECK_FLOORPLAN_DIR)/write_def.log 2>&1
+	! python3 scripts/check_floorplan.py --def $(CHECK_FLOORPLAN_DIR)/floorplan_faults.def --flow flow --package rtl/vailima_pkg.sv \
+	  > $(CHECK_FLOORPLAN_DIR)/check.log
+	grep -q "^FAIL utilization .* below the 46%" $(CHECK_FLOORPLAN_DIR)/check.log
+	grep -q "^FAIL bank 3 is FS" $(CHECK_FLOORPLAN_DIR)/check.log
+	grep -q "^FAIL chain 20 has 0 flops" $(CHECK_FLOORPLAN_DIR)/check.log
+	@echo "the floorplan check rejects tests/cases/floorplan_faults.tcl as expected"
+
 # constraints and taps before routing
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)

@@ -1,0 +1,42 @@
+# three faults on a good placed database, each of which the floorplan check must name
+set block [ord::get_db_block]
+
+# every AO and OA cell removed, which takes the utilization below the 46% that sized the core
+set removed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(AO|OA)\d} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "floorplan_faults: $removed AO and OA cells removed"
+
+# bank 3 flipped about the x axis in its place
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {bank\W+3\W} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient MX
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# chain 20 cut at its first flop, behind the port's input buffer
+set net [[$block findBTerm "scan_in\[20\]"] getNet]
+set cut 0
+while {!$cut} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      $iterm disconnect
+      puts "floorplan_faults: [[$iterm getInst] getName] SI cut from chain 20"
+      set cut 1
+    } elseif {$pin eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {!$cut && $next eq ""} {
+    error "floorplan_faults: no scan input behind scan_in\[20\]"
+  }
+  set net $next
+}
