@@ -151,6 +151,11 @@ Credits
    control. After reset each stream-in port holds its spare, so an idle side reads 32 segments
    per bank less one.
 
+Symmetry
+   The two sides follow the same rules through the same pipeline stages. The same requests on
+   either side, with the same banks and the other side idle, give the same port and AXI
+   activity in the same cycles.
+
 Crossbar and pipeline
 ---------------------
 
