@@ -4,7 +4,8 @@ Runs
 Each row is a run of the flow that decided something. The commit is the one whose files the run
 was made from. Slacks are at the slow corner (SS, 0.63 V, 100 C) in func mode, from the
 place-and-route tool's own timing with estimated wires and ideal clocks unless the record says
-otherwise. Hold is at the fast corner once the clock trees are built. Cells count the placed standard cells without taps and fill.
+otherwise; run r06 gives the sign-off command's figures on the extracted layout. Hold is at the
+fast corner once the clock trees are built. Cells count the placed standard cells without taps and fill.
 
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 Run     Commit   Stage        WNS (ps)  TNS (ns)    Hold (ps)  Overflow  DRC    Area (um2)  Record
@@ -14,6 +15,8 @@ r02     74d3993  placement    +24.2     0.0         +33.2      n/a       n/a    
 r03     a7c4da0  placement    +23.7     0.0         +27.0      n/a       n/a    43,030      `Clean build of the test target`_
 r04     a7c4da0  mutants      n/a       n/a         n/a        n/a       n/a    n/a         `Mutants`_
 r05     cac4301  GDS          +17.5     0.0         +4.5       unknown   0      44,544      `First full pass to GDS`_
+r06     1f0189d  sign-off     +25.2     0.0         +5.7       0         0      44,572      `Whole sign-off run`_
+r07     382cc5c  mutants      n/a       n/a         n/a        n/a       n/a    n/a         `Reserve test by mirrored sides`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
@@ -21,3 +24,5 @@ r05     cac4301  GDS          +17.5     0.0         +4.5       unknown   0      
 .. _Clean build of the test target: r03_test_target.rst
 .. _Mutants: r04_mutants.rst
 .. _First full pass to GDS: r05_first_full_pass.rst
+.. _Whole sign-off run: r06_whole_signoff.rst
+.. _Reserve test by mirrored sides: r07_reserve_mirror.rst

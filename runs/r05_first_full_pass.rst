@@ -15,7 +15,10 @@ global route, repaired      +17.8         +26.3        +12.2        +173
 final, extracted            +17.5         +24.3        +4.5         +186
 ==========================  ============  ===========  ===========  ============
 
-Figures are in ps, for ``clk_core``, which is the worst clock in every column. Hold repair at the
+Figures are in ps, for ``clk_core``, which is the worst clock in every column. The stage report
+lists each clock's hold slack ahead of its setup slack, and this table was not checked against
+the path report, so its slow-corner setup and hold columns may be swapped (run r06 reads them
+from the path report). Hold repair at the
 clock tree stage found 6,178 endpoints short and inserted 6,851 hold buffers, most of them on
 scan-input paths, which are repaired with ``scan_en`` free. The detailed router finished with no
 violation, the router's own check found none on the final database, and ``check_antennas`` found
