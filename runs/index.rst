@@ -17,6 +17,7 @@ r04     a7c4da0  mutants      n/a       n/a         n/a        n/a       n/a    
 r05     cac4301  GDS          +17.5     0.0         +4.5       unknown   0      44,544      `First full pass to GDS`_
 r06     1f0189d  sign-off     +25.2     0.0         +5.7       0         0      44,572      `Whole sign-off run`_
 r07     382cc5c  mutants      n/a       n/a         n/a        n/a       n/a    n/a         `Reserve test by mirrored sides`_
+r08     8b356a6  GDS (trial)  +5.7      0.0         +5.7       n/a       0      n/a         `M9 pitch trial`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
@@ -26,3 +27,4 @@ r07     382cc5c  mutants      n/a       n/a         n/a        n/a       n/a    
 .. _First full pass to GDS: r05_first_full_pass.rst
 .. _Whole sign-off run: r06_whole_signoff.rst
 .. _Reserve test by mirrored sides: r07_reserve_mirror.rst
+.. _M9 pitch trial: r08_m9_pitch_trial.rst

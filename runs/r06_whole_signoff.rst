@@ -62,8 +62,8 @@ The drop is 2.48% on VDD and 3.84% on VSS, fed over the 31 M9 strap pins of each
 worst points are the four ring SRAMs in the east column. Each is 16.72 um wide, so with straps
 at a 12 um pitch it lies under two VDD straps (20 stacks) but one VSS strap (9 or 10 stacks).
 The item stays open. Run at the requirements' 2 mW a ring SRAM would draw 40% of what the
-command gave it; the drop would then be about 1.5% by scaling (an estimate, not a run). An M9
-pitch of 8 um gives every SRAM two straps of each net.
+command gave it; the drop would then be about 1.5% by scaling (an estimate, not a run). Run r08 tried
+an M9 pitch of 7.5 um.
 
 The record check failed because ``runs/signoff.csv`` did not exist. It was then written by a
 run with ``--record`` of the size, bench and placement checks; the timing, power and drop

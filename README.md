@@ -81,7 +81,8 @@ Open, and listed in [signoff/pending](signoff/pending):
 
 - the VSS drop at the four ring SRAMs (3.84%): each gets one M9 VSS strap where it gets two VDD
   straps, and the locked macro power is added to the SRAMs' own Liberty power, so they run at
-  2.5 times the stated 2 mW;
+  2.5 times the stated 2 mW; a trial with M9 straps at a 7.5 um pitch (run r08) dropped 2.00%
+  on VDD and 1.46% on VSS and waits for a whole sign-off run;
 - the cell count, which is 2.3 times the planned size after routing; about 12,400 of the
   instances are hold buffers, most of them on scan inputs;
 - two surviving mutants over all modules and four in control logic, within the bars and
