@@ -9,56 +9,26 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# core size from the synthesized cells after scan replacement and taps, plus the macros
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(R|L)$} [$master getName] -> drive flavour]} {
-    set scan [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
-    set cell_area [expr {$cell_area + ([$scan getWidth] - [$master getWidth]) * [$master getHeight] / double($dbu * $dbu)}]
-  }
-}
-
-set utilization 0.46
-set aspect 1.5
-set site_width 0.054
-set row_height 0.27
-set tap_distance 25.0
-set tap_width 0.108
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_width [expr {sqrt($core_area * $aspect)}]
-  set core_height [expr {$core_area / $core_width}]
-  set tap_area [expr {($core_height / $row_height) * (ceil($core_width / $tap_distance) + 2) * $tap_width * $row_height}]
-  set core_area [expr {($cell_area + $tap_area + $macro_area) / $utilization}]
-}
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-
-# 2.16 um holds whole sites, rows and routing tracks
+# outline frozen at the first synthesis (46% starting utilization, aspect 1.5)
+set die_width 374.382
+set die_height 251.100
 set margin 2.16
 set core_x0 $margin
 set core_y0 $margin
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
+set core_x1 [expr {$die_width - $margin}]
+set core_y1 [expr {$die_height - $margin}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set row_height 0.27
+set tap_distance 25.0
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 source flow/scan_swap.tcl
-puts [format "floorplan: cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $tap_area $macro_area $core_width $core_height]
+puts [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
 
 # regions from west to east
 set sram_width 16.72
@@ -173,7 +143,6 @@ proc pin_region {patterns edge from to} {
   set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $from $to]
 }
 
-set die_height [expr {$core_y1 + $margin}]
 pin_region uas_* left [expr {0.58 * $die_height}] [expr {$die_height - $margin}]
 pin_region {cfg_* clk_ctl rst_ctl_n} left [expr {0.46 * $die_height}] [expr {0.58 * $die_height}]
 pin_region {clk_core rst_core_n scan_* test_mode} left [expr {0.40 * $die_height}] [expr {0.46 * $die_height}]

@@ -101,7 +101,7 @@ $(REPORTS_DIR)/placed.png: $(PLACED_DEF) flow/image.tcl
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow --package rtl/vailima_pkg.sv
 
-# the check must reject a placed design with a low utilization, a flipped bank and a cut chain
+# the check must reject a placed design with a low utilization, a flipped bank, a cut chain and a grown die
 CHECK_FLOORPLAN_DIR = $(BUILD_DIR)/check_floorplan
 .PHONY: check-floorplan-negative
 check-floorplan-negative: $(RESULTS_DIR)/4_place.odb
@@ -113,6 +113,7 @@ check-floorplan-negative: $(RESULTS_DIR)/4_place.odb
 	grep -q "^FAIL utilization .* below the 46%" $(CHECK_FLOORPLAN_DIR)/check.log
 	grep -q "^FAIL bank 3 is FS" $(CHECK_FLOORPLAN_DIR)/check.log
 	grep -q "^FAIL chain 20 has 0 flops" $(CHECK_FLOORPLAN_DIR)/check.log
+	grep -q "^FAIL die 374.436 x 251.100 um, the frozen die" $(CHECK_FLOORPLAN_DIR)/check.log
 	@echo "the floorplan check rejects tests/cases/floorplan_faults.tcl as expected"
 
 # constraints and taps before routing

@@ -10,6 +10,8 @@ import sys
 
 CORE_UTILIZATION = 0.46
 ASPECT_RATIO = 1.5
+DIE_UM = (374.382, 251.100)
+CORE_UM = (370.062, 246.780)
 CHANNEL_UM = 17.0
 ROW_HALO_UM = 1.0
 TAP_ROW_UM = 14.0
@@ -156,6 +158,10 @@ def check_floorplan(design, sizes, failures, report):
     core_area = core_width * core_height
     report.append(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, core {core_width:.3f} x {core_height:.3f} um")
 
+    failures.check(abs(die[2] - die[0] - DIE_UM[0]) < 1e-3 and abs(die[3] - die[1] - DIE_UM[1]) < 1e-3,
+                   f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, the frozen die is {DIE_UM[0]} x {DIE_UM[1]} um")
+    failures.check(abs(core_width - CORE_UM[0]) < 1e-3 and abs(core_height - CORE_UM[1]) < 1e-3,
+                   f"core {core_width:.3f} x {core_height:.3f} um, the frozen core is {CORE_UM[0]} x {CORE_UM[1]} um")
     aspect = core_width / core_height
     failures.check(abs(aspect - ASPECT_RATIO) < 0.01 * ASPECT_RATIO,
                    f"core aspect {aspect:.3f}, the target is {ASPECT_RATIO}")
@@ -371,13 +377,12 @@ def check_layers(design, flow_dir, failures, report):
         setup = handle.read()
     with open(os.path.join(flow_dir, "floorplan.tcl")) as handle:
         floorplan = handle.read()
+    for name, value in (("die_width", DIE_UM[0]), ("die_height", DIE_UM[1])):
+        match = re.search(rf"set {name} ([\d.]+)", floorplan)
+        failures.check(match and abs(float(match.group(1)) - value) < 1e-6, f"the floorplan's {name} is not {value} um")
     for text in (setup, floorplan):
         for low, high in re.findall(r"set_routing_layers\s+-signal\s+M(\d)-M(\d)", text):
             failures.check(int(high) <= 7, f"signal routing reaches M{high}")
-    match = re.search(r"set utilization ([\d.]+)", floorplan)
-    failures.check(match and abs(float(match.group(1)) - CORE_UTILIZATION) < 1e-6, "the floorplan is not sized at 46%")
-    match = re.search(r"set aspect ([\d.]+)", floorplan)
-    failures.check(match and abs(float(match.group(1)) - ASPECT_RATIO) < 1e-6, "the floorplan aspect is not 1.5")
     with open(os.path.join(flow_dir, "pdn.tcl")) as handle:
         stripes = set(re.findall(r"add_pdn_stripe.*-layer\s+(M\d)", handle.read()))
     failures.check(stripes <= SUPPLY_WIRE_LAYERS, f"supply straps on {sorted(stripes - SUPPLY_WIRE_LAYERS)}")

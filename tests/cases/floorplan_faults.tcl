@@ -1,4 +1,4 @@
-# three faults on a good placed database, each of which the floorplan check must name
+# four faults on a good placed database, each of which the floorplan check must name
 set block [ord::get_db_block]
 
 # every AO and OA cell removed, which takes the utilization below the 46% that sized the core
@@ -40,3 +40,7 @@ while {!$cut} {
   }
   set net $next
 }
+
+# die grown by one site to the east
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]]
