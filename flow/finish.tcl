@@ -1,11 +1,13 @@
 source flow/corners.tcl
-load_stage 7_route
+load_stage 7_eco
 
-# fill, in each flavour for the implant layers; fillers alone, since decaps placed after routing can
-# break spacing to the wires
+# fill with the widest cells first, decaps before fillers, in each flavour for the implant layers;
+# the decaps keep their first-metal shapes inside the cell, clear of the routed wires
 set fillers {}
-foreach flavour {R L SL} {
-  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach flavour {R L SL} {
+    lappend fillers ${size}_ASAP7_75t_$flavour
+  }
 }
 filler_placement $fillers
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
