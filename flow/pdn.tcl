@@ -8,11 +8,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rails on M1 and M2, M9 straps, via stacks from M9 down to the rails
-# at a 12 um pitch every SRAM (16.7 um wide) lies under a strap of each net
+# an SRAM is 16.72 um wide, so with a strap of each net every 7.5 um it lies under at least two
+# straps of each net, wherever it stands, and gets stacks of both nets in proportion to its current
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.2 -pitch 12.0 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.2 -pitch 7.5 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 # the deck wants wider cut spacing than the default via arrays on V6 and V8, so one pitch serves the stack;
 # four cuts a row keep each landing pad on M5 (366 nm) and M7 (396 nm) within those layers' maximum
