@@ -94,7 +94,7 @@
       "+test=reserve",
       "+test=move",
       "+test=axi_error",
-      "+test=resets",
+      "+test=reset_minimum,reset_alone,reset_crossing,resets +verilator+rand+reset+2",
       "+test=reuse",
       "+test=reorder",
       "+test=contexts"

@@ -27,16 +27,18 @@ No.    Severity  Failing case                                     Fix           
                  was refused for ever                             side when its segments are free
 5      serious   a read error mid-command sent bad data or        stop, drain, free the packets not  ``axi_error``
                  leaked segments                                  handed over, post an error
-6      serious   free lists in an unreset SRAM gave an unknown    never-used counter per bank; the   ``resets``, gate-level
-                 head at the first allocation                     list is read only after 32 uses    runs from random starts
+6      serious   free lists in an unreset SRAM gave an unknown    never-used counter per bank; the   ``resets``,
+                 head at the first allocation                     list is read only after 32 uses    ``reset_minimum``,
+                                                                                                     gate-level runs from
+                                                                                                     random starts
 7      serious   a push and a pop, or two pops within the read    one list operation in flight per   ``reuse``, ``random``, the
                  latency, handed out a segment still in a chain   bank; a pop waits for its read;    table pipeline model
                                                                   a free counts after its write
 8      serious   the kit's SRAM models OR a write into the old    the project's own SRAM models      ``reuse``
                  word, so reused lines read back wrong
-9      serious   a core reset alone left AXI bursts half sent     the core reset is the stream and   ``resets``
-                 and let the configuration slave accept a write   AXI ports' interface reset;
-                 that the register file dropped                   ``cfg_`` ready low during it
+9      serious   a core reset alone left AXI bursts half sent     the core reset is the stream and   ``resets``,
+                 and let the configuration slave accept a write   AXI ports' interface reset;        ``reset_alone``,
+                 that the register file dropped                   ``cfg_`` ready low during it       ``reset_crossing``
 10     serious   the floorplan regions added up to more than      widths re-budgeted to the core     floorplan check in CI
                  the core width
 11     minor     the ring macros have no byte mask, so a 32-bit   128-bit staging register written   ``directed``
@@ -68,8 +70,8 @@ R2     serious   a one-beat packet's record was pushed before     the record is 
 R3     serious   skew between the ``clk_core`` and ``clk_ctl``    the integration notes bound the    constraints, timing
                  ports was unbounded, so the bridge could fail    port skew and the constraints add  sign-off
                  hold                                             it to the inter-clock uncertainty
-R4     serious   a core reset during a configuration access left  the slave's response state is on   ``resets``
-                 the master waiting for a response                the control reset; a cancelled
+R4     serious   a core reset during a configuration access left  the slave's response state is on   ``resets``,
+                 the master waiting for a response                the control reset; a cancelled     ``reset_crossing``
                                                                   access answers SLVERR
 R5     serious   a 17th h2b command's data was dropped as         HEAD counts opened descriptors;    ``contexts``
                  unmatched while all contexts were busy           firmware sends data only after

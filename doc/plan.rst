@@ -277,6 +277,88 @@ core reset cancels is answered with SLVERR, and a response already presented is 
 is accepted. A control-clock reset alone clears only the AXI4-Lite interface and the bridge. A
 flash reset alone clears the pass-through pipes, whose outputs read zero until new data arrive.
 
+Reset tests
+-----------
+
+The testbench checks the resets in four tests that run in this order in one testbench run,
+``+test=reset_minimum,reset_alone,reset_crossing,resets``, because the sign-off command allows
+twelve runs in all. Each test after the first starts from a reset of all three domains. The run starts every register of the block at a random value (the
+simulator's random initialization), so ``reset_minimum``, which must come first, applies the
+first reset to a random state. The testbench holds the block's assertions off until the
+synchronized core reset has asserted, because the synchronizers can report either level before.
+
+Every reset pulse is measured at its pin in cycles of its own clock and compared with the length
+that the test asked for. Before each reset in traffic the testbench checks that both stream
+inputs are sending, packets are due on both stream outputs and AXI reads and writes are
+outstanding. Outcomes are checked against the reset rules above and the interface description
+(Vailima-BDM interface, Outcomes where requests meet). In the table, the first cycle after a reset is the first
+rising edge of its clock at which the synchronized reset is inactive.
+
+====  ==================================  ====================  ========================================  ======
+Item  Case                                Tests                 Checked                                   Status
+====  ==================================  ====================  ========================================  ======
+1     core reset alone in traffic, with   ``reset_alone``,      stream and AXI ports idle and credits     passes
+      a register read in flight           ``resets``            zero during the reset; the read answered
+                                                                as item 10 says; every register at its
+                                                                reset value after it; traffic then
+                                                                completes
+2     control reset alone in traffic,     ``reset_alone``,      the slave idle during the reset; the      passes
+      with a register write in flight     ``resets``            write lands whole or not at all; core
+                                                                registers, completions and traffic
+                                                                unaffected
+3     flash reset alone in traffic        ``reset_alone``,      pass-through outputs zero from the reset  passes
+                                          ``resets``            until new data have passed; register
+                                                                access and traffic unaffected
+4     access in the first cycle after     ``reset_alone``,      beats offered on both stream inputs in    passes
+      the core reset                      ``reset_minimum``     that cycle are taken (dropped and
+                                                                counted, as no context is open); a
+                                                                register read or write waiting at the
+                                                                slave is taken after the reset and sees
+                                                                reset values
+5     access in the first cycle after     ``reset_alone``,      a register read or write presented in     passes
+      the control reset                   ``reset_minimum``     that cycle gets its own answer, never
+                                                                that of an access the reset cut
+6     access in the first cycle after     ``reset_alone``,      the beat on each pass-through input in    passes
+      the flash reset                     ``reset_minimum``     that cycle reaches the outputs two
+                                                                cycles later
+7     all resets together at their        ``reset_minimum``     every register at its reset value, idle   passes
+      minimum lengths, from the random                          credits and free counts, items 4 to 6,
+      start                                                     then traffic on both sides in both
+                                                                directions
+8     each reset alone at its minimum     ``reset_minimum``     core: a value other than the reset value  passes
+      length                                                    in IRQ_ENABLE, PART_MAP (after a bank
+                                                                move), the staging words, CPL_COUNT and
+                                                                ERR_COUNT, all back at reset values;
+                                                                control: a read response presented and
+                                                                not accepted is dropped, core registers
+                                                                keep their values and ``cfg_irq``
+                                                                returns; flash: as item 3
+9     all resets together at their        ``reset_minimum``     as item 7                                 passes
+      minimum lengths, in traffic
+10    core reset falling in each          ``reset_crossing``,   OKAY with the old value if the response   passes
+      ``clk_core`` cycle of a register    ``resets``            was presented before the reset acted;
+      read and of a register write, from                        SLVERR if the address was taken before
+      before the address to after the                           and the response not presented, or if it
+      response, with the response taken                         was taken at the first ``clk_ctl`` edge
+      at once and held                                          of the reset; OKAY with reset values if
+                                                                taken after the reset; no address taken
+                                                                later in the reset; a write not answered
+                                                                OKAY after the reset leaves no trace
+11    control reset falling in each       ``reset_crossing``,   an answered write has landed; a write to  passes
+      ``clk_ctl`` cycle of a register     ``resets``            DESC_W3 advances DESC_INDEX once or not
+      read and of a DESC_W3 write                               at all, and not later; the next access
+                                                                gets its own answer
+12    flash reset falling, and rising,    ``reset_crossing``    the beat is at the outputs two cycles     passes
+      in each ``clk_flash`` cycle around                        after its input exactly when the reset
+      one beat in the pass-through                              acts after that cycle or ends before the
+      stages                                                    first stage takes the beat, and in no
+                                                                other cycle
+====  ==================================  ====================  ========================================  ======
+
+Only the first reset of the run acts on a random state. The later ones act on the state that
+the tests leave. The sign-off command's gate-level simulation repeats every run from three
+random starts and from all ones.
+
 Clocking
 --------
 
