@@ -26,7 +26,7 @@ bench:
 
 # the checks of every landing
 test: lint bench check-cells-negative reset-x reset-x-negative check-flow check-flow-negative equivalence \
-  check-placed check-floorplan-negative early
+  check-placed check-floorplan-negative early views-sdc-negative
 
 # the whole run's DRC windows and simulations share these cores; its peak memory was about 16 GB
 SIGNOFF_LAYOUT_CORES ?= 10
@@ -34,7 +34,7 @@ FINAL_NETLIST = $(RESULTS_DIR)/$(DESIGN)_final.v
 
 # the whole level from RTL to GDS, the project's own scripts on the routed netlist, then the
 # sign-off command; every part runs, and the target fails if any part failed
-signoff: gds abstract routed_image
+signoff: gds views routed_image
 	status=0; \
 	$(MAKE) scan-shift reset-x-netlist SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) scan-shift-negative reset-x-negative check-cells-negative || status=1; \

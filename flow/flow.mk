@@ -168,11 +168,8 @@ check-placed: check-cells-placed check-floorplan
 CORNER_SETUP = flow/corners.tcl $(CELLS_DIR)/dont_use.txt $(FUNC_SDC_FILES)
 FINAL_DEF = $(RESULTS_DIR)/$(DESIGN).def
 FINAL_GDS = $(RESULTS_DIR)/$(DESIGN).gds
-ABSTRACT_DIR = $(BUILD_DIR)/abstract
-ABSTRACT_CORNERS = slow typical fast
-export ABSTRACT_DIR
 
-.PHONY: cts global_route detail_route finish gds routed_image abstract
+.PHONY: cts global_route detail_route finish gds routed_image
 
 cts: $(RESULTS_DIR)/5_cts.odb
 $(eval $(call stage_stamp,5_cts,$(RESULTS_DIR)/4_place.odb flow/cts.tcl $(CORNER_SETUP)))
@@ -207,12 +204,68 @@ $(BUILD_DIR)/$(DESIGN)_routed.png: $(FINAL_DEF) flow/image.tcl
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl \
 	  > $(LOG_DIR)/routed_image.log 2>&1 || (tail -20 $(LOG_DIR)/routed_image.log; exit 1)
 
+# hand-off views, all from the routed database, in one folder
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+VIEWS = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_lvs.v $(VIEWS_DIR)/$(DESIGN).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef $(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(VIEWS_DIR)/approved.txt
+VIEW_CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(REPORTS_DIR)/views_check_$(mode)_$(corner).rpt))
+export VIEWS_DIR
+
+.PHONY: views
+views: $(VIEWS) $(VIEW_CHECKS)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/approved.txt: $(CELLS_DIR)/approved.txt
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# netlists, abstract and parasitics
+$(eval $(call stage_stamp,views,$(RESULTS_DIR)/8_final.odb flow/views.tcl flow/corners.tcl))
+$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_lvs.v $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.spef &: \
+  $(STAMP_DIR)/views.sha
+	$(call run_stage,flow/views.tcl,views)
+
+# the kit has one set of extraction rules, so every corner gets the same parasitics, as in the
+# sign-off command
+$(VIEWS_DIR)/$(DESIGN)_typical.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef: $(VIEWS_DIR)/$(DESIGN)_slow.spef
+	cp $< $@
+
 # timing views, one session a corner, since a view written with several corners loaded mixes them;
-# the LEF view comes with the typical one
-abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(DESIGN)_$(corner).lib) $(ABSTRACT_DIR)/$(DESIGN).lef
-$(eval $(call stage_stamp,abstract,$(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN).spef flow/abstract.tcl $(CORNER_SETUP)))
-$(ABSTRACT_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/abstract.sha
+# each session also compares the view's arcs with the block's own paths
+$(eval $(call stage_stamp,views_timing,flow/views_timing.tcl $(CORNER_SETUP)))
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(REPORTS_DIR)/views_arrival_%.txt $(REPORTS_DIR)/views_timing_%.rpt: \
+  $(VIEWS_DIR)/$(DESIGN)_%.spef $(STAMP_DIR)/views_timing.sha
 	mkdir -p $(LOG_DIR)
-	PNR_CORNERS=$* $(PNR_RUN) flow/abstract.tcl > $(LOG_DIR)/abstract_$*.log 2>&1 \
-	  || (tail -40 $(LOG_DIR)/abstract_$*.log; exit 1)
-$(ABSTRACT_DIR)/$(DESIGN).lef: $(ABSTRACT_DIR)/$(DESIGN)_typical.lib
+	PNR_CORNERS=$* $(PNR_RUN) flow/views_timing.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
+	  || (tail -40 $(LOG_DIR)/views_$*.log; exit 1)
+
+# the SoC's constraints by mode, generated from the block's, and each read alone at every corner
+VIEW_ARRIVALS = $(foreach corner,$(VIEW_CORNERS),$(REPORTS_DIR)/views_arrival_$(corner).txt)
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/common.sdc constraints/scan_chains.tcl flow/views_sdc.tcl \
+  $(VIEWS_DIR)/$(DESIGN).v $(VIEW_ARRIVALS)
+	tclsh flow/views_sdc.tcl $< $(VIEWS_DIR)/$(DESIGN).v $@ $(VIEW_ARRIVALS)
+
+# the generator must refuse a constraint on an inner pin
+.PHONY: views-sdc-negative
+views-sdc-negative: flow/views_sdc.tcl tests/cases/views_inner_pin.sdc tests/cases/unclocked_flop.v
+	mkdir -p $(BUILD_DIR)/views_negative
+	echo "clk 100.0" > $(BUILD_DIR)/views_negative/views_arrival_slow.txt
+	! tclsh flow/views_sdc.tcl tests/cases/views_inner_pin.sdc tests/cases/unclocked_flop.v \
+	  $(BUILD_DIR)/views_negative/inner_pin.sdc $(BUILD_DIR)/views_negative/views_arrival_slow.txt \
+	  > $(BUILD_DIR)/views_negative/inner_pin.log 2>&1
+	grep -q "^set_case_analysis on pin:first/D: the SoC's constraints name ports only" $(BUILD_DIR)/views_negative/inner_pin.log
+	@echo "the SoC constraint generator rejects tests/cases/views_inner_pin.sdc as expected"
+
+define view_check
+$(REPORTS_DIR)/views_check_$(1)_$(2).rpt: $(VIEWS_DIR)/$(DESIGN)_$(1).sdc $(VIEWS_DIR)/$(DESIGN)_$(2).spef \
+  $(STAMP_DIR)/views_timing.sha
+	PNR_CORNERS=$(2) VIEWS_MODE=$(1) $(PNR_RUN) flow/views_timing.tcl > $(LOG_DIR)/views_check_$(1)_$(2).log 2>&1 \
+	  || (tail -40 $(LOG_DIR)/views_check_$(1)_$(2).log; exit 1)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check,$(mode),$(corner)))))

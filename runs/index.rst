@@ -18,6 +18,7 @@ r05     cac4301  GDS          +17.5     0.0         +4.5       unknown   0      
 r06     1f0189d  sign-off     +25.2     0.0         +5.7       0         0      44,572      `Whole sign-off run`_
 r07     382cc5c  mutants      n/a       n/a         n/a        n/a       n/a    n/a         `Reserve test by mirrored sides`_
 r08     8b356a6  GDS (trial)  +5.7      0.0         +5.7       n/a       0      n/a         `M9 pitch trial`_
+r09     1f0189d  views        n/a       n/a         n/a        n/a       n/a    n/a         `Hand-off views`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
@@ -28,3 +29,4 @@ r08     8b356a6  GDS (trial)  +5.7      0.0         +5.7       n/a       0      
 .. _Whole sign-off run: r06_whole_signoff.rst
 .. _Reserve test by mirrored sides: r07_reserve_mirror.rst
 .. _M9 pitch trial: r08_m9_pitch_trial.rst
+.. _Hand-off views: r09_views.rst
