@@ -26,7 +26,9 @@ The three resets are asynchronous active-low inputs and are synchronized inside 
 must be held for its minimum length with its clock running: 8 ``clk_core`` cycles, 4 ``clk_ctl``
 cycles and 4 ``clk_flash`` cycles. ``rst_core_n`` is also the interface reset of the stream ports
 and the AXI4 master, so the USB and PCIe host controllers and the interconnect's slave port on
-that link must be reset with it. ``test_mode`` holds every synchronized reset inactive.
+that link must be reset with it. ``rst_ctl_n`` is likewise the interface reset of the AXI4-Lite
+slave: an access in flight when it is asserted gets no response, so the master on that port must
+be reset with it. ``test_mode`` holds every synchronized reset inactive.
 
 Interfaces
 ----------

@@ -102,9 +102,10 @@ axi_rready      out  1
 No burst crosses a 4 KB boundary. At most 16 write bursts and 16 read bursts are outstanding.
 W beats follow the order of their AW bursts. A burst's W beats can reach the port before its
 AW has been accepted, as AXI allows, so the interconnect must not wait for AWREADY before it
-takes write data. Responses may
-return in any order across IDs, and in order within an ID. Any response other than OKAY is an
-error of the command that issued the burst.
+takes write data. An ID is issued again only after the response to its previous burst (the B
+response, or the R beat with RLAST) has been accepted, so each ID has at most one burst
+outstanding, and responses may return in any order. Any response other than OKAY is an error of
+the command that issued the burst.
 
 Configuration slave
 -------------------
@@ -217,27 +218,150 @@ either wholly old or wholly new.
 Outcomes where requests meet
 ----------------------------
 
+Each place where two requests can meet on one address or resource is listed here with its
+outcome. Cycles are ``clk_core`` cycles.
+
+Buffer banks
+~~~~~~~~~~~~
+
+The requesters are, in this order, the UAS and PCIe stream-in ports, the b2h engine, the UAS and
+PCIe stream-out ports and the h2b engine. Each presents one request at a time, to one bank.
+
 ================================  =================================================================
 Case                              Outcome
 ================================  =================================================================
-two requesters on one bank        the back-end requester first, then round-robin within a class;
-                                  a host request waiting 16 cycles joins the back-end class; a
-                                  read granted after a write sees its data
-a free and an allocation on one   one list operation at a time: the second waits; a freed segment
-bank                              is offered only after its table write
-two allocations on one bank       the second waits for the first pop's head read
-a bank move and an allocation     the request takes the bank out of allocation at once; an
-in one cycle                      allocation granted in that cycle stands, and the move waits for it
-                                  to be freed
-a descriptor write and the        the write wins; the engine reads in the next cycle
-engine's read of the ring
-a register write and a core       the event wins for IRQ_STATUS bits (set wins over clear); the
-event in one cycle                write wins for CTRL and TAIL
-a register access and a core      no address is accepted after the first ``clk_ctl`` edge of the
-reset                             core reset; an accepted
-                                  access whose response is not yet presented answers SLVERR (a
-                                  write may have taken effect before the reset cleared it); a
-                                  presented response is held until accepted
-two open contexts with one side   the context opened first takes the packet
+two requesters on one bank in     One is granted and the others try again in the next cycle. The
+one cycle                         back-end class (b2h, h2b, and a host request that has gone 16
+                                  cycles without a grant) is served ahead of the host class. Each
+                                  bank keeps a round-robin pointer for each class, and the first
+                                  requester of the class after the one last granted there wins,
+                                  in the order above.
+a read and a write of one line    A bank performs one access a cycle, in grant order. A read
+                                  granted after a write returns the written data, and a read
+                                  granted before it returns the old data. The bank's SRAM never
+                                  sees a read and a write in one cycle, so its read-during-write
+                                  behaviour does not arise, and there is no bypass. The SRAM's
+                                  output after a write is undefined and is never captured.
+================================  =================================================================
+
+Segments and the segment table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer manager allocates for the two stream-in ports and the b2h engine, and takes frees from
+all six requesters. Banks 0 to 7 use one table macro and banks 8 to 15 the other.
+
+================================  =================================================================
+Case                              Outcome
+================================  =================================================================
+allocation requests from          One segment is granted a cycle, by round-robin over the three
+several clients in one cycle      clients. The b2h engine is granted only while its side keeps
+                                  more than 32 free segments, counting the stream-in port's spare.
+two allocations from one bank     A bank is never granted in two consecutive cycles. Once its 32
+                                  never-used segments have been handed out, a grant pops its free
+                                  list, and the bank is not offered again until the head read has
+                                  returned, so two pops of one bank are at least four cycles
+                                  apart.
+a free and an allocation on one   A freed segment waits in its client's holding register and
+bank in one cycle                 becomes free only when its table write is done, so it is never
+                                  the segment granted in that cycle. Once a bank's never-used
+                                  segments are gone, it is not offered for allocation while a push
+                                  to it is selected or a push or pop of it is in flight, and a
+                                  push waits while a pop of its bank is in flight, so the list
+                                  operations of one bank follow each other. While the never-used
+                                  segments last, a grant and the end of a push can fall in one
+                                  cycle, and BANK_FREE then does not change.
+frees from several clients in     Each client has its own holding register, and its free waits
+one cycle                         while it is full. Each table macro takes one push a cycle, by
+                                  round-robin over the six clients.
+a table entry read while it is    Each table macro takes one access a cycle: a pop's head read
+written                           first, then a push, then the clients' reads and writes by
+                                  round-robin. Accesses to one entry take effect in that order. A
+                                  read accepted after a write returns the new entry and one
+                                  accepted before it the old entry. There is no bypass, and the
+                                  macro's undefined output after a write is never used. A free
+                                  waits while a read of the same segment's entry is held, because
+                                  its push rewrites the entry's next field.
+================================  =================================================================
+
+Bank moves
+~~~~~~~~~~
+
+================================  =================================================================
+Case                              Outcome
+================================  =================================================================
+a move request and an             The request takes the bank out of allocation at once. An
+allocation in one cycle           allocation granted in that cycle stands, and the move waits for
+                                  that segment to be freed.
+a move while the bank's           LEAVING is set and the bank's free segments leave the side's
+segments are in use               credit, while PART_MAP keeps the old side. Segments in use are
+                                  read, written and freed as usual, by the old side's host ports
+                                  too. Frees into the bank count in BANK_FREE but not in the
+                                  credit. A stream-in port whose spare lies in the bank returns it
+                                  and takes another, unless a beat is already writing into it.
+                                  The move completes when BANK_FREE reads 32 and no list
+                                  operation is in flight. PART_MAP then changes, LEAVING clears,
+                                  the new side's credit rises by 32 and IRQ_STATUS bit 3 is set.
+                                  While a segment of the bank stays in use, the move stays
+                                  pending.
+a move request while another      The request is refused and MOVE reads state 3, and the pending
+move is pending                   move goes on, after which MOVE reads 2. A refusal judged in the
+                                  cycle in which the pending move completes leaves MOVE at 3,
+                                  and only IRQ_STATUS bit 3 and PART_MAP show the completion.
+================================  =================================================================
+
+Descriptor rings and engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  =================================================================
+Case                              Outcome
+================================  =================================================================
+a descriptor write and the        The write wins and the fetch waits a cycle. An entry is written
+engine's fetch in one cycle       whole, so the engine reads it wholly old or wholly new. The
+                                  ring macros' undefined output after a write is never captured.
+a descriptor written at HEAD      The engine keeps its fetched copy and takes it, not the new
+after the engine fetched it       entry. Firmware must not write an entry between HEAD and TAIL.
+TAIL written while the engine     The engine fetches while HEAD differs from TAIL, from the cycle
+runs                              after the write. TAIL is not checked, so it must only move
+                                  forward and stay within 128 entries of HEAD. If TAIL is moved
+                                  back while the engine holds the entry at HEAD, the engine still
+                                  takes that entry, HEAD passes TAIL, and stale entries are taken
+                                  until HEAD comes round to TAIL.
+CTRL enable cleared while the     No descriptor is taken from the next cycle on. A fetched entry
+engine runs                       not yet taken is dropped and read again once enable is set, so
+                                  HEAD stops at once. Commands already taken run to their
+                                  completions, and open h2b contexts still take packets.
+DESC_W0 to DESC_W3 or DESC_INDEX  Only the staging register and the index change. The ring changes
+written while the engine runs     only at a DESC_W3 write.
+a CPL read and a completion       The read returns and removes the oldest completion, and the new
+posted in one cycle               one is queued behind it. With 16 completions queued, the engine
+                                  waits to post.
+inbound records of both sides in  The h2b engine takes the UAS record first.
+one cycle
+two open contexts with one side   The context opened first takes the packet.
 and tag
+================================  =================================================================
+
+Registers and resets
+~~~~~~~~~~~~~~~~~~~~
+
+================================  =================================================================
+Case                              Outcome
+================================  =================================================================
+a register write and a core       Only IRQ_STATUS and ERR_COUNT are changed by both. For
+event in one cycle                IRQ_STATUS the event wins (set wins over clear). ERR_COUNT
+                                  cleared in the cycle of a drop reads 1.
+a write and the next access       Every effect of a write is in place before the next access
+                                  reaches the registers, a move request's MOVE state and LEAVING
+                                  bit included. ``cfg_irq`` follows a write to IRQ_STATUS or
+                                  IRQ_ENABLE no later than the edge at which ``cfg_bvalid`` rises.
+a register access and a core      No address is accepted after the first ``clk_ctl`` edge of the
+reset                             core reset. An accepted access whose response is not yet
+                                  presented answers SLVERR, and a write among them may have taken
+                                  effect before the reset cleared it. A presented response is held
+                                  until accepted. ``cfg_awready`` and ``cfg_arready`` rise at the
+                                  first ``clk_ctl`` edge after the core reset has ended.
+a register access and a control   The slave and the bridge are cleared, and an access not yet
+reset                             answered gets no response. A write that had reached the register
+                                  file takes effect there. The AXI4-Lite master must therefore be
+                                  reset with ``rst_ctl_n``.
 ================================  =================================================================

@@ -402,6 +402,42 @@ clock-to-output is derated by 10% to 240 ps and their 50 ps setup and hold to 55
 that set the clock are the arbitration round trip in cycle A, the select fan-out to the bank
 muxes in cycle B, and the return bus in cycle D, each up to about 300 um of wire.
 
+Port budgets
+   A port's budget is the part of the cycle taken by the logic outside the block, counted from
+   the mean clock arrival at the block's port registers, with a ``BUFx4_ASAP7_75t_R`` driver and
+   a 10 fF load. The block keeps the period less the budget and the setup uncertainty for its
+   port register and the gates and wire between it and the pin. The outside share grows with the distance
+   to the attached logic. The adjacent USB controller takes 40% of the period, the PCIe adapter
+   farther away 50%, the interconnect on the east edge 45%, the AXI4-Lite master 55% of the
+   half-rate clock, and the logic at each end of the pass-through buses 40%.
+
+   ===========================  =============  ======  =======  ===========  =====
+   Ports                        Clock          Period  Outside  Uncertainty  Block
+   ===========================  =============  ======  =======  ===========  =====
+   ``uas_``                     ``clk_core``   943     380      28           535
+   ``pcie_``                    ``clk_core``   943     470      28           445
+   ``axi_``                     ``clk_core``   943     425      28           490
+   ``cfg_``                     ``clk_ctl``    1,886   1,040    28           818
+   ``pass0_``, ``pass1_``       ``clk_flash``  1,250   500      38           712
+   ``scan_en``, ``test_mode``   ``clk_core``   943     470      28           445
+   ``scan_in``, ``scan_out``    chain's clock  943     470      28           445
+   every port (shift)           all, 10 ns     10,000  3,000    38           6,962
+   ===========================  =============  ======  =======  ===========  =====
+
+   Times are in ps. A scan port on a ``clk_ctl`` or ``clk_flash`` chain has that clock's period
+   and keeps more. Every port has a minimum delay of 0 ps, so its hold is met inside the block.
+   The PCIe ports leave the block the least, and the worst setup path of run r06 enters at
+   ``pcie_in_tvalid`` and ends in the PCIe receive FIFO with 25.2 ps of slack at SS.
+
+Hold margin
+   Hold is checked with 8 ps of uncertainty (48 ps between ``clk_core`` and ``clk_ctl``) and the
+   5% derates. The flow repairs hold at the slow and fast corners with a further 10 ps of
+   margin, after the clock trees and again on the global routes, because detailed routing and
+   extraction move the figures. In run r06 the fast-corner hold slack fell from +11.3 ps after
+   the global-route repair to +6.0 ps on the extracted layout, and sign-off measured +5.7 ps at
+   FF. About 5 ps of the margin went to routing and extraction and about 6 ps remained. A
+   larger margin would add to the 12,426 hold buffers, 8,831 of which end at scan inputs.
+
 Floorplan
 ---------
 
@@ -409,38 +445,64 @@ The die is a rectangle 1.5 times as wide as it is tall. Its core is sized so tha
 macros fill 46% of it after scan replacement and taps, before any buffering, because the
 crossbar is wire-bound. From west to east the core holds these regions:
 
-=====================  ============================================================
-Region                 Contents
-=====================  ============================================================
-host                   stream ports (UAS north, PCIe south), AXI4-Lite slave, bridge,
-                       register file
-bank field             north row of banks 0 to 7 flush with the top edge, south row of
-                       banks 8 to 15 flush with the bottom edge, and a central band with
-                       the spine and the sixteen arbiters
-pass-through corridor  no macros; the four pass-through buses run north, with stage 1 at
-                       one third and stage 2 at two thirds of the height
-macro column           segment table macros in the north-east, ring macros in the
-                       south-east, mirrored so that their pins face east
-east                   buffer manager, ring engines, AXI master, AXI pins
-=====================  ============================================================
+=====================  ========  ==========================================================
+Region                 Width     Contents
+=====================  ========  ==========================================================
+host                   54.5 um   stream ports (UAS north, PCIe south), AXI4-Lite slave,
+                                 bridge, register file
+bank field             201.8 um  north row of banks 0 to 7 flush with the top edge, south
+                                 row of banks 8 to 15 flush with the bottom edge, and a
+                                 central band with the spine and the sixteen arbiters
+pass-through corridor  50.8 um   no macros; the four pass-through buses run north, with
+                                 stage 1 at one third and stage 2 at two thirds of the height
+macro column           16.7 um   segment table macros in the north-east, ring macros in the
+                                 south-east, mirrored so that their pins face east
+east                   43.9 um   buffer manager, ring engines, AXI master, AXI pins
+=====================  ========  ==========================================================
+
+The bank field and the macro column are fixed by the macros. The 151.6 um that they leave of
+the 370.062 um core are shared by the host, the corridor and the east region in the proportions
+of their first budget, 41, 40 and 33 um. The bank rows are 84 um tall, so the central band between them is 78.8 um high.
 
 Each bank row is four pairs. A pair is a mirrored bank (pins east), a 17 um channel, and an
 unmirrored bank (pins west), so both banks' pins face the channel, which holds that pair's
 muxes, hold buffers and read registers. A bank is 16.72 um wide, so a pair is 50.44 um and the
-bank field 201.8 um wide. Each channel's macro row halo is at most 1 um a side, so its rows are
-at least 15 um wide and get taps. The macros block M1 to M4, so the spine and the corridor are
-the only places where those layers are free across the block.
+bank field 201.8 um wide. The channel width is set by the taps: rows narrower than 14 um beside
+a macro get none, and with a row halo of at most 1 um a side a 17 um channel keeps 15 um rows.
+The cells do not set it, since in run r06 those placed in the eight channels fill 12% to 29% of
+their rows. Macro origins lie on whole sites and on the M4 and M5 tracks, a 0.432 um grid (the
+least common multiple of 54, 36 and 48 nm), so as placed each channel is 17.408 um and the bank
+field 203.8 um. The corridor starts where the placed field ends, so it is 50.8 um wide. The macros block M1
+to M4, so the spine and the corridor are the only places where those layers are free across the
+block.
+
+Each half of the corridor, 25.4 um wide, carries one 272-bit bus. Its pins at each edge (272,
+and the flash clock and reset on the south edge of pipe 0) take 29% of the 926 pin positions
+that M5 and M7 offer there at one track apart, and its 272 wires take 17% of the 1,631 vertical
+tracks of M3, M5 and M7. Each stage region is a 14 um band across its half, and in run r06 the
+cells placed in the four bands fill 27% to 33% of them.
 
 Signals use M1 to M7. The power grid has the M1 and M2 rails under the rows, M9 straps 1.2 um
-wide at a 12 um pitch over the whole core, and M8 straps 1.6 um wide at a 10 um pitch over the
-SRAMs, which join the M9 straps into a mesh there. Via stacks run from the M9 straps down to the
-rails and to the SRAMs' M4 supply pins. Each stack is four cuts wide, so that its landing pads
-on M5 (366 nm) and M7 (396 nm) stay within those layers' maximum widths and off the widths that
-the kit's rules bar. The M8 straps stop at the rows: a horizontal M8 strap there would cover the
-other net's horizontal rails along their whole length, and no stack could reach them. This
-departs from an M8 and M9 mesh over the whole core; the rows are fed by the M9 straps alone.
-The static IR drop is at most 3% on each rail, with 4 mW for each bank and 2 mW for each smaller
-macro.
+wide at a 7.5 um pitch over the whole core, and M8 straps 1.6 um wide at a 10 um pitch
+over the SRAMs, which join the M9 straps into a mesh there. Via stacks run from the M9 straps
+down to the rails and to the SRAMs' M4 supply pins. Each stack is four cuts wide, so that its
+landing pads on M5 (366 nm) and M7 (396 nm) stay within those layers' maximum widths and off the
+widths that the kit's rules bar. The M8 straps stop at the rows: a horizontal M8 strap there
+would cover the other net's horizontal rails along their whole length, and no stack could reach
+them. This departs from an M8 and M9 mesh over the whole core; the rows are fed by the M9 straps
+alone. The static IR drop is at most 3% on each rail. The drop analysis gives each SRAM its own
+Liberty power at the workload (about 3.0 mW) plus a stated macro power of 4 mW for each bank and
+2 mW for each smaller macro, so a bank draws about 7.0 mW and a table or ring SRAM about 5.0 mW,
+which is stricter than the 4 mW and 2 mW of the macros alone.
+
+The M9 pitch, the distance between two straps of one net, is set by the SRAMs, which take their
+supply only from stacks under M9 straps. Every SRAM must lie under at least two straps of each
+net wherever the pattern falls on it. A 16.72 um SRAM holds at least (16.72 - 1.2) / pitch whole
+straps of a net, rounded down, so the pitch must be at most 15.52 / 2 = 7.76 um. At 12 um a
+ring SRAM could lie under one VSS strap against two VDD straps, and run r06 measured 3.84% of
+drop on VSS there. The pitch is 7.5 um, so every SRAM lies under two or three straps of each net and
+takes stacks of both nets in proportion to its width, and the 370.062 um core carries 49 straps
+of each net, which are the block's supply pins.
 
 RTL freeze and outline
 ----------------------
@@ -456,5 +518,67 @@ die            374.382 x 251.100 um   94,007 um2
 core           370.062 x 246.780 um   91,324 um2
 =============  =====================  =============
 
-The core is inset 2.16 um on every side. The cells after scan replacement and taps take
-16,672 um2 and the 22 macros 25,321 um2, which fill 46.0% of the core.
+The cells take 16,672 um2: 14,288 um2 as synthesized (run r05), 1,931 um2 more once the 26,490 flops are
+replaced by scan flops, and 453 um2 of taps. With the 22 macros (25,321 um2) they need
+41,993 / 0.46 = 91,289 um2 of core. An aspect of 1.5 gives a width of sqrt(1.5 x 91,289) =
+370.04 um and a height of 246.70 um, rounded up to whole sites (6,853 x 0.054 = 370.062 um) and
+rows (914 x 0.27 = 246.780 um). The cells and macros then fill 46.0% of the core. The core is
+inset 2.16 um on every side, the least common multiple of the row height (0.27 um), the site
+width (0.054 um) and the M1 to M5 track pitches (0.036 and 0.048 um), so that rows, sites and
+those tracks keep the same grid from the die's origin.
+
+Planned size
+------------
+
+The requirements estimated about 51,000 standard cells as placed. The frozen RTL synthesizes to
+88,502 standard cells beside the 22 macros (run r05), and run r06 placed that netlist at
+105,669 cells and routed it at 118,711, without taps and fill. The planned size is therefore 106,000 standard cells as placed and
+119,000 routed.
+
+===========  ======  ===========  =========  ======  =======  ============  =============  =======
+Netlist      Flops   Clock gates  Inverters  Logic   Buffers  Hold buffers  Clock buffers  Total
+===========  ======  ===========  =========  ======  =======  ============  =============  =======
+synthesized  26,490  157          14,185     47,424  246      0             0              88,502
+placed       26,490  157          14,051     47,548  17,423   0             0              105,669
+routed       26,490  157          13,896     47,548  16,004   12,426        2,190          118,711
+===========  ======  ===========  =========  ======  =======  ============  =============  =======
+
+The routed netlist of run r06 holds these cells by unit:
+
+========================  ======  ===========  =========  ======  =======  ============  =============  =======
+Unit                       Flops  Clock gates  Inverters   Logic  Buffers  Hold buffers  Clock buffers    Total
+========================  ======  ===========  =========  ======  =======  ============  =============  =======
+buffer manager             1,093            8      1,465   4,060      415           687              0    7,728
+h2b ring engine            5,787           68      2,826   9,628    1,141         2,061              0   21,511
+b2h ring engine            3,929            6      3,104   9,148      700           511              0   17,398
+stream-in ports (2)        2,190            0      2,195   2,910      622         1,450              0    9,367
+stream-out ports (2)       3,898            2      1,601   6,373    1,110           463              0   13,447
+crossbar                   2,301           21      1,560   7,660    5,480         1,194              0   18,216
+bank read registers (16)   2,048           16         25   2,249      131           204              0    4,673
+AXI master                 3,505           28        512   2,236    1,129         4,593              0   12,003
+configuration                645            8        568   1,634      557         1,230              0    4,642
+pass-through               1,088            0         23   1,632    1,809             5              0    4,557
+clock, reset and scan          6            0         17      18    2,910            28          2,190    5,169
+total                     26,490          157     13,896  47,548   16,004        12,426          2,190  118,711
+========================  ======  ===========  =========  ======  =======  ============  =============  =======
+
+Both tables are written by ``scripts/cell_breakdown.py`` (``make cell-breakdown``) from the
+synthesized netlist of run r05 and the placed DEF and routed netlist of run r06. It sorts cells by their
+cell and instance names and reads no Liberty. Synthesis leaves the combinational cells unnamed,
+so each of them goes to the unit that most of its loads belong to, or, where it drives only
+SRAMs, to the unit of its drivers. Buffers and gates that only carry a clock, a reset,
+``scan_en`` or ``test_mode`` go to the clock, reset and scan row.
+
+Most of the difference is registers. Flops are 26,490 of the cells, most of them in storage
+that the function needs at 128 bits: the AXI write-data FIFO (2,320), the stream ports' transmit
+and receive FIFOs (3,514), the 32 h2b command contexts (3,528), the b2h segment ring (about
+1,700), the completion queues (826), the bank read registers (2,048) and the crossbar's request,
+access and return registers (1,929). The kit's flops have only an inverted output, which costs
+13,896 inverters, and every register resets synchronously, which puts a gate in front of about
+12,000 flops. The selects of these 128-bit stores are built from AO and OA cells (AO32 and OA332
+alone make 18,458), since the cell list removes the AOI and OAI cells with three-deep stacks.
+Placement adds 17,177 buffers for slew, load and wire length, most of them on the crossbar's
+spine and return buses, on the ``scan_en`` and reset trees and on the pass-through buses. The
+clock trees add 2,190 buffers and hold repair 12,426. Scan replacement adds no cell, but 8,831
+of the hold buffers end at scan inputs, where a chain joins two flops on different branches of a
+clock tree.

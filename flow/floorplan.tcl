@@ -85,6 +85,10 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set west_x [snap_up [expr {$east_x + $sram_width}] 0.432]
 }
 
+# snapping widens the bank field by 2 um, so the corridor starts where the placed field ends
+set corridor_x0 $west_x
+set corridor_width [expr {$column_x0 - $corridor_x0}]
+
 # segment tables north-east, descriptor rings south-east, pins east
 # stacked macros keep ten M4 tracks apart, since abutted ones break M4 spacing at their pins
 set stack_gap 0.96

@@ -204,6 +204,11 @@ $(BUILD_DIR)/$(DESIGN)_routed.png: $(FINAL_DEF) flow/image.tcl
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl \
 	  > $(LOG_DIR)/routed_image.log 2>&1 || (tail -20 $(LOG_DIR)/routed_image.log; exit 1)
 
+# cells by unit and kind after synthesis, placement and routing
+.PHONY: cell-breakdown
+cell-breakdown: $(NETLIST) $(PLACED_DEF) $(RESULTS_DIR)/$(DESIGN)_final.v
+	for netlist in $^; do python3 scripts/cell_breakdown.py --rst $$netlist || exit 1; done
+
 # hand-off views, all from the routed database, in one folder
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_CORNERS = slow typical fast
