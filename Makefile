@@ -10,7 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
 
-.PHONY: all test bench lint signoff clean
+.PHONY: all test bench lint signoff release clean
 
 all: place
 
@@ -34,7 +34,8 @@ FINAL_NETLIST = $(RESULTS_DIR)/$(DESIGN)_final.v
 
 # the whole level from RTL to GDS, the project's own scripts on the routed netlist, then the
 # sign-off command; every part runs, and the target fails if any part failed
-signoff: gds views routed_image
+SIGNOFF_FLAGS ?=
+signoff: gds views routed_image clock-report
 	status=0; \
 	$(MAKE) scan-shift reset-x-netlist SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) scan-shift-negative reset-x-negative check-cells-negative || status=1; \
@@ -42,8 +43,12 @@ signoff: gds views routed_image
 	  --slvt-max-pct 32 $(FINAL_DEF) || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --flow flow --package rtl/vailima_pkg.sv || status=1; \
 	$(MAKE) check-floorplan-negative || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_LAYOUT_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_LAYOUT_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+# the release bars on the signed-off build; nothing may stand open
+release:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_LAYOUT_CORES)
 
 clean:
 	rm -rf $(BUILD_DIR)/*

@@ -169,7 +169,7 @@ CORNER_SETUP = flow/corners.tcl $(CELLS_DIR)/dont_use.txt $(FUNC_SDC_FILES)
 FINAL_DEF = $(RESULTS_DIR)/$(DESIGN).def
 FINAL_GDS = $(RESULTS_DIR)/$(DESIGN).gds
 
-.PHONY: cts global_route detail_route finish gds routed_image
+.PHONY: cts global_route detail_route eco finish gds routed_image
 
 cts: $(RESULTS_DIR)/5_cts.odb
 $(eval $(call stage_stamp,5_cts,$(RESULTS_DIR)/4_place.odb flow/cts.tcl $(CORNER_SETUP)))
@@ -186,8 +186,13 @@ $(eval $(call stage_stamp,7_route,$(RESULTS_DIR)/6_global_route.odb flow/detail_
 $(RESULTS_DIR)/7_route.odb: $(STAMP_DIR)/7_route.sha
 	$(call run_stage,flow/detail_route.tcl,7_route)
 
+eco: $(RESULTS_DIR)/7_eco.odb
+$(eval $(call stage_stamp,7_eco,$(RESULTS_DIR)/7_route.odb flow/eco.tcl $(CORNER_SETUP)))
+$(RESULTS_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco.sha
+	$(call run_stage,flow/eco.tcl,7_eco)
+
 finish: $(FINAL_DEF)
-$(eval $(call stage_stamp,8_finish,$(RESULTS_DIR)/7_route.odb flow/finish.tcl $(CORNER_SETUP)))
+$(eval $(call stage_stamp,8_finish,$(RESULTS_DIR)/7_eco.odb flow/finish.tcl $(CORNER_SETUP)))
 $(FINAL_DEF) $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN)_final.v $(RESULTS_DIR)/$(DESIGN).spef &: \
   $(STAMP_DIR)/8_finish.sha
 	$(call run_stage,flow/finish.tcl,8_finish)
@@ -274,3 +279,12 @@ $(REPORTS_DIR)/views_check_$(1)_$(2).rpt: $(VIEWS_DIR)/$(DESIGN)_$(1).sdc $(VIEW
 	  || (tail -40 $(LOG_DIR)/views_check_$(1)_$(2).log; exit 1)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check,$(mode),$(corner)))))
+
+# clock insertion and skew at each corner, one corner a session
+CLOCK_DIR = $(BUILD_DIR)/clock
+.PHONY: clock-report
+clock-report: $(foreach corner,slow typical fast,$(CLOCK_DIR)/$(corner).rpt)
+$(CLOCK_DIR)/%.rpt: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN).spef flow/clock_report.tcl
+	mkdir -p $(CLOCK_DIR) $(LOG_DIR)
+	PNR_CORNERS=$* CLOCK_REPORT=$@ $(PNR_RUN) flow/clock_report.tcl > $(LOG_DIR)/clock_$*.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/clock_$*.log; exit 1)
