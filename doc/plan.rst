@@ -382,6 +382,12 @@ stages and the flash reset synchronizer), one on ``clk_ctl`` and 78 on ``clk_cor
 about 25,200 flops, or about 323 a chain. Clock gates
 take ``scan_en`` on their test enable. The reset synchronizers are scannable flops.
 
+The chains are first stitched by location after a first global placement. Once the clock trees
+are built, each clock's flops are stitched again in the depth-first order of its tree's leaves,
+nearest first within a leaf, and cut into that clock's chains at near-equal lengths. Neighbours on
+a chain then share a leaf buffer or clock gate, so the scan inputs see almost no skew and need few
+hold buffers. A chain that would end on a synchronizer's first stage is reversed.
+
 Cell list
 ---------
 

@@ -89,6 +89,7 @@ foreach pin $sram_clocks {
   $buffer setPlacementStatus PLACED
   dict set sram_buffers $buffer [list $best $macro]
 }
+source flow/scan_order.tcl
 detailed_placement
 
 # a buffer that comes late moves up the tree a level at a time, to the register's latency or just ahead

@@ -172,7 +172,7 @@ FINAL_GDS = $(RESULTS_DIR)/$(DESIGN).gds
 .PHONY: cts global_route detail_route eco finish gds routed_image
 
 cts: $(RESULTS_DIR)/5_cts.odb
-$(eval $(call stage_stamp,5_cts,$(RESULTS_DIR)/4_place.odb flow/cts.tcl $(CORNER_SETUP)))
+$(eval $(call stage_stamp,5_cts,$(RESULTS_DIR)/4_place.odb flow/cts.tcl flow/scan_order.tcl $(CORNER_SETUP)))
 $(RESULTS_DIR)/5_cts.odb: $(STAMP_DIR)/5_cts.sha
 	$(call run_stage,flow/cts.tcl,5_cts)
 
