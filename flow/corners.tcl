@@ -47,10 +47,11 @@ proc read_constraints {built} {
 
 # limits and hold are repaired with scan_en free, so that its tree and the scan paths of shift mode
 # are mended too; its setup would be timed against clk_flash and clk_ctl at the functional periods,
-# so it stays held for setup
+# so it stays held for setup; slews keep a 20% margin, since some rose by more than 10% from the
+# global routes to the extracted layout
 proc repair_limits {} {
   unset_case_analysis [get_ports scan_en]
-  repair_design -case_ports -slew_margin 10 -cap_margin 10
+  repair_design -case_ports -slew_margin 20 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
 }
 

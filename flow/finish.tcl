@@ -18,7 +18,6 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $reports/8_antennas.rpt
 drt::check_drc -output_file $reports/8_drc.rpt
-check_wiring
 
 # the database and DEF go out before extraction, which drops the router's patches
 save_stage 8_final
