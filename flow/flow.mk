@@ -97,6 +97,36 @@ $(REPORTS_DIR)/placed.png: $(PLACED_DEF) flow/image.tcl
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(LOG_DIR)/image.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/image.log; exit 1)
 
+# placed cells by unit, and placement density with a table by region; OpenROAD reads the
+# placed design and writes the shapes, KLayout draws them
+UNITS_IMAGE = $(BUILD_DIR)/$(DESIGN)_units.png
+DENSITY_IMAGE = $(BUILD_DIR)/$(DESIGN)_density.png
+DENSITY_TABLE = $(BUILD_DIR)/$(DESIGN)_density.txt
+
+define draw_image
+	klayout -zz -r flow/draw_image.py -rd shapes=$(basename $(1)).shapes -rd style=$(2) -rd width=$(3) -rd out=$(1) \
+	  > $(LOG_DIR)/$(2)_image_draw.log 2>&1 || (tail -20 $(LOG_DIR)/$(2)_image_draw.log; exit 1)
+endef
+
+.PHONY: readme_image density_image
+readme_image: $(UNITS_IMAGE)
+$(UNITS_IMAGE): $(PLACED_DEF) flow/unit_image.tcl flow/draw_image.py
+	mkdir -p $(LOG_DIR)
+	IMAGE_DEF=$(PLACED_DEF) IMAGE_SHAPES=$(basename $@).shapes openroad -exit -no_init flow/unit_image.tcl \
+	  > $(LOG_DIR)/units_image.log 2>&1 || (tail -20 $(LOG_DIR)/units_image.log; exit 1)
+	grep "^unit_image:" $(LOG_DIR)/units_image.log
+	$(call draw_image,$@,units,800)
+
+density_image: $(DENSITY_IMAGE)
+$(DENSITY_IMAGE) $(DENSITY_TABLE) &: $(PLACED_DEF) flow/density_image.tcl flow/draw_image.py
+	mkdir -p $(LOG_DIR)
+	IMAGE_DEF=$(PLACED_DEF) IMAGE_SHAPES=$(basename $(DENSITY_IMAGE)).shapes openroad -exit -no_init flow/density_image.tcl \
+	  > $(LOG_DIR)/density_image.log 2>&1 || (tail -20 $(LOG_DIR)/density_image.log; exit 1)
+	sed -n "s/^density: //p" $(LOG_DIR)/density_image.log > $(DENSITY_TABLE)
+	grep -q "^core " $(DENSITY_TABLE)
+	cat $(DENSITY_TABLE)
+	$(call draw_image,$(DENSITY_IMAGE),density,1000)
+
 # floorplan, scan and layer targets on the placed design
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow --package rtl/vailima_pkg.sv

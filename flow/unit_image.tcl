@@ -1,0 +1,125 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+  read_lef $platform/lef/$sram.lef
+}
+read_def $::env(IMAGE_DEF)
+
+set block [ord::get_db_block]
+
+# units by the instance names that synthesis keeps, which are those of registers, clock gates and SRAMs
+set units {
+  stream {^u_(uas|pcie)_(in|out)\.}
+  config {^u_(cfg|bridge|regs)\.}
+  xbar {^u_xbar\.}
+  bank {^g_bank\W}
+  bufmgr {^u_bufmgr\.}
+  ring_h2b {^u_ring_h2b\.}
+  ring_b2h {^u_ring_b2h\.}
+  axi {^u_axi\.}
+  pass {^u_pass[01]\.}
+}
+set seeds {}
+set named [dict create]
+foreach inst [$block getInsts] {
+  foreach {unit pattern} $units {
+    if {[regexp $pattern [$inst getName]]} {
+      set unit_of($inst) $unit
+      lappend seeds $inst
+      dict incr named $unit
+      break
+    }
+  }
+}
+foreach {unit pattern} $units {
+  if {![dict exists $named $unit]} {
+    error "unit_image: no instance matches $pattern"
+  }
+}
+
+# a cell that synthesis named by number takes the unit of the nearest register or SRAM that it
+# feeds, and failing that of the nearest one that feeds it; each net is walked once, because
+# the scan enable and reset nets reach every flop
+proc spread {queue direction} {
+  upvar unit_of unit_of
+  if {$direction eq "fanin"} {
+    set from isInputSignal
+    set to isOutputSignal
+  } else {
+    set from isOutputSignal
+    set to isInputSignal
+  }
+  while {[llength $queue]} {
+    set next {}
+    foreach inst $queue {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm $from]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [info exists walked($net)] || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set walked($net) 1
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {[$other $to] && ![info exists unit_of($cell)]} {
+            set unit_of($cell) $unit_of($inst)
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+}
+spread $seeds fanin
+set reached {}
+foreach inst [$block getInsts] {
+  if {[info exists unit_of($inst)]} {
+    lappend reached $inst
+  }
+}
+spread $reached fanout
+
+# shapes for the drawing, in microns
+proc microns {box} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+
+set shapes [open $::env(IMAGE_SHAPES) w]
+puts $shapes "die $::env(DESIGN) [microns [$block getDieArea]]"
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    puts $shapes "region [$region getName] [microns $box]"
+  }
+}
+
+# repair, hold and clock tree buffers and the reset synchronizers stay neutral, whatever they drive
+set neutral_pattern {^(rebuffer|input|output|load_slew|hold|clkbuf|clkload|scan_out_buffer|u_rst_)}
+set count [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    puts $shapes "macro [$inst getName] [microns [$inst getBBox]]"
+    continue
+  }
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  set unit other
+  if {[info exists unit_of($inst)] && ![regexp $neutral_pattern [$inst getName]]} {
+    set unit $unit_of($inst)
+  }
+  dict incr count $unit
+  puts $shapes "cell $unit [microns [$inst getBBox]]"
+}
+close $shapes
+
+dict for {unit cells} $count {
+  puts [format "unit_image: %-8s %6d cells" $unit $cells]
+}
