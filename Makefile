@@ -46,9 +46,9 @@ signoff: gds views routed_image clock-report
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_LAYOUT_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
-# the release bars on the signed-off build; nothing may stand open
+# the release bars on the signed-off build, with reports of their own; nothing may stand open
 release:
-	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_LAYOUT_CORES)
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/release -j $(SIGNOFF_LAYOUT_CORES)
 
 clean:
 	rm -rf $(BUILD_DIR)/*
