@@ -432,17 +432,18 @@ Port budgets
 
    Times are in ps. A scan port on a ``clk_ctl`` or ``clk_flash`` chain has that clock's period
    and keeps more. Every port has a minimum delay of 0 ps, so its hold is met inside the block.
-   The PCIe ports leave the block the least, and the worst setup path of run r06 enters at
-   ``pcie_in_tvalid`` and ends in the PCIe receive FIFO with 25.2 ps of slack at SS.
+   The PCIe ports leave the block the least, and the worst setup path of run r11 enters at
+   ``pcie_in_tvalid`` and ends in the PCIe receive FIFO with 37.6 ps of slack at SS.
 
 Hold margin
    Hold is checked with 8 ps of uncertainty (48 ps between ``clk_core`` and ``clk_ctl``) and the
    5% derates. The flow repairs hold at the slow and fast corners with a further 10 ps of
    margin, after the clock trees and again on the global routes, because detailed routing and
-   extraction move the figures. In run r06 the fast-corner hold slack fell from +11.3 ps after
-   the global-route repair to +6.0 ps on the extracted layout, and sign-off measured +5.7 ps at
-   FF. About 5 ps of the margin went to routing and extraction and about 6 ps remained. A
-   larger margin would add to the 12,426 hold buffers, 8,831 of which end at scan inputs.
+   extraction move the figures, and once more with 8 ps on the extracted routes after detailed
+   routing. In run r06, without the last repair, the fast-corner hold slack fell from +11.3 ps
+   on the global routes to +6.0 ps on the extracted layout, and sign-off measured +5.7 ps at FF.
+   In run r11 the flow's final fast-corner hold slack was +8.4 ps and sign-off measured +10.6 ps
+   at FF, with 3,213 hold buffers, 74 of which end at scan inputs.
 
 Floorplan
 ---------
@@ -470,6 +471,36 @@ The bank field and the macro column are fixed by the macros. The 151.6 um that t
 the 370.062 um core are shared by the host, the corridor and the east region in the proportions
 of their first budget, 41, 40 and 33 um. The bank rows are 84 um tall, so the central band between them is 78.8 um high.
 
+.. image:: density.png
+   :width: 100%
+
+The picture shows the placement density of run r11 in 10 um bins. The placed cells fill the
+regions as follows (cell area over row area, fill excluded):
+
+==========================  =========  =========  ============================================
+Region                      Density    Peak bin   Holds
+==========================  =========  =========  ============================================
+central band                51.3%      62.4%      crossbar, arbiters, stream ports, buffer
+                                                  manager, the b2h engine's west part
+north and south bank rows   16 to 21%  68.1%      bank channels: muxes, read registers, hold
+                                                  buffers beside the bank pins
+corridor                    36.4%      69.9%      pass-through stages in their bands, and the
+                                                  ring engines' logic around them
+east of the macro column    19.7%      61.2%      AXI master and the ring engines beside their
+                                                  SRAMs and the AXI pins
+west strip                  5.5%       60.9%      port buffers and the first stream-port
+                                                  registers, at the level of the pins
+==========================  =========  =========  ============================================
+
+Timing-driven placement draws the stream ports' logic east into the central band, next to the
+crossbar that their data feed, so the host strip holds little beyond the port buffers, and its
+north and south ends (1.6% and 3.1%) and the north-east corner (3.8%) are nearly empty. Giving
+that area to the wire-bound band was tried (run r10): a host strip of 38.6 um with 21 um
+channels changed neither the overflow (none in both) nor the worst gcell (120% against 119%),
+and raised the share of the die above what detailed routing can fill from 2.4% to 2.9%. The
+central band's height is fixed by the 84 um bank rows, so area from the strip reaches the
+channels only, and the floorplan keeps its regions.
+
 Each bank row is four pairs. A pair is a mirrored bank (pins east), a 17 um channel, and an
 unmirrored bank (pins west), so both banks' pins face the channel, which holds that pair's
 muxes, hold buffers and read registers. A bank is 16.72 um wide, so a pair is 50.44 um and the
@@ -478,15 +509,17 @@ a macro get none, and with a row halo of at most 1 um a side a 17 um channel kee
 The cells do not set it, since in run r06 those placed in the eight channels fill 12% to 29% of
 their rows. Macro origins lie on whole sites and on the M4 and M5 tracks, a 0.432 um grid (the
 least common multiple of 54, 36 and 48 nm), so as placed each channel is 17.408 um and the bank
-field 203.8 um. The corridor starts where the placed field ends, so it is 50.8 um wide. The macros block M1
+field 203.8 um. The corridor starts where the placed field ends, so it is 50.8 um wide. Its east
+edge is taken before the macro column is snapped, so the pipe 1 stage regions reach 0.14 um over
+the table and ring SRAMs, where no cell can stand. The macros block M1
 to M4, so the spine and the corridor are the only places where those layers are free across the
 block.
 
 Each half of the corridor, 25.4 um wide, carries one 272-bit bus. Its pins at each edge (272,
 and the flash clock and reset on the south edge of pipe 0) take 29% of the 926 pin positions
 that M5 and M7 offer there at one track apart, and its 272 wires take 17% of the 1,631 vertical
-tracks of M3, M5 and M7. Each stage region is a 14 um band across its half, and in run r06 the
-cells placed in the four bands fill 27% to 33% of them.
+tracks of M3, M5 and M7. Each stage region is a 14 um band across its half, and in run r11 the
+cells placed in the four bands fill 31% to 35% of them.
 
 Signals use M1 to M7. The power grid has the M1 and M2 rails under the rows, M9 straps 1.2 um
 wide at a 7.5 um pitch over the whole core, and M8 straps 1.6 um wide at a 10 um pitch
@@ -537,39 +570,40 @@ Planned size
 ------------
 
 The requirements estimated about 51,000 standard cells as placed. The frozen RTL synthesizes to
-88,502 standard cells beside the 22 macros (run r05), and run r06 placed that netlist at
-105,669 cells and routed it at 118,711, without taps and fill. The planned size is therefore 106,000 standard cells as placed and
-119,000 routed.
+88,502 standard cells beside the 22 macros, and run r11 placed that netlist at 104,446 cells and
+routed it at 109,016, without taps and fill. The planned size is therefore 105,000 standard
+cells as placed and 110,000 routed. Run r06 routed the same netlist at 118,711 cells, 12,426 of
+them hold buffers, before the scan chains were ordered by the clock tree's leaves.
 
 ===========  ======  ===========  =========  ======  =======  ============  =============  =======
 Netlist      Flops   Clock gates  Inverters  Logic   Buffers  Hold buffers  Clock buffers  Total
 ===========  ======  ===========  =========  ======  =======  ============  =============  =======
 synthesized  26,490  157          14,185     47,424  246      0             0              88,502
-placed       26,490  157          14,051     47,548  17,423   0             0              105,669
-routed       26,490  157          13,896     47,548  16,004   12,426        2,190          118,711
+placed       26,490  157          13,831     47,549  16,419   0             0              104,446
+routed       26,490  157          13,737     47,549  16,150   3,213         1,720          109,016
 ===========  ======  ===========  =========  ======  =======  ============  =============  =======
 
-The routed netlist of run r06 holds these cells by unit:
+The routed netlist of run r11 holds these cells by unit:
 
 ========================  ======  ===========  =========  ======  =======  ============  =============  =======
 Unit                       Flops  Clock gates  Inverters   Logic  Buffers  Hold buffers  Clock buffers    Total
 ========================  ======  ===========  =========  ======  =======  ============  =============  =======
-buffer manager             1,093            8      1,465   4,060      415           687              0    7,728
-h2b ring engine            5,787           68      2,826   9,628    1,141         2,061              0   21,511
-b2h ring engine            3,929            6      3,104   9,148      700           511              0   17,398
-stream-in ports (2)        2,190            0      2,195   2,910      622         1,450              0    9,367
-stream-out ports (2)       3,898            2      1,601   6,373    1,110           463              0   13,447
-crossbar                   2,301           21      1,560   7,660    5,480         1,194              0   18,216
-bank read registers (16)   2,048           16         25   2,249      131           204              0    4,673
-AXI master                 3,505           28        512   2,236    1,129         4,593              0   12,003
-configuration                645            8        568   1,634      557         1,230              0    4,642
-pass-through               1,088            0         23   1,632    1,809             5              0    4,557
-clock, reset and scan          6            0         17      18    2,910            28          2,190    5,169
-total                     26,490          157     13,896  47,548   16,004        12,426          2,190  118,711
+buffer manager             1,093            8      1,461   4,043      315           303              0    7,223
+h2b ring engine            5,787           68      2,802   9,627      927            70              0   19,281
+b2h ring engine            3,929            6      3,085   9,125      680            15              0   16,840
+stream-in ports (2)        2,190            0      2,174   2,884      557         1,046              0    8,851
+stream-out ports (2)       3,898            2      1,572   6,140    1,045            60              0   12,717
+crossbar                   2,301           21      1,527   8,369    6,069           421              0   18,708
+bank read registers (16)   2,048           16         16   2,064       52             3              0    4,199
+AXI master                 3,505           28        504   2,020    1,020           429              0    7,506
+configuration                645            8        564   1,640      556           838              0    4,251
+pass-through               1,088            0         23   1,632    2,210            21              0    4,974
+clock, reset and scan          6            0          9       5    2,719             7          1,720    4,466
+total                     26,490          157     13,737  47,549   16,150         3,213          1,720  109,016
 ========================  ======  ===========  =========  ======  =======  ============  =============  =======
 
 Both tables are written by ``scripts/cell_breakdown.py`` (``make cell-breakdown``) from the
-synthesized netlist of run r05 and the placed DEF and routed netlist of run r06. It sorts cells by their
+synthesized netlist and the placed DEF and routed netlist of run r11. It sorts cells by their
 cell and instance names and reads no Liberty. Synthesis leaves the combinational cells unnamed,
 so each of them goes to the unit that most of its loads belong to, or, where it drives only
 SRAMs, to the unit of its drivers. Buffers and gates that only carry a clock, a reset,
@@ -580,11 +614,9 @@ that the function needs at 128 bits: the AXI write-data FIFO (2,320), the stream
 and receive FIFOs (3,514), the 32 h2b command contexts (3,528), the b2h segment ring (about
 1,700), the completion queues (826), the bank read registers (2,048) and the crossbar's request,
 access and return registers (1,929). The kit's flops have only an inverted output, which costs
-13,896 inverters, and every register resets synchronously, which puts a gate in front of about
+13,737 inverters, and every register resets synchronously, which puts a gate in front of about
 12,000 flops. The selects of these 128-bit stores are built from AO and OA cells (AO32 and OA332
 alone make 18,458), since the cell list removes the AOI and OAI cells with three-deep stacks.
-Placement adds 17,177 buffers for slew, load and wire length, most of them on the crossbar's
-spine and return buses, on the ``scan_en`` and reset trees and on the pass-through buses. The
-clock trees add 2,190 buffers and hold repair 12,426. Scan replacement adds no cell, but 8,831
-of the hold buffers end at scan inputs, where a chain joins two flops on different branches of a
-clock tree.
+Placement adds about 16,000 buffers for slew, load and wire length, most of them on the
+crossbar's spine and return buses, on the ``scan_en`` and reset trees and on the pass-through
+buses. The clock trees add 1,720 buffers and hold repair 3,213, of which 74 end at scan inputs.

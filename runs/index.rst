@@ -4,7 +4,7 @@ Runs
 Each row is a run of the flow that decided something. The commit is the one whose files the run
 was made from. Slacks are at the slow corner (SS, 0.63 V, 100 C) in func mode, from the
 place-and-route tool's own timing with estimated wires and ideal clocks unless the record says
-otherwise; run r06 gives the sign-off command's figures on the extracted layout. Hold is at the
+otherwise; runs r06, r10 and r11 give the sign-off command's figures on the extracted layout. Hold is at the
 fast corner once the clock trees are built. Cells count the placed standard cells without taps and fill.
 
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
@@ -19,6 +19,8 @@ r06     1f0189d  sign-off     +25.2     0.0         +5.7       0         0      
 r07     382cc5c  mutants      n/a       n/a         n/a        n/a       n/a    n/a         `Reserve test by mirrored sides`_
 r08     8b356a6  GDS (trial)  +5.7      0.0         +5.7       n/a       0      n/a         `M9 pitch trial`_
 r09     1f0189d  views        n/a       n/a         n/a        n/a       n/a    n/a         `Hand-off views`_
+r10     1f9c43c  trials       +48.8     0.0         +1.3       0         0      n/a         `Closure trials`_
+r11     7e2a88f  sign-off     +37.6     0.0         +10.6      0         0      43,820      `Whole sign-off run, closed`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
@@ -30,3 +32,10 @@ r09     1f0189d  views        n/a       n/a         n/a        n/a       n/a    
 .. _Reserve test by mirrored sides: r07_reserve_mirror.rst
 .. _M9 pitch trial: r08_m9_pitch_trial.rst
 .. _Hand-off views: r09_views.rst
+.. _Closure trials: r10_closure_trials.rst
+.. _Whole sign-off run, closed: r11_whole_signoff.rst
+
+The closure of run r11 has a record for each class of miss that run r06 left:
+`static IR drop <closure_ir_drop.rst>`_, `record of the whole run <closure_record.rst>`_,
+`hold buffers <closure_hold_buffers.rst>`_, `clock insertion <closure_clock_insertion.rst>`_,
+`fill <closure_fill.rst>`_ and `planned size <closure_planned_size.rst>`_.
