@@ -32,4 +32,4 @@ timing slacks               none                 ``setup_slack_ns`` and ``hold_s
 power and drop              none                 yes
 ==========================  ===================  ===================
 
-The release run «RELEASE_RUN» compared its figures with the file: «RELEASE_RECORD».
+The release run on the same build compares its figures with the file.
