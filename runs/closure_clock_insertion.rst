@@ -41,9 +41,9 @@ Insertion from the clock port to every clock pin of a register or SRAM on the ri
 without derates, and skew between the earliest and the latest pin, in ps, from
 ``make clock-report`` (one corner a session) on the routed layouts of run r06 and run r11.
 
-=============  ======  =====================  =========  =====================  =========
-Clock          Corner  r06 insertion          r06 skew   r11 insertion        r11 skew
-=============  ======  =====================  =========  =====================  =========
+=============  ======  =====================  =========  =====================  ==========
+Clock          Corner  r06 insertion          r06 skew   r11 insertion          r11 skew
+=============  ======  =====================  =========  =====================  ==========
 ``clk_core``   SS      404.2 to 473.7         69.6       332.8 to 383.8         51.0
 ``clk_core``   TT      299.8 to 346.7         46.9       256.4 to 299.2         42.8
 ``clk_core``   FF      235.3 to 273.8         38.4       210.8 to 251.7         41.0
@@ -53,7 +53,7 @@ Clock          Corner  r06 insertion          r06 skew   r11 insertion        r1
 ``clk_flash``  SS      196.1 to 216.2         20.1       146.7 to 163.7         16.9
 ``clk_flash``  TT      146.0 to 160.0         14.0       114.1 to 126.5         12.4
 ``clk_flash``  FF      115.5 to 127.9         12.4       95.8 to 106.5          10.7
-=============  ======  =====================  =========  =====================  =========
+=============  ======  =====================  =========  =====================  ==========
 
 The skew of ``clk_core`` includes the SRAM clock pins, whose buffers are placed to match the
 registers around each SRAM within about 12 ps, so it is wider than the register tree's own

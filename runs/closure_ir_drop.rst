@@ -36,6 +36,13 @@ router finished with no violation, and the slow corner's setup slack of the tria
 same pitch was on port paths at the west edge (``pcie_out_tready``), not on paths under the
 added straps; it moved with the placement.
 
+Placing the stacks where they cost least was tried once: after the grid was built, the stacks
+down to the rails were taken off every second strap of each net, so that the rows would keep a
+rail stack every 15 um of each net while the SRAMs kept every strap. The grid's connectivity
+check then reported 327 parts of ``VDD`` cut off from the straps, the rows of the corridor
+among them, although the stacks that stayed were whole; the cause was not found in the time, so
+the grid keeps every stack.
+
 Before and after
 ----------------
 

@@ -101,3 +101,42 @@ floorplan                  die, core, utilization, macros, pins, chains,    low 
 
 The lock check read N/A in this run, since the checkout stood where the locked files cannot be
 seen; the release run compares them.
+
+Views
+-----
+
+``make signoff`` built the hand-off views of this layout into ``build/views``:
+
+==================================  ========  ============================================
+File                                Size      Content
+==================================  ========  ============================================
+``vailima_bdm.gds``                 200.4 MB  merged, filled layout
+``vailima_bdm.v``                   15.2 MB   routed netlist without fill, decaps and taps
+``vailima_bdm_lvs.v``               34.8 MB   every cell with its supply pins
+``vailima_bdm_CORNER.spef``         216.5 MB  parasitics, one extraction for three corners
+``vailima_bdm.lef``                 0.39 MB   abstract
+``vailima_bdm_CORNER.lib``          6.4 MB    timing models of func mode, one a corner
+``vailima_bdm_MODE.sdc``            12 KB     SoC constraints for func and shift
+``approved.txt``                    8 KB      approved cell list
+==================================  ========  ============================================
+
+Each timing model was compared with the block's own worst path of each interface at its corner,
+model minus block, in ps:
+
+================================  =====  =======  =====
+Arc                               slow   typical  fast
+================================  =====  =======  =====
+setup, ``uas_`` input             +0.9   +0.6     +0.1
+hold, ``uas_`` input              0.0    0.0      0.0
+setup, ``pcie_`` port             +0.2   0.0      0.0
+hold, ``pcie_`` port              -0.1   0.0      0.0
+setup, ``cfg_`` input             +0.1   +0.1     +0.1
+hold, ``cfg_`` input              -0.1   -0.2     -0.1
+max clock-to-out, ``axi_``        -2.5   +0.1     0.0
+min clock-to-out, ``axi_``        -2.9   -1.9     -0.4
+max clock-to-out, pass-through    -0.3   -0.3     -0.1
+min clock-to-out, pass-through    -1.2   -0.8     -0.6
+================================  =====  =======  =====
+
+The LVS netlist is smaller than that of run r09 because the fill is 234,838 cells instead of
+1,534,602.
