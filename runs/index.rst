@@ -4,7 +4,7 @@ Runs
 Each row is a run of the flow that decided something. The commit is the one whose files the run
 was made from. Slacks are at the slow corner (SS, 0.63 V, 100 C) in func mode, from the
 place-and-route tool's own timing with estimated wires and ideal clocks unless the record says
-otherwise; runs r06, r10 and r11 give the sign-off command's figures on the extracted layout. Hold is at the
+otherwise; runs r06, r10, r11 and r12 give the sign-off command's figures on the extracted layout. Hold is at the
 fast corner once the clock trees are built. Cells count the placed standard cells without taps and fill.
 
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
@@ -21,6 +21,7 @@ r08     8b356a6  GDS (trial)  +5.7      0.0         +5.7       n/a       0      
 r09     1f0189d  views        n/a       n/a         n/a        n/a       n/a    n/a         `Hand-off views`_
 r10     1f9c43c  trials       +48.8     0.0         +1.3       0         0      n/a         `Closure trials`_
 r11     7e2a88f  sign-off     +37.6     0.0         +10.6      0         0      43,820      `Whole sign-off run, closed`_
+r12     bb53584  release      +37.6     0.0         +10.6      0         0      43,820      `Release 1.0`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
@@ -34,6 +35,7 @@ r11     7e2a88f  sign-off     +37.6     0.0         +10.6      0         0      
 .. _Hand-off views: r09_views.rst
 .. _Closure trials: r10_closure_trials.rst
 .. _Whole sign-off run, closed: r11_whole_signoff.rst
+.. _Release 1.0: r12_release.rst
 
 The closure of run r11 has a record for each class of miss that run r06 left:
 `static IR drop <closure_ir_drop.rst>`_, `record of the whole run <closure_record.rst>`_,

@@ -14,13 +14,14 @@ The picture is drawn by `make readme_image` from the placed design of run r11: t
 in two rows with their channels, the table and ring SRAMs in the east column, the pass-through
 corridor with its two stage regions, and the placed cells coloured by the unit that they serve.
 
-The design is **signed off**. A whole `make signoff` from a clean checkout of commit 7e2a88f
-(run r11) rebuilt the level from RTL to GDS and gave SIGNOFF PASS in both modes at the slow,
-typical and fast corners with the approved cell list in force, and the project's own scripts
-passed on the routed netlist. Its figures are recorded in `runs/signoff.csv` (commit bb53584).
-The release run on that build (`make release`) is under way; release 1.0 is not yet stated. The
-RTL and the outline are frozen. A larger picture of the routed layout is in
-[doc/layout.png](doc/layout.png).
+The design is **signed off** and released as **release 1.0**. A whole `make signoff` from a
+clean checkout of commit 7e2a88f (run r11) rebuilt the level from RTL to GDS and gave SIGNOFF
+PASS in both modes at the slow, typical and fast corners with the approved cell list in force,
+and the project's own scripts passed on the routed netlist. Its figures were recorded in
+`runs/signoff.csv` (commit bb53584), and `make release` on that build from commit bb53584
+(run r12) gave SIGNOFF PASS under the release bars, with the lock and the record compared.
+Release 1.0 rests on commit bb53584 and runs r11 and r12. The RTL and the outline are frozen. A
+larger picture of the routed layout is in [doc/layout.png](doc/layout.png).
 
 ## Targets
 
@@ -84,7 +85,6 @@ timing does not apply.
 
 Open:
 
-- release 1.0, which waits for the release run on the build of run r11;
 - two surviving mutants over all modules and four in control logic, within the bars and
   described in runs r04 and r07;
 - the power grid has M8 straps over the SRAMs only, a departure from an M8 and M9 mesh over the
