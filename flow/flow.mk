@@ -93,7 +93,7 @@ $(PLACED_DEF) $(RESULTS_DIR)/4_place.odb: $(STAMP_DIR)/4_place.sha
 
 # layout picture, drawn by OpenROAD's GUI without a display
 image: $(REPORTS_DIR)/placed.png
-$(REPORTS_DIR)/placed.png: $(PLACED_DEF) flow/image.tcl
+$(REPORTS_DIR)/placed.png: $(PLACED_DEF) flow/image.tcl flow/image_layout.tcl
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(LOG_DIR)/image.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/image.log; exit 1)
 
@@ -110,7 +110,7 @@ endef
 
 .PHONY: readme_image density_image
 readme_image: $(UNITS_IMAGE)
-$(UNITS_IMAGE): $(PLACED_DEF) flow/unit_image.tcl flow/draw_image.py
+$(UNITS_IMAGE): $(PLACED_DEF) flow/unit_image.tcl flow/image_layout.tcl flow/draw_image.py
 	mkdir -p $(LOG_DIR)
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_SHAPES=$(basename $@).shapes openroad -exit -no_init flow/unit_image.tcl \
 	  > $(LOG_DIR)/units_image.log 2>&1 || (tail -20 $(LOG_DIR)/units_image.log; exit 1)
@@ -118,7 +118,7 @@ $(UNITS_IMAGE): $(PLACED_DEF) flow/unit_image.tcl flow/draw_image.py
 	$(call draw_image,$@,units,800)
 
 density_image: $(DENSITY_IMAGE)
-$(DENSITY_IMAGE) $(DENSITY_TABLE) &: $(PLACED_DEF) flow/density_image.tcl flow/draw_image.py
+$(DENSITY_IMAGE) $(DENSITY_TABLE) &: $(PLACED_DEF) flow/density_image.tcl flow/image_layout.tcl flow/draw_image.py
 	mkdir -p $(LOG_DIR)
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_SHAPES=$(basename $(DENSITY_IMAGE)).shapes openroad -exit -no_init flow/density_image.tcl \
 	  > $(LOG_DIR)/density_image.log 2>&1 || (tail -20 $(LOG_DIR)/density_image.log; exit 1)
@@ -235,7 +235,7 @@ $(FINAL_GDS): $(STAMP_DIR)/9_gds.sha
 	  -rd srams="$(SRAM_CELLS)" > $(LOG_DIR)/9_gds.log 2>&1 || (tail -20 $(LOG_DIR)/9_gds.log; exit 1)
 
 routed_image: $(BUILD_DIR)/$(DESIGN)_routed.png
-$(BUILD_DIR)/$(DESIGN)_routed.png: $(FINAL_DEF) flow/image.tcl
+$(BUILD_DIR)/$(DESIGN)_routed.png: $(FINAL_DEF) flow/image.tcl flow/image_layout.tcl
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl \
 	  > $(LOG_DIR)/routed_image.log 2>&1 || (tail -20 $(LOG_DIR)/routed_image.log; exit 1)
 

@@ -1,14 +1,4 @@
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
-  read_lef $platform/lef/$sram.lef
-}
-read_def $::env(IMAGE_DEF)
-
-set block [ord::get_db_block]
+source flow/image_layout.tcl
 
 # units by the instance names that synthesis keeps, which are those of registers, clock gates and SRAMs
 set units {
@@ -86,11 +76,6 @@ foreach inst [$block getInsts] {
 spread $reached fanout
 
 # shapes for the drawing, in microns
-proc microns {box} {
-  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  return [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
-}
-
 set shapes [open $::env(IMAGE_SHAPES) w]
 puts $shapes "die $::env(DESIGN) [microns [$block getDieArea]]"
 foreach region [$block getRegions] {
