@@ -10,7 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
 
-.PHONY: all test bench lint signoff release clean
+.PHONY: all test bench lint signoff release clean mutant-proofs
 
 all: place
 
@@ -18,6 +18,24 @@ all: place
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	  --top-module $(DESIGN) $(RTL_FILES) sim/*.sv
+
+# Proofs that three surviving mutants change nothing at the ports, outside CI. Each mutated
+# copy is made from the current RTL and must differ from it, or the target fails.
+PROOF_DIR = $(BUILD_DIR)/proofs
+PROOF_JOBS ?= 3
+mutant-proofs:
+	mkdir -p $(PROOF_DIR)
+	sed -e 's/^module bank_move /module bank_move_mutant /' \
+	  -e "s/accept_q <= 1'b0;/accept_q <= request_q \&\& !refuse;/" rtl/bank_move.sv > $(PROOF_DIR)/bank_move_mutant.sv
+	grep -q "accept_q <= request_q && !refuse;" $(PROOF_DIR)/bank_move_mutant.sv
+	sed -e 's/^module cfg_bridge /module cfg_bridge_mutant /' \
+	  -e 's/ack_q & !request_q/ack_q \& request_q/' rtl/cfg_bridge.sv > $(PROOF_DIR)/cfg_bridge_mutant.sv
+	! grep -q "ack_q & !request_q" $(PROOF_DIR)/cfg_bridge_mutant.sv
+	for name in h2b_contexts h2b_walker h2b_writer; do sed -n '1,/^);/p' rtl/$$name.sv; echo endmodule; done > $(PROOF_DIR)/h2b_cut.sv
+	for name in bank_move_accept h2b_order_room bridge_ack; do \
+	  sby -f -j $(PROOF_JOBS) --prefix $(PROOF_DIR)/$$name tests/proofs/$$name.sby > $(PROOF_DIR)/$$name.log 2>&1 || { tail -20 $(PROOF_DIR)/$$name.log; exit 1; }; \
+	  grep -E "DONE|summary: +(failed|reached|successful)" $(PROOF_DIR)/$$name.log; \
+	done
 
 # lock, design, testbench, coverage and mutants through the sign-off command
 SIGNOFF_CORES ?= 12
