@@ -87,7 +87,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=directed",
+      "+test=directed,reset_outputs",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=split",
@@ -95,7 +95,7 @@
       "+test=move",
       "+test=axi_error",
       "+test=reset_minimum,reset_alone,reset_crossing,resets +verilator+rand+reset+2",
-      "+test=reuse",
+      "+test=reuse,last_segment",
       "+test=reorder",
       "+test=contexts"
     ]

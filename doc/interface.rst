@@ -107,6 +107,10 @@ response, or the R beat with RLAST) has been accepted, so each ID has at most on
 outstanding, and responses may return in any order. Any response other than OKAY is an error of
 the command that issued the burst.
 
+While the core domain is in reset, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``,
+``axi_bready`` and ``axi_rready`` are low. From the first ``clk_core`` edge after the reset has
+taken effect, every other AXI4 output reads zero as well.
+
 Configuration slave
 -------------------
 
