@@ -58,10 +58,12 @@ module bank_move_accept import vailima_pkg::*; #(
   // Both start from any state inside a reset, and every reset lasts at least RESET_MIN cycles.
   // The specification asks for eight, and two are enough.
   logic started = 1'b0;
+  logic reset_before = 1'b0;
   logic [1:0] reset_cycles = 2'd0;
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
+    reset_before <= !rst_n;
     if (rst_n) begin
       reset_cycles <= 2'd0;
     end else if (reset_cycles != 2'd3) begin
@@ -73,7 +75,7 @@ module bank_move_accept import vailima_pkg::*; #(
     if (!started) begin
       assume (!rst_n);
     end
-    if (rst_n) begin
+    if (rst_n && reset_before) begin
       assume (reset_cycles >= 2'(RESET_MIN));
     end
   end
@@ -89,6 +91,7 @@ module bank_move_accept import vailima_pkg::*; #(
       assert (pending_bank[0] == pending_bank[1]);
       assert (move_state[0] == move_state[1]);
       assert (move_done[0] == move_done[1]);
+      cover (move_done[0]);
     end
   end
 
