@@ -104,7 +104,9 @@ global placement to its constraints, macros and supplies (each check also shown 
 bad case), proves the global-placement netlist equal to the RTL, holds the placed design to the
 floorplan and scan targets (and shows that check failing on a copy with four faults), shows the
 SoC constraint generator refusing a constraint on an inner pin, and runs the sign-off command's
-early checks on it. `make model` runs the two protocol models (outside CI).
+early checks on it. `make model` runs the two protocol models (outside CI). `make mutant-proofs`
+runs the SymbiYosys proofs that three surviving mutants change nothing at the ports (outside CI,
+run r14).
 
 `make signoff` rebuilds the level from RTL to GDS, builds the hand-off views and the clock
 report, runs the project's own scripts on the routed netlist and then the whole sign-off
