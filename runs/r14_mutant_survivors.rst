@@ -6,7 +6,8 @@ modules and 16 of the 20 in control logic, within the bars, and left six survivo
 change what the ports show, and each now has a test that fails with it. The other four change
 nothing that a legal environment can see at the ports. Three of these are proved with
 SymbiYosys (``make mutant-proofs``, about 12 s), and the fourth is argued below. They stay
-survivors for the sign-off command, which could not decide them within its own time limit.
+survivors for the sign-off command, which does not decide them within its own time limit, and
+the mutant check now catches 28 of 30 and 18 of 20.
 
 =======  ======================  ========================================  =========================
 Mutant   Place                   Change                                    Outcome
@@ -195,7 +196,23 @@ all twelve runs                                                   9.7 s         
 Times are the simulator's wall time per run as the sign-off command logs it, before for release
 1.0 and now for commit 7dac2bd.
 
-Lines stay at 100% and branches at 99.7%. The mutant counts for the new testbench are
-estimates from the two mutants that the tests kill: 28 of 30 over all modules and 18 of 20 in
-control logic. The sign-off command's mutant check and the netlist simulation were not run on
-the new testbench.
+Lines stay at 100% and branches at 99.7%. The mutant check, run alone on the same commit
+(``--only mutants -j 3``, 662 s), drew the same mutants as the release, and the new runs caught
+mutants 93 and 103 with the lines shown above.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 662 s
+          note: survivor 15 (all): rtl/h2b_mover.sv:106: bit 16 of '~{1'b0, order_full_q}' stuck at 0 ...
+          note: survivor 23 (all): rtl/cfg_bridge.sv:109: '!request_q' inverted in 'ack_q & !request_q' ...
+          note: survivor 90 (control): rtl/bank_move.sv:74: ... in the logic of u_bufmgr.u_move.accept_q
+          note: survivor 110 (control): rtl/b2h_mover.sv:568: ... in the logic of u_ring_b2h.g_b2h.u_mover.slot_cmd_q
+
+===============  ============  ============
+Testbench        All modules   Control
+===============  ============  ============
+release 1.0      28/30         16/20
+commit 7dac2bd   28/30         18/20
+===============  ============  ============
+
+The netlist simulation was not run on the new testbench. The next whole sign-off run does that.
