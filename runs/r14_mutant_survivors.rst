@@ -75,9 +75,9 @@ Each side in turn, from a fresh reset on the same ``clk_ctl`` phase, keeps two b
 or 10 and 11), moves its other six away and receives 32 KB in 4 KB packets while the AXI slave
 answers each write burst after 1,000 cycles. Inbound data then fill both banks, and the
 segments that a write response frees are allocated again at once, so the banks keep reaching
-their last free segment. The specification's symmetry rule requires the two runs to show the same
-port and AXI activity cycle for cycle. Without a mutant they do, with 563 changes on each side
-for seeds 1 to 4.
+their last free segment. The specification's symmetry rule requires the two runs to show the
+same port and AXI activity cycle for cycle. Without a mutant they do, with 563 changes on each
+side for seeds 1 to 4.
 
 ::
 
@@ -105,8 +105,8 @@ free. The contexts' intake is assumed to take only a side that is offered and on
 time, which the record selection of ``h2b_contexts`` gives. k-induction with z3 proves that the
 thermometer counts exactly the queued records, marks as many PCIe entries as the PCIe queue
 holds, and never meets a push while full. The mutated term is therefore zero in the design
-too, and both versions compute the same next state in every cycle. A cover reaches a full order with a
-pop at step 9, and with queues of 9 entries the proof fails at step 9.
+too, and both versions compute the same next state in every cycle. A cover reaches a full order
+with a pop at step 9, and with queues of 9 entries the proof fails at step 9.
 
 ::
 
@@ -194,7 +194,9 @@ all twelve runs                                                   9.7 s         
 ==============================  ===============  ===============  ============  ============
 
 Times are the simulator's wall time per run as the sign-off command logs it, before for release
-1.0 and now for commit 7dac2bd.
+1.0 and now for commit 7dac2bd. The same check repeated on commit bb188cc, which changes only
+the proofs and the documents, passed again with 9.6 s over the twelve runs (306 s for the
+check), so the wall time varies by about 1 s with the machine's load.
 
 Lines stay at 100% and branches at 99.7%. The mutant check, run alone on the same commit
 (``--only mutants -j 3``, 662 s), drew the same mutants as the release, and the new runs caught
