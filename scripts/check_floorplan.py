@@ -367,9 +367,14 @@ def check_chains(design, package, failures, report):
         if chain:
             failures.check(not re.match(r"u_rst_\w+\.stage1_q", unescape(chain[-1])),
                            f"chain {index} ends on a synchronizer's first stage")
-    missing = flops - seen
+    # spare flops stand outside the chains, with their outputs open
+    spares = {flop for flop in flops - seen if unescape(flop).startswith("spare_")}
+    for flop in sorted(spares):
+        output = pin_net.get((flop, "QN"))
+        failures.check(output is None or not loads[output], f"spare flop {flop} drives {output}")
+    missing = flops - seen - spares
     failures.check(not missing, f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
-    report.append(f"scan: {chain_count} chains, {len(seen)} of {len(flops)} flops stitched")
+    report.append(f"scan: {chain_count} chains, {len(seen)} of {len(flops)} flops stitched, {len(spares)} spare")
 
 
 def check_layers(design, flow_dir, failures, report):

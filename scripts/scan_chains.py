@@ -101,10 +101,15 @@ def main():
         lines.append(f"{index} {length} {inversions % 2}")
         print(f"chain {index}: {length} flops, {'inverting' if inversions % 2 else 'not inverting'}")
 
-    missing = sorted(flops - stitched)
+    # spare flops stand outside the chains, with their outputs open
+    spares = sorted(flop for flop in flops - stitched if flop.lstrip("\\").startswith("spare_"))
+    for flop in spares:
+        if loads.get(cells[flop][1].get("QN", "")):
+            failures.append(f"spare flop {flop} drives a load")
+    missing = sorted(flops - stitched - set(spares))
     if missing:
         failures.append(f"{len(missing)} scan flops on no chain, such as {missing[0]}")
-    print(f"{len(stitched)} of {len(flops)} scan flops on {args.chains} chains")
+    print(f"{len(stitched)} of {len(flops)} scan flops on {args.chains} chains, {len(spares)} spare")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     for failure in failures:

@@ -1,4 +1,4 @@
-# four faults on a good placed database, each of which the floorplan check must name
+# five faults on a good placed database, each of which the floorplan check must name
 set block [ord::get_db_block]
 
 # every AO and OA cell removed, which takes the utilization below the 46% that sized the core
@@ -39,6 +39,21 @@ while {!$cut} {
     error "floorplan_faults: no scan input behind scan_in\[20\]"
   }
   set net $next
+}
+
+# a spare flop whose output drives an inverter of the design
+set spare [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] spare_fault_11]
+$spare setLocation [[$block getCoreArea] xMin] [[$block getCoreArea] yMin]
+$spare setPlacementStatus PLACED
+set spare_out [odb::dbNet_create $block spare_fault_out]
+[$spare findITerm QN] connect $spare_out
+foreach inst [$block getInsts] {
+  if {[string match INVx1_* [[$inst getMaster] getName]]} {
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $spare_out
+    puts "floorplan_faults: [$inst getName] driven by spare_fault_11"
+    break
+  }
 }
 
 # die grown by one site to the east
