@@ -2,6 +2,14 @@ DESIGN = vailima_bdm
 BUILD_DIR = build
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
+# release 1.1 is release 1.0's routed database with a functional change made on it; release 1.0
+# is rebuilt from its own RTL in a folder of its own (make release-files writes the patch and the
+# checksums from the release's tag)
+ECO_BASE_DIR ?= $(BUILD_DIR)/base
+ECO_RTL_PATCH = flow/release_1.1_rtl.patch
+ECO_BASE_SUMS = flow/release_1.0_rtl.sha256
+ECO_PREFIX = eco11
+
 # the flow's platform files, where the machine does not say
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -44,7 +52,7 @@ bench:
 
 # the checks of every landing
 test: lint bench check-cells-negative reset-x reset-x-negative check-flow check-flow-negative equivalence \
-  check-placed check-floorplan-negative early views-sdc-negative
+  check-placed check-floorplan-negative early views-sdc-negative eco-diff-case eco-diff-negative
 
 # the whole run's DRC windows and simulations share these cores; its peak memory was about 16 GB
 SIGNOFF_LAYOUT_CORES ?= 10
@@ -53,7 +61,7 @@ FINAL_NETLIST = $(RESULTS_DIR)/$(DESIGN)_final.v
 # the whole level from RTL to GDS, the project's own scripts on the routed netlist, then the
 # sign-off command; every part runs, and the target fails if any part failed
 SIGNOFF_FLAGS ?=
-signoff: gds views routed_image clock-report
+signoff: gds views routed_image eco_image clock-report
 	status=0; \
 	$(MAKE) scan-shift reset-x-netlist SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) scan-shift-negative reset-x-negative check-cells-negative || status=1; \
@@ -67,6 +75,15 @@ signoff: gds views routed_image clock-report
 # the release bars on the signed-off build, with reports of their own; nothing may stand open
 release:
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/release -j $(SIGNOFF_LAYOUT_CORES)
+
+# the RTL change since release 1.0, and the checksums of release 1.0's RTL
+.PHONY: release-files
+release-files:
+	echo "RTL change from release 1.0 to 1.1, written by make release-files" > $(ECO_RTL_PATCH)
+	git diff release-1.0 -- rtl >> $(ECO_RTL_PATCH)
+	rm -rf $(BUILD_DIR)/release-1.0 && mkdir -p $(BUILD_DIR)/release-1.0
+	git archive release-1.0 rtl | tar -x -C $(BUILD_DIR)/release-1.0
+	cd $(BUILD_DIR)/release-1.0/rtl && sha256sum *.sv > $(CURDIR)/$(ECO_BASE_SUMS)
 
 clean:
 	rm -rf $(BUILD_DIR)/*

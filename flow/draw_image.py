@@ -18,6 +18,12 @@ units = [
 ]
 ramp = ["#ffffcc", "#ffeda0", "#fed976", "#feb24c", "#fd8d3c", "#fc4e2a", "#e31a1c", "#bd0026", "#800026", "#4a0016"]
 densities = [(str(step), color, f"{10 * step}-{10 * step + 10}%") for step, color in enumerate(ramp)]
+changes = [
+    ("placed", "#d9d9d9", "release 1.0"),
+    ("spare", "#1f77b4", "spare cells"),
+    ("tap", "#ff7f0e", "tap buffers"),
+    ("eco", "#d62728", "changed logic"),
+]
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -45,8 +51,8 @@ with open(shapes) as handle:
         else:
             fills.setdefault(name, []).append(shape)
 
-classes = {"units": units, "density": densities}[style]
-if style == "units":
+classes = {"units": units, "density": densities, "eco": changes}[style]
+if style in ("units", "eco"):
     macro_fill, macro_frame, label_color = "#5a5a5a", "#303030", "#ffffff"
 else:
     macro_fill, macro_frame, label_color = "#e6e6e6", "#000000", "#000000"

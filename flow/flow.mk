@@ -131,7 +131,8 @@ $(DENSITY_IMAGE) $(DENSITY_TABLE) &: $(PLACED_DEF) flow/density_image.tcl flow/i
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow --package rtl/vailima_pkg.sv
 
-# the check must reject a placed design with a low utilization, a flipped bank, a cut chain and a grown die
+# the check must reject a placed design with a low utilization, a flipped bank, a cut chain, a spare flop
+# that drives a load and a grown die
 CHECK_FLOORPLAN_DIR = $(BUILD_DIR)/check_floorplan
 .PHONY: check-floorplan-negative
 check-floorplan-negative: $(RESULTS_DIR)/4_place.odb
@@ -144,6 +145,7 @@ check-floorplan-negative: $(RESULTS_DIR)/4_place.odb
 	grep -q "^FAIL bank 3 is FS" $(CHECK_FLOORPLAN_DIR)/check.log
 	grep -q "^FAIL chain 20 has 0 flops" $(CHECK_FLOORPLAN_DIR)/check.log
 	grep -q "^FAIL die 374.436 x 251.100 um, the frozen die" $(CHECK_FLOORPLAN_DIR)/check.log
+	grep -q "^FAIL spare flop spare_fault_11 drives" $(CHECK_FLOORPLAN_DIR)/check.log
 	@echo "the floorplan check rejects tests/cases/floorplan_faults.tcl as expected"
 
 # constraints and taps before routing
@@ -222,10 +224,54 @@ $(RESULTS_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco.sha
 	$(call run_stage,flow/eco.tcl,7_eco)
 
 finish: $(FINAL_DEF)
+ifeq ($(ECO_BASE_DIR),)
 $(eval $(call stage_stamp,8_finish,$(RESULTS_DIR)/7_eco.odb flow/finish.tcl $(CORNER_SETUP)))
 $(FINAL_DEF) $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN)_final.v $(RESULTS_DIR)/$(DESIGN).spef &: \
   $(STAMP_DIR)/8_finish.sha
 	$(call run_stage,flow/finish.tcl,8_finish)
+else
+# a functional change made on the routed database of the last release: that release is rebuilt in
+# a folder of its own from its RTL, the current RTL with the change taken back out
+BASE_RTL_DIR = $(ECO_BASE_DIR)/rtl
+BASE_RESULTS_DIR = $(ECO_BASE_DIR)/pnr/results
+BASE_RTL_FILES = $(addprefix $(BASE_RTL_DIR)/,$(notdir $(RTL_FILES)))
+ECO_DIR = $(BUILD_DIR)/eco
+
+$(eval $(call stage_stamp,base_rtl,$(RTL_FILES) $(ECO_RTL_PATCH) $(ECO_BASE_SUMS)))
+$(BASE_RTL_DIR)/sums.txt: $(STAMP_DIR)/base_rtl.sha
+	rm -rf $(BASE_RTL_DIR)
+	mkdir -p $(BASE_RTL_DIR)
+	cp $(RTL_FILES) $(BASE_RTL_DIR)/
+	patch -R -s -p2 -d $(BASE_RTL_DIR) < $(ECO_RTL_PATCH)
+	cd $(BASE_RTL_DIR) && sha256sum -c --quiet $(CURDIR)/$(ECO_BASE_SUMS)
+	cd $(BASE_RTL_DIR) && sha256sum *.sv > sums.txt
+
+.PHONY: base
+base: $(BASE_RTL_DIR)/sums.txt
+	$(MAKE) finish BUILD_DIR=$(ECO_BASE_DIR) ECO_BASE_DIR= RTL_FILES="$(BASE_RTL_FILES)"
+
+$(BASE_RESULTS_DIR)/8_final.odb $(BASE_RESULTS_DIR)/$(DESIGN)_final.v $(BASE_RESULTS_DIR)/route.guide: base
+
+# the logic that the new RTL's netlist has and the release's routed netlist lacks, proved equal
+# once patched, registers matched by name
+$(eval $(call stage_stamp,9_patch,$(SYNTH_DIR)/$(DESIGN).v $(BASE_RESULTS_DIR)/$(DESIGN)_final.v scripts/eco_diff.py))
+$(ECO_DIR)/patch.tcl: $(STAMP_DIR)/9_patch.sha
+	mkdir -p $(ECO_DIR)
+	python3 scripts/eco_diff.py --new $(SYNTH_DIR)/$(DESIGN).v --routed $(BASE_RESULTS_DIR)/$(DESIGN)_final.v \
+	  $(addprefix --lib ,$(SYNTH_LIBS)) --hold scan_en=0 --skip-output scan_out --prefix $(ECO_PREFIX) \
+	  $(foreach drive,1 2 3,$(foreach flavour,R L,--scan-cell DFFHQNx$(drive)_ASAP7_75t_$(flavour)=SDFHx$(drive)_ASAP7_75t_$(flavour))) \
+	  --work $(ECO_DIR) --patch $@ --report $(ECO_DIR)/patch.rpt
+
+# the change, the spare cells and the routes they need, on a copy of the release's database
+$(eval $(call stage_stamp,9_change,$(BASE_RESULTS_DIR)/8_final.odb $(ECO_DIR)/patch.tcl flow/eco_change.tcl $(CORNER_SETUP)))
+$(FINAL_DEF) $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN)_final.v $(RESULTS_DIR)/$(DESIGN).spef &: \
+  $(STAMP_DIR)/9_change.sha
+	mkdir -p $(RESULTS_DIR)
+	cp $(BASE_RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_start.odb
+	ECO_GUIDES=$(BASE_RESULTS_DIR)/route.guide ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_PREFIX=$(ECO_PREFIX) \
+	  $(call run_stage,flow/eco_change.tcl,9_change)
+	rm $(RESULTS_DIR)/8_start.odb
+endif
 
 # GDS: the cells' layouts merged under the routed DEF; the SRAMs have no layout in the kit
 gds: $(FINAL_GDS)
@@ -238,6 +284,37 @@ routed_image: $(BUILD_DIR)/$(DESIGN)_routed.png
 $(BUILD_DIR)/$(DESIGN)_routed.png: $(FINAL_DEF) flow/image.tcl flow/image_layout.tcl
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl \
 	  > $(LOG_DIR)/routed_image.log 2>&1 || (tail -20 $(LOG_DIR)/routed_image.log; exit 1)
+
+# the netlist comparison on a small case: it must copy the new gate and prove the patch, and must
+# fail when a copied cell is left out
+ECO_CASE_DIR = $(BUILD_DIR)/eco_case
+ECO_CASE = python3 scripts/eco_diff.py --new tests/cases/eco_new.v --routed tests/cases/eco_routed.v \
+  $(addprefix --lib ,$(SYNTH_LIBS)) --hold scan_en=0 --prefix eco --work $(ECO_CASE_DIR)
+.PHONY: eco-diff-case eco-diff-negative
+eco-diff-case:
+	mkdir -p $(ECO_CASE_DIR)
+	$(ECO_CASE) --patch $(ECO_CASE_DIR)/patch.tcl --report $(ECO_CASE_DIR)/patch.rpt > $(ECO_CASE_DIR)/case.log
+	grep -q "^added eco_cell_[0-9]* XOR2x2_ASAP7_75t_R" $(ECO_CASE_DIR)/patch.rpt
+	grep -q "^removed g3" $(ECO_CASE_DIR)/patch.rpt
+	tail -1 $(ECO_CASE_DIR)/patch.rpt
+
+eco-diff-negative:
+	mkdir -p $(ECO_CASE_DIR)
+	! $(ECO_CASE) --patch $(ECO_CASE_DIR)/dropped.tcl --report $(ECO_CASE_DIR)/dropped.rpt --drop-copied \
+	  > $(ECO_CASE_DIR)/dropped.log 2>&1
+	grep -q "still differs" $(ECO_CASE_DIR)/dropped.log
+	@echo "the netlist comparison rejects a patch without its copied cell as expected"
+
+# the change's cells and the spare clusters over the routed layout
+ECO_IMAGE = $(BUILD_DIR)/$(DESIGN)_eco.png
+.PHONY: eco_image
+eco_image: $(ECO_IMAGE)
+$(ECO_IMAGE): $(FINAL_DEF) flow/eco_image.tcl flow/image_layout.tcl flow/draw_image.py
+	mkdir -p $(LOG_DIR)
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_SHAPES=$(basename $@).shapes ECO_PREFIX=$(ECO_PREFIX) openroad -exit -no_init \
+	  flow/eco_image.tcl > $(LOG_DIR)/eco_image.log 2>&1 || (tail -20 $(LOG_DIR)/eco_image.log; exit 1)
+	grep "^eco_image:" $(LOG_DIR)/eco_image.log
+	$(call draw_image,$@,eco,800)
 
 # cells by unit and kind after synthesis, placement and routing
 .PHONY: cell-breakdown
