@@ -248,7 +248,8 @@ $(BASE_RTL_DIR)/sums.txt: $(STAMP_DIR)/base_rtl.sha
 
 .PHONY: base
 base: $(BASE_RTL_DIR)/sums.txt
-	$(MAKE) finish BUILD_DIR=$(ECO_BASE_DIR) ECO_BASE_DIR= RTL_FILES="$(BASE_RTL_FILES)"
+	$(MAKE) finish BUILD_DIR=$(ECO_BASE_DIR) ECO_BASE_DIR= RTL_FILES="$(BASE_RTL_FILES)" \
+	  NETLIST=$(ECO_BASE_DIR)/synth/$(DESIGN).v
 
 $(BASE_RESULTS_DIR)/8_final.odb $(BASE_RESULTS_DIR)/$(DESIGN)_final.v $(BASE_RESULTS_DIR)/route.guide: base
 
