@@ -236,6 +236,9 @@ BASE_RTL_DIR = $(ECO_BASE_DIR)/rtl
 BASE_RESULTS_DIR = $(ECO_BASE_DIR)/pnr/results
 BASE_RTL_FILES = $(addprefix $(BASE_RTL_DIR)/,$(notdir $(RTL_FILES)))
 ECO_DIR = $(BUILD_DIR)/eco
+ECO_GUIDES = $(BASE_RESULTS_DIR)/route.guide
+ECO_PATCH = $(ECO_DIR)/patch.tcl
+export ECO_GUIDES ECO_PATCH ECO_PREFIX
 
 $(eval $(call stage_stamp,base_rtl,$(RTL_FILES) $(ECO_RTL_PATCH) $(ECO_BASE_SUMS)))
 $(BASE_RTL_DIR)/sums.txt: $(STAMP_DIR)/base_rtl.sha
@@ -256,7 +259,7 @@ $(BASE_RESULTS_DIR)/8_final.odb $(BASE_RESULTS_DIR)/$(DESIGN)_final.v $(BASE_RES
 # the logic that the new RTL's netlist has and the release's routed netlist lacks, proved equal
 # once patched, registers matched by name
 $(eval $(call stage_stamp,9_patch,$(SYNTH_DIR)/$(DESIGN).v $(BASE_RESULTS_DIR)/$(DESIGN)_final.v scripts/eco_diff.py))
-$(ECO_DIR)/patch.tcl: $(STAMP_DIR)/9_patch.sha
+$(ECO_PATCH): $(STAMP_DIR)/9_patch.sha
 	mkdir -p $(ECO_DIR)
 	python3 scripts/eco_diff.py --new $(SYNTH_DIR)/$(DESIGN).v --routed $(BASE_RESULTS_DIR)/$(DESIGN)_final.v \
 	  $(addprefix --lib ,$(SYNTH_LIBS)) --hold scan_en=0 --skip-output scan_out --prefix $(ECO_PREFIX) \
@@ -264,13 +267,12 @@ $(ECO_DIR)/patch.tcl: $(STAMP_DIR)/9_patch.sha
 	  --work $(ECO_DIR) --patch $@ --report $(ECO_DIR)/patch.rpt
 
 # the change, the spare cells and the routes they need, on a copy of the release's database
-$(eval $(call stage_stamp,9_change,$(BASE_RESULTS_DIR)/8_final.odb $(ECO_DIR)/patch.tcl flow/eco_change.tcl $(CORNER_SETUP)))
+$(eval $(call stage_stamp,9_change,$(BASE_RESULTS_DIR)/8_final.odb $(ECO_PATCH) flow/eco_change.tcl $(CORNER_SETUP)))
 $(FINAL_DEF) $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN)_final.v $(RESULTS_DIR)/$(DESIGN).spef &: \
   $(STAMP_DIR)/9_change.sha
 	mkdir -p $(RESULTS_DIR)
 	cp $(BASE_RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_start.odb
-	ECO_GUIDES=$(BASE_RESULTS_DIR)/route.guide ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_PREFIX=$(ECO_PREFIX) \
-	  $(call run_stage,flow/eco_change.tcl,9_change)
+	$(call run_stage,flow/eco_change.tcl,9_change)
 	rm $(RESULTS_DIR)/8_start.odb
 endif
 
