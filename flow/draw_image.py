@@ -21,7 +21,7 @@ densities = [(str(step), color, f"{10 * step}-{10 * step + 10}%") for step, colo
 changes = [
     ("placed", "#d9d9d9", "release 1.0"),
     ("spare", "#1f77b4", "spare cells"),
-    ("tap", "#ff7f0e", "tap buffers"),
+    ("repair", "#ff7f0e", "repair buffers"),
     ("eco", "#d62728", "changed logic"),
 ]
 

@@ -254,7 +254,8 @@ base: $(BASE_RTL_DIR)/sums.txt
 	$(MAKE) finish BUILD_DIR=$(ECO_BASE_DIR) ECO_BASE_DIR= RTL_FILES="$(BASE_RTL_FILES)" \
 	  NETLIST=$(ECO_BASE_DIR)/synth/$(DESIGN).v
 
-$(BASE_RESULTS_DIR)/8_final.odb $(BASE_RESULTS_DIR)/$(DESIGN)_final.v $(BASE_RESULTS_DIR)/route.guide: base
+$(BASE_RESULTS_DIR)/8_final.odb $(BASE_RESULTS_DIR)/$(DESIGN)_final.v $(BASE_RESULTS_DIR)/$(DESIGN).def \
+  $(BASE_RESULTS_DIR)/route.guide: base
 
 # the logic that the new RTL's netlist has and the release's routed netlist lacks, proved equal
 # once patched, registers matched by name
@@ -312,9 +313,11 @@ eco-diff-negative:
 ECO_IMAGE = $(BUILD_DIR)/$(DESIGN)_eco.png
 .PHONY: eco_image
 eco_image: $(ECO_IMAGE)
-$(ECO_IMAGE): $(FINAL_DEF) flow/eco_image.tcl flow/image_layout.tcl flow/draw_image.py
+$(ECO_IMAGE): $(FINAL_DEF) $(ECO_BASE_DIR)/pnr/results/$(DESIGN).def flow/eco_image.tcl flow/image_layout.tcl \
+  flow/draw_image.py
 	mkdir -p $(LOG_DIR)
-	IMAGE_DEF=$(FINAL_DEF) IMAGE_SHAPES=$(basename $@).shapes ECO_PREFIX=$(ECO_PREFIX) openroad -exit -no_init \
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_START_DEF=$(ECO_BASE_DIR)/pnr/results/$(DESIGN).def IMAGE_SHAPES=$(basename $@).shapes \
+	  ECO_PREFIX=$(ECO_PREFIX) openroad -exit -no_init \
 	  flow/eco_image.tcl > $(LOG_DIR)/eco_image.log 2>&1 || (tail -20 $(LOG_DIR)/eco_image.log; exit 1)
 	grep "^eco_image:" $(LOG_DIR)/eco_image.log
 	$(call draw_image,$@,eco,800)
