@@ -92,7 +92,7 @@
       "+test=random +seed=2",
       "+test=split",
       "+test=reserve",
-      "+test=move",
+      "+test=move,move_race",
       "+test=axi_error",
       "+test=reset_minimum,reset_alone,reset_crossing,resets +verilator+rand+reset+2",
       "+test=reuse",
