@@ -15,6 +15,7 @@ module bank_move import vailima_pkg::*; #(
   output logic                       complete,
   output logic [3:0]                 pending_bank,
   output logic [1:0]                 move_state,
+  output logic                       move_refused,
   output logic                       move_done
 );
 
@@ -30,6 +31,7 @@ module bank_move import vailima_pkg::*; #(
   logic                 pending_q;
   logic [3:0]           pending_bank_q;
   logic [1:0]           state_q;
+  logic                 refused_q;
   logic                 done_q;
   logic [MAX_BANKS-1:0] side_q;
   logic [MAX_BANKS-1:0] leaving_q;
@@ -76,16 +78,22 @@ module bank_move import vailima_pkg::*; #(
       pending_q <= 1'b0;
       pending_bank_q <= '0;
       state_q <= STATE_IDLE;
+      refused_q <= 1'b0;
       done_q <= 1'b0;
     end else begin
       accept_q <= request_q && !refuse;
       done_q <= complete;
-      if (complete) begin
-        pending_q <= 1'b0;
-        state_q <= STATE_DONE;
+      // a refusal is kept apart from the state, and a completion judged in the same cycle
+      // still shows as done (Vailima-BDM interface, Outcomes where requests meet, Bank moves)
+      if (request_q) begin
+        refused_q <= refuse;
       end
       if (request_q && refuse) begin
         state_q <= STATE_REFUSED;
+      end
+      if (complete) begin
+        pending_q <= 1'b0;
+        state_q <= STATE_DONE;
       end
       if (request_q && !refuse) begin
         pending_q <= 1'b1;
@@ -129,6 +137,7 @@ module bank_move import vailima_pkg::*; #(
   assign accept = accept_q;
   assign pending_bank = pending_bank_q;
   assign move_state = state_q;
+  assign move_refused = refused_q;
   assign move_done = done_q;
 
 endmodule

@@ -35,6 +35,7 @@ module buffer_manager import vailima_pkg::*; #(
   input  logic [3:0]                       move_bank,
   input  logic                             move_side,
   output logic [1:0]                       move_state,
+  output logic                             move_refused,
   output logic                             move_done,
   output logic [9:0]                       uas_free,
   output logic [9:0]                       pcie_free,
@@ -346,6 +347,7 @@ module buffer_manager import vailima_pkg::*; #(
     .complete(move_complete),
     .pending_bank(pending_bank),
     .move_state(move_state),
+    .move_refused(move_refused),
     .move_done(move_done)
   );
 

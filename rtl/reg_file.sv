@@ -23,6 +23,7 @@ module reg_file import vailima_pkg::*; #(
   output logic [3:0]                move_bank,
   output logic                      move_side,
   input  logic [1:0]                move_state,
+  input  logic                      move_refused,
   input  logic                      move_done,
   input  logic [9:0]                uas_free,
   input  logic [9:0]                pcie_free,
@@ -198,7 +199,7 @@ module reg_file import vailima_pkg::*; #(
       read_value = read_value | {16'd0, bank_leaving};
     end
     if (select_q[SEL_MOVE]) begin
-      read_value = read_value | {23'd0, move_side_q, move_bank_q, 2'd0, move_state};
+      read_value = read_value | {23'd0, move_side_q, move_bank_q, 1'd0, move_refused, move_state};
     end
     if (select_q[SEL_UAS_FREE]) begin
       read_value = read_value | {22'd0, uas_free};

@@ -167,6 +167,7 @@ module vailima_bdm import vailima_pkg::*; #(
   logic [3:0]                               move_bank;
   logic                                     move_side;
   logic [1:0]                               move_state;
+  logic                                     move_refused;
   logic                                     move_done;
   logic [9:0]                               uas_free;
   logic [9:0]                               pcie_free;
@@ -476,6 +477,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .move_bank(move_bank),
     .move_side(move_side),
     .move_state(move_state),
+    .move_refused(move_refused),
     .move_done(move_done),
     .uas_free(uas_free),
     .pcie_free(pcie_free),
@@ -827,6 +829,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .move_bank(move_bank),
     .move_side(move_side),
     .move_state(move_state),
+    .move_refused(move_refused),
     .move_done(move_done),
     .uas_free(uas_free),
     .pcie_free(pcie_free),
