@@ -80,3 +80,18 @@ R6     serious   an idle writer's spare segment blocked a bank    a spare in a l
                  move and, at two banks, the b2h reserve          returned; the spare counts         model
                                                                   towards the reserve
 =====  ========  ===============================================  =================================  ===========================
+
+After release 1.0
+-----------------
+
+This fault was found in the released design, and its fix changed the register interface.
+
+=====  ========  ===============================================  =================================  ===========================
+No.    Severity  Failing case                                     Fix                                Covered by
+=====  ========  ===============================================  =================================  ===========================
+A1     serious   a move request refused in the cycle in which     MOVE bit 2 reports a refusal, and  ``move_race``
+                 the pending move completed left MOVE at state    a completion in the cycle of a
+                 3, so firmware waiting for done after a          refusal sets the state to done
+                 refusal waited for ever, and one refused a
+                 cycle earlier read done as if it had been taken
+=====  ========  ===============================================  =================================  ===========================

@@ -180,7 +180,8 @@ Address  Name         Access  Fields
 0x0020   PART_MAP     RO      bit b: side of bank b (1 = PCIe); reset: upper half of the banks set
 0x0024   LEAVING      RO      bit b: bank b is leaving its side
 0x0028   MOVE         RW      write: [3:0] bank, [8] side, requests a move; read: [1:0] state
-                              (0 idle, 1 pending, 2 done, 3 refused), [7:4] bank, [8] side
+                              (0 idle, 1 pending, 2 done, 3 refused), [2] the last request was
+                              refused (0 at reset), [7:4] bank, [8] side
 0x0030   UAS_FREE     RO      [9:0] the UAS credit
 0x0034   PCIE_FREE    RO      [9:0] the PCIe credit
 0x0040   BANK_FREE    RO      one word per bank at 0x0040 + 4 * bank: [5:0] free segments
@@ -303,10 +304,14 @@ segments are in use               credit, while PART_MAP keeps the old side. Seg
                                   the new side's credit rises by 32 and IRQ_STATUS bit 3 is set.
                                   While a segment of the bank stays in use, the move stays
                                   pending.
-a move request while another      The request is refused and MOVE reads state 3, and the pending
-move is pending                   move goes on, after which MOVE reads 2. A refusal judged in the
-                                  cycle in which the pending move completes leaves MOVE at 3,
-                                  and only IRQ_STATUS bit 3 and PART_MAP show the completion.
+a move request while another      The request is refused, MOVE bit 2 is set and MOVE reads state
+move is pending                   3, and the pending move goes on. When it completes, MOVE reads
+                                  state 2 with bit 2 still set. A refusal judged in the cycle in
+                                  which the pending move completes reads state 2 at once, because
+                                  the completion wins the state. Either way firmware waits for
+                                  state 2 and asks again, and it knows its own request was taken
+                                  when bit 2 reads 0. A request is judged one cycle after the
+                                  register write reaches the core domain.
 ================================  =================================================================
 
 Descriptor rings and engines

@@ -142,7 +142,10 @@ Partition and bank moves
    reads done. A writer whose spare segment lies in a leaving bank returns it and takes
    another, so an idle port never holds a move back. A move is refused for an invalid bank,
    for a bank already on the requested side, while another move is pending, or when it would
-   leave a side with fewer than two banks.
+   leave a side with fewer than two banks. A refusal sets the refused bit of the move status and
+   the state refused, and an accepted request clears the bit. A pending move that completes in
+   the cycle in which a refusal is judged sets the state to done, so after a refusal while a move
+   is pending the state always reaches done, and the refused bit tells firmware to ask again.
 
 Credits
    A side's credit counter (``uas_credit``, ``pcie_credit``) is the number of free segments in
@@ -235,10 +238,11 @@ Protocol models. They settled these rules:
   either direction either breaks the reserve or stops a 4 KB packet one segment short at a side
   of two banks.
 - A b2h burst ends at the end of its packet.
-- A move request while another move is pending is refused and reads state 3, and the pending
-  move goes on. From the cycle after a request is registered, allocation masks the bank. The
-  bank's free segments leave the credit count in the cycle the move is accepted, and a free into
-  that bank in the same cycle is not added to the credits.
+- A move request while another move is pending is refused, and the pending move goes on. The
+  request sets the refused bit and state 3, or state 2 if the pending move completes in the
+  cycle in which the request is judged. From the cycle after a request is registered,
+  allocation masks the bank. The bank's free segments leave the credit count in the cycle the
+  move is accepted, and a free into that bank in the same cycle is not added to the credits.
 - A segment is freed only after every line write and table write to it is done.
 - Allocation decides from candidates computed a cycle earlier, so a bank is never granted in two
   consecutive cycles, and two pops on one bank are at least four cycles apart. The pop's table
