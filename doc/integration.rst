@@ -128,6 +128,26 @@ typical corner and each SRAM at its Liberty power plus 4 mW (banks) or 2 mW (sma
 may drop, the SoC's grid and bumps to the block's straps may therefore take 1.00% (7.0 mV) on
 ``VDD`` and 1.54% (10.8 mV) on ``VSS``.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one register field and adds spare cells. Nothing else changes for the SoC:
+
+- ``MOVE`` gains bit 2, which reads 1 when the last move request was refused and 0 after reset
+  and after an accepted request. A refusal judged in the cycle in which the pending move
+  completes no longer leaves ``MOVE`` at state 3: the state reads 2, with bit 2 set. Firmware
+  that polls ``MOVE`` after a refusal therefore always sees the pending move complete, and
+  tells from bit 2 whether its own request was taken. The interface description gives the
+  whole rule.
+- The pins, their shapes, layers and order, the outline and the supply straps are those of
+  release 1.0, so the abstract's pins are unchanged and the SoC's floorplan and routing stand.
+- 77 spare clusters of 13 cells each lie across the core for later changes in metal alone. They
+  appear in the netlists, the GDS and the LVS netlist, with inputs tied low and outputs open.
+  Each spare flop has its clock and scan pins tied low and is on no chain, so the chains keep
+  their ports and count; one chain on ``clk_core`` has 324 flops.
+- The timing models, parasitics and constraints are built again from the changed layout. The
+  differences from release 1.0's are given in run r16.
+
 Views
 -----
 

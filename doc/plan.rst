@@ -624,3 +624,102 @@ alone make 18,458), since the cell list removes the AOI and OAI cells with three
 Placement adds about 16,000 buffers for slew, load and wire length, most of them on the
 crossbar's spine and return buses, on the ``scan_en`` and reset trees and on the pass-through
 buses. The clock trees add 1,720 buffers and hold repair 3,213, of which 74 end at scan inputs.
+
+Release 1.1
+-----------
+
+Release 1.1 is the routed database of release 1.0 with one functional change made on it, and
+with spare cells added for later changes in metal alone. The change is the MOVE register's
+refused bit and the completion that wins over a refusal judged in its cycle (Vailima-BDM
+interface, Outcomes where requests meet, Bank moves). The pins, the outline, the clock tree and
+the place of every cell of release 1.0 are kept.
+
+The build rebuilds release 1.0 first, in ``build/base``, from its own RTL. That RTL is the
+current one with ``flow/release_1.1_rtl.patch`` taken back out, and its files must match the
+checksums in ``flow/release_1.0_rtl.sha256``. The current RTL is then synthesized as usual,
+and the change is found and made in two stages.
+
+``scripts/eco_diff.py`` compares the new netlist with release 1.0's routed netlist. Registers
+keep their names in both, so each register output, port and SRAM output is given the same
+random patterns in both netlists, and every net gets a signature. The patterns of each input
+are drawn with densities from 1/32 to 31/32, so that wide compares and one-hot selects are
+reached too. A register's data input or an output whose signature differs marks the change, as
+does every register that release 1.0 lacks. From each such input the new netlist's logic is
+copied back, cell by cell, until it reaches a net whose signature, or its complement, some net
+of the routed netlist carries. Cells of the routed netlist that are left without loads are
+removed. The patched routed netlist is then proved equal to the new netlist with the registers
+cut (the ABC ``cec`` command), with the points that it cannot be proved equal on added to the
+change until the proof passes. A net that was matched by its patterns alone is therefore never
+trusted.
+
+``flow/eco_change.tcl`` makes the patch on a copy of release 1.0's database:
+
+1. The copied cells are placed at the middle of the placed pins they connect to, and the new
+   register joins its unit's clock leaf and scan enable.
+2. The fill comes out in a window of 8 um by 1.8 um around each new cell and each spare cluster.
+   Every other cell is held in place while the legalizer puts the new cells into the freed
+   sites, and the stage stops if a cell of release 1.0 has moved.
+3. The new flop joins the chain of its clock leaf, after the nearest flop on that leaf whose
+   scan output feeds the next scan input directly. The chain grows to 324 flops, within the
+   350 of the scan rules.
+4. The freed sites that the new cells leave are filled again, decaps first.
+5. The nets whose pins changed lose their wires and are routed again. All other wires stay.
+6. On the extracted routes, setup is repaired with every cell of release 1.0 held: the new
+   cells are sized and buffers inserted, with a 40 ps margin. Release 1.0's slowest path has
+   43 ps at the slow corner in the flow's timing, so the margin reaches only the paths that the
+   change slowed. Each hold endpoint that the change leaves under 8 ps then gets a buffer in
+   front of it. Each repair places, fills and routes its cells in the same way.
+
+A first version read every net of release 1.0 through a buffer beside the net's driver, to keep
+the added load off release 1.0's paths. That buffer then stood in series with the repair's
+buffers on the new logic's slowest path, and left 36 ps at the slow corner where the version
+without it keeps release 1.0's 43 ps (run r15).
+
+Spare cells
+~~~~~~~~~~~
+
+The next functional fix is to be made in metal alone, so the base layers carry spare gates. A
+cluster holds 13 cells, all regular-Vt, with their inputs tied to the cluster's own tie cell and
+their outputs open:
+
+==============  =====  ============================================================
+Cell            Count  Use
+==============  =====  ============================================================
+INVx2           2      inversion, and a buffer in pairs
+NAND2x1         2      any function with the NOR gates and inverters
+NOR2x1          2
+AOI21x1         1      an and-or in one stage, such as an enable beside a set
+OAI21x1         1      an or-and in one stage, such as a clear beside a hold
+AO22x1          1      a two-way select with one inverter
+OA21x2          1      an or-and with drive for a longer wire
+BUFx4           1      a buffer for a new long net or a slew repair
+SDFHx1          1      a state bit, on no chain, clock and scan pins tied low
+TIELOx1         1      ties the other inputs
+==============  =====  ============================================================
+
+Most fixes of a state machine or a register field need a few gates of two-level logic and
+perhaps a flop, which the NAND, NOR and inverter pairs build on their own. The AO and OA cells
+save a level where a select or an enable is added, and the buffer carries a new net across a
+region. A cluster takes 1.44 um2, and the 77 clusters 111 um2.
+
+The clusters are spread so that every free point of the core lies within 25 um of one, which
+puts neighbouring clusters at most about 50 um apart. One cluster stands in each pass-through
+stage band, as a member of that band's region. The rest start from a 36 um lattice, each
+point moved to the nearest free point outside the SRAMs and their 1.5 um halo, and clusters are
+added at the farthest uncovered point until no free point is left uncovered:
+
+=====================  ========
+Region                 Clusters
+=====================  ========
+host strip             14
+bank channels (8)      16
+central band           18
+corridor               11
+stage bands (4)        4
+beside the macro       3
+column
+east                   11
+total                  77
+=====================  ========
+
+The 77 clusters hold 1,001 cells. A cluster's nearest neighbour lies 19 to 35 um away.

@@ -23,6 +23,7 @@ r10     1f9c43c  trials       +48.8     0.0         +1.3       0         0      
 r11     7e2a88f  sign-off     +37.6     0.0         +10.6      0         0      43,820      `Whole sign-off run, closed`_
 r12     bb53584  release      +37.6     0.0         +10.6      0         0      43,820      `Release 1.0`_
 r14     7dac2bd  mutants      n/a       n/a         n/a        n/a       n/a    n/a         `Surviving mutants of release 1.0`_
+r15     1100dbe  ECO trials   +36.7     0.0         +10.6      0         n/a    n/a         `Change stage on the routed database`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
@@ -38,6 +39,7 @@ r14     7dac2bd  mutants      n/a       n/a         n/a        n/a       n/a    
 .. _Whole sign-off run, closed: r11_whole_signoff.rst
 .. _Release 1.0: r12_release.rst
 .. _Surviving mutants of release 1.0: r14_mutant_survivors.rst
+.. _Change stage on the routed database: r15_eco_stage.rst
 
 The closure of run r11 has a record for each class of miss that run r06 left:
 `static IR drop <closure_ir_drop.rst>`_, `record of the whole run <closure_record.rst>`_,
