@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
 # release 1.1 is release 1.0's routed database with a functional change made on it; release 1.0
 # is rebuilt from its own RTL in a folder of its own (make release-files writes the patch and the
-# checksums from the release's tag)
+# checksums from the release's commit, bb53584)
 ECO_BASE_DIR ?= $(BUILD_DIR)/base
 ECO_RTL_PATCH = flow/release_1.1_rtl.patch
 ECO_BASE_SUMS = flow/release_1.0_rtl.sha256
@@ -80,9 +80,9 @@ release:
 .PHONY: release-files
 release-files:
 	echo "RTL change from release 1.0 to 1.1, written by make release-files" > $(ECO_RTL_PATCH)
-	git diff release-1.0 -- rtl >> $(ECO_RTL_PATCH)
+	git diff bb53584 -- rtl >> $(ECO_RTL_PATCH)
 	rm -rf $(BUILD_DIR)/release-1.0 && mkdir -p $(BUILD_DIR)/release-1.0
-	git archive release-1.0 rtl | tar -x -C $(BUILD_DIR)/release-1.0
+	git archive bb53584 rtl | tar -x -C $(BUILD_DIR)/release-1.0
 	cd $(BUILD_DIR)/release-1.0/rtl && sha256sum *.sv > $(CURDIR)/$(ECO_BASE_SUMS)
 
 clean:
