@@ -294,6 +294,7 @@ var next_select: array [half_t] of select_t;
 var next_candidates: array [side_t] of bank_set_t;
 var next_grant: grant_t;
 var next_free: array [side_t] of 0..3*NUM_SEGS;
+var was_pending: boolean;
 var b: bank_t;
 var g: seg_t;
 var s: seg_t;
@@ -481,6 +482,7 @@ begin
     next_free[bank[move_bank].side] := next_free[bank[move_bank].side] - bank[move_bank].free_count;
     next_bank[move_bank].leaving := true;
   end;
+  was_pending := move_pending;
   complete := move_pending & bank[move_bank].leaving
               & bank[move_bank].free_count = SEGS_PER_BANK & !bank[move_bank].busy;
   if complete then
@@ -492,12 +494,15 @@ begin
     move_status := MOVE_DONE;
   end;
 
-  -- move request checks
+  -- move request checks, against the pending flag at the start of the cycle; a completion in
+  -- the cycle of a refusal keeps the status done
   accept := false;
   if request_valid then
-    if bank[request_bank].side = request_side | move_pending
+    if bank[request_bank].side = request_side | was_pending
        | active_banks(bank[request_bank].side) <= MIN_BANKS then
-      move_status := MOVE_REFUSED;
+      if !complete then
+        move_status := MOVE_REFUSED;
+      end;
     else
       accept := true;
       move_pending := true;
