@@ -22,6 +22,7 @@ r09     1f0189d  views        n/a       n/a         n/a        n/a       n/a    
 r10     1f9c43c  trials       +48.8     0.0         +1.3       0         0      n/a         `Closure trials`_
 r11     7e2a88f  sign-off     +37.6     0.0         +10.6      0         0      43,820      `Whole sign-off run, closed`_
 r12     bb53584  release      +37.6     0.0         +10.6      0         0      43,820      `Release 1.0`_
+r13     a27a5de  bench        n/a       n/a         n/a        n/a       n/a    n/a         `Bank move refusal`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
@@ -36,6 +37,7 @@ r12     bb53584  release      +37.6     0.0         +10.6      0         0      
 .. _Closure trials: r10_closure_trials.rst
 .. _Whole sign-off run, closed: r11_whole_signoff.rst
 .. _Release 1.0: r12_release.rst
+.. _Bank move refusal: r13_move_refusal.rst
 
 The closure of run r11 has a record for each class of miss that run r06 left:
 `static IR drop <closure_ir_drop.rst>`_, `record of the whole run <closure_record.rst>`_,
