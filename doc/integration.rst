@@ -145,8 +145,11 @@ Release 1.1 changes one register field and adds spare cells. Nothing else change
   appear in the netlists, the GDS and the LVS netlist, with inputs tied low and outputs open.
   Each spare flop has its clock and scan pins tied low and is on no chain, so the chains keep
   their ports and count; one chain on ``clk_core`` has 324 flops.
-- The timing models, parasitics and constraints are built again from the changed layout. The
-  differences from release 1.0's are given in run r16.
+- The views are built again from the changed layout (run r16). The abstract is equal to release
+  1.0's byte for byte. Of the 3,566 timing arcs of each Liberty model, 16 differ by more than
+  1 ps at the slow corner and 4 at the fast one, the most a clock-to-output arc of
+  ``axi_wdata[88]`` (5.6 ps slow, 3.2 ps fast) and the minimum period of ``clk_core``
+  (5.6 ps slow). The clock insertion and skew of the table above moved by 0.3 ps at most.
 
 Views
 -----

@@ -25,6 +25,7 @@ r12     bb53584  release      +37.6     0.0         +10.6      0         0      
 r13     a27a5de  bench        n/a       n/a         n/a        n/a       n/a    n/a         `Bank move refusal`_
 r14     7dac2bd  mutants      n/a       n/a         n/a        n/a       n/a    n/a         `Surviving mutants of release 1.0`_
 r15     1100dbe  ECO trials   +36.7     0.0         +10.6      0         n/a    n/a         `Change stage on the routed database`_
+r16     d3161e2  sign-off     +36.7     0.0         +10.6      0         0      43,933      `Whole sign-off run of release 1.1`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
@@ -42,6 +43,7 @@ r15     1100dbe  ECO trials   +36.7     0.0         +10.6      0         n/a    
 .. _Bank move refusal: r13_move_refusal.rst
 .. _Surviving mutants of release 1.0: r14_mutant_survivors.rst
 .. _Change stage on the routed database: r15_eco_stage.rst
+.. _Whole sign-off run of release 1.1: r16_whole_signoff.rst
 
 The closure of run r11 has a record for each class of miss that run r06 left:
 `static IR drop <closure_ir_drop.rst>`_, `record of the whole run <closure_record.rst>`_,
