@@ -648,9 +648,8 @@ does every register that release 1.0 lacks. From each such input the new netlist
 copied back, cell by cell, until it reaches a net whose signature, or its complement, some net
 of the routed netlist carries. Cells of the routed netlist that are left without loads are
 removed. The patched routed netlist is then proved equal to the new netlist with the registers
-cut (the ABC ``cec`` command), with the points that it cannot be proved equal on added to the
-change until the proof passes. A net that was matched by its patterns alone is therefore never
-trusted.
+cut (the ABC ``cec`` command), and each point that the proof finds unequal is added to the
+change until the proof passes, so no net is trusted on its patterns alone.
 
 ``flow/eco_change.tcl`` makes the patch on a copy of release 1.0's database:
 
@@ -669,6 +668,11 @@ trusted.
    43 ps at the slow corner in the flow's timing, so the margin reaches only the paths that the
    change slowed. Each hold endpoint that the change leaves under 8 ps then gets a buffer in
    front of it. Each repair places, fills and routes its cells in the same way.
+
+In run r16 the change copied 37 cells and added the refusal flop, and removed the 24 cells of
+the old select tree and next-state logic that were left without loads. The setup repair added
+17 buffers and the hold repair none, and 436 nets were routed again. With the spare cells,
+1,056 cells were added, and none of release 1.0 was resized or moved.
 
 A first version read every net of release 1.0 through a buffer beside the net's driver, to keep
 the added load off release 1.0's paths. That buffer then stood in series with the repair's
