@@ -4,7 +4,7 @@ Runs
 Each row is a run of the flow that decided something. The commit is the one whose files the run
 was made from. Slacks are at the slow corner (SS, 0.63 V, 100 C) in func mode, from the
 place-and-route tool's own timing with estimated wires and ideal clocks unless the record says
-otherwise; runs r06, r10, r11 and r12 give the sign-off command's figures on the extracted layout. Hold is at the
+otherwise; runs r06, r10, r11, r12, r16 and r17 give the sign-off command's figures on the extracted layout. Hold is at the
 fast corner once the clock trees are built. Cells count the placed standard cells without taps and fill.
 
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
@@ -26,6 +26,7 @@ r13     a27a5de  bench        n/a       n/a         n/a        n/a       n/a    
 r14     7dac2bd  mutants      n/a       n/a         n/a        n/a       n/a    n/a         `Surviving mutants of release 1.0`_
 r15     1100dbe  ECO trials   +36.7     0.0         +10.6      0         n/a    n/a         `Change stage on the routed database`_
 r16     d3161e2  sign-off     +36.7     0.0         +10.6      0         0      43,933      `Whole sign-off run of release 1.1`_
+r17     773801b  release      +36.7     0.0         +10.6      0         0      43,933      `Release 1.1`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
@@ -44,6 +45,7 @@ r16     d3161e2  sign-off     +36.7     0.0         +10.6      0         0      
 .. _Surviving mutants of release 1.0: r14_mutant_survivors.rst
 .. _Change stage on the routed database: r15_eco_stage.rst
 .. _Whole sign-off run of release 1.1: r16_whole_signoff.rst
+.. _Release 1.1: r17_release.rst
 
 The closure of run r11 has a record for each class of miss that run r06 left:
 `static IR drop <closure_ir_drop.rst>`_, `record of the whole run <closure_record.rst>`_,

@@ -26,8 +26,9 @@ that on a copy of the routed database, keeping every cell of release 1.0 where i
 `make signoff` from a clean checkout of commit d3161e2 (run r16) gave SIGNOFF PASS in both modes
 at the slow, typical and fast corners, with the frozen-layout check against release 1.0, and the
 project's own scripts passed. Its figures are recorded in `runs/signoff.csv` (commit 773801b),
-and `make release` on that build from commit 773801b (run r17) applies the release bars. Release
-1.1 rests on commit 773801b and runs r16 and r17.
+and `make release` on that build from commit 773801b (run r17) gave SIGNOFF PASS under the
+release bars, with the lock, the frozen layout and the record compared. Release 1.1 rests on
+commit 773801b and runs r16 and r17.
 
 Release 1.0 rests on commit bb53584 and runs r11 and r12. It is rebuilt by
 `make signoff` on that commit, and also, as the first part of every release 1.1 build, from the
@@ -79,8 +80,8 @@ routing with a repair stage after it, fill, GDS, the hand-off views and the whol
 release 1.0 (runs r11 and r12). Release 1.1: the MOVE refusal fix with its test, shown failing
 on release 1.0's RTL (run r13); tests for two of release 1.0's six surviving mutants and proofs
 or a full argument for the other four (run r14); the change stage on release 1.0's routed
-database with the spare cells (run r15); and the whole sign-off of release 1.1 (run r16). The
-pending list is empty.
+database with the spare cells (run r15); and the whole sign-off and release of release 1.1
+(runs r16 and r17). The pending list is empty.
 
 `make signoff` runs the project's own scripts on the routed netlist, and each also runs on a
 bad case that it must reject:
@@ -101,8 +102,6 @@ timing does not apply.
 
 Open:
 
-- the release run of release 1.1 (run r17) was started on the build of run r16 from commit
-  773801b; its result is recorded in runs/ when it ends;
 - release 1.1's slow-corner setup slack is 0.9 ps below release 1.0's (+36.7 against +37.6 ps),
   on release 1.0's own port path, because the input budget counts from the mean clock arrival
   at the port registers, which the rerouted clock leaf moved by 0.8 ps (run r16);
