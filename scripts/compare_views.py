@@ -1,0 +1,562 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+
+TOKEN = re.compile(r'"([^"]*)"|([(){}:;,])|(/\*.*?\*/|//[^\n]*|\\\r?\n|\s+)|([^\s(){}:;,"\\]+)|(.)', re.S)
+TIME_UNITS = {"fs": 0.001, "ps": 1.0, "ns": 1000.0, "us": 1.0e6}
+CAPACITANCE_UNITS = {"ff": 1.0, "pf": 1000.0}
+ARC_KEYS = ("related_pin", "related_bus_pins", "related_output_pin", "timing_type", "timing_sense", "when",
+            "sdf_cond")
+TIME_ATTRIBUTES = ("max_transition", "min_transition", "min_period", "min_pulse_width_high",
+                   "min_pulse_width_low")
+
+# the view writer starts a load axis at the pin's own capacitance and ends a slew axis at the
+# clock's max_transition, which a metal change moves, so points within this fraction are the same
+AXIS_TOLERANCE = 0.01
+ATTRIBUTE_TOLERANCE = 0.01
+
+
+class ParseError(Exception):
+    def __init__(self, message, position):
+        super().__init__(message)
+        self.position = position
+
+
+class Group:
+    def __init__(self, kind, arguments, position):
+        self.kind = kind
+        self.arguments = arguments
+        self.position = position
+        self.attributes = []
+        self.complex = []
+        self.groups = []
+
+
+class Table:
+    def __init__(self, kind, axes, values):
+        self.kind = kind
+        self.axes = axes
+        self.values = values
+
+
+class View:
+    def __init__(self, path):
+        self.path = path
+        self.name = ""
+        self.header = {}
+        self.types = {}
+        self.cell = ""
+        self.cell_attributes = {}
+        self.pins = {}
+        self.arcs = {}
+        self.time_scale = 1.0
+        self.capacitance_scale = 1.0
+        self.text = ""
+
+    def line(self, position):
+        return self.text.count("\n", 0, position) + 1
+
+
+# tokens and groups
+
+def tokenize(text):
+    tokens = []
+    for match in TOKEN.finditer(text):
+        string, punctuation, space, word, stray = match.groups()
+        if string is not None:
+            tokens.append(("string", string, match.start()))
+        elif punctuation is not None:
+            tokens.append((punctuation, punctuation, match.start()))
+        elif word is not None:
+            tokens.append(("word", word, match.start()))
+        elif stray is not None:
+            raise ParseError(f"unexpected character {stray!r}", match.start())
+    return tokens
+
+
+def parse_body(tokens, index, group):
+    while index < len(tokens):
+        kind, text, position = tokens[index]
+        if kind == "}":
+            return index + 1
+        if kind != "word":
+            raise ParseError(f"expected a name, found {text!r}", position)
+        index += 1
+        if index >= len(tokens):
+            break
+        separator = tokens[index][0]
+        if separator == ":":
+            index += 1
+            words = []
+            while index < len(tokens) and tokens[index][0] in ("word", "string"):
+                words.append(tokens[index][1])
+                index += 1
+            if not words or index >= len(tokens) or tokens[index][0] != ";":
+                raise ParseError(f"attribute {text} is not closed by ';'", position)
+            group.attributes.append((text, " ".join(words), position))
+            index += 1
+        elif separator == "(":
+            index += 1
+            arguments = []
+            expect_value = True
+            while index < len(tokens) and tokens[index][0] != ")":
+                token_kind, token_text, token_position = tokens[index]
+                if token_kind in ("word", "string") and expect_value:
+                    arguments.append(token_text)
+                    expect_value = False
+                elif token_kind == "," and not expect_value:
+                    expect_value = True
+                else:
+                    raise ParseError(f"unexpected {token_text!r} in the arguments of {text}", token_position)
+                index += 1
+            if index >= len(tokens):
+                break
+            index += 1
+            if index < len(tokens) and tokens[index][0] == ";":
+                group.complex.append((text, arguments, position))
+                index += 1
+            elif index < len(tokens) and tokens[index][0] == "{":
+                child = Group(text, arguments, position)
+                index = parse_body(tokens, index + 1, child)
+                group.groups.append(child)
+            else:
+                raise ParseError(f"{text}(...) is followed by neither ';' nor '{{'", position)
+        else:
+            raise ParseError(f"{text} is followed by {tokens[index][1]!r}", position)
+    raise ParseError("the file ends inside a group", len(tokens) and tokens[-1][2])
+
+
+def parse(text):
+    tokens = tokenize(text)
+    if len(tokens) < 2 or tokens[0][1] != "library":
+        raise ParseError("the file does not start with a library group", 0)
+    top = Group("", [], 0)
+    tokens.append(("}", "}", len(text)))
+    end = parse_body(tokens, 0, top)
+    if end != len(tokens) or len(top.groups) != 1 or top.attributes or top.complex:
+        raise ParseError("text outside the library group", tokens[min(end, len(tokens) - 1)][2])
+    return top.groups[0]
+
+
+# liberty contents
+
+def number(text, position):
+    try:
+        return float(text)
+    except ValueError:
+        raise ParseError(f"{text!r} is not a number", position) from None
+
+
+def unit_scale(text, units, what, position):
+    match = re.fullmatch(r"\s*([0-9.]+)\s*([a-zA-Z]+)\s*", text)
+    if not match or match.group(2).lower() not in units:
+        raise ParseError(f"unknown {what} {text!r}", position)
+    return number(match.group(1), position) * units[match.group(2).lower()]
+
+
+def scaled_attributes(group, view):
+    attributes = {}
+    for name, value, position in group.attributes:
+        scale = 1.0
+        if name.endswith("capacitance"):
+            scale = view.capacitance_scale
+        elif name in TIME_ATTRIBUTES:
+            scale = view.time_scale
+        try:
+            attributes[name] = float(value) * scale
+        except ValueError:
+            attributes[name] = value
+    for name, arguments, position in group.complex:
+        if name.endswith("capacitance_range"):
+            scale = view.capacitance_scale
+            attributes[name] = tuple(number(argument, position) * scale for argument in arguments)
+        else:
+            attributes[name] = ", ".join(arguments)
+    return attributes
+
+
+def axis_scale(variable, view):
+    if "capacitance" in variable:
+        return view.capacitance_scale
+    if "transition" in variable or "time" in variable:
+        return view.time_scale
+    return 1.0
+
+
+def numbers(arguments, position):
+    values = []
+    for argument in arguments:
+        values.extend(number(item, position) for item in argument.replace(",", " ").split())
+    return values
+
+
+def read_templates(library):
+    templates = {}
+    for group in library.groups:
+        if group.kind != "lu_table_template":
+            continue
+        if len(group.arguments) != 1 or group.groups:
+            raise ParseError("malformed lu_table_template", group.position)
+        variables = {}
+        indexes = {}
+        for name, value, position in group.attributes:
+            if not re.fullmatch(r"variable_[123]", name):
+                raise ParseError(f"unknown template attribute {name}", position)
+            variables[int(name[-1])] = value
+        for name, arguments, position in group.complex:
+            if not re.fullmatch(r"index_[123]", name):
+                raise ParseError(f"unknown template attribute {name}", position)
+            indexes[int(name[-1])] = numbers(arguments, position)
+        if sorted(variables) != list(range(1, len(variables) + 1)):
+            raise ParseError("template variables are not numbered from 1", group.position)
+        templates[group.arguments[0]] = (variables, indexes)
+    return templates
+
+
+def read_table(group, templates, view):
+    if len(group.arguments) != 1:
+        raise ParseError(f"group {group.kind} in a timing group is not a table with a template",
+                         group.position)
+    template = group.arguments[0]
+    if template == "scalar":
+        variables, indexes = {}, {}
+    elif template in templates:
+        variables, indexes = templates[template]
+        indexes = dict(indexes)
+    else:
+        raise ParseError(f"table {group.kind} uses the undefined template {template}", group.position)
+    values = None
+    for name, arguments, position in group.complex:
+        if re.fullmatch(r"index_[123]", name) and int(name[-1]) in variables:
+            indexes[int(name[-1])] = numbers(arguments, position)
+        elif name == "values" and values is None:
+            values = numbers(arguments, position)
+            rows = len(arguments)
+        else:
+            raise ParseError(f"unexpected {name} in table {group.kind}", position)
+    if group.attributes or group.groups or values is None:
+        raise ParseError(f"table {group.kind} holds more than axes and values", group.position)
+    axes = []
+    for dimension in sorted(variables):
+        if dimension not in indexes:
+            raise ParseError(f"table {group.kind} has no index_{dimension}", group.position)
+        scale = axis_scale(variables[dimension], view)
+        axes.append((variables[dimension], tuple(point * scale for point in indexes[dimension])))
+    size = math.prod(len(points) for variable, points in axes)
+    if len(values) != size or (len(axes) == 2 and rows != len(axes[0][1])):
+        raise ParseError(f"table {group.kind} has {len(values)} values for axes of {size} points",
+                         group.position)
+    return Table(group.kind, axes, [value * view.time_scale for value in values])
+
+
+def arc_name(pin, timing):
+    words = [pin, timing.get("timing_type", "combinational")]
+    if "related_pin" in timing:
+        words.append("from " + timing["related_pin"])
+    for key in ("related_bus_pins", "related_output_pin", "timing_sense", "when", "sdf_cond"):
+        if key in timing:
+            words.append(f"{key} {timing[key]}")
+    return " ".join(words)
+
+
+def read_timing(group, pin, templates, view):
+    timing = {}
+    for name, value, position in group.attributes:
+        if name not in ARC_KEYS:
+            raise ParseError(f"unknown timing attribute {name}", position)
+        timing[name] = value
+    if group.complex:
+        raise ParseError(f"unexpected {group.complex[0][0]} in a timing group", group.complex[0][2])
+    name = arc_name(pin, timing)
+    if group.arguments:
+        name += " named " + " ".join(group.arguments)
+    tables = {}
+    for child in group.groups:
+        if child.kind in tables:
+            raise ParseError(f"second {child.kind} table in one timing group", child.position)
+        tables[child.kind] = read_table(child, templates, view)
+    if not tables:
+        raise ParseError("timing group without tables", group.position)
+    occurrence = 2
+    unique = name
+    while unique in view.arcs:
+        unique = f"{name} #{occurrence}"
+        occurrence += 1
+    view.arcs[unique] = tables
+
+
+def read_pin(group, templates, view, bus=None):
+    if not group.arguments:
+        raise ParseError(f"{group.kind} without a name", group.position)
+    for pin in group.arguments:
+        attributes = scaled_attributes(group, view)
+        if bus is not None:
+            attributes["bus"] = bus
+        if f"{group.kind} {pin}" in view.pins:
+            raise ParseError(f"second {group.kind} {pin}", group.position)
+        view.pins[f"{group.kind} {pin}"] = attributes
+        for child in group.groups:
+            if child.kind == "timing":
+                read_timing(child, pin, templates, view)
+            elif child.kind == "pin" and group.kind in ("bus", "bundle"):
+                read_pin(child, templates, view, pin)
+            else:
+                raise ParseError(f"unexpected group {child.kind} in {group.kind} {pin}", child.position)
+
+
+def read_view(path):
+    view = View(path)
+    try:
+        with open(path) as handle:
+            view.text = handle.read()
+    except (OSError, UnicodeDecodeError) as error:
+        return view, f"cannot read {path}: {error}"
+    try:
+        library = parse(view.text)
+        view.name = " ".join(library.arguments)
+
+        # units
+        header = {name: (value, position) for name, value, position in library.attributes}
+        complexes = {name: (arguments, position) for name, arguments, position in library.complex}
+        if "time_unit" not in header:
+            raise ParseError("the library gives no time_unit", library.position)
+        value, position = header["time_unit"]
+        view.time_scale = unit_scale(value, TIME_UNITS, "time_unit", position)
+        if "capacitive_load_unit" not in complexes:
+            raise ParseError("the library gives no capacitive_load_unit", library.position)
+        arguments, position = complexes["capacitive_load_unit"]
+        view.capacitance_scale = unit_scale("".join(arguments), CAPACITANCE_UNITS, "capacitive_load_unit",
+                                            position)
+        view.header = {name: value for name, (value, position) in header.items()}
+        for name, (arguments, position) in complexes.items():
+            view.header[name] = ", ".join(arguments)
+
+        # library groups
+        templates = read_templates(library)
+        cells = []
+        for group in library.groups:
+            if group.kind == "type" and len(group.arguments) == 1 and not group.groups:
+                view.types[group.arguments[0]] = scaled_attributes(group, view)
+            elif group.kind == "cell":
+                cells.append(group)
+            elif group.kind != "lu_table_template":
+                raise ParseError(f"unexpected group {group.kind} in the library", group.position)
+        if len(cells) != 1:
+            raise ParseError(f"the library holds {len(cells)} cells, not one", library.position)
+
+        # cell
+        cell = cells[0]
+        view.cell = " ".join(cell.arguments)
+        view.cell_attributes = scaled_attributes(cell, view)
+        for group in cell.groups:
+            if group.kind in ("pin", "pg_pin", "bus", "bundle"):
+                read_pin(group, templates, view)
+            else:
+                raise ParseError(f"unexpected group {group.kind} in cell {view.cell}", group.position)
+    except ParseError as error:
+        return view, f"cannot parse {path} line {view.line(error.position)}: {error}"
+    return view, None
+
+
+# comparison
+
+def differs(old, new, tolerance):
+    if isinstance(old, float) and isinstance(new, float):
+        return abs(new - old) > tolerance * max(abs(old), abs(new))
+    if isinstance(old, tuple) and isinstance(new, tuple) and len(old) == len(new):
+        return any(differs(a, b, tolerance) for a, b in zip(old, new))
+    return old != new
+
+
+def show(value):
+    if isinstance(value, float):
+        return f"{value:g}"
+    if isinstance(value, tuple):
+        return "(" + ", ".join(f"{item:g}" for item in value) + ")"
+    return str(value)
+
+
+def compare_attributes(label, old, new, tolerance, lines):
+    for name in sorted(set(old) | set(new)):
+        if name not in old or name not in new:
+            side = "old" if name in old else "new"
+            lines.append(f"{label}: {name} only in the {side} file")
+        elif differs(old[name], new[name], tolerance):
+            change = ""
+            if isinstance(old[name], float) and isinstance(new[name], float) and old[name]:
+                change = f" ({100.0 * (new[name] - old[name]) / abs(old[name]):+.2f}%)"
+            lines.append(f"{label}: {name} {show(old[name])} -> {show(new[name])}{change}")
+
+
+def compare_axes(old, new):
+    if len(old) != len(new):
+        return False, 0.0
+    moved = 0.0
+    for (old_variable, old_points), (new_variable, new_points) in zip(old, new):
+        if old_variable != new_variable or len(old_points) != len(new_points):
+            return False, 0.0
+        for old_point, new_point in zip(old_points, new_points):
+            if old_point != new_point:
+                moved = max(moved, abs(new_point - old_point) / max(abs(old_point), abs(new_point)))
+    return moved <= AXIS_TOLERANCE, moved
+
+
+def show_axes(axes):
+    return " ".join(f"{variable}({','.join(f'{point:g}' for point in points)})" for variable, points in axes)
+
+
+def compare_pair(old, new, arguments, output, record):
+    failures = []
+    label = new.name or new.path
+    output.append(f"== {label}")
+    for view, side in ((old, "old"), (new, "new")):
+        kinds = [name.split()[0] for name in view.pins]
+        buses = kinds.count("bus") + kinds.count("bundle")
+        output.append(f"{side}: {view.path}: cell {view.cell}, {kinds.count('pin')} pins, {buses} buses, "
+                      f"{kinds.count('pg_pin')} supply pins, {len(view.arcs)} arcs")
+
+    # header, types and cell
+    notes = []
+    if old.name != new.name:
+        notes.append(f"library name {old.name} -> {new.name}")
+    if old.cell != new.cell:
+        notes.append(f"cell name {old.cell} -> {new.cell}")
+    compare_attributes("library", old.header, new.header, 0.0, notes)
+    compare_attributes(f"cell {new.cell}", old.cell_attributes, new.cell_attributes, 0.0, notes)
+    for name in sorted(set(old.types) | set(new.types)):
+        if name in old.types and name in new.types:
+            compare_attributes(f"type {name}", old.types[name], new.types[name], 0.0, notes)
+        else:
+            notes.append(f"type {name} only in the {'old' if name in old.types else 'new'} file")
+
+    # pins
+    for name in sorted(set(old.pins) | set(new.pins)):
+        if name not in new.pins:
+            failures.append(f"{name} only in the old file (removed)")
+        elif name not in old.pins:
+            failures.append(f"{name} only in the new file (added)")
+        else:
+            old_direction = old.pins[name].get("direction")
+            new_direction = new.pins[name].get("direction")
+            if old_direction != new_direction:
+                failures.append(f"direction of {name} changed from {old_direction} to {new_direction}")
+            compare_attributes(name, old.pins[name], new.pins[name], ATTRIBUTE_TOLERANCE, notes)
+    output.append(f"attribute differences: {len(notes)}")
+    output.extend("  " + note for note in notes)
+
+    # arcs
+    for name in old.arcs:
+        if name not in new.arcs:
+            failures.append(f"arc {name} only in the old file (removed)")
+    for name in new.arcs:
+        if name not in old.arcs:
+            failures.append(f"arc {name} only in the new file (added)")
+    largest = []
+    moved_arcs = 0
+    largest_move = 0.0
+    common = 0
+    for name, old_tables in old.arcs.items():
+        if name not in new.arcs:
+            continue
+        new_tables = new.arcs[name]
+        common += 1
+        if set(old_tables) != set(new_tables):
+            failures.append(f"tables of arc {name} differ: {' '.join(sorted(old_tables))} -> "
+                            f"{' '.join(sorted(new_tables))}")
+            continue
+        changed = []
+        moved = 0.0
+        for kind in sorted(old_tables):
+            same, move = compare_axes(old_tables[kind].axes, new_tables[kind].axes)
+            moved = max(moved, move)
+            if not same:
+                changed.append(kind)
+        if changed:
+            kind = changed[0]
+            failures.append(f"axes of arc {name} differ in {' '.join(changed)}, {kind}: "
+                            f"{show_axes(old_tables[kind].axes)} -> {show_axes(new_tables[kind].axes)}")
+            continue
+        if moved:
+            moved_arcs += 1
+            largest_move = max(largest_move, moved)
+        difference = (0.0, "")
+        for kind in sorted(old_tables):
+            for old_value, new_value in zip(old_tables[kind].values, new_tables[kind].values):
+                if abs(new_value - old_value) > difference[0]:
+                    difference = (abs(new_value - old_value), kind)
+        largest.append((difference[0], name, difference[1]))
+    largest.sort(key=lambda item: -item[0])
+    over = [item for item in largest if item[0] > arguments.print_ps]
+    over_bound = [item for item in largest if item[0] > arguments.max_ps]
+    for value, name, kind in over_bound:
+        failures.append(f"arc {name} differs by {value:.2f} ps in {kind}, "
+                        f"over the bound of {arguments.max_ps:g} ps")
+    if not largest:
+        failures.append("no arc of the two files could be compared")
+
+    # listing
+    output.append(f"arcs whose axes moved within the {100 * AXIS_TOLERANCE:g}% tolerance: {moved_arcs}, "
+                  f"largest move {100 * largest_move:.3f}%")
+    if largest and largest[0][0] > 0.0:
+        top = f"largest {largest[0][0]:.2f} ps at {largest[0][1]}"
+    else:
+        top = "no table differs"
+    summary = (f"summary {label}: {len(largest)} arcs compared of {common} in both, {len(over)} over "
+               f"{arguments.print_ps:g} ps, {top}")
+    listing = [f"arcs over {arguments.print_ps:g} ps in {label}: {len(over)}"]
+    listing.extend(f"  {value:8.2f} ps  {name}  ({kind})" for value, name, kind in over)
+    output.extend(listing)
+    output.append(summary)
+    record.append(summary)
+    record.extend(listing)
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--pair", nargs=2, action="append", required=True, metavar=("OLD", "NEW"))
+    parser.add_argument("--max-ps", type=float, required=True)
+    parser.add_argument("--print-ps", type=float, default=1.0)
+    parser.add_argument("--report")
+    arguments = parser.parse_args()
+
+    output = []
+    record = []
+    failures = []
+    for old_path, new_path in arguments.pair:
+        old, old_error = read_view(old_path)
+        new, new_error = read_view(new_path)
+        errors = [error for error in (old_error, new_error) if error]
+        if errors:
+            output.append(f"== {new_path}")
+            failures.extend(errors)
+            record.extend(f"FAIL: {error}" for error in errors)
+            output.extend(f"FAIL: {error}" for error in errors)
+            continue
+        pair_failures = compare_pair(old, new, arguments, output, record)
+        failures.extend(pair_failures)
+        record.extend(f"FAIL: {failure}" for failure in pair_failures)
+        output.extend(f"FAIL: {failure}" for failure in pair_failures)
+
+    if failures:
+        verdict = f"views comparison failed: {len(failures)} fault{'s' if len(failures) > 1 else ''}"
+    else:
+        pairs = f"{len(arguments.pair)} file pair{'s' if len(arguments.pair) > 1 else ''}"
+        verdict = f"views comparison passed: every arc of {pairs} within {arguments.max_ps:g} ps"
+    output.append(verdict)
+    record.append(verdict)
+    print("\n".join(output))
+    if arguments.report:
+        try:
+            with open(arguments.report, "w") as handle:
+                handle.write("\n".join(record) + "\n")
+        except OSError as error:
+            print(f"FAIL: cannot write {arguments.report}: {error}")
+            return 1
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
