@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
+import itertools
 import math
 import re
 import sys
@@ -390,21 +392,60 @@ def compare_attributes(label, old, new, tolerance, lines):
             lines.append(f"{label}: {name} {show(old[name])} -> {show(new[name])}{change}")
 
 
-def compare_axes(old, new):
-    if len(old) != len(new):
-        return False, 0.0
+class InterpolationError(Exception):
+    pass
+
+
+def axis_weights(old_points, new_points, variable, extrapolated):
+    if len(new_points) < 2:
+        raise InterpolationError(f"the new {variable} axis has fewer than two points")
+    if any(following <= point for point, following in zip(new_points, new_points[1:])):
+        raise InterpolationError(f"the new {variable} axis does not increase")
+    weights = []
+    for point in old_points:
+        if point < new_points[0] or point > new_points[-1]:
+            extrapolated.append(f"{variable} {point:g}")
+        lower = min(max(bisect.bisect_right(new_points, point) - 1, 0), len(new_points) - 2)
+        fraction = (point - new_points[lower]) / (new_points[lower + 1] - new_points[lower])
+        weights.append(((lower, 1.0 - fraction), (lower + 1, fraction)))
+    return weights
+
+
+def resample(old, new):
+    if len(old.axes) != len(new.axes):
+        raise InterpolationError(f"{len(old.axes)} axes became {len(new.axes)}")
+    weights = []
+    changed = []
+    extrapolated = []
     moved = 0.0
-    for (old_variable, old_points), (new_variable, new_points) in zip(old, new):
-        if old_variable != new_variable or len(old_points) != len(new_points):
-            return False, 0.0
-        for old_point, new_point in zip(old_points, new_points):
-            if old_point != new_point:
-                moved = max(moved, abs(new_point - old_point) / max(abs(old_point), abs(new_point)))
-    return moved <= AXIS_TOLERANCE, moved
+    for (old_variable, old_points), (new_variable, new_points) in zip(old.axes, new.axes):
+        if old_variable != new_variable:
+            raise InterpolationError(f"axis {old_variable} became {new_variable}")
+        if len(old_points) == len(new_points):
+            moves = [abs(new_point - old_point) / max(abs(old_point), abs(new_point))
+                     for old_point, new_point in zip(old_points, new_points) if old_point != new_point]
+            if max(moves, default=0.0) <= AXIS_TOLERANCE:
+                moved = max(moved, max(moves, default=0.0))
+                weights.append([((index, 1.0),) for index in range(len(old_points))])
+                continue
+        changed.append(f"{old_variable}({','.join(f'{point:g}' for point in old_points)}) -> "
+                       f"({','.join(f'{point:g}' for point in new_points)})")
+        weights.append(axis_weights(old_points, new_points, new_variable, extrapolated))
+    if not changed:
+        return new.values, changed, extrapolated, moved
 
-
-def show_axes(axes):
-    return " ".join(f"{variable}({','.join(f'{point:g}' for point in points)})" for variable, points in axes)
+    # multilinear: bilinear on a two-axis table, linear on a one-axis table
+    strides = [1] * len(new.axes)
+    for dimension in range(len(new.axes) - 2, -1, -1):
+        strides[dimension] = strides[dimension + 1] * len(new.axes[dimension + 1][1])
+    values = []
+    for point in itertools.product(*weights):
+        value = 0.0
+        for corner in itertools.product(*point):
+            offset = sum(index * stride for (index, weight), stride in zip(corner, strides))
+            value += math.prod(weight for index, weight in corner) * new.values[offset]
+        values.append(value)
+    return values, changed, extrapolated, moved
 
 
 def compare_pair(old, new, arguments, output, record):
@@ -454,6 +495,7 @@ def compare_pair(old, new, arguments, output, record):
         if name not in old.arcs:
             failures.append(f"arc {name} only in the new file (added)")
     largest = []
+    axis_lines = []
     moved_arcs = 0
     largest_move = 0.0
     common = 0
@@ -466,24 +508,37 @@ def compare_pair(old, new, arguments, output, record):
             failures.append(f"tables of arc {name} differ: {' '.join(sorted(old_tables))} -> "
                             f"{' '.join(sorted(new_tables))}")
             continue
+        resampled = {}
         changed = []
+        axis_changes = []
+        extrapolated = []
         moved = 0.0
         for kind in sorted(old_tables):
-            same, move = compare_axes(old_tables[kind].axes, new_tables[kind].axes)
+            try:
+                values, axes, outside, move = resample(old_tables[kind], new_tables[kind])
+            except InterpolationError as error:
+                failures.append(f"{kind} of arc {name} cannot be interpolated onto the old points: {error}")
+                continue
+            resampled[kind] = values
             moved = max(moved, move)
-            if not same:
+            if axes:
                 changed.append(kind)
-        if changed:
-            kind = changed[0]
-            failures.append(f"axes of arc {name} differ in {' '.join(changed)}, {kind}: "
-                            f"{show_axes(old_tables[kind].axes)} -> {show_axes(new_tables[kind].axes)}")
+                axis_changes.extend(change for change in axes if change not in axis_changes)
+                extrapolated.extend(point for point in outside if point not in extrapolated)
+        if len(resampled) != len(old_tables):
             continue
-        if moved:
+        if changed:
+            line = (f"  arc {name}: axes differ, compared at the old points in {' '.join(changed)}, "
+                    f"{', '.join(axis_changes)}")
+            if extrapolated:
+                line += f", extrapolated linearly to {', '.join(extrapolated)} outside the new axis"
+            axis_lines.append(line)
+        elif moved:
             moved_arcs += 1
             largest_move = max(largest_move, moved)
         difference = (0.0, "")
         for kind in sorted(old_tables):
-            for old_value, new_value in zip(old_tables[kind].values, new_tables[kind].values):
+            for old_value, new_value in zip(old_tables[kind].values, resampled[kind]):
                 if abs(new_value - old_value) > difference[0]:
                     difference = (abs(new_value - old_value), kind)
         largest.append((difference[0], name, difference[1]))
@@ -499,18 +554,21 @@ def compare_pair(old, new, arguments, output, record):
     # listing
     output.append(f"arcs whose axes moved within the {100 * AXIS_TOLERANCE:g}% tolerance: {moved_arcs}, "
                   f"largest move {100 * largest_move:.3f}%")
+    axis_lines.insert(0, f"arcs whose axes differ, compared at the old points: {len(axis_lines)}")
+    output.extend(axis_lines)
     if largest and largest[0][0] > 0.0:
         top = f"largest {largest[0][0]:.2f} ps at {largest[0][1]}"
     else:
         top = "no table differs"
     summary = (f"summary {label}: {len(largest)} arcs compared of {common} in both, {len(over)} over "
-               f"{arguments.print_ps:g} ps, {top}")
+               f"{arguments.print_ps:g} ps, {top}, {len(axis_lines) - 1} with axes that differ")
     listing = [f"arcs over {arguments.print_ps:g} ps in {label}: {len(over)}"]
     listing.extend(f"  {value:8.2f} ps  {name}  ({kind})" for value, name, kind in over)
     output.extend(listing)
     output.append(summary)
     record.append(summary)
     record.extend(listing)
+    record.extend(axis_lines)
     return failures
 
 
