@@ -1,21 +1,24 @@
 # timing views of this build against the previous release's, corner by corner
-# the bound stated for a metal-only change, so that the integrator's port budgets still hold
+# a metal-only change is bounded by the integrator's port budgets for delays
 VIEWS_COMPARE_MAX_PS = 10
+# transitions at the largest table loads are set by the pin's own capacitance, so this bound is in percent
+VIEWS_COMPARE_MAX_TRANSITION_PCT = 10
 VIEWS_COMPARE_CORNERS = slow typical fast
 VIEWS_COMPARE_CASE_DIR = $(BUILD_DIR)/views_compare_case
 
 .PHONY: views-compare views-compare-negative
 views-compare: scripts/compare_views.py $(foreach corner,$(VIEWS_COMPARE_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 	mkdir -p $(REPORTS_DIR)
-	python3 scripts/compare_views.py --max-ps $(VIEWS_COMPARE_MAX_PS) --report $(REPORTS_DIR)/views_compare.txt \
+	python3 scripts/compare_views.py --max-ps $(VIEWS_COMPARE_MAX_PS) \
+	  --max-transition-pct $(VIEWS_COMPARE_MAX_TRANSITION_PCT) --report $(REPORTS_DIR)/views_compare.txt \
 	  $(foreach corner,$(VIEWS_COMPARE_CORNERS),\
 	    --pair $(ECO_BASE_DIR)/views/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 
 # the case removes an arc, turns an input into an output and moves one table point by 20 ps
 views-compare-negative: scripts/compare_views.py tests/cases/views_old.lib tests/cases/views_new.lib
 	mkdir -p $(VIEWS_COMPARE_CASE_DIR)
-	! python3 scripts/compare_views.py --max-ps 10 --pair tests/cases/views_old.lib tests/cases/views_new.lib \
-	  --report $(VIEWS_COMPARE_CASE_DIR)/report.txt > $(VIEWS_COMPARE_CASE_DIR)/compare.log 2>&1
+	! python3 scripts/compare_views.py --max-ps 10 --max-transition-pct 10 \
+	  --pair tests/cases/views_old.lib tests/cases/views_new.lib --report $(VIEWS_COMPARE_CASE_DIR)/report.txt > $(VIEWS_COMPARE_CASE_DIR)/compare.log 2>&1
 	grep -qxF "FAIL: arc count[1] rising_edge from clk sdf_cond 1'b1 only in the old file (removed)" \
 	  $(VIEWS_COMPARE_CASE_DIR)/compare.log
 	grep -qxF "FAIL: direction of pin ready changed from input to output" $(VIEWS_COMPARE_CASE_DIR)/compare.log

@@ -19,6 +19,10 @@ TIME_ATTRIBUTES = ("max_transition", "min_transition", "min_period", "min_pulse_
 AXIS_TOLERANCE = 0.01
 ATTRIBUTE_TOLERANCE = 0.01
 
+# bounds by table kind
+DELAY_KINDS = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")
+TRANSITION_KINDS = ("rise_transition", "fall_transition")
+
 
 class ParseError(Exception):
     def __init__(self, message, position):
@@ -508,6 +512,10 @@ def compare_pair(old, new, arguments, output, record):
             failures.append(f"tables of arc {name} differ: {' '.join(sorted(old_tables))} -> "
                             f"{' '.join(sorted(new_tables))}")
             continue
+        unbounded = [kind for kind in sorted(old_tables) if kind not in DELAY_KINDS + TRANSITION_KINDS]
+        if unbounded:
+            failures.append(f"arc {name} holds {' '.join(unbounded)}, which neither bound covers")
+            continue
         resampled = {}
         changed = []
         axis_changes = []
@@ -536,18 +544,28 @@ def compare_pair(old, new, arguments, output, record):
         elif moved:
             moved_arcs += 1
             largest_move = max(largest_move, moved)
-        difference = (0.0, "")
+        difference = (0.0, "", None)
+        delay = (0.0, "")
+        transition = (0.0, "")
         for kind in sorted(old_tables):
             for old_value, new_value in zip(old_tables[kind].values, resampled[kind]):
-                if abs(new_value - old_value) > difference[0]:
-                    difference = (abs(new_value - old_value), kind)
-        largest.append((difference[0], name, difference[1]))
-    largest.sort(key=lambda item: -item[0])
-    over = [item for item in largest if item[0] > arguments.print_ps]
-    over_bound = [item for item in largest if item[0] > arguments.max_ps]
-    for value, name, kind in over_bound:
-        failures.append(f"arc {name} differs by {value:.2f} ps in {kind}, "
-                        f"over the bound of {arguments.max_ps:g} ps")
+                change = abs(new_value - old_value)
+                percent = None
+                if kind in TRANSITION_KINDS:
+                    percent = 100.0 * change / max(old_value, 1.0)
+                    if percent > transition[0]:
+                        transition = (percent, kind)
+                elif change > delay[0]:
+                    delay = (change, kind)
+                if change > difference[0]:
+                    difference = (change, kind, percent)
+        largest.append((difference, delay, transition, name))
+        if delay[0] > arguments.max_ps:
+            failures.append(f"arc {name} differs by {delay[0]:.2f} ps in {delay[1]}, "
+                            f"over the bound of {arguments.max_ps:g} ps")
+        if transition[0] > arguments.max_transition_pct:
+            failures.append(f"arc {name} differs by {transition[0]:.2f}% in {transition[1]}, "
+                            f"over the bound of {arguments.max_transition_pct:g}%")
     if not largest:
         failures.append("no arc of the two files could be compared")
 
@@ -556,14 +574,27 @@ def compare_pair(old, new, arguments, output, record):
                   f"largest move {100 * largest_move:.3f}%")
     axis_lines.insert(0, f"arcs whose axes differ, compared at the old points: {len(axis_lines)}")
     output.extend(axis_lines)
-    if largest and largest[0][0] > 0.0:
-        top = f"largest {largest[0][0]:.2f} ps at {largest[0][1]}"
+    largest.sort(key=lambda item: -item[0][0])
+    over = [(difference, name) for difference, delay, transition, name in largest
+            if difference[0] > arguments.print_ps]
+    delay = max(largest, key=lambda item: item[1][0], default=None)
+    transition = max(largest, key=lambda item: item[2][0], default=None)
+    tops = []
+    if delay and delay[1][0] > 0.0:
+        tops.append(f"largest delay difference {delay[1][0]:.2f} ps at {delay[3]} ({delay[1][1]})")
     else:
-        top = "no table differs"
+        tops.append("no delay table differs")
+    if transition and transition[2][0] > 0.0:
+        tops.append(f"largest transition difference {transition[2][0]:.2f}% at {transition[3]} "
+                    f"({transition[2][1]})")
+    else:
+        tops.append("no transition table differs")
     summary = (f"summary {label}: {len(largest)} arcs compared of {common} in both, {len(over)} over "
-               f"{arguments.print_ps:g} ps, {top}, {len(axis_lines) - 1} with axes that differ")
+               f"{arguments.print_ps:g} ps, {', '.join(tops)}, {len(axis_lines) - 1} with axes that differ")
     listing = [f"arcs over {arguments.print_ps:g} ps in {label}: {len(over)}"]
-    listing.extend(f"  {value:8.2f} ps  {name}  ({kind})" for value, name, kind in over)
+    for (value, kind, percent), name in over:
+        share = "" if percent is None else f", {percent:.2f}%"
+        listing.append(f"  {value:8.2f} ps  {name}  ({kind}{share})")
     output.extend(listing)
     output.append(summary)
     record.append(summary)
@@ -576,6 +607,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pair", nargs=2, action="append", required=True, metavar=("OLD", "NEW"))
     parser.add_argument("--max-ps", type=float, required=True)
+    parser.add_argument("--max-transition-pct", type=float, required=True)
     parser.add_argument("--print-ps", type=float, default=1.0)
     parser.add_argument("--report")
     arguments = parser.parse_args()
@@ -602,7 +634,8 @@ def main():
         verdict = f"views comparison failed: {len(failures)} fault{'s' if len(failures) > 1 else ''}"
     else:
         pairs = f"{len(arguments.pair)} file pair{'s' if len(arguments.pair) > 1 else ''}"
-        verdict = f"views comparison passed: every arc of {pairs} within {arguments.max_ps:g} ps"
+        verdict = (f"views comparison passed: every arc of {pairs} within {arguments.max_ps:g} ps in delay and "
+                   f"{arguments.max_transition_pct:g}% in transition")
     output.append(verdict)
     record.append(verdict)
     print("\n".join(output))
