@@ -14,7 +14,8 @@ views-compare: scripts/compare_views.py $(foreach corner,$(VIEWS_COMPARE_CORNERS
 	  $(foreach corner,$(VIEWS_COMPARE_CORNERS),\
 	    --pair $(ECO_BASE_DIR)/views/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 
-# the case removes an arc, turns an input into an output and moves one table point by 20 ps
+# the case removes an arc, turns an input into an output, moves one delay point by 20 ps and raises a
+# transition table by 30%
 views-compare-negative: scripts/compare_views.py tests/cases/views_old.lib tests/cases/views_new.lib
 	mkdir -p $(VIEWS_COMPARE_CASE_DIR)
 	! python3 scripts/compare_views.py --max-ps 10 --max-transition-pct 10 \
@@ -23,5 +24,7 @@ views-compare-negative: scripts/compare_views.py tests/cases/views_old.lib tests
 	  $(VIEWS_COMPARE_CASE_DIR)/compare.log
 	grep -qxF "FAIL: direction of pin ready changed from input to output" $(VIEWS_COMPARE_CASE_DIR)/compare.log
 	grep -qxF "FAIL: arc data_out rising_edge from clk differs by 20.00 ps in cell_rise, over the bound of 10 ps" \
+	  $(VIEWS_COMPARE_CASE_DIR)/compare.log
+	grep -qxF "FAIL: arc data_out rising_edge from clk sdf_cond 1'b1 differs by 30.00% in rise_transition, over the bound of 10%" \
 	  $(VIEWS_COMPARE_CASE_DIR)/compare.log
 	@echo "the views comparison rejects tests/cases/views_new.lib as expected"

@@ -103,7 +103,7 @@ library (views_case_slow) {
                  "0.310,0.340,0.420");
         }
         rise_transition(slew_3) {
-          values("0.010,0.040,0.140");
+          values("0.013,0.052,0.182");
         }
         cell_fall(delay_2x3) {
           values("0.290,0.320,0.400",\
