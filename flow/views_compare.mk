@@ -7,7 +7,9 @@ VIEWS_COMPARE_CORNERS = slow typical fast
 VIEWS_COMPARE_CASE_DIR = $(BUILD_DIR)/views_compare_case
 
 .PHONY: views-compare views-compare-negative views-compare-case
-views-compare: scripts/compare_views.py $(foreach corner,$(VIEWS_COMPARE_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+# the views are left out of the prerequisites, because with VIEWS_DIR or ECO_BASE_DIR set to another
+# release's build make would rebuild that release from this checkout; a missing view fails the script
+views-compare: scripts/compare_views.py
 	mkdir -p $(REPORTS_DIR)
 	python3 scripts/compare_views.py --max-ps $(VIEWS_COMPARE_MAX_PS) \
 	  --max-transition-pct $(VIEWS_COMPARE_MAX_TRANSITION_PCT) --report $(REPORTS_DIR)/views_compare.txt \
