@@ -24,6 +24,11 @@ changes = [
     ("repair", "#ff7f0e", "repair buffers"),
     ("eco", "#d62728", "changed logic"),
 ]
+spares = [
+    ("placed", "#d9d9d9", "release 1.1"),
+    ("spare", "#1f77b4", "spare cells left"),
+    ("used", "#d62728", "spare cells used"),
+]
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -51,8 +56,8 @@ with open(shapes) as handle:
         else:
             fills.setdefault(name, []).append(shape)
 
-classes = {"units": units, "density": densities, "eco": changes}[style]
-if style in ("units", "eco"):
+classes = {"units": units, "density": densities, "eco": changes, "metal": spares}[style]
+if style in ("units", "eco", "metal"):
     macro_fill, macro_frame, label_color = "#5a5a5a", "#303030", "#ffffff"
 else:
     macro_fill, macro_frame, label_color = "#e6e6e6", "#000000", "#000000"

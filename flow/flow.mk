@@ -251,7 +251,7 @@ $(BASE_RTL_DIR)/sums.txt: $(STAMP_DIR)/base_rtl.sha
 
 .PHONY: base
 base: $(BASE_RTL_DIR)/sums.txt
-	$(MAKE) finish BUILD_DIR=$(ECO_BASE_DIR) ECO_BASE_DIR= RTL_FILES="$(BASE_RTL_FILES)" \
+	$(MAKE) finish $(BASE_VIEWS) BUILD_DIR=$(ECO_BASE_DIR) $(ECO_BASE_ARGS) RTL_FILES="$(BASE_RTL_FILES)" \
 	  NETLIST=$(ECO_BASE_DIR)/synth/$(DESIGN).v
 
 $(BASE_RESULTS_DIR)/8_final.odb $(BASE_RESULTS_DIR)/$(DESIGN)_final.v $(BASE_RESULTS_DIR)/$(DESIGN).def \
@@ -263,10 +263,30 @@ $(eval $(call stage_stamp,9_patch,$(SYNTH_DIR)/$(DESIGN).v $(BASE_RESULTS_DIR)/$
 $(ECO_PATCH): $(STAMP_DIR)/9_patch.sha
 	mkdir -p $(ECO_DIR)
 	python3 scripts/eco_diff.py --new $(SYNTH_DIR)/$(DESIGN).v --routed $(BASE_RESULTS_DIR)/$(DESIGN)_final.v \
-	  $(addprefix --lib ,$(SYNTH_LIBS)) --hold scan_en=0 --skip-output scan_out --prefix $(ECO_PREFIX) \
+	  $(addprefix --lib ,$(SYNTH_LIBS)) --hold scan_en=0 --skip-output scan_out --prefix $(ECO_PREFIX) $(ECO_DIFF_ARGS) \
 	  $(foreach drive,1 2 3,$(foreach flavour,R L,--scan-cell DFFHQNx$(drive)_ASAP7_75t_$(flavour)=SDFHx$(drive)_ASAP7_75t_$(flavour))) \
 	  --work $(ECO_DIR) --patch $@ --report $(ECO_DIR)/patch.rpt
 
+ifeq ($(ECO_KIND),metal)
+# a change in metal alone: the new logic goes onto spare cells of the release, and only the nets
+# that it touches are routed again, in a scratch copy where every other net is held
+ECO_SPARE_KINDS = INVx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AO22x1 OA21x2 BUFx4
+ECO_DIFF_ARGS = --rectify --keep-unloaded --spare-prefix spare_ \
+  --spare-kinds $(subst $(space),$(comma),$(foreach kind,$(ECO_SPARE_KINDS),$(kind)_ASAP7_75t_R))
+
+$(eval $(call stage_stamp,10_metal,$(BASE_RESULTS_DIR)/8_final.odb $(ECO_PATCH) flow/eco_metal.tcl \
+  flow/eco_metal_route.tcl flow/splice_routes.py flow/eco_metal_finish.tcl $(CORNER_SETUP)))
+$(FINAL_DEF) $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN)_final.v $(RESULTS_DIR)/$(DESIGN).spef &: \
+  $(STAMP_DIR)/10_metal.sha
+	mkdir -p $(RESULTS_DIR)
+	cp $(BASE_RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_start.odb
+	$(call run_stage,flow/eco_metal.tcl,10_metal)
+	$(call run_stage,flow/eco_metal_route.tcl,10_route)
+	python3 flow/splice_routes.py --patched $(RESULTS_DIR)/10_patched.def --routed $(RESULTS_DIR)/10_routed.def \
+	  --touched $(RESULTS_DIR)/10_touched.txt --out $(RESULTS_DIR)/10_final.def
+	$(call run_stage,flow/eco_metal_finish.tcl,10_finish)
+	rm $(RESULTS_DIR)/8_start.odb $(RESULTS_DIR)/10_patched.def $(RESULTS_DIR)/10_routed.def
+else
 # the change, the spare cells and the routes they need, on a copy of the release's database
 $(eval $(call stage_stamp,9_change,$(BASE_RESULTS_DIR)/8_final.odb $(ECO_PATCH) flow/eco_change.tcl $(CORNER_SETUP)))
 $(FINAL_DEF) $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN)_final.v $(RESULTS_DIR)/$(DESIGN).spef &: \
@@ -275,6 +295,7 @@ $(FINAL_DEF) $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN)_final.v $(RESUL
 	cp $(BASE_RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_start.odb
 	$(call run_stage,flow/eco_change.tcl,9_change)
 	rm $(RESULTS_DIR)/8_start.odb
+endif
 endif
 
 # GDS: the cells' layouts merged under the routed DEF; the SRAMs have no layout in the kit
@@ -313,6 +334,14 @@ eco-diff-negative:
 ECO_IMAGE = $(BUILD_DIR)/$(DESIGN)_eco.png
 .PHONY: eco_image
 eco_image: $(ECO_IMAGE)
+ifeq ($(ECO_KIND),metal)
+$(ECO_IMAGE): $(FINAL_DEF) flow/metal_image.tcl flow/image_layout.tcl flow/draw_image.py
+	mkdir -p $(LOG_DIR)
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_SHAPES=$(basename $@).shapes openroad -exit -no_init flow/metal_image.tcl \
+	  > $(LOG_DIR)/eco_image.log 2>&1 || (tail -20 $(LOG_DIR)/eco_image.log; exit 1)
+	grep "^metal_image:" $(LOG_DIR)/eco_image.log
+	$(call draw_image,$@,metal,800)
+else
 $(ECO_IMAGE): $(FINAL_DEF) $(ECO_BASE_DIR)/pnr/results/$(DESIGN).def flow/eco_image.tcl flow/image_layout.tcl \
   flow/draw_image.py
 	mkdir -p $(LOG_DIR)
@@ -321,6 +350,7 @@ $(ECO_IMAGE): $(FINAL_DEF) $(ECO_BASE_DIR)/pnr/results/$(DESIGN).def flow/eco_im
 	  flow/eco_image.tcl > $(LOG_DIR)/eco_image.log 2>&1 || (tail -20 $(LOG_DIR)/eco_image.log; exit 1)
 	grep "^eco_image:" $(LOG_DIR)/eco_image.log
 	$(call draw_image,$@,eco,800)
+endif
 
 # cells by unit and kind after synthesis, placement and routing
 .PHONY: cell-breakdown
