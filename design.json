@@ -87,7 +87,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=directed,reset_outputs",
+      "+test=directed,reset_outputs,id_revision",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=split",
@@ -97,7 +97,7 @@
       "+test=reset_minimum,reset_alone,reset_crossing,resets +verilator+rand+reset+2",
       "+test=reuse,last_segment",
       "+test=reorder",
-      "+test=contexts"
+      "+test=contexts,tail_guard"
     ]
   },
   "spec": "doc/plan.rst",
