@@ -47,7 +47,7 @@ module reg_file import vailima_pkg::*; #(
   input  logic [9:0]                error_info
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5644_4D01;
+  localparam logic [31:0] ID_VALUE = 32'h5644_4D03;
   localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'd128, 3'd0, 5'd16, 3'd0, 5'(NUM_BANKS)};
 
   // register selects
@@ -346,6 +346,8 @@ module reg_file import vailima_pkg::*; #(
     logic         cpl_pop_q;
     logic         staging_write;
     logic         staging_clk;
+    logic [7:0]   tail_ahead;
+    logic         tail_allowed;
 
     assign staging_write = |write_hit[BASE +: 4];
 
@@ -368,6 +370,11 @@ module reg_file import vailima_pkg::*; #(
       end
     end
 
+    // a new TAIL must lie 1 to 128 entries ahead of HEAD, because TAIL at HEAD or behind it
+    // lets the engine pass TAIL once it takes the entry it may already hold
+    assign tail_ahead = wdata_q[7:0] - head[e];
+    assign tail_allowed = (tail_ahead != 8'd0) && (tail_ahead <= 8'd128);
+
     // the commit writes the ring in the next cycle and then advances the index
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -383,7 +390,7 @@ module reg_file import vailima_pkg::*; #(
         end else if (desc_write_q) begin
           desc_index_q <= desc_index_q + 7'd1;
         end
-        if (write_hit[BASE + ENG_TAIL] && wstrb_q[0]) begin
+        if (write_hit[BASE + ENG_TAIL] && wstrb_q[0] && tail_allowed) begin
           tail_q <= wdata_q[7:0];
         end
         if (write_hit[BASE + ENG_CTRL] && wstrb_q[0]) begin
