@@ -95,3 +95,22 @@ A1     serious   a move request refused in the cycle in which     MOVE bit 2 rep
                  refusal waited for ever, and one refused a
                  cycle earlier read done as if it had been taken
 =====  ========  ===============================================  =================================  ===========================
+
+After release 1.1
+-----------------
+
+These faults were found in release 1.1, and their fixes changed the register interface.
+
+=====  ========  ===============================================  =================================  ===========================
+No.    Severity  Failing case                                     Fix                                Covered by
+=====  ========  ===============================================  =================================  ===========================
+B1     serious   ID read 0x5644_4D01 on releases 1.0 and 1.1,     the low byte of ID counts          ``id_revision``
+                 although MOVE bit 2 changed meaning in 1.1, so   releases, 0x03 from release 1.2;
+                 firmware could not tell which rule applied       0x01 means neither MOVE bit 2 nor
+                                                                  the TAIL check may be relied on
+B2     serious   TAIL written at or behind HEAD while the engine  a TAIL write takes effect only 1   ``tail_guard``
+                 held the entry at HEAD let HEAD pass TAIL, and   to 128 entries ahead of HEAD, and
+                 the engine took up to 255 stale descriptors      TAIL reads back its old value
+                 (b2h read them over AXI and sent their packets   otherwise
+                 to the hosts)
+=====  ========  ===============================================  =================================  ===========================

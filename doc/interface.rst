@@ -176,7 +176,7 @@ on every writable field. A write with no strobe set has no side effect.
 =======  ===========  ======  ====================================================================
 Address  Name         Access  Fields
 =======  ===========  ======  ====================================================================
-0x0000   ID           RO      0x5644_4D01
+0x0000   ID           RO      0x5644_4D03; [7:0] is the revision (0x01 on releases 1.0 and 1.1)
 0x0004   CONFIG       RO      [4:0] banks, [12:8] contexts per side (16), [23:16] ring entries (128)
 0x0010   IRQ_STATUS   RW1C    [0] h2b completion posted, [1] b2h completion posted, [2] inbound
                               packet dropped, [3] bank move done
@@ -206,7 +206,8 @@ Offset   Name         Access  Fields
 0x0C     DESC_W3      RW      staging bits 127:96; a write also copies the staging register into
                               ring entry DESC_INDEX and increments DESC_INDEX
 0x10     DESC_INDEX   RW      [6:0]
-0x14     TAIL         RW      [7:0] ring index and wrap bit
+0x14     TAIL         RW      [7:0] ring index and wrap bit; a write takes effect only if the new
+                              TAIL is 1 to 128 entries ahead of HEAD
 0x18     HEAD         RO      [7:0] descriptors taken by the engine
 0x1C     CPL          RO      [31] valid, [30:29] status, [22:16] ring index, [15:0] id; a read
                               removes the completion, and an empty queue reads zero
@@ -329,12 +330,20 @@ engine's fetch in one cycle       whole, so the engine reads it wholly old or wh
                                   ring macros' undefined output after a write is never captured.
 a descriptor written at HEAD      The engine keeps its fetched copy and takes it, not the new
 after the engine fetched it       entry. Firmware must not write an entry between HEAD and TAIL.
-TAIL written while the engine     The engine fetches while HEAD differs from TAIL, from the cycle
-runs                              after the write. TAIL is not checked, so it must only move
-                                  forward and stay within 128 entries of HEAD. If TAIL is moved
-                                  back while the engine holds the entry at HEAD, the engine still
-                                  takes that entry, HEAD passes TAIL, and stale entries are taken
-                                  until HEAD comes round to TAIL.
+TAIL written while the engine     A write takes effect only if the new TAIL is 1 to 128 entries
+runs                              ahead of HEAD, counted on the 8-bit value (TAIL - HEAD modulo
+                                  256). Any other write, including one that leaves TAIL equal to
+                                  HEAD, changes neither TAIL nor the ring, so TAIL reads back its
+                                  old value and firmware sees the refusal. The engine may hold the
+                                  entry at HEAD, fetched and not yet taken, and it takes that
+                                  entry, so TAIL at or behind HEAD would let HEAD pass TAIL. The
+                                  write is judged against HEAD as it reads in the cycle in which
+                                  the write takes effect. A descriptor taken in that cycle leaves
+                                  TAIL equal to HEAD at worst, and the engine stops there. A write
+                                  that moves TAIL back but keeps it ahead of HEAD is taken, and
+                                  the entries from the new TAIL to the old one are not taken. The
+                                  engine fetches while HEAD differs from TAIL, from the cycle after
+                                  the write.
 CTRL enable cleared while the     No descriptor is taken from the next cycle on. A fetched entry
 engine runs                       not yet taken is dropped and read again once enable is set, so
                                   HEAD stops at once. Commands already taken run to their

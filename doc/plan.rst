@@ -214,6 +214,19 @@ Other bits are reserved and ignored. Completions are posted in ring order, from 
 per engine, with status 0 (OK), 1 (an AXI response was not OKAY) or 2 (h2b: a packet exceeded
 the command's remaining bytes, and the whole packet was written).
 
+Ring pointers
+   HEAD and TAIL are 8-bit values, the ring index and a wrap bit. The engine fetches the entry at
+   HEAD while HEAD differs from TAIL, holds it until its mover can take it, and then advances
+   HEAD. From release 1.2 the register file takes a TAIL write only if the new TAIL is 1 to 128
+   entries ahead of HEAD, that is (TAIL - HEAD) modulo 256 lies in 1 to 128, with HEAD as it
+   reads in the cycle in which the write takes effect. Any other write leaves TAIL as it was, and
+   firmware sees the refusal when TAIL reads back its old value. TAIL equal to HEAD is refused
+   because the engine may already hold the entry at HEAD and would take it, and HEAD would then
+   pass TAIL and run on through up to 255 stale entries. A descriptor taken in the cycle of the
+   write makes TAIL at most equal to HEAD, and the engine stops there. On an empty ring TAIL
+   already equals HEAD, so that refusal changes nothing. There is no sticky flag and no new
+   register bit.
+
 Error handling
 --------------
 
@@ -280,6 +293,19 @@ AXI4-Lite slave accepts no address. An AXI4-Lite access that the slave has accep
 core reset cancels is answered with SLVERR, and a response already presented is held until it
 is accepted. A control-clock reset alone clears only the AXI4-Lite interface and the bridge. A
 flash reset alone clears the pass-through pipes, whose outputs read zero until new data arrive.
+
+Identification
+--------------
+
+The ID register reads 0x5644_4D03. Its low byte is the revision, which counts releases: release
+1.0 reads 0x01, and release 1.1, built before this rule, also reads 0x01 where it should have
+read 0x02. Release 1.2 reads 0x03. A revision of 0x03 or more tells firmware that MOVE bit 2
+reports a refused move request and that TAIL writes are checked. With 0x01, firmware must rely on
+neither, since on release 1.0 MOVE bit 2 reads 0 after a refusal.
+
+A later change made in metal alone moves the revision to a higher value that only sets bits, so
+0x07 and then 0x0F. Setting a bit of a read constant adds one OR gate on that bit's read term,
+while clearing a bit takes the constant out of an OR tree that other registers share.
 
 Reset tests
 -----------
@@ -362,6 +388,39 @@ Item  Case                                Tests                 Checked         
 Only the first reset of the run acts on a random state. The later ones act on the state that
 the tests leave. The sign-off command's gate-level simulation repeats every run from three
 random starts and from all ones.
+
+ID and TAIL tests
+-----------------
+
+Two tests cover the identification and the TAIL rule at the registers and ports alone.
+``id_revision`` ends the run ``+test=directed,reset_outputs,id_revision`` and ``tail_guard`` the
+run ``+test=contexts,tail_guard``. The reference model holds the ID value and the TAIL rule, and
+each TAIL write is read back and compared with the model.
+
+====  ==================================  ====================  ========================================  ======
+Item  Case                                Tests                 Checked                                   Status
+====  ==================================  ====================  ========================================  ======
+1     ID read at each byte address and    ``id_revision``       0x5644_4D03 every time; with revision     passes
+      after a write with each strobe                            0x03 or more, a refused move sets MOVE
+                                                                bit 2 and a TAIL 129 ahead is refused
+2     TAIL writes against a still HEAD    ``tail_guard``        refused, TAIL keeps its value: equal to   passes
+      (engine disabled), each engine,                           HEAD on an empty ring and with entries
+      HEAD at 0x00 and at 0xF8                                  pending, 1 and 64 behind, 129 and 255
+                                                                ahead, a write without the byte 0
+                                                                strobe; taken: 1, 2, 12 and 128 ahead,
+                                                                and across the wrap of the 8-bit value
+3     the entries up to TAIL taken        ``tail_guard``        HEAD stops at TAIL after 12, 128 and 108  passes
+                                                                entries and after 12 across the wrap;
+                                                                one completion for each, none for the
+                                                                stale entries past TAIL
+4     TAIL moved back to HEAD and 1       ``tail_guard``        both writes refused; the held entry and   passes
+      behind it while the engine holds                          the rest up to the old TAIL taken, HEAD
+      the entry at HEAD (b2h waiting                            never past TAIL, no AXI read of the
+      for AR, h2b with 16 contexts open)                        stale entries, no completion after
+5     TAIL moved back to HEAD + 1 while   ``tail_guard``        write taken; the held entry taken, HEAD   passes
+      b2h holds the entry at HEAD                               stops at the new TAIL, no AXI read or
+                                                                completion of the two entries withdrawn
+====  ==================================  ====================  ========================================  ======
 
 Clocking
 --------
