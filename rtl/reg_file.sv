@@ -346,8 +346,6 @@ module reg_file import vailima_pkg::*; #(
     logic         cpl_pop_q;
     logic         staging_write;
     logic         staging_clk;
-    logic [7:0]   tail_ahead;
-    logic         tail_allowed;
 
     assign staging_write = |write_hit[BASE +: 4];
 
@@ -370,11 +368,6 @@ module reg_file import vailima_pkg::*; #(
       end
     end
 
-    // a new TAIL must lie 1 to 128 entries ahead of HEAD, because TAIL at HEAD or behind it
-    // lets the engine pass TAIL once it takes the entry it may already hold
-    assign tail_ahead = wdata_q[7:0] - head[e];
-    assign tail_allowed = (tail_ahead != 8'd0) && (tail_ahead <= 8'd128);
-
     // the commit writes the ring in the next cycle and then advances the index
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -390,7 +383,7 @@ module reg_file import vailima_pkg::*; #(
         end else if (desc_write_q) begin
           desc_index_q <= desc_index_q + 7'd1;
         end
-        if (write_hit[BASE + ENG_TAIL] && wstrb_q[0] && tail_allowed) begin
+        if (write_hit[BASE + ENG_TAIL] && wstrb_q[0]) begin
           tail_q <= wdata_q[7:0];
         end
         if (write_hit[BASE + ENG_CTRL] && wstrb_q[0]) begin
