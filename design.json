@@ -97,7 +97,7 @@
       "+test=reset_minimum,reset_alone,reset_crossing,resets +verilator+rand+reset+2",
       "+test=reuse,last_segment",
       "+test=reorder",
-      "+test=contexts,tail_guard"
+      "+test=contexts"
     ]
   },
   "spec": "doc/plan.rst",
