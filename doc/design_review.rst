@@ -99,18 +99,23 @@ A1     serious   a move request refused in the cycle in which     MOVE bit 2 rep
 After release 1.1
 -----------------
 
-These faults were found in release 1.1, and their fixes changed the register interface.
+These faults were found in release 1.1. Release 1.2 fixes the first in metal and leaves the
+second open.
 
 =====  ========  ===============================================  =================================  ===========================
 No.    Severity  Failing case                                     Fix                                Covered by
 =====  ========  ===============================================  =================================  ===========================
-B1     serious   ID read 0x5644_4D01 on releases 1.0 and 1.1,     the low byte of ID counts          ``id_revision``
-                 although MOVE bit 2 changed meaning in 1.1, so   releases, 0x03 from release 1.2;
-                 firmware could not tell which rule applied       0x01 means neither MOVE bit 2 nor
-                                                                  the TAIL check may be relied on
-B2     serious   TAIL written at or behind HEAD while the engine  a TAIL write takes effect only 1   ``tail_guard``
-                 held the entry at HEAD let HEAD pass TAIL, and   to 128 entries ahead of HEAD, and
-                 the engine took up to 255 stale descriptors      TAIL reads back its old value
-                 (b2h read them over AXI and sent their packets   otherwise
-                 to the hosts)
+B1     serious   ID read 0x5644_4D01 on releases 1.0 and 1.1,     fixed in 1.2: the low byte of ID   ``id_revision``
+                 although MOVE bit 2 changed meaning in 1.1, so   counts releases and reads 0x03,
+                 firmware could not tell which rule applied       and 0x01 means MOVE bit 2 may not
+                                                                  be relied on
+B2     serious   TAIL written at or behind HEAD while the engine  open: a TAIL write taking effect   ``tail_guard`` with
+                 held the entry at HEAD let HEAD pass TAIL, and   only 1 to 128 entries ahead of     ``make tail-guard``, a
+                 the engine took up to 255 stale descriptors      HEAD is specified for a later      listed miss on 1.2;
+                 (b2h read them over AXI and sent their packets   release. In metal on release       ``make tail-guard-fixed``
+                 to the hosts)                                    1.1's spare gates its path missed  on the RTL with the check
+                                                                  the period by 675 ps at best, so
+                                                                  firmware must keep TAIL moving
+                                                                  forward and within 128 entries
+                                                                  of HEAD
 =====  ========  ===============================================  =================================  ===========================

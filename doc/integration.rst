@@ -100,21 +100,17 @@ Firmware tells the releases apart by the low byte of the ID register:
 =======  ===========  ==================================================================
 Release  ID           Firmware may rely on
 =======  ===========  ==================================================================
-1.0      0x5644_4D01  neither MOVE bit 2 (it reads 0 after a refusal) nor the TAIL check
+1.0      0x5644_4D01  not MOVE bit 2, which reads 0 after a refusal
 1.1      0x5644_4D01  the same as 1.0, since it reads the same value; MOVE bit 2 is
                       present but cannot be told apart
-1.2      0x5644_4D03  MOVE bit 2 after a refused move request, and the TAIL check
+1.2      0x5644_4D03  MOVE bit 2 after a refused move request
 =======  ===========  ==================================================================
 
-Any revision of 0x03 or more has both. On 0x01 firmware must move TAIL only forward, keep it
-within 128 entries of HEAD and never move it back while the engine runs.
-
-From release 1.2 each engine takes a TAIL write only if the new TAIL is 1 to 128 entries ahead
-of HEAD, counted modulo 256 on the ring index and wrap bit. Any other write, TAIL equal to HEAD
-included, leaves TAIL and the ring unchanged, and TAIL reads back its old value. Firmware that
-withdraws entries not yet taken may move TAIL back, but only to one or more entries ahead of
-HEAD, because the entry at HEAD may already be fetched and will be taken. It reads TAIL back to
-learn which entries remain.
+Any revision of 0x03 or more has MOVE bit 2. No release checks TAIL writes, release 1.2
+included, so on every release firmware must move TAIL only forward, keep it within 128 entries
+of HEAD and never move it back while the engine runs. A TAIL moved back while the engine holds
+the entry at HEAD lets HEAD pass TAIL, and the engine then takes stale entries. A check is
+specified for a later release, whose revision will tell firmware that it is there.
 
 Pins and budgets
 ----------------

@@ -206,8 +206,7 @@ Offset   Name         Access  Fields
 0x0C     DESC_W3      RW      staging bits 127:96; a write also copies the staging register into
                               ring entry DESC_INDEX and increments DESC_INDEX
 0x10     DESC_INDEX   RW      [6:0]
-0x14     TAIL         RW      [7:0] ring index and wrap bit; a write takes effect only if the new
-                              TAIL is 1 to 128 entries ahead of HEAD
+0x14     TAIL         RW      [7:0] ring index and wrap bit
 0x18     HEAD         RO      [7:0] descriptors taken by the engine
 0x1C     CPL          RO      [31] valid, [30:29] status, [22:16] ring index, [15:0] id; a read
                               removes the completion, and an empty queue reads zero
@@ -330,20 +329,13 @@ engine's fetch in one cycle       whole, so the engine reads it wholly old or wh
                                   ring macros' undefined output after a write is never captured.
 a descriptor written at HEAD      The engine keeps its fetched copy and takes it, not the new
 after the engine fetched it       entry. Firmware must not write an entry between HEAD and TAIL.
-TAIL written while the engine     A write takes effect only if the new TAIL is 1 to 128 entries
-runs                              ahead of HEAD, counted on the 8-bit value (TAIL - HEAD modulo
-                                  256). Any other write, including one that leaves TAIL equal to
-                                  HEAD, changes neither TAIL nor the ring, so TAIL reads back its
-                                  old value and firmware sees the refusal. The engine may hold the
-                                  entry at HEAD, fetched and not yet taken, and it takes that
-                                  entry, so TAIL at or behind HEAD would let HEAD pass TAIL. The
-                                  write is judged against HEAD as it reads in the cycle in which
-                                  the write takes effect. A descriptor taken in that cycle leaves
-                                  TAIL equal to HEAD at worst, and the engine stops there. A write
-                                  that moves TAIL back but keeps it ahead of HEAD is taken, and
-                                  the entries from the new TAIL to the old one are not taken. The
-                                  engine fetches while HEAD differs from TAIL, from the cycle after
-                                  the write.
+TAIL written while the engine     The engine fetches while HEAD differs from TAIL, from the cycle
+runs                              after the write. TAIL is not checked, so it must only move
+                                  forward and stay within 128 entries of HEAD. If TAIL is moved
+                                  back while the engine holds the entry at HEAD, the engine still
+                                  takes that entry, HEAD passes TAIL, and stale entries are taken
+                                  until HEAD comes round to TAIL. A check that refuses such writes
+                                  is specified for a later release and is not in release 1.2.
 CTRL enable cleared while the     No descriptor is taken from the next cycle on. A fetched entry
 engine runs                       not yet taken is dropped and read again once enable is set, so
                                   HEAD stops at once. Commands already taken run to their

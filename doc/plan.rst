@@ -217,15 +217,18 @@ the command's remaining bytes, and the whole packet was written).
 Ring pointers
    HEAD and TAIL are 8-bit values, the ring index and a wrap bit. The engine fetches the entry at
    HEAD while HEAD differs from TAIL, holds it until its mover can take it, and then advances
-   HEAD. From release 1.2 the register file takes a TAIL write only if the new TAIL is 1 to 128
-   entries ahead of HEAD, that is (TAIL - HEAD) modulo 256 lies in 1 to 128, with HEAD as it
-   reads in the cycle in which the write takes effect. Any other write leaves TAIL as it was, and
-   firmware sees the refusal when TAIL reads back its old value. TAIL equal to HEAD is refused
-   because the engine may already hold the entry at HEAD and would take it, and HEAD would then
-   pass TAIL and run on through up to 255 stale entries. A descriptor taken in the cycle of the
-   write makes TAIL at most equal to HEAD, and the engine stops there. On an empty ring TAIL
-   already equals HEAD, so that refusal changes nothing. There is no sticky flag and no new
-   register bit.
+   HEAD. Release 1.2 takes every TAIL write with byte 0 strobed, as releases 1.0 and 1.1 do.
+
+   A later release is to take a TAIL write only if the new TAIL is 1 to 128 entries ahead of
+   HEAD, that is (TAIL - HEAD) modulo 256 lies in 1 to 128, with HEAD as it reads in the cycle in
+   which the write takes effect. Any other write would leave TAIL as it was, and firmware would
+   see the refusal when TAIL reads back its old value. TAIL equal to HEAD is refused because the
+   engine may already hold the entry at HEAD and would take it, and HEAD would then pass TAIL and
+   run on through up to 255 stale entries. The rule needs no new register bit. It is not in
+   release 1.2, which is a change in metal on release 1.1's spare cells. Mapped onto the spare
+   gates the check takes 58 to 228 of them across many clusters, and its path from the register
+   write data to TAIL misses the 943 ps period by 675 ps at the slow corner in the best of the
+   layout trials.
 
 Error handling
 --------------
@@ -300,8 +303,8 @@ Identification
 The ID register reads 0x5644_4D03. Its low byte is the revision, which counts releases: release
 1.0 reads 0x01, and release 1.1, built before this rule, also reads 0x01 where it should have
 read 0x02. Release 1.2 reads 0x03. A revision of 0x03 or more tells firmware that MOVE bit 2
-reports a refused move request and that TAIL writes are checked. With 0x01, firmware must rely on
-neither, since on release 1.0 MOVE bit 2 reads 0 after a refusal.
+reports a refused move request. With 0x01, firmware must not rely on it, since on release 1.0
+MOVE bit 2 reads 0 after a refusal. No release so far checks TAIL writes.
 
 A later change made in metal alone moves the revision to a higher value that only sets bits, so
 0x07 and then 0x0F. Setting a bit of a read constant adds one OR gate on that bit's read term,
@@ -392,19 +395,24 @@ random starts and from all ones.
 ID and TAIL tests
 -----------------
 
-Two tests cover the identification and the TAIL rule at the registers and ports alone.
-``id_revision`` ends the run ``+test=directed,reset_outputs,id_revision`` and ``tail_guard`` the
-run ``+test=contexts,tail_guard``. The reference model holds the ID value and the TAIL rule, and
-each TAIL write is read back and compared with the model.
+``id_revision`` ends the run ``+test=directed,reset_outputs,id_revision``. ``tail_guard``
+checks the TAIL rule of a later release and is in none of the bench runs, because release 1.2's
+RTL does not have the rule and the bench runs must pass on the released RTL. It stays in the
+testbench as a listed miss. ``make tail-guard`` runs it alone on the current RTL with the
+reference model's rule switched on by ``+tail_rule``, and fails on release 1.2. ``make
+tail-guard-fixed`` runs it on a copy of the RTL whose register file has the check, and passes.
+Without ``+tail_rule`` the model takes every TAIL write, as the RTL does, and ``tail_guard``
+reports an error at once. The status column gives the outcome on release 1.2's RTL. The writes
+that the rule takes behave the same with or without it.
 
-====  ==================================  ====================  ========================================  ======
+====  ==================================  ====================  ========================================  ========
 Item  Case                                Tests                 Checked                                   Status
-====  ==================================  ====================  ========================================  ======
+====  ==================================  ====================  ========================================  ========
 1     ID read at each byte address and    ``id_revision``       0x5644_4D03 every time; with revision     passes
       after a write with each strobe                            0x03 or more, a refused move sets MOVE
-                                                                bit 2 and a TAIL 129 ahead is refused
-2     TAIL writes against a still HEAD    ``tail_guard``        refused, TAIL keeps its value: equal to   passes
-      (engine disabled), each engine,                           HEAD on an empty ring and with entries
+                                                                bit 2
+2     TAIL writes against a still HEAD    ``tail_guard``        refused, TAIL keeps its value: equal to   listed
+      (engine disabled), each engine,                           HEAD on an empty ring and with entries    miss
       HEAD at 0x00 and at 0xF8                                  pending, 1 and 64 behind, 129 and 255
                                                                 ahead, a write without the byte 0
                                                                 strobe; taken: 1, 2, 12 and 128 ahead,
@@ -413,14 +421,14 @@ Item  Case                                Tests                 Checked         
                                                                 entries and after 12 across the wrap;
                                                                 one completion for each, none for the
                                                                 stale entries past TAIL
-4     TAIL moved back to HEAD and 1       ``tail_guard``        both writes refused; the held entry and   passes
-      behind it while the engine holds                          the rest up to the old TAIL taken, HEAD
+4     TAIL moved back to HEAD and 1       ``tail_guard``        both writes refused; the held entry and   listed
+      behind it while the engine holds                          the rest up to the old TAIL taken, HEAD   miss
       the entry at HEAD (b2h waiting                            never past TAIL, no AXI read of the
       for AR, h2b with 16 contexts open)                        stale entries, no completion after
 5     TAIL moved back to HEAD + 1 while   ``tail_guard``        write taken; the held entry taken, HEAD   passes
       b2h holds the entry at HEAD                               stops at the new TAIL, no AXI read or
                                                                 completion of the two entries withdrawn
-====  ==================================  ====================  ========================================  ======
+====  ==================================  ====================  ========================================  ========
 
 Clocking
 --------
