@@ -27,6 +27,7 @@ r14     7dac2bd  mutants      n/a       n/a         n/a        n/a       n/a    
 r15     1100dbe  ECO trials   +36.7     0.0         +10.6      0         n/a    n/a         `Change stage on the routed database`_
 r16     d3161e2  sign-off     +36.7     0.0         +10.6      0         0      43,933      `Whole sign-off run of release 1.1`_
 r17     773801b  release      +36.7     0.0         +10.6      0         0      43,933      `Release 1.1`_
+r18     d946381  bench        n/a       n/a         n/a        n/a       n/a    n/a         `ID revision and TAIL check of release 1.2`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
@@ -46,6 +47,7 @@ r17     773801b  release      +36.7     0.0         +10.6      0         0      
 .. _Change stage on the routed database: r15_eco_stage.rst
 .. _Whole sign-off run of release 1.1: r16_whole_signoff.rst
 .. _Release 1.1: r17_release.rst
+.. _ID revision and TAIL check of release 1.2: r18_id_tail.rst
 
 The closure of run r11 has a record for each class of miss that run r06 left:
 `static IR drop <closure_ir_drop.rst>`_, `record of the whole run <closure_record.rst>`_,
