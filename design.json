@@ -87,7 +87,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=directed,reset_outputs",
+      "+test=directed,reset_outputs,id_revision",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=split",

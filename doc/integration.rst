@@ -92,6 +92,26 @@ interface description. Its ports are timed on ``clk_ctl``, as is ``cfg_irq``.
 Firmware must enable the h2b engine's data for a command from the host only after the command's
 descriptor has been opened, that is after the engine's HEAD has passed it.
 
+Firmware and releases
+---------------------
+
+Firmware tells the releases apart by the low byte of the ID register:
+
+=======  ===========  ==================================================================
+Release  ID           Firmware may rely on
+=======  ===========  ==================================================================
+1.0      0x5644_4D01  not MOVE bit 2, which reads 0 after a refusal
+1.1      0x5644_4D01  the same as 1.0, since it reads the same value; MOVE bit 2 is
+                      present but cannot be told apart
+1.2      0x5644_4D03  MOVE bit 2 after a refused move request
+=======  ===========  ==================================================================
+
+Any revision of 0x03 or more has MOVE bit 2. No release checks TAIL writes, release 1.2
+included, so on every release firmware must move TAIL only forward, keep it within 128 entries
+of HEAD and never move it back while the engine runs. A TAIL moved back while the engine holds
+the entry at HEAD lets HEAD pass TAIL, and the engine then takes stale entries. A check is
+specified for a later release, whose revision will tell firmware that it is there.
+
 Pins and budgets
 ----------------
 

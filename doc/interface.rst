@@ -176,7 +176,7 @@ on every writable field. A write with no strobe set has no side effect.
 =======  ===========  ======  ====================================================================
 Address  Name         Access  Fields
 =======  ===========  ======  ====================================================================
-0x0000   ID           RO      0x5644_4D01
+0x0000   ID           RO      0x5644_4D03; [7:0] is the revision (0x01 on releases 1.0 and 1.1)
 0x0004   CONFIG       RO      [4:0] banks, [12:8] contexts per side (16), [23:16] ring entries (128)
 0x0010   IRQ_STATUS   RW1C    [0] h2b completion posted, [1] b2h completion posted, [2] inbound
                               packet dropped, [3] bank move done
@@ -334,7 +334,8 @@ runs                              after the write. TAIL is not checked, so it mu
                                   forward and stay within 128 entries of HEAD. If TAIL is moved
                                   back while the engine holds the entry at HEAD, the engine still
                                   takes that entry, HEAD passes TAIL, and stale entries are taken
-                                  until HEAD comes round to TAIL.
+                                  until HEAD comes round to TAIL. A check that refuses such writes
+                                  is specified for a later release and is not in release 1.2.
 CTRL enable cleared while the     No descriptor is taken from the next cycle on. A fetched entry
 engine runs                       not yet taken is dropped and read again once enable is set, so
                                   HEAD stops at once. Commands already taken run to their

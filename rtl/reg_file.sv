@@ -47,7 +47,7 @@ module reg_file import vailima_pkg::*; #(
   input  logic [9:0]                error_info
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5644_4D01;
+  localparam logic [31:0] ID_VALUE = 32'h5644_4D03;
   localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'd128, 3'd0, 5'd16, 3'd0, 5'(NUM_BANKS)};
 
   // register selects
