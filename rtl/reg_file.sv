@@ -47,7 +47,10 @@ module reg_file import vailima_pkg::*; #(
   input  logic [9:0]                error_info
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5644_4D03;
+  localparam logic [31:0] ID_VALUE = 32'h5644_4D01;
+  // revision bits set on top of ID_VALUE after the read multiplexer, so that a later change in metal
+  // alone can set a further bit with one gate
+  localparam logic [7:0] REVISION_SET = 8'h02;
   localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'd128, 3'd0, 5'd16, 3'd0, 5'(NUM_BANKS)};
 
   // register selects
@@ -93,7 +96,7 @@ module reg_file import vailima_pkg::*; #(
   logic               response_q;
   logic [1:0]         resp_q;
   logic [31:0]        rdata_q;
-  logic [31:0]        read_value;
+  (* keep *) logic [31:0] read_value;
   logic [NUM_SEL-1:0] write_hit;
   logic               strobed;
   logic [31:0]        byte_mask;
@@ -272,7 +275,7 @@ module reg_file import vailima_pkg::*; #(
     if (!rst_n) begin
       rdata_q <= '0;
     end else begin
-      rdata_q <= read_value;
+      rdata_q <= read_value | {24'd0, select_q[SEL_ID] ? REVISION_SET : 8'd0};
     end
   end
 
