@@ -2,13 +2,19 @@ DESIGN = vailima_bdm
 BUILD_DIR = build
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
-# release 1.1 is release 1.0's routed database with a functional change made on it; release 1.0
-# is rebuilt from its own RTL in a folder of its own (make release-files writes the patch and the
-# checksums from the release's commit, bb53584)
-ECO_BASE_DIR ?= $(BUILD_DIR)/base
-ECO_RTL_PATCH = flow/release_1.1_rtl.patch
-ECO_BASE_SUMS = flow/release_1.0_rtl.sha256
-ECO_PREFIX = eco11
+# each release after 1.0 is a change made on the routed database of the one before, rebuilt in a
+# folder of its own from its RTL: the current RTL with the later changes taken back out (make
+# release-files writes the patches and checksums from the releases' commits)
+# release 1.2: metal alone, on the spare cells of release 1.1
+ECO_BASE_DIR ?= $(BUILD_DIR)/base11
+ECO_KIND ?= metal
+ECO_RTL_PATCH ?= flow/release_1.2_rtl.patch
+ECO_BASE_SUMS ?= flow/release_1.1_rtl.sha256
+ECO_PREFIX ?= eco12
+BASE_VIEWS ?= views
+# release 1.1: new cells and spare cells on release 1.0, which is built from its RTL
+ECO_BASE_ARGS ?= ECO_BASE_DIR=$(BUILD_DIR)/base ECO_KIND=cells ECO_RTL_PATCH=flow/release_1.1_rtl.patch \
+  ECO_BASE_SUMS=flow/release_1.0_rtl.sha256 ECO_PREFIX=eco11 BASE_VIEWS= ECO_BASE_ARGS=ECO_BASE_DIR=
 
 # the flow's platform files, where the machine does not say
 FLOW_HOME ?= /opt/orfs/flow
@@ -16,7 +22,9 @@ export FLOW_HOME
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views_compare.mk
 -include model/model.mk
+include tb/tail_guard.mk
 
 .PHONY: all test bench lint signoff release clean mutant-proofs
 
@@ -52,7 +60,8 @@ bench:
 
 # the checks of every landing
 test: lint bench check-cells-negative reset-x reset-x-negative check-flow check-flow-negative equivalence \
-  check-placed check-floorplan-negative early views-sdc-negative eco-diff-case eco-diff-negative
+  check-placed check-floorplan-negative early views-sdc-negative eco-diff-case eco-diff-negative \
+  views-compare-negative views-compare-case
 
 # the whole run's DRC windows and simulations share these cores; its peak memory was about 16 GB
 SIGNOFF_LAYOUT_CORES ?= 10
@@ -63,6 +72,7 @@ FINAL_NETLIST = $(RESULTS_DIR)/$(DESIGN)_final.v
 SIGNOFF_FLAGS ?=
 signoff: gds views routed_image eco_image clock-report
 	status=0; \
+	$(MAKE) views-compare || status=1; \
 	$(MAKE) scan-shift reset-x-netlist SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) scan-shift-negative reset-x-negative check-cells-negative || status=1; \
 	python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt $(addprefix --macro ,$(SRAM_CELLS)) \
@@ -76,14 +86,20 @@ signoff: gds views routed_image eco_image clock-report
 release:
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/release -j $(SIGNOFF_LAYOUT_CORES)
 
-# the RTL change since release 1.0, and the checksums of release 1.0's RTL
+# the RTL changes between releases, and the checksums of each release's RTL
+RELEASE_1_0 = bb53584
+RELEASE_1_1 = 773801b
 .PHONY: release-files
 release-files:
-	echo "RTL change from release 1.0 to 1.1, written by make release-files" > $(ECO_RTL_PATCH)
-	git diff bb53584 -- rtl >> $(ECO_RTL_PATCH)
-	rm -rf $(BUILD_DIR)/release-1.0 && mkdir -p $(BUILD_DIR)/release-1.0
-	git archive bb53584 rtl | tar -x -C $(BUILD_DIR)/release-1.0
-	cd $(BUILD_DIR)/release-1.0/rtl && sha256sum *.sv > $(CURDIR)/$(ECO_BASE_SUMS)
+	echo "RTL change from release 1.0 to 1.1, written by make release-files" > flow/release_1.1_rtl.patch
+	git diff $(RELEASE_1_0) $(RELEASE_1_1) -- rtl >> flow/release_1.1_rtl.patch
+	echo "RTL change from release 1.1 to 1.2, written by make release-files" > flow/release_1.2_rtl.patch
+	git diff $(RELEASE_1_1) -- rtl >> flow/release_1.2_rtl.patch
+	for release in 1.0:$(RELEASE_1_0) 1.1:$(RELEASE_1_1); do \
+	  rm -rf $(BUILD_DIR)/release-$${release%%:*} && mkdir -p $(BUILD_DIR)/release-$${release%%:*}; \
+	  git archive $${release##*:} rtl | tar -x -C $(BUILD_DIR)/release-$${release%%:*}; \
+	  (cd $(BUILD_DIR)/release-$${release%%:*}/rtl && sha256sum *.sv) > flow/release_$${release%%:*}_rtl.sha256; \
+	done
 
 clean:
 	rm -rf $(BUILD_DIR)/*
