@@ -49,11 +49,6 @@ modes = ["func"]
 reason = "each reset is an asynchronous input of the SoC, sampled by its domain's two-stage synchronizer"
 
 [frozen]
-start = "build/base/pnr/results/vailima_bdm.def"
-keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_bufmgr.u_move.refused_q*", "spare_*",
-  "_090883_", "_090884_", "_090885_", "_090886_", "_090887_", "_090888_",
-  "_090889_", "_090890_", "_103343_", "_103345_", "_103347_", "_103349_",
-  "_111647_", "_111701_", "_113044_", "_113248_", "_113919_", "_113920_",
-  "_125908_", "_125979_", "_127926_", "_135664_", "_140978_", "rebuffer2911"]
-reason = "release 1.1 adds the MOVE refusal flop on the clock leaf of its unit and spare flops whose clock pin is tied low; the cells listed by name drove only the old next state of u_bufmgr.u_move.state_q[0] and u_regs.rdata_q[2], and were left without loads by the change"
+start = "build/base11/pnr/results/vailima_bdm.def"
+keep = ["pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
