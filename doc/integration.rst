@@ -171,6 +171,23 @@ Release 1.1 changes one register field and adds spare cells. Nothing else change
   ``axi_wdata[88]`` (5.6 ps slow, 3.2 ps fast) and the minimum period of ``clk_core``
   (5.6 ps slow). The clock insertion and skew of the table above moved by 0.3 ps at most.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 changed in metal alone. For the SoC:
+
+- ``ID`` reads 0x5644_4D03 (see Firmware and releases above). Nothing else that firmware sees
+  changes. TAIL writes are still unchecked, as in releases 1.0 and 1.1.
+- Every cell of release 1.1, fill included, stands where it stood, and no cell was added,
+  removed or resized. Three spare cells of one cluster now carry the change. Only M1 to M5 and
+  V1 to V4 changed; V5 to M9 are those of release 1.1.
+- The pins, their shapes, layers and order, the outline and the supply straps are unchanged, so
+  the abstract's pins stand.
+- The views are built again from the changed layout and compared with release 1.1's arc by arc
+  with ``scripts/compare_views.py`` (``make views-compare``, part of ``make signoff``), which
+  fails on a missing or added pin or arc, a changed direction, a delay or constraint moved by
+  more than 10 ps or a transition moved by more than 10%.
+
 Views
 -----
 

@@ -307,8 +307,9 @@ reports a refused move request. With 0x01, firmware must not rely on it, since o
 MOVE bit 2 reads 0 after a refusal. No release so far checks TAIL writes.
 
 A later change made in metal alone moves the revision to a higher value that only sets bits, so
-0x07 and then 0x0F. Setting a bit of a read constant adds one OR gate on that bit's read term,
-while clearing a bit takes the constant out of an OR tree that other registers share.
+0x07 and then 0x0F. The revision bits are set behind the read multiplexer, whose output is kept
+as a net, so setting a further bit takes one gate on that bit, while clearing a bit would take
+the constant out of logic that other registers share.
 
 Reset tests
 -----------
@@ -794,3 +795,63 @@ total                  77
 =====================  ========
 
 The 77 clusters hold 1,001 cells. A cluster's nearest neighbour lies 19 to 35 um away.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 changed in metal alone: it sets the revision in the ID register's low
+byte (Vailima-BDM interface, Registers, row ID). Every cell of release 1.1, fill included, stays
+where it is, and only the spare cells' wiring and the nets they touch change. The build rebuilds
+release 1.1 below it in ``build/base11``, from the current RTL with
+``flow/release_1.2_rtl.patch`` taken back out and checked against
+``flow/release_1.1_rtl.sha256``, and release 1.0 below that in ``build/base``.
+
+The register read multiplexer is built on the knowledge that one select at most is set, so a
+revision bit inside it has no small equivalent in the routed netlist: copying the new read logic
+of bit 1 took 42 spare gates and missed the slow corner by 352 ps. The RTL therefore keeps the
+multiplexer's output as a net and sets the revision bits behind it (``REVISION_SET`` in
+``reg_file.sv``), which also serves the next change of the revision.
+
+The change is found and made in four steps:
+
+1. ``scripts/eco_diff.py`` compares the new netlist with release 1.1's routed one as for release
+   1.1, and then looks for an input pin of the routed netlist where one new gate, fed by the
+   pin's old net and one signal of the new netlist, sets every register input in the pin's
+   fan-out to its new value. Candidates are found on the random patterns and each is proved in
+   its own cone before it is taken. The most register inputs at once come first, then signals
+   that bring registers new to that logic, then the pin whose net has the fewest logic levels
+   from the registers, since the slowest read paths run through the late pins.
+2. The patch is mapped onto the spare cells' kinds with ABC, cone by cone, and the whole patched
+   netlist is proved equal to the new netlist with the registers cut.
+3. ``flow/eco_metal.tcl`` gives each gate the free spare of its kind nearest the pins it
+   connects to, in a few rounds, and connects it. A used spare's inputs leave the tie net.
+4. Nets that lose a pin (the tie net, and a net whose load moved) are routed anew on M2 to M4.
+   Nets that only gain a pin keep their wiring, and the router extends it, never above the
+   highest layer those nets already use. The routing runs in a scratch copy in which every other
+   net is held as special wiring, and the touched nets' wiring is spliced back into the design
+   by name. The stage then lists every layer on which a touched net gained or lost a shape.
+
+For the revision the change drives the D input of ``_112087_`` (an AND4 of the read logic of
+bit 1) with its old net ANDed with the inverted select of ID, through three spare gates of
+cluster 0, which stands in the first stage band of pass-through 0:
+
+=================  ======  ====  ====================================================
+Spare cell         Kind    Used  Function
+=================  ======  ====  ====================================================
+``spare_0_0``      INVx2   yes   the old net's complement
+``spare_0_1``      INVx2   yes   the select of ID, from the select flop's QN
+``spare_0_4``      NOR2x1  yes   the old net and not the select, into ``_112087_/D``
+=================  ======  ====  ====================================================
+
+Six nets are touched: three new ones, the tie net of cluster 0 and the net whose load moved,
+which are routed anew, and the select flop's output net, which keeps its wiring and gains a
+branch. The change alters M1 to M5 and V1 to V4, because that output net already runs on M5;
+V5 and everything above it are unchanged. The spare cells left are 998 of 1,001: the 76 other
+clusters whole, and cluster 0 without its two INVx2 and one of its NOR2x1. By kind, 152 INVx2
+and 153 NOR2x1 are left, and every other kind is whole. By region, the stage bands have 49 of
+their 52 spare cells left, and every other region all of its own.
+
+The TAIL check that was specified with the revision is not in release 1.2. Mapped onto the spare
+kinds it took 58 to 228 gates spread over many clusters, and its path from the register write
+data to TAIL missed the slow corner by 675 ps at best (run r18). Its test, ``make tail-guard``,
+fails on release 1.2 and passes on the RTL with the check (``make tail-guard-fixed``).

@@ -33,9 +33,10 @@ rest are AXI reads of stale entries and the packets sent from them.
 ID fix
 ------
 
-``ID_VALUE`` in ``reg_file.sv`` reads 0x5644_4D03, whose low byte is the revision. The change
-sets bit 1 of a read constant and takes two spare gates. ``id_revision`` passes in the directed
-run.
+ID reads 0x5644_4D03, whose low byte is the revision. In this run the new value was
+``ID_VALUE`` itself (commit 2eb50d7). For the metal change the revision bits were then set behind
+the read multiplexer instead (commit 389829a), with the same value at the registers; run r19 has
+the layout. ``id_revision`` passes in the directed run.
 
 TAIL check taken back out
 -------------------------
@@ -122,7 +123,7 @@ lint`` passed, and ``make reset-x`` gave 1,664 checks passed.
 Unchecked
 ---------
 
-The layout of release 1.2 was not built here, so the two spare gates of the ID change have no
-frozen, equivalence, timing or gate-level figures of their own yet. ``tail_guard`` runs in the
+The layout of release 1.2 was not built here; run r19 holds its frozen, equivalence, timing and
+gate-level figures. ``tail_guard`` runs in the
 simulator outside the sign-off command, and neither make target is part of ``make test``.
 ``make model`` and ``make model-faults`` were not run, since neither protocol model changed.
