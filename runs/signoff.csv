@@ -15,7 +15,7 @@ vailima_bdm,hold_slack_ns,0.010599
 vailima_bdm,max_delays_ns,0.943
 vailima_bdm,period_ns,0.943
 vailima_bdm,power_mw,192.819
-vailima_bdm,setup_slack_ns,0.03668
-vailima_bdm,synth_cells,88826
+vailima_bdm,setup_slack_ns,0.036542
+vailima_bdm,synth_cells,88699
 vailima_bdm,timed_endpoints,113818
-vailima_bdm,wire_length_um,1.48481e+06
+vailima_bdm,wire_length_um,1.48486e+06
