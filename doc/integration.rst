@@ -170,6 +170,10 @@ Release 1.1 changes one register field and adds spare cells. Nothing else change
   1 ps at the slow corner and 4 at the fast one, the most a clock-to-output arc of
   ``axi_wdata[88]`` (5.6 ps slow, 3.2 ps fast) and the minimum period of ``clk_core``
   (5.6 ps slow). The clock insertion and skew of the table above moved by 0.3 ps at most.
+  That comparison was made outside the repository and counted neither the early
+  clock-to-output groups nor the transition tables. The committed comparison of release 1.1
+  with release 1.0 finds 4,812 groups a model and 26, 19 and 12 over 1 ps at the slow, typical
+  and fast corners, the largest 6.9 ps (an early ``cell_fall`` of ``pcie_credit[2]``).
 
 Release 1.2
 -----------
@@ -186,7 +190,10 @@ Release 1.2 is release 1.1 changed in metal alone. For the SoC:
 - The views are built again from the changed layout and compared with release 1.1's arc by arc
   with ``scripts/compare_views.py`` (``make views-compare``, part of ``make signoff``), which
   fails on a missing or added pin or arc, a changed direction, a delay or constraint moved by
-  more than 10 ps or a transition moved by more than 10%.
+  more than 10 ps or a transition moved by more than 10%. None of the 4,812 arcs of each model
+  moved by more than 1 ps (runs r20 and r23). The largest difference, 1.00 ps at the slow corner, is the
+  setup arc of ``pass0_in[239]`` against ``clk_flash``, whose register stands beside the used
+  spare cells. The abstract holds the same lines as release 1.1's.
 
 Views
 -----
