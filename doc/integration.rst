@@ -191,9 +191,9 @@ Release 1.2 is release 1.1 changed in metal alone. For the SoC:
   with ``scripts/compare_views.py`` (``make views-compare``, part of ``make signoff``), which
   fails on a missing or added pin or arc, a changed direction, a delay or constraint moved by
   more than 10 ps or a transition moved by more than 10%. None of the 4,812 arcs of each model
-  moved by more than 1 ps (runs r20 and r23). The largest difference, 1.00 ps at the slow corner, is the
-  setup arc of ``pass0_in[239]`` against ``clk_flash``, whose register stands beside the used
-  spare cells. The abstract holds the same lines as release 1.1's.
+  moved by more than 1 ps (runs r20 and r23). The largest difference, 1.00 ps at the slow
+  corner, is the setup arc of ``pass0_in[239]`` against ``clk_flash``, whose register stands
+  beside the used spare cells. The abstract holds the same lines as release 1.1's.
 
 Views
 -----

@@ -4,7 +4,7 @@ Runs
 Each row is a run of the flow that decided something. The commit is the one whose files the run
 was made from. Slacks are at the slow corner (SS, 0.63 V, 100 C) in func mode, from the
 place-and-route tool's own timing with estimated wires and ideal clocks unless the record says
-otherwise; runs r06, r10, r11, r12, r16, r17, r20, r21, r23 and r24 give the sign-off command's figures on the extracted layout. Hold is at the
+otherwise; runs r06, r10, r11, r12, r16, r17, r21, r23 and r24 give the sign-off command's figures on the extracted layout. Hold is at the
 fast corner once the clock trees are built. Cells count the placed standard cells without taps and fill.
 
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
@@ -29,7 +29,7 @@ r16     d3161e2  sign-off     +36.7     0.0         +10.6      0         0      
 r17     773801b  release      +36.7     0.0         +10.6      0         0      43,933      `Release 1.1`_
 r18     d946381  bench        n/a       n/a         n/a        n/a       n/a    n/a         `ID revision and TAIL check of release 1.2`_
 r19     409d460  ECO trials   +43.0     0.0         +11.3      0         0      n/a         `Metal change stage`_
-r20     409d460  sign-off     +36.5     0.0         +10.6      0         0      43,933      `Whole sign-off run of release 1.2`_
+r20     409d460  sign-off     n/a       n/a         n/a        0         n/a    43,933      `Whole sign-off run of release 1.2`_
 r21     409d460  sign-off     +36.5     0.0         +10.6      0         0      43,933      `Whole sign-off run of release 1.2`_
 r22     2312223  release      n/a       n/a         n/a        n/a       n/a    n/a         `Whole sign-off run of release 1.2`_
 r23     2312223  sign-off     +36.5     0.0         +10.6      0         0      43,933      `Empty-build run of release 1.2`_

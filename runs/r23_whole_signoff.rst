@@ -139,17 +139,18 @@ shift   FF      +886.8 (+886.8)     +10.6 (+10.6)
 
 The slow-corner setup slack is 0.14 ps below run r16's. The worst path is release 1.0's port
 path from ``pcie_in_tvalid``, with the same cells and, to 0.1 ps, the same delays. Its input
-budget counts from a reference pin, which the sign-off command's constraint procedure picks among
-the port registers of ``clk_core`` to stand for their mean clock arrival. To find what moved, the sign-off command's parasitics and
-slack checks were run on release 1.1's routed DEF of this build (``--only parasitics,slack``,
-from a copy of the configuration with that DEF and without the frozen table, outside the
-repository). In release 1.1 the command takes
+budget counts from a reference pin, which the sign-off command's constraint procedure picks
+among the port registers of ``clk_core`` to stand for their mean clock arrival. To find what
+moved, the sign-off command's parasitics and slack checks were run on release 1.1's routed DEF
+of this build (``--only parasitics,slack``, from a copy of the configuration with that DEF and
+without the frozen table, outside the repository). On release 1.1's layout they gave setup
++36.7 and hold +28.6 ps at SS, and at TT and FF the figures of both releases in the table
+above, so this build's release 1.1 times as run r16's did. In release 1.1 the command takes
 ``u_ring_h2b.g_h2b.u_mover.u_contexts.g_ctx[24].addr_q[19]$_DFF_P_/CLK``, at 394.8 ps; in
 release 1.2 it takes ``u_bufmgr.u_alloc.last_bank_q[5]$_DFF_P_/CLK``, at 395.0 ps, and the
-path's slack reads +36.7 and +36.5 ps. On release 1.1's layout the two checks gave setup
-+36.7 and hold +28.6 ps at SS, and at TT and FF the figures of both releases in the table
-above, so this build's release 1.1 times as run r16's did. So the change moved no clock arrival on the path: the
-new wires' coupling to nearby clock nets (the largest, 0.023 fF more on the leaf net
+path's slack reads +36.7 and +36.5 ps. The data path and the capture clock are the same in
+both reports to 0.1 ps, so the change moved no clock arrival on the path: the new wires'
+coupling to nearby clock nets (the largest, 0.023 fF more on the leaf net
 ``clknet_leaf_1__029035_``, in the place-and-route tool's extraction) moved the mean enough
 that the procedure picked another register, whose clock arrives 0.2 ps later. The
 slow-corner hold lost 0.1 ps on a scan input's budget, which counts from the same kind of

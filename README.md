@@ -31,8 +31,9 @@ and fast corners, with the lock and the frozen layout of release 1.1 compared, i
 minutes (55 minutes of flow, 80 of sign-off on 14 cores). Its figures, in `runs/signoff.csv`,
 equal those of commit 2312223, and `make release` on that build from commit 2312223 (run r24)
 gave SIGNOFF PASS under the release bars, 30 checks passed with the lock, the frozen layout
-and the record compared, in 79 minutes on 14 cores. Release 1.2 rests on commit 2312223 and runs r23 and r24. The earlier runs
-of the same build (r20 to r22) are in [runs/](runs/index.rst).
+and the record compared, in 79 minutes on 14 cores. Release 1.2 rests on commit 2312223 and
+runs r23 and r24. The earlier runs of the same build (r20 to r22) are in
+[runs/](runs/index.rst).
 
 Release 1.1 rests on commit 773801b and runs r16 and r17, and release 1.0 on commit bb53584 and
 runs r11 and r12. Each is rebuilt by `make signoff` on its own commit, and also as part of every
