@@ -313,6 +313,7 @@ module buffer_manager import vailima_pkg::*; #(
 
   table_ram u_table_lo (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(macro_ce[0]),
     .we(macro_we[0]),
     .addr(macro_addr[0]),
@@ -322,6 +323,7 @@ module buffer_manager import vailima_pkg::*; #(
 
   table_ram u_table_hi (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(macro_ce[1]),
     .we(macro_we[1]),
     .addr(macro_addr[1]),

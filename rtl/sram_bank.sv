@@ -11,14 +11,23 @@ module sram_bank (
 );
 
   logic [127:0] ram_rdata;
+  logic ram_clk;
   logic read_clk;
+
+  // macro clock, open only in a cycle with an access
+  clock_gate u_ram_gate (
+    .clk(clk),
+    .en(ce),
+    .test_en(scan_en),
+    .gclk(ram_clk)
+  );
 
   fakeram_256x128 u_ram (
     .rd_out(ram_rdata),
     .addr_in(addr),
     .we_in(we),
     .wd_in(wdata),
-    .clk(clk),
+    .clk(ram_clk),
     .ce_in(ce)
   );
 
