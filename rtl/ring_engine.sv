@@ -118,6 +118,7 @@ module ring_engine import vailima_pkg::*; #(
 
   ring_ram u_ring_lo (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(ring_ce),
     .we(desc_write),
     .addr(ring_addr),
@@ -127,6 +128,7 @@ module ring_engine import vailima_pkg::*; #(
 
   ring_ram u_ring_hi (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(ring_ce),
     .we(desc_write),
     .addr(ring_addr),
