@@ -34,17 +34,13 @@ module sram_bank (
   // read register
   clock_gate u_read_gate (
     .clk(clk),
-    .en(capture | !rst_n),
+    .en(capture),
     .test_en(scan_en),
     .gclk(read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (!rst_n) begin
-      rdata <= '0;
-    end else begin
-      rdata <= ram_rdata;
-    end
+    rdata <= ram_rdata;
   end
 
 endmodule

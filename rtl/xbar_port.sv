@@ -51,22 +51,19 @@ module xbar_port #(
   end
 
   // queue entries
+  // The free entry at the write pointer loads in every cycle, so the request's valid
+  // reaches only the pointer and not the clock gate.
   for (genvar i = 0; i < 2; i++) begin : g_entry
     clock_gate u_entry_gate (
       .clk(clk),
-      .en((push & (write_ptr_q == 1'(i))) | !rst_n),
+      .en(ready_q & (write_ptr_q == 1'(i))),
       .test_en(scan_en),
       .gclk(entry_clk[i])
     );
 
     always_ff @(posedge entry_clk[i]) begin
-      if (!rst_n) begin
-        entry_bank_q[i] <= '0;
-        entry_payload_q[i] <= '0;
-      end else begin
-        entry_bank_q[i] <= request_bank_onehot;
-        entry_payload_q[i] <= request_payload;
-      end
+      entry_bank_q[i] <= request_bank_onehot;
+      entry_payload_q[i] <= request_payload;
     end
   end
 
@@ -103,17 +100,13 @@ module xbar_port #(
   // The copy is used only in the cycle after a grant, when it holds the granted request.
   clock_gate u_access_gate (
     .clk(clk),
-    .en(head_valid | !rst_n),
+    .en(head_valid),
     .test_en(scan_en),
     .gclk(access_clk)
   );
 
   always_ff @(posedge access_clk) begin
-    if (!rst_n) begin
-      access_payload <= '0;
-    end else begin
-      access_payload <= head_payload;
-    end
+    access_payload <= head_payload;
   end
 
   // promotion after waiting

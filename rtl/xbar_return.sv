@@ -40,17 +40,13 @@ module xbar_return import vailima_pkg::*; #(
   // return register
   clock_gate u_return_gate (
     .clk(clk),
-    .en(read_d_q | !rst_n),
+    .en(read_d_q),
     .test_en(scan_en),
     .gclk(return_clk)
   );
 
   always_ff @(posedge return_clk) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else begin
-      read_data <= return_data;
-    end
+    read_data <= return_data;
   end
 
   read_owner_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_d_q == |bank_owner);
