@@ -96,23 +96,42 @@ module buffer_manager import vailima_pkg::*; #(
   logic                       grant_valid;
   logic                       grant_side;
 
+  // Each empty holding register loads its client's segment and data in every cycle, so
+  // the client's valid reaches only the valid bit and not the clock gate.
+
   // free holding registers
   assign free_ready = ~free_hold_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_hold_valid_q <= '0;
-      free_hold_seg_q <= '0;
     end else begin
       for (int c = 0; c < 6; c++) begin
         if (free_valid[c] && !free_hold_valid_q[c]) begin
           free_hold_valid_q[c] <= 1'b1;
-          free_hold_seg_q[c] <= free_seg[c];
         end else if (free_hold_taken[0][c] || free_hold_taken[1][c]) begin
           free_hold_valid_q[c] <= 1'b0;
         end
       end
     end
+  end
+
+  for (genvar c = 0; c < 6; c++) begin : g_free
+    logic                free_clk;
+    logic [SEG_BITS-1:0] seg_q;
+
+    clock_gate u_free_gate (
+      .clk(clk),
+      .en(!free_hold_valid_q[c]),
+      .test_en(scan_en),
+      .gclk(free_clk)
+    );
+
+    always_ff @(posedge free_clk) begin
+      seg_q <= free_seg[c];
+    end
+
+    assign free_hold_seg_q[c] = seg_q;
   end
 
   // client holding registers
@@ -122,20 +141,16 @@ module buffer_manager import vailima_pkg::*; #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_hold_valid_q <= '0;
-      write_hold_seg_q <= '0;
       read_hold_valid_q <= '0;
-      read_hold_seg_q <= '0;
     end else begin
       for (int c = 0; c < 3; c++) begin
         if (table_write_valid[c] && !write_hold_valid_q[c]) begin
           write_hold_valid_q[c] <= 1'b1;
-          write_hold_seg_q[c] <= table_write_seg[c];
         end else if (write_taken[0][c] || write_taken[1][c]) begin
           write_hold_valid_q[c] <= 1'b0;
         end
         if (table_read_valid[c] && !read_hold_valid_q[c]) begin
           read_hold_valid_q[c] <= 1'b1;
-          read_hold_seg_q[c] <= table_read_seg[c];
         end else if (read_taken[0][c] || read_taken[1][c]) begin
           read_hold_valid_q[c] <= 1'b0;
         end
@@ -145,45 +160,54 @@ module buffer_manager import vailima_pkg::*; #(
 
   for (genvar c = 0; c < 3; c++) begin : g_client
     logic        write_clk;
+    logic        read_request_clk;
     logic        read_clk;
+    logic [SEG_BITS-1:0] write_seg_q;
+    logic [SEG_BITS-1:0] read_seg_q;
     logic [63:0] write_data_q;
     logic [63:0] read_data_q;
-    logic write_load;
     logic read_load;
 
-    assign write_load = table_write_valid[c] && !write_hold_valid_q[c];
     assign read_load = read_return[0][c] || read_return[1][c];
 
     clock_gate u_write_gate (
       .clk(clk),
-      .en(write_load | !rst_n),
+      .en(!write_hold_valid_q[c]),
       .test_en(scan_en),
       .gclk(write_clk)
     );
 
     always_ff @(posedge write_clk) begin
-      if (!rst_n) begin
-        write_data_q <= '0;
-      end else begin
-        write_data_q <= table_write_data[c];
-      end
+      write_seg_q <= table_write_seg[c];
+      write_data_q <= table_write_data[c];
     end
 
+    assign write_hold_seg_q[c] = write_seg_q;
     assign write_hold_data[c] = write_data_q;
 
+    clock_gate u_read_request_gate (
+      .clk(clk),
+      .en(!read_hold_valid_q[c]),
+      .test_en(scan_en),
+      .gclk(read_request_clk)
+    );
+
+    always_ff @(posedge read_request_clk) begin
+      read_seg_q <= table_read_seg[c];
+    end
+
+    assign read_hold_seg_q[c] = read_seg_q;
+
+    // read return
     clock_gate u_read_gate (
       .clk(clk),
-      .en(read_load | !rst_n),
+      .en(read_load),
       .test_en(scan_en),
       .gclk(read_clk)
     );
 
     always_ff @(posedge read_clk) begin
-      if (!rst_n) begin
-        read_data_q <= '0;
-      end else begin
-        read_data_q <= read_return[0][c] ? read_data[0] : read_data[1];
-      end
+      read_data_q <= read_return[0][c] ? read_data[0] : read_data[1];
     end
 
     assign read_hold_data[c] = read_data_q;

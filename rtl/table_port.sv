@@ -227,46 +227,51 @@ module table_port import vailima_pkg::*; #(
     if (!rst_n) begin
       ce_q <= 1'b0;
       we_q <= 1'b0;
-      addr_q <= '0;
       op_q <= OP_NONE;
-      op_bank_q <= '0;
-      op_client_q <= '0;
     end else begin
       ce_q <= pop_now || push_now || client_now;
       we_q <= !pop_now && (push_now || (client_now && pick_write));
       if (pop_now) begin
         op_q <= OP_POP;
-        op_bank_q <= pop_bank;
-        addr_q <= {pop_bank, head[pop_bank]};
       end else if (push_now) begin
         op_q <= OP_PUSH;
-        op_bank_q <= select_bank;
-        addr_q <= select_seg[7:0];
       end else if (client_now) begin
         op_q <= pick_write ? OP_WRITE : OP_READ;
-        op_bank_q <= pick_bank;
-        op_client_q <= pick_client;
-        addr_q <= {pick_bank, pick_slot};
       end else begin
         op_q <= OP_NONE;
       end
     end
   end
 
+  // address and operation fields, read only under op_q
+  always_ff @(posedge clk) begin
+    if (pop_now) begin
+      op_bank_q <= pop_bank;
+      addr_q <= {pop_bank, head[pop_bank]};
+    end else if (push_now) begin
+      op_bank_q <= select_bank;
+      addr_q <= select_seg[7:0];
+    end else if (client_now) begin
+      op_bank_q <= pick_bank;
+      op_client_q <= pick_client;
+      addr_q <= {pick_bank, pick_slot};
+    end
+  end
+
   // macro write data; a push links the freed segment to the current head
-  assign data_enable = push_now || (client_now && pick_write && !pop_now);
+  // The gate opens whenever a push or a client write can be issued, which keeps the issue
+  // decision off its enable. A load in a cycle without a write is never used.
+  assign data_enable = select_valid_q || (|client_candidates[2:0]);
 
   clock_gate u_data_gate (
     .clk(clk),
-    .en(data_enable | !rst_n),
+    .en(data_enable),
     .test_en(scan_en),
     .gclk(data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    if (!rst_n) begin
-      wdata_q <= '0;
-    end else if (push_now) begin
+    if (push_now) begin
       wdata_q <= 64'({HALF, select_bank, head[select_bank]});
     end else begin
       wdata_q <= pick_data;
@@ -291,13 +296,14 @@ module table_port import vailima_pkg::*; #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_op_q <= OP_NONE;
-      return_bank_q <= '0;
-      return_client_q <= '0;
     end else begin
       return_op_q <= (op_q == OP_POP || op_q == OP_READ) ? op_q : OP_NONE;
-      return_bank_q <= op_bank_q;
-      return_client_q <= op_client_q;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    return_bank_q <= op_bank_q;
+    return_client_q <= op_client_q;
   end
 
   always_comb begin
