@@ -75,6 +75,8 @@ module cfg_slave import vailima_pkg::*; (
   logic rvalid_next;
   logic empty_next;
   logic rdata_load;
+  logic read_addr_clk;
+  logic write_addr_clk;
   logic wdata_clk;
   logic rdata_clk;
 
@@ -125,43 +127,53 @@ module cfg_slave import vailima_pkg::*; (
     if (!rst_n) begin
       read_held_q <= 1'b0;
       read_cancel_q <= 1'b0;
-      read_addr_q <= '0;
       aw_held_q <= 1'b0;
       w_held_q <= 1'b0;
       write_cancel_q <= 1'b0;
-      write_addr_q <= '0;
-      wstrb_q <= '0;
     end else begin
       read_held_q <= read_held_next;
       aw_held_q <= aw_held_next;
       w_held_q <= w_held_next;
       read_cancel_q <= read_held_next & (read_cancel_q | core_in_reset);
       write_cancel_q <= (aw_held_next | w_held_next) & (write_cancel_q | core_in_reset);
-      if (ar_take) begin
-        read_addr_q <= cfg_araddr[15:2];
-      end
-      if (aw_take) begin
-        write_addr_q <= cfg_awaddr[15:2];
-      end
-      if (w_take) begin
-        wstrb_q <= cfg_wstrb;
-      end
     end
+  end
+
+  // held address and data
+  // A channel's register loads in every cycle in which its ready is high, so the pins' valid
+  // reaches only the held flag and not the clock gate. A ready implies an empty slot.
+  clock_gate u_cg_read_addr (
+    .clk(clk),
+    .en(arready_q),
+    .test_en(scan_en),
+    .gclk(read_addr_clk)
+  );
+
+  always_ff @(posedge read_addr_clk) begin
+    read_addr_q <= cfg_araddr[15:2];
+  end
+
+  clock_gate u_cg_write_addr (
+    .clk(clk),
+    .en(awready_q),
+    .test_en(scan_en),
+    .gclk(write_addr_clk)
+  );
+
+  always_ff @(posedge write_addr_clk) begin
+    write_addr_q <= cfg_awaddr[15:2];
   end
 
   clock_gate u_cg_wdata (
     .clk(clk),
-    .en(w_take | !rst_n),
+    .en(wready_q),
     .test_en(scan_en),
     .gclk(wdata_clk)
   );
 
   always_ff @(posedge wdata_clk) begin
-    if (!rst_n) begin
-      wdata_q <= '0;
-    end else begin
-      wdata_q <= cfg_wdata;
-    end
+    wdata_q <= cfg_wdata;
+    wstrb_q <= cfg_wstrb;
   end
 
   // access in the bridge

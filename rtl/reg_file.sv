@@ -146,34 +146,24 @@ module reg_file import vailima_pkg::*; #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
-      select_q <= '0;
-      write_q <= 1'b0;
-      wstrb_q <= '0;
-      bank_q <= '0;
     end else begin
       valid_q <= request;
-      if (request) begin
-        select_q <= decode;
-        write_q <= write;
-        wstrb_q <= wstrb;
-        bank_q <= addr[5:2];
-      end
     end
   end
 
   clock_gate u_cg_request (
     .clk(clk),
-    .en(request | !rst_n),
+    .en(request),
     .test_en(scan_en),
     .gclk(request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    if (!rst_n) begin
-      wdata_q <= '0;
-    end else begin
-      wdata_q <= wdata;
-    end
+    select_q <= decode;
+    write_q <= write;
+    wstrb_q <= wstrb;
+    bank_q <= addr[5:2];
+    wdata_q <= wdata;
   end
 
   // second stage, read, write and response
@@ -255,28 +245,21 @@ module reg_file import vailima_pkg::*; #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_q <= 1'b0;
-      resp_q <= RESP_OKAY;
     end else begin
       response_q <= valid_q;
-      if (valid_q) begin
-        resp_q <= (|select_q) ? RESP_OKAY : RESP_DECERR;
-      end
     end
   end
 
   clock_gate u_cg_rdata (
     .clk(clk),
-    .en(valid_q | !rst_n),
+    .en(valid_q),
     .test_en(scan_en),
     .gclk(rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (!rst_n) begin
-      rdata_q <= '0;
-    end else begin
-      rdata_q <= read_value | {24'd0, select_q[SEL_ID] ? REVISION_SET : 8'd0};
-    end
+    resp_q <= (|select_q) ? RESP_OKAY : RESP_DECERR;
+    rdata_q <= read_value | {24'd0, select_q[SEL_ID] ? REVISION_SET : 8'd0};
   end
 
   // interrupt status, an event wins over a clear
