@@ -1,6 +1,5 @@
 module sram_bank (
   input  logic clk,
-  input  logic rst_n,
   input  logic scan_en,
   input  logic ce,
   input  logic we,

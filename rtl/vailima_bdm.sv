@@ -736,7 +736,6 @@ module vailima_bdm import vailima_pkg::*; #(
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     sram_bank u_bank (
       .clk(clk_core),
-      .rst_n(core_rst_n),
       .scan_en(scan_en),
       .ce(bank_ce[b]),
       .we(bank_we[b]),
