@@ -91,12 +91,15 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   logic error_active_q;
   logic [CMD_BITS-1:0] cmd_head_slot;
   logic [CMD_BITS-1:0] cmd_tail_slot;
-  logic cmd_full;
+  logic [CMD_BITS:0] cmd_head_next;
+  logic [CMD_BITS:0] cmd_tail_next;
+  logic [CMD_DEPTH-1:0] cmd_write_q;
+  logic cmd_room_q;
   logic cmd_accept;
-  logic cmd_gclk;
 
   // completion output
   logic cpl_load;
+  logic cpl_gclk;
   logic cpl_valid_q;
   logic [1:0] cpl_status_q;
   logic [6:0] cpl_index_q;
@@ -198,6 +201,11 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   logic [3:0] ring_lines_q [RING_DEPTH];
   logic [RING_DEPTH-1:0] ring_table_q;
   logic [RING_BITS-1:0] alloc_slot;
+  logic alloc_step;
+  logic [RING_BITS:0] alloc_ptr_next;
+  logic [RING_BITS:0] packet_start_next;
+  logic [RING_DEPTH-1:0] ring_write_q;
+  logic ring_room_q;
 
   // allocation planner
   logic [23:0] alloc_remaining_q;
@@ -272,6 +280,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   logic done_set_q;
   logic [CMD_BITS-1:0] done_cmd_q;
   logic quiescent_q;
+  logic retire_gclk;
 
   // outputs to the stream ports and the free port
   logic [1:0] out_valid_q;
@@ -284,33 +293,52 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   // command acceptance
   assign cmd_head_slot = cmd_head_q[CMD_BITS-1:0];
   assign cmd_tail_slot = cmd_tail_q[CMD_BITS-1:0];
-  assign cmd_full = (cmd_head_slot == cmd_tail_slot) && (cmd_head_q[CMD_BITS] != cmd_tail_q[CMD_BITS]);
-  assign cmd_ready = running_q && !cur_valid_q && !cmd_full && !error_active_q;
+  assign cmd_ready = running_q && !cur_valid_q && cmd_room_q && !error_active_q;
   assign cmd_accept = cmd_valid && cmd_ready;
+  assign cmd_head_next = cmd_head_q + {{CMD_BITS{1'b0}}, cpl_load};
+  assign cmd_tail_next = cmd_tail_q + {{CMD_BITS{1'b0}}, cmd_accept};
 
-  clock_gate u_cmd_cg (
-    .clk(clk),
-    .en(cmd_accept | !rst_n),
-    .test_en(scan_en),
-    .gclk(cmd_gclk)
-  );
-
-  always_ff @(posedge cmd_gclk) begin
+  // write slot and room
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < CMD_DEPTH; i++) begin
-        cmd_ring_index_q[i] <= '0;
-        cmd_id_q[i] <= '0;
-        cmd_tag_q[i] <= '0;
-      end
+      cmd_write_q <= CMD_DEPTH'(1);
+      cmd_room_q <= 1'b1;
     end else begin
-      for (int i = 0; i < CMD_DEPTH; i++) begin
-        if (cmd_tail_slot == CMD_BITS'(i)) begin
-          cmd_ring_index_q[i] <= cmd_index;
-          cmd_id_q[i] <= desc_id;
-          cmd_tag_q[i] <= desc_tag;
-        end
+      if (cmd_accept) begin
+        cmd_write_q <= {cmd_write_q[CMD_DEPTH-2:0], cmd_write_q[CMD_DEPTH-1]};
       end
+      cmd_room_q <= (cmd_head_next[CMD_BITS-1:0] != cmd_tail_next[CMD_BITS-1:0])
+                    || (cmd_head_next[CMD_BITS] == cmd_tail_next[CMD_BITS]);
     end
+  end
+
+  // command slots
+  // the free slot at the tail loads the offered command in every cycle, and acceptance only moves the tail
+  for (genvar i = 0; i < CMD_DEPTH; i++) begin : g_cmd
+    logic slot_gclk;
+    logic [6:0] ring_index_q;
+    logic [15:0] id_q;
+    logic [7:0] tag_q;
+    logic side_q;
+
+    clock_gate u_cg (
+      .clk(clk),
+      .en(cmd_write_q[i] & cmd_room_q),
+      .test_en(scan_en),
+      .gclk(slot_gclk)
+    );
+
+    always_ff @(posedge slot_gclk) begin
+      ring_index_q <= cmd_index;
+      id_q <= desc_id;
+      tag_q <= desc_tag;
+      side_q <= desc_side;
+    end
+
+    assign cmd_ring_index_q[i] = ring_index_q;
+    assign cmd_id_q[i] = id_q;
+    assign cmd_tag_q[i] = tag_q;
+    assign cmd_side_q[i] = side_q;
   end
 
   // command state and error flags
@@ -319,21 +347,15 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
       running_q <= 1'b0;
       cmd_head_q <= '0;
       cmd_tail_q <= '0;
-      cmd_side_q <= '0;
       cmd_error_q <= '0;
       cmd_done_q <= '0;
       error_active_q <= 1'b0;
     end else begin
       running_q <= 1'b1;
-      if (cmd_accept) begin
-        cmd_tail_q <= cmd_tail_q + 1'b1;
-      end
-      if (cpl_load) begin
-        cmd_head_q <= cmd_head_q + 1'b1;
-      end
+      cmd_tail_q <= cmd_tail_next;
+      cmd_head_q <= cmd_head_next;
       for (int i = 0; i < CMD_DEPTH; i++) begin
         if (cmd_accept && cmd_tail_slot == CMD_BITS'(i)) begin
-          cmd_side_q[i] <= desc_side;
           cmd_error_q[i] <= 1'b0;
           cmd_done_q[i] <= (desc_count == '0);
         end else begin
@@ -355,19 +377,26 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_valid_q <= 1'b0;
-      cpl_status_q <= '0;
-      cpl_index_q <= '0;
-      cpl_id_q <= '0;
     end else begin
       if (cpl_load) begin
         cpl_valid_q <= 1'b1;
-        cpl_status_q <= cmd_error_q[cmd_head_slot] ? CPL_AXI_ERROR : CPL_OK;
-        cpl_index_q <= cmd_ring_index_q[cmd_head_slot];
-        cpl_id_q <= cmd_id_q[cmd_head_slot];
       end else if (cpl_ready) begin
         cpl_valid_q <= 1'b0;
       end
     end
+  end
+
+  clock_gate u_cpl_cg (
+    .clk(clk),
+    .en(cpl_load),
+    .test_en(scan_en),
+    .gclk(cpl_gclk)
+  );
+
+  always_ff @(posedge cpl_gclk) begin
+    cpl_status_q <= cmd_error_q[cmd_head_slot] ? CPL_AXI_ERROR : CPL_OK;
+    cpl_index_q <= cmd_ring_index_q[cmd_head_slot];
+    cpl_id_q <= cmd_id_q[cmd_head_slot];
   end
 
   assign cpl_valid = cpl_valid_q;
@@ -506,39 +535,34 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
 
   always_ff @(posedge issue_gclk) begin
     if (!rst_n) begin
-      issue_page_q <= '0;
       issue_remaining_q <= '0;
     end else if (cmd_accept) begin
-      issue_page_q <= desc_addr[39:12];
       issue_remaining_q <= desc_count;
-    end else begin
-      if (issue_carry_q) begin
-        issue_page_q <= issue_page_q + 1'b1;
-      end
-      if (packet_step) begin
-        issue_remaining_q <= issue_remaining_q - {11'd0, mps_bytes};
-      end
+    end else if (packet_step) begin
+      issue_remaining_q <= issue_remaining_q - {11'd0, mps_bytes};
+    end
+  end
+
+  always_ff @(posedge issue_gclk) begin
+    if (cmd_accept) begin
+      issue_page_q <= desc_addr[39:12];
+    end else if (issue_carry_q) begin
+      issue_page_q <= issue_page_q + 1'b1;
     end
   end
 
   // read address register
   clock_gate u_ar_cg (
     .clk(clk),
-    .en(issue_fire | !rst_n),
+    .en(issue_fire),
     .test_en(scan_en),
     .gclk(ar_gclk)
   );
 
   always_ff @(posedge ar_gclk) begin
-    if (!rst_n) begin
-      ar_id_q <= '0;
-      ar_addr_q <= '0;
-      ar_len_q <= '0;
-    end else begin
-      ar_id_q <= slot_pick_q;
-      ar_addr_q <= {issue_page_q, issue_offset_q};
-      ar_len_q <= {2'd0, burst_beats_q - 6'd1};
-    end
+    ar_id_q <= slot_pick_q;
+    ar_addr_q <= {issue_page_q, issue_offset_q};
+    ar_len_q <= {2'd0, burst_beats_q - 6'd1};
   end
 
   always_ff @(posedge clk) begin
@@ -562,63 +586,74 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_busy_q <= '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        slot_ring_q[i] <= '0;
-        slot_line_q[i] <= '0;
-        slot_cmd_q[i] <= '0;
-      end
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
         if (issue_fire && slot_pick_q == 4'(i)) begin
           slot_busy_q[i] <= 1'b1;
-          slot_ring_q[i] <= issue_ring_q[RING_BITS-1:0];
-          slot_line_q[i] <= issue_line_q;
-          slot_cmd_q[i] <= cur_slot_q;
-        end else if (r_accept && r_id == 4'(i)) begin
-          slot_line_q[i] <= slot_line_q[i] + 1'b1;
-          if (slot_line_q[i] == 3'd7) begin
-            slot_ring_q[i] <= slot_ring_q[i] + 1'b1;
-          end
-          if (r_last) begin
-            slot_busy_q[i] <= 1'b0;
-          end
+        end else if (r_accept && r_id == 4'(i) && r_last) begin
+          slot_busy_q[i] <= 1'b0;
         end
       end
     end
   end
 
+  // slot positions
+  // the picked slot loads the next burst in every cycle while it is free, and a busy slot steps on its beats
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic slot_load;
+    logic slot_beat;
+    logic slot_gclk;
+    logic [RING_BITS-1:0] ring_q;
+    logic [2:0] line_q;
+    logic [CMD_BITS-1:0] cmd_q;
+
+    assign slot_load = slot_pick_valid_q && (slot_pick_q == 4'(i)) && !slot_busy_q[i];
+    assign slot_beat = r_accept && (r_id == 4'(i));
+
+    clock_gate u_cg (
+      .clk(clk),
+      .en(slot_load | slot_beat),
+      .test_en(scan_en),
+      .gclk(slot_gclk)
+    );
+
+    always_ff @(posedge slot_gclk) begin
+      if (!slot_busy_q[i]) begin
+        ring_q <= issue_ring_q[RING_BITS-1:0];
+        line_q <= issue_line_q;
+        cmd_q <= cur_slot_q;
+      end else begin
+        {ring_q, line_q} <= {ring_q, line_q} + 1'b1;
+      end
+    end
+
+    assign slot_ring_q[i] = ring_q;
+    assign slot_line_q[i] = line_q;
+    assign slot_cmd_q[i] = cmd_q;
+  end
+
   // beat register
   clock_gate u_beat_cg (
     .clk(clk),
-    .en(r_accept | !rst_n),
+    .en(r_accept),
     .test_en(scan_en),
     .gclk(s1_gclk)
   );
 
   always_ff @(posedge s1_gclk) begin
-    if (!rst_n) begin
-      s1_data_q <= '0;
-    end else begin
-      s1_data_q <= r_data;
-    end
+    s1_data_q <= r_data;
+    s1_ring_q <= slot_ring_q[r_id];
+    s1_line_q <= slot_line_q[r_id];
+    s1_cmd_q <= slot_cmd_q[r_id];
+    s1_bad_q <= (r_resp != RESP_OKAY);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid_q <= 1'b0;
-      s1_ring_q <= '0;
-      s1_line_q <= '0;
-      s1_cmd_q <= '0;
-      s1_bad_q <= 1'b0;
       r_ready_q <= 1'b0;
     end else begin
       s1_valid_q <= r_accept;
-      if (r_accept) begin
-        s1_ring_q <= slot_ring_q[r_id];
-        s1_line_q <= slot_line_q[r_id];
-        s1_cmd_q <= slot_cmd_q[r_id];
-        s1_bad_q <= (r_resp != RESP_OKAY);
-      end
       // the write queue must hold every beat already accepted, because the pipeline never stalls
       r_ready_q <= ({1'b0, write_count} + {3'd0, s1_valid_q} + {3'd0, r_accept}) <= 4'(WRITE_DEPTH - 1);
     end
@@ -675,6 +710,8 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
 
   // allocation
   assign alloc_slot = alloc_ptr_q[RING_BITS-1:0];
+  assign alloc_step = alloc_grant && !cmd_accept;
+  assign alloc_ptr_next = alloc_ptr_q + {{RING_BITS{1'b0}}, alloc_step};
   assign alloc_index_last = 5'((6'd1 << cur_mps_q) - 6'd1);
   assign alloc_bytes = alloc_small_q ? alloc_remaining_q[6:0] : 7'd0;
   assign alloc_lines = alloc_small_q ? alloc_tail_lines_q : 4'd8;
@@ -704,6 +741,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
       alloc_want_one_q <= 1'b0;
       alloc_want_two_q <= 1'b0;
     end else begin
+      alloc_ptr_q <= alloc_ptr_next;
       alloc_want_one_q <= alloc_grant ? alloc_want[1] : alloc_want[0];
       alloc_want_two_q <= alloc_grant ? alloc_want[2] : alloc_want[1];
       if (cmd_accept) begin
@@ -712,7 +750,6 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
         alloc_tail_lines_q <= (desc_count[6:0] == '0) ? 4'd8 : ({1'b0, desc_count[6:4]} + {3'd0, |desc_count[3:0]});
         alloc_index_q <= '0;
       end else if (alloc_grant) begin
-        alloc_ptr_q <= alloc_ptr_q + 1'b1;
         alloc_remaining_q <= alloc_small_q ? 24'd0 : alloc_remaining_q - 24'd128;
         alloc_small_q <= alloc_small_q || (alloc_remaining_q <= 24'd256);
         alloc_index_q <= alloc_last ? 5'd0 : alloc_index_q + 1'b1;
@@ -721,27 +758,50 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
     end
   end
 
-  // segment ring entries
+  // segment ring write entry and room
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ring_last_q <= '0;
-      ring_end_q <= '0;
-      for (int i = 0; i < RING_DEPTH; i++) begin
-        ring_seg_q[i] <= '0;
-        ring_bytes_q[i] <= '0;
-        ring_cmd_q[i] <= '0;
+      ring_write_q <= RING_DEPTH'(1);
+      ring_room_q <= 1'b1;
+    end else begin
+      if (alloc_step) begin
+        ring_write_q <= {ring_write_q[RING_DEPTH-2:0], ring_write_q[RING_DEPTH-1]};
       end
-    end else if (alloc_grant) begin
-      for (int i = 0; i < RING_DEPTH; i++) begin
-        if (alloc_slot == RING_BITS'(i)) begin
-          ring_seg_q[i] <= alloc_seg;
-          ring_bytes_q[i] <= alloc_bytes;
-          ring_last_q[i] <= alloc_last;
-          ring_end_q[i] <= alloc_small_q;
-          ring_cmd_q[i] <= cur_slot_q;
-        end
-      end
+      ring_room_q <= (alloc_ptr_next - packet_start_next) != (RING_BITS+1)'(RING_DEPTH);
     end
+  end
+
+  // segment ring entries
+  // the free entry at the allocation pointer loads the grant's fields in every cycle, and a grant only moves
+  // the pointer
+  for (genvar i = 0; i < RING_DEPTH; i++) begin : g_ring
+    logic entry_gclk;
+    logic [8:0] seg_q;
+    logic [6:0] bytes_q;
+    logic last_q;
+    logic end_q;
+    logic [CMD_BITS-1:0] cmd_q;
+
+    clock_gate u_cg (
+      .clk(clk),
+      .en(ring_write_q[i] & ring_room_q),
+      .test_en(scan_en),
+      .gclk(entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      seg_q <= alloc_seg;
+      bytes_q <= alloc_bytes;
+      last_q <= alloc_last;
+      end_q <= alloc_small_q;
+      cmd_q <= cur_slot_q;
+    end
+
+    assign ring_seg_q[i] = seg_q;
+    assign ring_bytes_q[i] = bytes_q;
+    assign ring_last_q[i] = last_q;
+    assign ring_end_q[i] = end_q;
+    assign ring_cmd_q[i] = cmd_q;
   end
 
   // lines still to be granted and table entry state
@@ -778,27 +838,18 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
 
   clock_gate u_table_cg (
     .clk(clk),
-    .en(table_look | !rst_n),
+    .en(table_look),
     .test_en(scan_en),
     .gclk(table_gclk)
   );
 
   always_ff @(posedge table_gclk) begin
-    if (!rst_n) begin
-      table_seg_q <= '0;
-      table_next_q <= '0;
-      table_tag_q <= '0;
-      table_bytes_q <= '0;
-      table_side_q <= 1'b0;
-      table_last_q <= 1'b0;
-    end else begin
-      table_seg_q <= ring_seg_q[table_slot];
-      table_next_q <= ring_last_q[table_slot] ? 9'd0 : ring_seg_q[table_next_slot];
-      table_tag_q <= cmd_tag_q[ring_cmd_q[table_slot]];
-      table_bytes_q <= (ring_bytes_q[table_slot] == '0) ? 8'd128 : {1'b0, ring_bytes_q[table_slot]};
-      table_side_q <= cmd_side_q[ring_cmd_q[table_slot]];
-      table_last_q <= ring_last_q[table_slot];
-    end
+    table_seg_q <= ring_seg_q[table_slot];
+    table_next_q <= ring_last_q[table_slot] ? 9'd0 : ring_seg_q[table_next_slot];
+    table_tag_q <= cmd_tag_q[ring_cmd_q[table_slot]];
+    table_bytes_q <= (ring_bytes_q[table_slot] == '0) ? 8'd128 : {1'b0, ring_bytes_q[table_slot]};
+    table_side_q <= cmd_side_q[ring_cmd_q[table_slot]];
+    table_last_q <= ring_last_q[table_slot];
   end
 
   always_ff @(posedge clk) begin
@@ -880,6 +931,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
                       && quiescent_q;
   assign done_set = ((retire_handover || retire_free) && retire_end_q) || retire_abort;
   assign done_cmd = retire_abort ? cur_slot_q : retire_cmd_q;
+  assign packet_start_next = (retire_free || retire_handover) ? retire_ptr_q + 1'b1 : packet_start_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -901,15 +953,6 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
       retire_ptr_q <= '0;
       packet_start_q <= '0;
       retire_exists_q <= 1'b0;
-      retire_seg_q <= '0;
-      retire_bytes_q <= '0;
-      retire_last_q <= 1'b0;
-      retire_end_q <= 1'b0;
-      retire_cmd_q <= '0;
-      retire_errored_q <= 1'b0;
-      retire_complete_q <= 1'b0;
-      retire_tag_q <= '0;
-      retire_side_q <= 1'b0;
       packet_head_q <= '0;
       packet_cmd_q <= '0;
       packet_segs_q <= '0;
@@ -917,24 +960,13 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
       retire_act_q <= !retire_act_q;
       if (!retire_act_q) begin
         retire_exists_q <= retire_ptr_q != alloc_ptr_q;
-        retire_seg_q <= ring_seg_q[retire_slot];
-        retire_bytes_q <= ring_bytes_q[retire_slot];
-        retire_last_q <= ring_last_q[retire_slot];
-        retire_end_q <= ring_end_q[retire_slot];
-        retire_cmd_q <= ring_cmd_q[retire_slot];
-        retire_errored_q <= cmd_error_q[ring_cmd_q[retire_slot]];
-        retire_complete_q <= (ring_lines_q[retire_slot] == '0) && ring_table_q[retire_slot];
-        retire_tag_q <= cmd_tag_q[ring_cmd_q[retire_slot]];
-        retire_side_q <= cmd_side_q[ring_cmd_q[retire_slot]];
       end
       if (retire_rewind) begin
         retire_ptr_q <= packet_start_q;
       end else if (retire_free || retire_pass) begin
         retire_ptr_q <= retire_ptr_q + 1'b1;
       end
-      if (retire_free || retire_handover) begin
-        packet_start_q <= retire_ptr_q + 1'b1;
-      end
+      packet_start_q <= packet_start_next;
       if (retire_pass && !retire_last_q) begin
         if (retire_first) begin
           packet_head_q <= retire_seg_q;
@@ -947,33 +979,75 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
     end
   end
 
+  // retired entry, loaded every second cycle
+  clock_gate u_retire_cg (
+    .clk(clk),
+    .en(!retire_act_q),
+    .test_en(scan_en),
+    .gclk(retire_gclk)
+  );
+
+  always_ff @(posedge retire_gclk) begin
+    retire_seg_q <= ring_seg_q[retire_slot];
+    retire_bytes_q <= ring_bytes_q[retire_slot];
+    retire_last_q <= ring_last_q[retire_slot];
+    retire_end_q <= ring_end_q[retire_slot];
+    retire_cmd_q <= ring_cmd_q[retire_slot];
+    retire_errored_q <= cmd_error_q[ring_cmd_q[retire_slot]];
+    retire_complete_q <= (ring_lines_q[retire_slot] == '0) && ring_table_q[retire_slot];
+    retire_tag_q <= cmd_tag_q[ring_cmd_q[retire_slot]];
+    retire_side_q <= cmd_side_q[ring_cmd_q[retire_slot]];
+  end
+
   // packet records and frees
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= '0;
-      out_record_q[0] <= '0;
-      out_record_q[1] <= '0;
       free_valid_q <= 1'b0;
-      free_seg_q <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (retire_handover && retire_side_q == 1'(s)) begin
           out_valid_q[s] <= 1'b1;
-          out_record_q[s][REC_HEAD_LSB +: SEG_BITS] <= record_head;
-          out_record_q[s][REC_TAG_LSB +: 8] <= retire_tag_q;
-          out_record_q[s][REC_BYTES_LSB +: PKT_BYTES_BITS] <= record_bytes;
-          out_record_q[s][REC_ERROR_BIT] <= 1'b0;
         end else if (out_packet_ready[s]) begin
           out_valid_q[s] <= 1'b0;
         end
       end
       if (retire_free) begin
         free_valid_q <= 1'b1;
-        free_seg_q <= retire_seg_q;
       end else if (free_ready) begin
         free_valid_q <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_free) begin
+      free_seg_q <= retire_seg_q;
+    end
+  end
+
+  // a record loads on each last entry of its side that finds the output free, whether or not the entry
+  // is handed over, which keeps the enable off the completion and error terms
+  for (genvar s = 0; s < 2; s++) begin : g_record
+    logic record_gclk;
+    logic [PKT_REC_BITS-1:0] record_q;
+
+    clock_gate u_cg (
+      .clk(clk),
+      .en(retire_act_q & retire_exists_q & retire_last_q & (retire_side_q == 1'(s))
+          & (!out_valid_q[s] | out_packet_ready[s])),
+      .test_en(scan_en),
+      .gclk(record_gclk)
+    );
+
+    always_ff @(posedge record_gclk) begin
+      record_q[REC_HEAD_LSB +: SEG_BITS] <= record_head;
+      record_q[REC_TAG_LSB +: 8] <= retire_tag_q;
+      record_q[REC_BYTES_LSB +: PKT_BYTES_BITS] <= record_bytes;
+      record_q[REC_ERROR_BIT] <= 1'b0;
+    end
+
+    assign out_record_q[s] = record_q;
   end
 
   assign out_packet_valid = out_valid_q;
