@@ -143,6 +143,8 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   logic [2:0] segs_needed;
   logic segs_ready_q;
   logic issue_fire;
+  logic packet_turn;
+  logic page_gclk;
   logic issue_gclk;
 
   // burst slots
@@ -526,9 +528,23 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
 
   // page and command byte count
   // a burst that ends on a 4 KB boundary moves the page one cycle later, well before the next burst is sent
+  assign packet_turn = cur_valid_q && (issue_state_q == ISSUE_PACKET);
+
+  clock_gate u_page_cg (
+    .clk(clk),
+    .en(cmd_accept | issue_carry_q),
+    .test_en(scan_en),
+    .gclk(page_gclk)
+  );
+
+  always_ff @(posedge page_gclk) begin
+    issue_page_q <= cmd_accept ? desc_addr[39:12] : issue_page_q + 1'b1;
+  end
+
+  // the size compare stays out of the enable, so the count is clocked in every packet cycle
   clock_gate u_issue_cg (
     .clk(clk),
-    .en(cmd_accept | issue_carry_q | packet_step | !rst_n),
+    .en(cmd_accept | packet_turn | !rst_n),
     .test_en(scan_en),
     .gclk(issue_gclk)
   );
@@ -540,14 +556,6 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
       issue_remaining_q <= desc_count;
     end else if (packet_step) begin
       issue_remaining_q <= issue_remaining_q - {11'd0, mps_bytes};
-    end
-  end
-
-  always_ff @(posedge issue_gclk) begin
-    if (cmd_accept) begin
-      issue_page_q <= desc_addr[39:12];
-    end else if (issue_carry_q) begin
-      issue_page_q <= issue_page_q + 1'b1;
     end
   end
 
