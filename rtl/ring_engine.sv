@@ -90,6 +90,7 @@ module ring_engine import vailima_pkg::*; #(
   logic held_valid_q;
   logic [127:0] held_desc_q;
   logic [6:0] held_index_q;
+  logic ring_fetch;
   logic ring_read;
   logic ring_ce;
   logic [6:0] ring_addr;
@@ -112,8 +113,10 @@ module ring_engine import vailima_pkg::*; #(
 
   // ring macros
   // A descriptor write takes the macros for its cycle, so the fetch read waits.
-  assign ring_read = enable & (head_q != tail) & !held_valid_q & !fetch_pending_q & !desc_write;
-  assign ring_ce = desc_write | ring_read;
+  // ce leaves desc_write out of the read term, to keep the macro clock gate's enable short
+  assign ring_fetch = enable & (head_q != tail) & !held_valid_q & !fetch_pending_q;
+  assign ring_read = ring_fetch & !desc_write;
+  assign ring_ce = desc_write | ring_fetch;
   assign ring_addr = desc_write ? desc_index : head_q[6:0];
 
   ring_ram u_ring_lo (
@@ -148,12 +151,10 @@ module ring_engine import vailima_pkg::*; #(
       head_q <= '0;
       fetch_pending_q <= 1'b0;
       held_valid_q <= 1'b0;
-      held_index_q <= '0;
     end else begin
       fetch_pending_q <= ring_read;
       if (capture) begin
         held_valid_q <= 1'b1;
-        held_index_q <= head_q[6:0];
       end else if (cmd_take || !enable) begin
         held_valid_q <= 1'b0;
       end
@@ -163,19 +164,17 @@ module ring_engine import vailima_pkg::*; #(
     end
   end
 
+  // held descriptor
   clock_gate u_cg_held (
     .clk(clk),
-    .en(capture | !rst_n),
+    .en(capture),
     .test_en(scan_en),
     .gclk(held_gclk)
   );
 
   always_ff @(posedge held_gclk) begin
-    if (!rst_n) begin
-      held_desc_q <= '0;
-    end else begin
-      held_desc_q <= {ring_rdata_hi, ring_rdata_lo};
-    end
+    held_desc_q <= {ring_rdata_hi, ring_rdata_lo};
+    held_index_q <= head_q[6:0];
   end
 
   assign head = head_q;
