@@ -49,6 +49,6 @@ modes = ["func"]
 reason = "each reset is an asynchronous input of the SoC, sampled by its domain's two-stage synchronizer"
 
 [frozen]
-start = "build/base11/pnr/results/vailima_bdm.def"
-keep = ["pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+start = "signoff/release_1.2_pins.def"
+keep = ["ports", "pin_order"]
+reason = "release 2.0 is a new layout of release 1.2's function in an outline of its own; its ports and the order of its pins on each edge are release 1.2's"
