@@ -2,19 +2,13 @@ DESIGN = vailima_bdm
 BUILD_DIR = build
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
-# each release after 1.0 is a change made on the routed database of the one before, rebuilt in a
-# folder of its own from its RTL: the current RTL with the later changes taken back out (make
-# release-files writes the patches and checksums from the releases' commits)
-# release 1.2: metal alone, on the spare cells of release 1.1
-ECO_BASE_DIR ?= $(BUILD_DIR)/base11
+# release 2.0 is built from its RTL; a later change on its routed database sets ECO_BASE_DIR to the
+# folder where the release is rebuilt, with ECO_KIND (metal or cells), ECO_RTL_PATCH and ECO_BASE_SUMS
+ECO_BASE_DIR ?=
 ECO_KIND ?= metal
-ECO_RTL_PATCH ?= flow/release_1.2_rtl.patch
-ECO_BASE_SUMS ?= flow/release_1.1_rtl.sha256
-ECO_PREFIX ?= eco12
+ECO_PREFIX ?= eco
 BASE_VIEWS ?= views
-# release 1.1: new cells and spare cells on release 1.0, which is built from its RTL
-ECO_BASE_ARGS ?= ECO_BASE_DIR=$(BUILD_DIR)/base ECO_KIND=cells ECO_RTL_PATCH=flow/release_1.1_rtl.patch \
-  ECO_BASE_SUMS=flow/release_1.0_rtl.sha256 ECO_PREFIX=eco11 BASE_VIEWS= ECO_BASE_ARGS=ECO_BASE_DIR=
+ECO_BASE_ARGS ?= ECO_BASE_DIR=
 
 # the flow's platform files, where the machine does not say
 FLOW_HOME ?= /opt/orfs/flow
@@ -70,9 +64,9 @@ FINAL_NETLIST = $(RESULTS_DIR)/$(DESIGN)_final.v
 # the whole level from RTL to GDS, the project's own scripts on the routed netlist, then the
 # sign-off command; every part runs, and the target fails if any part failed
 SIGNOFF_FLAGS ?=
-signoff: gds views routed_image eco_image clock-report
+signoff: gds views routed_image gates_image clock-report
 	status=0; \
-	$(MAKE) views-compare || status=1; \
+	$(if $(ECO_BASE_DIR),$(MAKE) views-compare || status=1;) \
 	$(MAKE) scan-shift reset-x-netlist SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) scan-shift-negative reset-x-negative check-cells-negative || status=1; \
 	python3 scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt $(addprefix --macro ,$(SRAM_CELLS)) \
@@ -86,20 +80,15 @@ signoff: gds views routed_image eco_image clock-report
 release:
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/release -j $(SIGNOFF_LAYOUT_CORES)
 
-# the RTL changes between releases, and the checksums of each release's RTL
-RELEASE_1_0 = bb53584
-RELEASE_1_1 = 773801b
-.PHONY: release-files
-release-files:
-	echo "RTL change from release 1.0 to 1.1, written by make release-files" > flow/release_1.1_rtl.patch
-	git diff $(RELEASE_1_0) $(RELEASE_1_1) -- rtl >> flow/release_1.1_rtl.patch
-	echo "RTL change from release 1.1 to 1.2, written by make release-files" > flow/release_1.2_rtl.patch
-	git diff $(RELEASE_1_1) -- rtl >> flow/release_1.2_rtl.patch
-	for release in 1.0:$(RELEASE_1_0) 1.1:$(RELEASE_1_1); do \
-	  rm -rf $(BUILD_DIR)/release-$${release%%:*} && mkdir -p $(BUILD_DIR)/release-$${release%%:*}; \
-	  git archive $${release##*:} rtl | tar -x -C $(BUILD_DIR)/release-$${release%%:*}; \
-	  (cd $(BUILD_DIR)/release-$${release%%:*}/rtl && sha256sum *.sv) > flow/release_$${release%%:*}_rtl.sha256; \
-	done
+# an earlier release, rebuilt to GDS from its own commit in a folder of its own
+RELEASE_COMMITS = 1.0:bb53584 1.1:773801b 1.2:2312223
+RELEASE_BUILD = $(BUILD_DIR)/release-$*
+.PHONY: release-1.0 release-1.1 release-1.2
+release-1.0 release-1.1 release-1.2: release-%:
+	rm -rf $(RELEASE_BUILD)
+	mkdir -p $(RELEASE_BUILD)/source $(RELEASE_BUILD)/build
+	git archive $(patsubst $*:%,%,$(filter $*:%,$(RELEASE_COMMITS))) | tar -x -C $(RELEASE_BUILD)/source
+	$(MAKE) -C $(RELEASE_BUILD)/source gds BUILD_DIR=$(abspath $(RELEASE_BUILD)/build) THREADS=$(THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR)/*

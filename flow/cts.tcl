@@ -2,23 +2,38 @@ source flow/corners.tcl
 load_stage 4_place 0
 set block [ord::get_db_block]
 
-# the SRAM clock pins come off clk_core, so that the tree builder does not put them on a macro tree
-# of their own, clocked well before the registers around them
-set sram_clocks {}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# each SRAM is clocked through a clock gate of its own, whose clock input comes off clk_core, so
+# that the tree builder does not put the SRAMs on a macro tree of their own, clocked well before
+# the registers around them
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  lappend sram_clocks $pin
+  set gate [net_driver [[$inst findITerm clk] getNet]]
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: [$inst getName] is not clocked through a clock gate"
+  }
+  set pin [$gate findITerm CLK]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  lappend sram_gates $pin $inst
   $pin disconnect
 }
-puts "cts: [llength $sram_clocks] SRAM clock pins taken off the net"
+puts "cts: [expr {[llength $sram_gates] / 2}] SRAM clock gates taken off the net"
 
 # trees of low-Vt buffers, which take a tenth off each level's delay and a fifth off the insertion
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers -max_skew 30 -max_slew 55
 
-# each SRAM clock pin gets a buffer of its own beside the pin, fed from the net above the leaf buffer
-# nearest to it, so that it sees the latency of the registers around it
+# each SRAM's clock gate is fed from the net above the leaf buffer nearest to it, so that the SRAM
+# sees the latency of the registers around it
 proc clock_root {net} {
   while {1} {
     set bterms [$net getBTerms]
@@ -38,15 +53,6 @@ proc clock_root {net} {
   }
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -57,12 +63,9 @@ foreach inst [$block getInsts] {
   dict set leaf_buffers [$driver getName] $driver
 }
 
-set dbu [$block getDbUnitsPerMicron]
-set db [ord::get_db]
-set sram_buffers {}
-foreach pin $sram_clocks {
-  set macro [$pin getInst]
-  lassign [$pin getAvgXY] found x y
+set sram_feeds {}
+foreach {pin macro} $sram_gates {
+  lassign [[$pin getInst] getLocation] x y
   set best ""
   dict for {name driver} $leaf_buffers {
     lassign [$driver getLocation] leaf_x leaf_y
@@ -72,27 +75,13 @@ foreach pin $sram_clocks {
       set best_distance $distance
     }
   }
-  set outline [$macro getBBox]
-  if {$x - [$outline xMin] < [$outline xMax] - $x} {
-    set buffer_x [expr {[$outline xMin] - 2 * $dbu}]
-  } else {
-    set buffer_x [expr {[$outline xMax] + $dbu}]
-  }
-  set name [string map {. _ \\ {} [ {} ] {}} [$macro getName]]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] clkbuf_sram_$name]
-  set net [odb::dbNet_create $block clknet_sram_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
-  dict set sram_buffers $buffer [list $best $macro]
+  $pin connect [[$best findITerm A] getNet]
+  dict set sram_feeds $pin [list $best $macro]
 }
 source flow/scan_order.tcl
 detailed_placement
 
-# a buffer that comes late moves up the tree a level at a time, to the register's latency or just ahead
+# a gate that comes late moves up the tree a level at a time, to the register's latency or just ahead
 proc pin_arrival {inst pin} {
   set name [$inst getName]/$pin
   with_output_to_variable text [list report_arrival -scene slow [get_pins $name]]
@@ -111,15 +100,14 @@ proc sample_register {leaf} {
 }
 
 estimate_parasitics -placement
-dict for {buffer found} $sram_buffers {
+dict for {input found} $sram_feeds {
   lassign $found leaf macro
   set target [pin_arrival [sample_register $leaf] CLK]
   for {set level 0} {$level < 4} {incr level} {
     set late [expr {[pin_arrival $macro clk] - $target}]
     if {$late < 12.0} break
-    set source [net_driver [[$buffer findITerm A] getNet]]
+    set source [net_driver [$input getNet]]
     if {$source eq "" || ![regexp {^BUF} [[$source getMaster] getName]]} break
-    set input [$buffer findITerm A]
     $input disconnect
     $input connect [[$source findITerm A] getNet]
     estimate_parasitics -placement

@@ -56,8 +56,9 @@ with open(shapes) as handle:
         else:
             fills.setdefault(name, []).append(shape)
 
-classes = {"units": units, "density": densities, "eco": changes, "metal": spares}[style]
-if style in ("units", "eco", "metal"):
+gates = units + [("gate", "#000000", "clock gates")]
+classes = {"units": units, "gates": gates, "density": densities, "eco": changes, "metal": spares}[style]
+if style in ("units", "gates", "eco", "metal"):
     macro_fill, macro_frame, label_color = "#5a5a5a", "#303030", "#ffffff"
 else:
     macro_fill, macro_frame, label_color = "#e6e6e6", "#000000", "#000000"

@@ -87,7 +87,7 @@ $(RESULTS_DIR)/3_global_place.odb: $(STAMP_DIR)/3_global_place.sha
 	$(call run_stage,flow/global_place.tcl,3_global_place)
 
 place: $(PLACED_DEF)
-$(eval $(call stage_stamp,4_place,$(RESULTS_DIR)/3_global_place.odb flow/place.tcl $(FLOW_SETUP)))
+$(eval $(call stage_stamp,4_place,$(RESULTS_DIR)/3_global_place.odb flow/place.tcl flow/spare_cells.tcl $(FLOW_SETUP)))
 $(PLACED_DEF) $(RESULTS_DIR)/4_place.odb: $(STAMP_DIR)/4_place.sha
 	$(call run_stage,flow/place.tcl,4_place)
 
@@ -117,6 +117,17 @@ $(UNITS_IMAGE): $(PLACED_DEF) flow/unit_image.tcl flow/image_layout.tcl flow/dra
 	grep "^unit_image:" $(LOG_DIR)/units_image.log
 	$(call draw_image,$@,units,800)
 
+# the routed cells by unit with the clock gates marked
+GATES_IMAGE = $(BUILD_DIR)/$(DESIGN)_gates.png
+.PHONY: gates_image
+gates_image: $(GATES_IMAGE)
+$(GATES_IMAGE): $(FINAL_DEF) flow/unit_image.tcl flow/image_layout.tcl flow/draw_image.py
+	mkdir -p $(LOG_DIR)
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_GATES=1 IMAGE_SHAPES=$(basename $@).shapes openroad -exit -no_init flow/unit_image.tcl \
+	  > $(LOG_DIR)/gates_image.log 2>&1 || (tail -20 $(LOG_DIR)/gates_image.log; exit 1)
+	grep "^unit_image:" $(LOG_DIR)/gates_image.log
+	$(call draw_image,$@,gates,800)
+
 density_image: $(DENSITY_IMAGE)
 $(DENSITY_IMAGE) $(DENSITY_TABLE) &: $(PLACED_DEF) flow/density_image.tcl flow/image_layout.tcl flow/draw_image.py
 	mkdir -p $(LOG_DIR)
@@ -133,9 +144,12 @@ check-floorplan: $(PLACED_DEF)
 
 # the check must reject a placed design with a low utilization, a flipped bank, a cut chain, a spare flop
 # that drives a load and a grown die
+# the case starts from the placed database of the release whose layout this build holds: its own,
+# or for a change on a routed release that release's, so that no placement is made for it here
 CHECK_FLOORPLAN_DIR = $(BUILD_DIR)/check_floorplan
+CHECK_FLOORPLAN_DB = $(if $(ECO_BASE_DIR),$(ECO_BASE_DIR)/pnr/results/4_place.odb,$(RESULTS_DIR)/4_place.odb)
 .PHONY: check-floorplan-negative
-check-floorplan-negative: $(RESULTS_DIR)/4_place.odb
+check-floorplan-negative: $(CHECK_FLOORPLAN_DB)
 	mkdir -p $(CHECK_FLOORPLAN_DIR)
 	STAGE_DB=$< STAGE_EDIT=tests/cases/floorplan_faults.tcl STAGE_DEF=$(CHECK_FLOORPLAN_DIR)/floorplan_faults.def \
 	  $(PNR_RUN) flow/write_def.tcl > $(CHECK_FLOORPLAN_DIR)/write_def.log 2>&1
@@ -288,7 +302,7 @@ $(FINAL_DEF) $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN)_final.v $(RESUL
 	rm $(RESULTS_DIR)/8_start.odb $(RESULTS_DIR)/10_patched.def $(RESULTS_DIR)/10_routed.def
 else
 # the change, the spare cells and the routes they need, on a copy of the release's database
-$(eval $(call stage_stamp,9_change,$(BASE_RESULTS_DIR)/8_final.odb $(ECO_PATCH) flow/eco_change.tcl $(CORNER_SETUP)))
+$(eval $(call stage_stamp,9_change,$(BASE_RESULTS_DIR)/8_final.odb $(ECO_PATCH) flow/eco_change.tcl flow/spare_cells.tcl $(CORNER_SETUP)))
 $(FINAL_DEF) $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN)_final.v $(RESULTS_DIR)/$(DESIGN).spef &: \
   $(STAMP_DIR)/9_change.sha
 	mkdir -p $(RESULTS_DIR)
@@ -431,3 +445,4 @@ $(CLOCK_DIR)/%.rpt: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN).spef flo
 	mkdir -p $(CLOCK_DIR) $(LOG_DIR)
 	PNR_CORNERS=$* CLOCK_REPORT=$@ $(PNR_RUN) flow/clock_report.tcl > $(LOG_DIR)/clock_$*.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/clock_$*.log; exit 1)
+

@@ -7,6 +7,16 @@ buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -skip_pin_swap
 
+# spare cells for later changes in metal, each cluster legalized around its point
+source flow/spare_cells.tcl
+dict for {index cluster} $spares {
+  lassign $cluster x y members
+  foreach inst $members {
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

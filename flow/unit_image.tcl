@@ -84,6 +84,8 @@ foreach region [$block getRegions] {
   }
 }
 
+set gates [expr {[info exists ::env(IMAGE_GATES)] && $::env(IMAGE_GATES)}]
+
 # repair, hold and clock tree buffers and the reset synchronizers stay neutral, whatever they drive
 set neutral_pattern {^(rebuffer|input|output|load_slew|hold|clkbuf|clkload|scan_out_buffer|u_rst_)}
 set count [dict create]
@@ -93,7 +95,7 @@ foreach inst [$block getInsts] {
     puts $shapes "macro [$inst getName] [microns [$inst getBBox]]"
     continue
   }
-  if {[$master getType] ne "CORE"} {
+  if {[$master getType] ne "CORE" || [regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
     continue
   }
   set unit other
@@ -102,6 +104,15 @@ foreach inst [$block getInsts] {
   }
   dict incr count $unit
   puts $shapes "cell $unit [microns [$inst getBBox]]"
+
+  # clock gates as marks 3 um across, over the units, when asked for
+  if {$gates && [string match ICG* [$master getName]]} {
+    lassign [microns [$inst getBBox]] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    puts $shapes [format "mark gate %.3f %.3f %.3f %.3f" [expr {$x - 1.5}] [expr {$y - 1.5}] [expr {$x + 1.5}] [expr {$y + 1.5}]]
+    dict incr count gate
+  }
 }
 close $shapes
 
