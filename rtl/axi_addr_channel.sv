@@ -49,9 +49,12 @@ module axi_addr_channel (
     end
   end
 
+  // The port register drives pins, so it keeps its reset and loads only on a pop. The pop
+  // depends on port_ready, which must not reach the gate, so the gate opens while the queue
+  // holds an entry and the pop selects the load.
   clock_gate u_cg (
     .clk(clk),
-    .en(load | !rst_n),
+    .en(queue_valid | !rst_n),
     .test_en(scan_en),
     .gclk(port_gclk)
   );
@@ -59,7 +62,7 @@ module axi_addr_channel (
   always_ff @(posedge port_gclk) begin
     if (!rst_n) begin
       port_q <= '0;
-    end else begin
+    end else if (queue_pop) begin
       port_q <= queue_data;
     end
   end

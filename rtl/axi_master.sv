@@ -123,6 +123,7 @@ module axi_master (
   logic aw_issued;
   logic aw_sent;
   logic w_load;
+  logic w_pop_possible;
   logic w_last_loaded;
   logic w_gclk;
   logic axi_wvalid_q;
@@ -132,7 +133,8 @@ module axi_master (
   assign aw_issued = aw_valid & aw_ready;
   assign aw_sent = axi_awvalid & axi_awready;
   assign w_load = !axi_wvalid_q | axi_wready;
-  assign w_fifo_pop = w_load & w_fifo_valid & (w_bursts_q != '0);
+  assign w_pop_possible = w_fifo_valid & (w_bursts_q != '0);
+  assign w_fifo_pop = w_load & w_pop_possible;
   assign w_last_loaded = w_fifo_pop & w_fifo_data[144];
 
   always_ff @(posedge clk) begin
@@ -151,10 +153,11 @@ module axi_master (
     end
   end
 
-  // the gate opens on every load, so an empty load leaves don't-care data behind a low valid
+  // The W register drives pins, so it keeps its reset and loads only on a pop. The gate opens
+  // while a beat may leave, because axi_wready must not reach the enable.
   clock_gate u_cg_w (
     .clk(clk),
-    .en(w_load | !rst_n),
+    .en(w_pop_possible | !rst_n),
     .test_en(scan_en),
     .gclk(w_gclk)
   );
@@ -162,7 +165,7 @@ module axi_master (
   always_ff @(posedge w_gclk) begin
     if (!rst_n) begin
       axi_w_q <= '0;
-    end else begin
+    end else if (w_fifo_pop) begin
       axi_w_q <= w_fifo_data;
     end
   end

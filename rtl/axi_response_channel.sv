@@ -31,30 +31,24 @@ module axi_response_channel #(
     end
   end
 
+  // The input register is read only behind input_valid_q, which is low after a cycle
+  // without ready, so a narrow one loads every cycle and a wide one only while ready.
   if (WIDTH >= 32) begin : g_gated
     logic input_gclk;
 
     clock_gate u_cg (
       .clk(clk),
-      .en(port_ready_q | !rst_n),
+      .en(port_ready_q),
       .test_en(scan_en),
       .gclk(input_gclk)
     );
 
     always_ff @(posedge input_gclk) begin
-      if (!rst_n) begin
-        input_q <= '0;
-      end else begin
-        input_q <= port_data;
-      end
+      input_q <= port_data;
     end
   end else begin : g_plain
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        input_q <= '0;
-      end else if (port_ready_q) begin
-        input_q <= port_data;
-      end
+      input_q <= port_data;
     end
   end
 
