@@ -139,14 +139,7 @@ module h2b_contexts import vailima_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
-      record_side_q <= 1'b0;
-      record_q <= '0;
-      match_q <= '0;
-      record_lines_q <= '0;
-      hit_q <= 1'b0;
-      winner_q <= '0;
       error_valid_q <= 1'b0;
-      error_info_q <= '0;
     end else begin
       error_valid_q <= 1'b0;
       case (state_q)
@@ -168,28 +161,65 @@ module h2b_contexts import vailima_pkg::*; (
           if (update_done) begin
             state_q <= take ? MATCH : IDLE;
             error_valid_q <= discard;
-            error_info_q <= {record_error, record_side_q, record_tag};
           end
         end
       endcase
-
-      if (take) begin
-        record_side_q <= pick_pcie;
-        record_q <= in_packet_record[pick_pcie];
-      end
-
-      if (state_q == MATCH) begin
-        record_lines_q <= record_bytes[12:4] + 9'(record_bytes[3:0] != '0);
-        for (int i = 0; i < 16; i++) begin
-          match_q[i] <= ctx_valid_q[{record_side_q, 4'(i)}] & ctx_active_q[{record_side_q, 4'(i)}] & (ctx_tag[{record_side_q, 4'(i)}] == record_tag);
-        end
-      end
-
-      if (state_q == SELECT) begin
-        hit_q <= (match_q != '0);
-        winner_q <= oldest_match(match_q, free_ptr_q[record_side_q][3:0]);
-      end
     end
+  end
+
+  // match registers, one gate for each step
+  logic record_gclk;
+  logic match_gclk;
+  logic select_gclk;
+  logic error_gclk;
+
+  clock_gate u_cg_record (
+    .clk(clk),
+    .en(take),
+    .test_en(scan_en),
+    .gclk(record_gclk)
+  );
+
+  always_ff @(posedge record_gclk) begin
+    record_side_q <= pick_pcie;
+    record_q <= in_packet_record[pick_pcie];
+  end
+
+  clock_gate u_cg_match (
+    .clk(clk),
+    .en(state_q == MATCH),
+    .test_en(scan_en),
+    .gclk(match_gclk)
+  );
+
+  always_ff @(posedge match_gclk) begin
+    record_lines_q <= record_bytes[12:4] + 9'(record_bytes[3:0] != '0);
+    for (int i = 0; i < 16; i++) begin
+      match_q[i] <= ctx_valid_q[{record_side_q, 4'(i)}] & ctx_active_q[{record_side_q, 4'(i)}] & (ctx_tag[{record_side_q, 4'(i)}] == record_tag);
+    end
+  end
+
+  clock_gate u_cg_select (
+    .clk(clk),
+    .en(state_q == SELECT),
+    .test_en(scan_en),
+    .gclk(select_gclk)
+  );
+
+  always_ff @(posedge select_gclk) begin
+    hit_q <= (match_q != '0);
+    winner_q <= oldest_match(match_q, free_ptr_q[record_side_q][3:0]);
+  end
+
+  clock_gate u_cg_error (
+    .clk(clk),
+    .en(update_done),
+    .test_en(scan_en),
+    .gclk(error_gclk)
+  );
+
+  always_ff @(posedge error_gclk) begin
+    error_info_q <= {record_error, record_side_q, record_tag};
   end
 
   function automatic logic [3:0] oldest_match(input logic [15:0] match_vector, input logic [3:0] oldest);
@@ -217,29 +247,18 @@ module h2b_contexts import vailima_pkg::*; (
 
   clock_gate u_cg_read (
     .clk(clk),
-    .en((state_q == READ) | !rst_n),
+    .en(state_q == READ),
     .test_en(scan_en),
     .gclk(read_gclk)
   );
 
+  // Without a hit the context at match_ctx may never have been opened, and the job is a
+  // discard that writes nothing back, so the compare is masked to keep the flag known.
   always_ff @(posedge read_gclk) begin
-    if (!rst_n) begin
-      read_addr_q <= '0;
-      update_addr_q <= '0;
-      update_remaining_q <= '0;
-    end else begin
-      read_addr_q <= selected_addr;
-      update_addr_q <= selected_addr + 36'(record_lines_q);
-      update_remaining_q <= selected_remaining - 25'(record_bytes);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      update_active_q <= 1'b0;
-    end else if (state_q == READ) begin
-      update_active_q <= (selected_remaining > 25'(record_bytes));
-    end
+    read_addr_q <= selected_addr;
+    update_addr_q <= selected_addr + 36'(record_lines_q);
+    update_remaining_q <= selected_remaining - 25'(record_bytes);
+    update_active_q <= hit_q & (selected_remaining > 25'(record_bytes));
   end
 
   // packet job
@@ -297,15 +316,25 @@ module h2b_contexts import vailima_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_valid_q <= 1'b0;
-      cpl_status_q <= '0;
-      cpl_index_q <= '0;
-      cpl_id_q <= '0;
     end else if (!cpl_valid_q || cpl_ready) begin
       cpl_valid_q <= head_done;
-      cpl_status_q <= ctx_axi_error_q[head_ctx_q] ? CPL_AXI_ERROR : ctx_overrun_q[head_ctx_q] ? CPL_OVERRUN : CPL_OK;
-      cpl_index_q <= ctx_index[head_ctx_q];
-      cpl_id_q <= ctx_id[head_ctx_q];
     end
+  end
+
+  // the completion fields load only on a close, so they never copy a context that was not opened
+  logic completion_gclk;
+
+  clock_gate u_cg_completion (
+    .clk(clk),
+    .en(close),
+    .test_en(scan_en),
+    .gclk(completion_gclk)
+  );
+
+  always_ff @(posedge completion_gclk) begin
+    cpl_status_q <= ctx_axi_error_q[head_ctx_q] ? CPL_AXI_ERROR : ctx_overrun_q[head_ctx_q] ? CPL_OVERRUN : CPL_OK;
+    cpl_index_q <= ctx_index[head_ctx_q];
+    cpl_id_q <= ctx_id[head_ctx_q];
   end
 
   assign cpl_valid = cpl_valid_q;
@@ -394,35 +423,26 @@ module h2b_contexts import vailima_pkg::*; (
 
     clock_gate u_cg_fixed (
       .clk(clk),
-      .en(open_this | !rst_n),
+      .en(open_this),
       .test_en(scan_en),
       .gclk(fixed_gclk)
     );
 
     always_ff @(posedge fixed_gclk) begin
-      if (!rst_n) begin
-        tag_q <= '0;
-        id_q <= '0;
-        index_q <= '0;
-      end else begin
-        tag_q <= cmd_desc[DESC_TAG_LSB +: 8];
-        id_q <= cmd_desc[DESC_ID_LSB +: 16];
-        index_q <= cmd_index;
-      end
+      tag_q <= cmd_desc[DESC_TAG_LSB +: 8];
+      id_q <= cmd_desc[DESC_ID_LSB +: 16];
+      index_q <= cmd_index;
     end
 
     clock_gate u_cg_moving (
       .clk(clk),
-      .en(open_this | update_this | !rst_n),
+      .en(open_this | update_this),
       .test_en(scan_en),
       .gclk(moving_gclk)
     );
 
     always_ff @(posedge moving_gclk) begin
-      if (!rst_n) begin
-        addr_q <= '0;
-        remaining_q <= '0;
-      end else if (open_this) begin
+      if (open_this) begin
         addr_q <= cmd_desc[DESC_ADDR_LSB + 4 +: 36];
         remaining_q <= {1'b0, cmd_desc[DESC_COUNT_LSB +: 24]};
       end else begin

@@ -51,9 +51,9 @@ module h2b_writer import vailima_pkg::*; (
 
   // burst slots, one per AWID
   logic [SLOTS-1:0] slot_busy_q;
-  logic [SLOTS-1:0][4:0] slot_ctx_q;
+  logic [SLOTS-1:0][4:0] slot_ctx;
   logic [SLOTS-1:0][2:0] slot_count_q;
-  logic [SLOTS-1:0][SLOT_SEGMENTS-1:0][8:0] slot_segments_q;
+  logic [SLOTS-1:0][SLOT_SEGMENTS-1:0][8:0] slot_segments;
   logic slot_available;
   logic [3:0] slot_free;
 
@@ -83,6 +83,11 @@ module h2b_writer import vailima_pkg::*; (
   logic aw_free;
   logic burst_queue_ready;
   logic [12:0] packet_bytes;
+  logic plan_take;
+  logic plan_step;
+  logic packet_gclk;
+  logic position_gclk;
+  logic length_gclk;
 
   logic aw_valid_q;
   logic [3:0] aw_id_q;
@@ -100,36 +105,66 @@ module h2b_writer import vailima_pkg::*; (
 
   // A burst takes two cycles to plan: its length from the address and the
   // lines left, then the slot, the AW and the address step.
+  assign plan_take = !plan_loaded_q & packet_valid;
+  assign plan_step = plan_loaded_q & !plan_length_valid_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       plan_loaded_q <= 1'b0;
       plan_length_valid_q <= 1'b0;
-      plan_ctx_q <= '0;
-      plan_addr_q <= '0;
-      plan_lines_q <= '0;
-      plan_tail_q <= '0;
-      plan_length_q <= '0;
     end else begin
-      if (!plan_loaded_q) begin
-        if (packet_valid) begin
-          plan_loaded_q <= 1'b1;
-          plan_ctx_q <= packet_data[53:49];
-          plan_addr_q <= packet_data[48:13];
-          plan_lines_q <= 9'((14'(packet_bytes) + 14'd15) >> 4);
-          plan_tail_q <= packet_bytes[3:0];
-        end
-      end else if (!plan_length_valid_q) begin
+      if (plan_take) begin
+        plan_loaded_q <= 1'b1;
+      end else if (plan_step) begin
         plan_length_valid_q <= 1'b1;
-        plan_length_q <= (length_limit > 9'd32) ? 6'd32 : length_limit[5:0];
       end else if (plan_issue) begin
         plan_length_valid_q <= 1'b0;
-        plan_addr_q <= plan_addr_q + 36'(plan_length_q);
-        plan_lines_q <= plan_lines_q - 9'(plan_length_q);
         if (plan_final) begin
           plan_loaded_q <= 1'b0;
         end
       end
     end
+  end
+
+  // plan registers
+  clock_gate u_cg_packet (
+    .clk(clk),
+    .en(plan_take),
+    .test_en(scan_en),
+    .gclk(packet_gclk)
+  );
+
+  always_ff @(posedge packet_gclk) begin
+    plan_ctx_q <= packet_data[53:49];
+    plan_tail_q <= packet_bytes[3:0];
+  end
+
+  clock_gate u_cg_position (
+    .clk(clk),
+    .en(plan_take | plan_issue),
+    .test_en(scan_en),
+    .gclk(position_gclk)
+  );
+
+  always_ff @(posedge position_gclk) begin
+    if (plan_take) begin
+      plan_addr_q <= packet_data[48:13];
+      plan_lines_q <= 9'((14'(packet_bytes) + 14'd15) >> 4);
+    end else begin
+      plan_addr_q <= plan_addr_q + 36'(plan_length_q);
+      plan_lines_q <= plan_lines_q - 9'(plan_length_q);
+    end
+  end
+
+  clock_gate u_cg_length (
+    .clk(clk),
+    .en(plan_step),
+    .test_en(scan_en),
+    .gclk(length_gclk)
+  );
+
+  always_ff @(posedge length_gclk) begin
+    plan_length_q <= (length_limit > 9'd32) ? 6'd32 : length_limit[5:0];
   end
 
   // every burst but a packet's last holds the context open; the packet itself
@@ -149,21 +184,15 @@ module h2b_writer import vailima_pkg::*; (
 
   clock_gate u_cg_aw (
     .clk(clk),
-    .en(plan_issue | !rst_n),
+    .en(plan_issue),
     .test_en(scan_en),
     .gclk(aw_gclk)
   );
 
   always_ff @(posedge aw_gclk) begin
-    if (!rst_n) begin
-      aw_id_q <= '0;
-      aw_addr_q <= '0;
-      aw_len_q <= '0;
-    end else begin
-      aw_id_q <= slot_free;
-      aw_addr_q <= plan_addr_q;
-      aw_len_q <= 5'(plan_length_q - 6'd1);
-    end
+    aw_id_q <= slot_free;
+    aw_addr_q <= plan_addr_q;
+    aw_len_q <= 5'(plan_length_q - 6'd1);
   end
 
   assign aw_valid = aw_valid_q;
@@ -272,30 +301,22 @@ module h2b_writer import vailima_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_valid_q <= 1'b0;
-      w_last_q <= 1'b0;
-      w_strb_q <= '0;
     end else begin
       w_valid_q <= read_valid;
-      if (read_valid) begin
-        w_last_q <= info_data[5];
-        w_strb_q <= tail_strobes;
-      end
     end
   end
 
   clock_gate u_cg_w (
     .clk(clk),
-    .en(read_valid | !rst_n),
+    .en(read_valid),
     .test_en(scan_en),
     .gclk(w_gclk)
   );
 
   always_ff @(posedge w_gclk) begin
-    if (!rst_n) begin
-      w_data_q <= '0;
-    end else begin
-      w_data_q <= read_data;
-    end
+    w_last_q <= info_data[5];
+    w_strb_q <= tail_strobes;
+    w_data_q <= read_data;
   end
 
   assign w_valid = w_valid_q;
@@ -322,6 +343,7 @@ module h2b_writer import vailima_pkg::*; (
   logic burst_done_q;
   logic [4:0] burst_done_ctx_q;
   logic burst_done_error_q;
+  logic response_gclk;
 
   assign b_ready = !release_busy_q;
   assign b_take = b_valid & !release_busy_q;
@@ -333,25 +355,15 @@ module h2b_writer import vailima_pkg::*; (
     if (!rst_n) begin
       release_busy_q <= 1'b0;
       release_index_q <= '0;
-      release_last_q <= '0;
-      release_segments_q <= '0;
       free_valid_q <= 1'b0;
       free_seg_q <= '0;
       burst_done_q <= 1'b0;
-      burst_done_ctx_q <= '0;
-      burst_done_error_q <= 1'b0;
     end else begin
       burst_done_q <= b_take;
-      if (b_take) begin
-        burst_done_ctx_q <= slot_ctx_q[b_id];
-        burst_done_error_q <= (b_resp != RESP_OKAY);
-      end
 
       if (b_take) begin
         release_busy_q <= (slot_count_q[b_id] != '0);
         release_index_q <= '0;
-        release_last_q <= slot_count_q[b_id] - 3'd1;
-        release_segments_q <= slot_segments_q[b_id];
       end else if (release_step) begin
         release_index_q <= release_index_q + 3'd1;
         if (release_index_q == release_last_q) begin
@@ -371,6 +383,21 @@ module h2b_writer import vailima_pkg::*; (
     end
   end
 
+  // response registers
+  clock_gate u_cg_response (
+    .clk(clk),
+    .en(b_take),
+    .test_en(scan_en),
+    .gclk(response_gclk)
+  );
+
+  always_ff @(posedge response_gclk) begin
+    burst_done_ctx_q <= slot_ctx[b_id];
+    burst_done_error_q <= (b_resp != RESP_OKAY);
+    release_last_q <= slot_count_q[b_id] - 3'd1;
+    release_segments_q <= slot_segments[b_id];
+  end
+
   assign burst_done = burst_done_q;
   assign burst_done_ctx = burst_done_ctx_q;
   assign burst_done_error = burst_done_error_q;
@@ -386,14 +413,11 @@ module h2b_writer import vailima_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_busy_q <= '0;
-      slot_ctx_q <= '0;
       slot_count_q <= '0;
-      slot_segments_q <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
         if (plan_issue && slot_free == 4'(i)) begin
           slot_busy_q[i] <= 1'b1;
-          slot_ctx_q[i] <= plan_ctx_q;
           slot_count_q[i] <= '0;
         end else begin
           if (b_take && b_id == 4'(i)) begin
@@ -401,14 +425,61 @@ module h2b_writer import vailima_pkg::*; (
           end
           if (append && burst_slot == 4'(i)) begin
             slot_count_q[i] <= slot_count_q[i] + 3'd1;
-            for (int k = 0; k < SLOT_SEGMENTS; k++) begin
-              if (slot_count_q[i] == 3'(k)) begin
-                slot_segments_q[i][k] <= segment;
-              end
-            end
           end
         end
       end
+    end
+  end
+
+  // slot contexts and segment lists, gated per slot and per list entry
+  // The first free slot loads the planned context in every cycle until a burst takes it, and
+  // the entry at a slot's count loads the head segment in every cycle while the head burst
+  // uses the slot, so the enables come from flops alone and the request grant only moves the
+  // count.
+  logic [SLOTS-1:0] slot_first_free;
+
+  always_comb begin
+    slot_first_free = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_first_free[i] = !slot_busy_q[i] & (slot_free == 4'(i));
+    end
+  end
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic ctx_gclk;
+
+    clock_gate u_cg_ctx (
+      .clk(clk),
+      .en(slot_first_free[i]),
+      .test_en(scan_en),
+      .gclk(ctx_gclk)
+    );
+
+    logic [4:0] ctx_q;
+
+    always_ff @(posedge ctx_gclk) begin
+      ctx_q <= plan_ctx_q;
+    end
+
+    assign slot_ctx[i] = ctx_q;
+
+    for (genvar k = 0; k < SLOT_SEGMENTS; k++) begin : g_segment
+      logic segment_gclk;
+
+      clock_gate u_cg_segment (
+        .clk(clk),
+        .en(burst_valid & (burst_slot == 4'(i)) & (slot_count_q[i] == 3'(k))),
+        .test_en(scan_en),
+        .gclk(segment_gclk)
+      );
+
+      logic [8:0] segment_q;
+
+      always_ff @(posedge segment_gclk) begin
+        segment_q <= segment;
+      end
+
+      assign slot_segments[i][k] = segment_q;
     end
   end
 
