@@ -169,6 +169,7 @@ module h2b_mover import vailima_pkg::*; #(
   h2b_walker u_walker (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job_data(job_data),

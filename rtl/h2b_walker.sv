@@ -1,6 +1,7 @@
 module h2b_walker import vailima_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   // packet jobs: {discard, ctx[4:0], addr[39:4], bytes[12:0], head[8:0]}
   input  logic job_valid,
   output logic job_ready,
@@ -53,6 +54,11 @@ module h2b_walker import vailima_pkg::*; (
   logic segment_step;
   logic read_issue;
   logic [12:0] bytes_minus_one;
+  logic segment_return;
+  logic drop_load;
+  logic segment_gclk;
+  logic read_gclk;
+  logic drop_gclk;
 
   assign job_discard = job_data[63];
   assign job_bytes = job_data[21:9];
@@ -68,26 +74,23 @@ module h2b_walker import vailima_pkg::*; (
   assign segment_push = segment_step & !discard_q;
   assign read_issue = segment_step & !last_segment;
 
+  assign segment_return = (state_q == WAIT) & table_read_rvalid;
+
+  // a dropped segment is freed once its next pointer has been read
+  assign drop_load = (segment_step & discard_q & last_segment) | (segment_return & discard_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
       discard_q <= 1'b0;
-      segment_q <= '0;
-      segments_left_q <= '0;
-      last_lines_q <= '0;
       table_read_valid_q <= 1'b0;
-      table_read_seg_q <= '0;
       drop_free_valid_q <= 1'b0;
-      drop_free_seg_q <= '0;
     end else begin
       case (state_q)
         IDLE: begin
           if (job_take) begin
             state_q <= SEGMENT;
             discard_q <= job_discard;
-            segment_q <= job_data[8:0];
-            segments_left_q <= bytes_minus_one[11:7];
-            last_lines_q <= bytes_minus_one[6:4];
           end
         end
         SEGMENT: begin
@@ -98,30 +101,73 @@ module h2b_walker import vailima_pkg::*; (
         default: begin
           if (table_read_rvalid) begin
             state_q <= SEGMENT;
-            segment_q <= table_read_rdata[ENT_NEXT_LSB +: 9];
-            segments_left_q <= segments_left_q - 5'd1;
           end
         end
       endcase
 
       if (read_issue) begin
         table_read_valid_q <= 1'b1;
-        table_read_seg_q <= segment_q;
       end else if (table_read_ready) begin
         table_read_valid_q <= 1'b0;
       end
 
-      // a dropped segment is freed once its next pointer has been read
-      if ((state_q == SEGMENT) && segment_step && discard_q && last_segment) begin
+      if (drop_load) begin
         drop_free_valid_q <= 1'b1;
-        drop_free_seg_q <= segment_q;
-      end else if ((state_q == WAIT) && table_read_rvalid && discard_q) begin
-        drop_free_valid_q <= 1'b1;
-        drop_free_seg_q <= segment_q;
       end else if (drop_free_ready) begin
         drop_free_valid_q <= 1'b0;
       end
     end
+  end
+
+  // chain position, gated on a job or a table return
+  // The segment count keeps its reset, so the gate is open during reset.
+  clock_gate u_cg_segment (
+    .clk(clk),
+    .en(job_take | segment_return | !rst_n),
+    .test_en(scan_en),
+    .gclk(segment_gclk)
+  );
+
+  always_ff @(posedge segment_gclk) begin
+    if (!rst_n) begin
+      segments_left_q <= '0;
+    end else if (job_take) begin
+      segments_left_q <= bytes_minus_one[11:7];
+    end else begin
+      segments_left_q <= segments_left_q - 5'd1;
+    end
+  end
+
+  always_ff @(posedge segment_gclk) begin
+    if (job_take) begin
+      segment_q <= job_data[8:0];
+      last_lines_q <= bytes_minus_one[6:4];
+    end else begin
+      segment_q <= table_read_rdata[ENT_NEXT_LSB +: 9];
+    end
+  end
+
+  // request registers
+  clock_gate u_cg_read (
+    .clk(clk),
+    .en(read_issue),
+    .test_en(scan_en),
+    .gclk(read_gclk)
+  );
+
+  always_ff @(posedge read_gclk) begin
+    table_read_seg_q <= segment_q;
+  end
+
+  clock_gate u_cg_drop (
+    .clk(clk),
+    .en(drop_load),
+    .test_en(scan_en),
+    .gclk(drop_gclk)
+  );
+
+  always_ff @(posedge drop_gclk) begin
+    drop_free_seg_q <= segment_q;
   end
 
   assign table_read_valid = table_read_valid_q;
