@@ -344,6 +344,8 @@ module h2b_writer import vailima_pkg::*; (
   logic [4:0] burst_done_ctx_q;
   logic burst_done_error_q;
   logic response_gclk;
+  logic free_load_segment;
+  logic free_gclk;
 
   assign b_ready = !release_busy_q;
   assign b_take = b_valid & !release_busy_q;
@@ -356,7 +358,6 @@ module h2b_writer import vailima_pkg::*; (
       release_busy_q <= 1'b0;
       release_index_q <= '0;
       free_valid_q <= 1'b0;
-      free_seg_q <= '0;
       burst_done_q <= 1'b0;
     end else begin
       burst_done_q <= b_take;
@@ -371,16 +372,26 @@ module h2b_writer import vailima_pkg::*; (
         end
       end
 
-      if (release_step) begin
+      if (free_load_segment) begin
         free_valid_q <= 1'b1;
-        free_seg_q <= release_padded[release_index_q];
-      end else if (drop_free_valid && drop_free_ready) begin
-        free_valid_q <= 1'b1;
-        free_seg_q <= drop_free_seg;
       end else if (free_ready) begin
         free_valid_q <= 1'b0;
       end
     end
+  end
+
+  // free register
+  assign free_load_segment = release_step | (drop_free_valid & drop_free_ready);
+
+  clock_gate u_cg_free (
+    .clk(clk),
+    .en(free_load_segment),
+    .test_en(scan_en),
+    .gclk(free_gclk)
+  );
+
+  always_ff @(posedge free_gclk) begin
+    free_seg_q <= release_step ? release_padded[release_index_q] : drop_free_seg;
   end
 
   // response registers
