@@ -683,6 +683,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   ) u_write_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push_valid(write_push),
     .push_ready(write_push_ready),
     .push_data(write_push_data),
@@ -707,6 +708,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   ) u_granted_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push_valid(granted_push),
     .push_ready(granted_push_ready),
     .push_data(write_pop_data[WRITE_WIDTH-1 -: RING_BITS]),
@@ -903,6 +905,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   ) u_table_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push_valid(table_load),
     .push_ready(table_track_ready),
     .push_data(table_slot),

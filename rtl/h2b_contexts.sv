@@ -285,6 +285,7 @@ module h2b_contexts import vailima_pkg::*; (
   fifo #(.WIDTH(1), .DEPTH(CONTEXTS)) u_order (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push_valid(cmd_take),
     .push_ready(order_push_ready),
     .push_data(cmd_side),

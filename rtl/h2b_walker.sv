@@ -182,6 +182,7 @@ module h2b_walker import vailima_pkg::*; (
   fifo #(.WIDTH(54), .DEPTH(4)) u_packets (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push_valid(job_take & !job_discard),
     .push_ready(packet_queue_ready),
     .push_data(job_data[62:9]),
@@ -194,6 +195,7 @@ module h2b_walker import vailima_pkg::*; (
   fifo #(.WIDTH(12), .DEPTH(4)) u_segments (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push_valid(segment_push),
     .push_ready(segment_queue_ready),
     .push_data({segment_q, last_segment ? last_lines_q : 3'd7}),

@@ -213,6 +213,7 @@ module h2b_writer import vailima_pkg::*; (
   fifo #(.WIDTH(14), .DEPTH(4)) u_bursts (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push_valid(plan_issue),
     .push_ready(burst_queue_ready),
     .push_data({slot_free, 5'(plan_length_q - 6'd1), plan_final, plan_tail_q}),
@@ -279,6 +280,7 @@ module h2b_writer import vailima_pkg::*; (
   fifo #(.WIDTH(6), .DEPTH(8)) u_info (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push_valid(issue),
     .push_ready(info_ready),
     .push_data({beat_last, burst_is_final & beat_last, burst_tail}),

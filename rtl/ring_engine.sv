@@ -320,6 +320,7 @@ module ring_engine import vailima_pkg::*; #(
   fifo #(.WIDTH(25), .DEPTH(16)) u_cpl_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push_valid(mover_cpl_valid),
     .push_ready(mover_cpl_ready),
     .push_data({mover_cpl_status, mover_cpl_index, mover_cpl_id}),

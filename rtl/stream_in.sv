@@ -55,6 +55,7 @@ module stream_in import vailima_pkg::*; #(
   ) u_receive_fifo (
     .clk,
     .rst_n,
+    .scan_en,
     .push_valid(in_tvalid),
     .push_ready(receive_push_ready),
     .push_data({in_tid, in_tlast, in_tkeep, in_tdata}),
@@ -416,6 +417,7 @@ module stream_in import vailima_pkg::*; #(
   ) u_packet_queue (
     .clk,
     .rst_n,
+    .scan_en,
     .push_valid(record_push),
     .push_ready(record_push_ready),
     .push_data(record_q),

@@ -52,6 +52,7 @@ module stream_out import vailima_pkg::*; #(
   ) u_packet_queue (
     .clk,
     .rst_n,
+    .scan_en,
     .push_valid(packet_valid),
     .push_ready(record_push_ready),
     .push_data(packet_record),
@@ -156,6 +157,7 @@ module stream_out import vailima_pkg::*; #(
   ) u_segment_queue (
     .clk,
     .rst_n,
+    .scan_en,
     .push_valid(segment_push),
     .push_ready(segment_push_ready),
     .push_data(segment_push_data),
@@ -241,6 +243,7 @@ module stream_out import vailima_pkg::*; #(
   ) u_inflight_queue (
     .clk,
     .rst_n,
+    .scan_en,
     .push_valid(read_accept),
     .push_ready(inflight_push_ready),
     .push_data({current_tag_q, current_keep_q, current_packet_last_q & segment_done, segment_done, current_seg_q}),
@@ -263,6 +266,7 @@ module stream_out import vailima_pkg::*; #(
   ) u_free_queue (
     .clk,
     .rst_n,
+    .scan_en,
     .push_valid(read_valid & return_segment_end),
     .push_ready(free_push_ready),
     .push_data(return_seg),
@@ -295,6 +299,7 @@ module stream_out import vailima_pkg::*; #(
   ) u_transmit_fifo (
     .clk,
     .rst_n,
+    .scan_en,
     .push_valid(transmit_push),
     .push_ready(transmit_push_ready),
     .push_data({return_tag, return_keep, return_last, read_data}),
