@@ -174,8 +174,6 @@ module stream_in import vailima_pkg::*; #(
       line_q <= '0;
       seg_count_q <= '0;
       current_seg_q <= '0;
-      head_seg_q <= '0;
-      tag_q <= '0;
     end else begin
       if (receive_pop && dropping_q && beat_last) begin
         dropping_q <= 1'b0;
@@ -186,8 +184,6 @@ module stream_in import vailima_pkg::*; #(
           in_packet_q <= 1'b1;
           seg_count_q <= '0;
           current_seg_q <= spare_seg_q;
-          head_seg_q <= spare_seg_q;
-          tag_q <= beat_tid;
         end
         if (segment_end) begin
           seg_count_q <= seg_count_q + 5'd1;
@@ -199,6 +195,23 @@ module stream_in import vailima_pkg::*; #(
         end
       end
     end
+  end
+
+  // packet head and tag
+  // Both load in every cycle outside a packet while a beat waits, so they hold the
+  // first beat's values from its acceptance on without the crossbar grant in the enable.
+  logic packet_gclk;
+
+  clock_gate u_packet_gate (
+    .clk,
+    .en(!in_packet_q & receive_valid),
+    .test_en(scan_en),
+    .gclk(packet_gclk)
+  );
+
+  always_ff @(posedge packet_gclk) begin
+    head_seg_q <= spare_seg_q;
+    tag_q <= beat_tid;
   end
 
   // spare segment
@@ -230,18 +243,29 @@ module stream_in import vailima_pkg::*; #(
   end
 
   // segment return
+  logic free_gclk;
+
+  clock_gate u_free_gate (
+    .clk,
+    .en(spare_valid_q & spare_leaving_q & !free_valid_q),
+    .test_en(scan_en),
+    .gclk(free_gclk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_valid_q <= 1'b0;
-      free_seg_q <= '0;
     end else begin
       if (spare_release) begin
         free_valid_q <= 1'b1;
-        free_seg_q <= spare_seg_q;
       end else if (free_ready) begin
         free_valid_q <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge free_gclk) begin
+    free_seg_q <= spare_seg_q;
   end
 
   assign free_valid = free_valid_q & rst_n;
@@ -270,28 +294,10 @@ module stream_in import vailima_pkg::*; #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid_q <= 1'b0;
-      entry_close_q <= 1'b0;
-      entry_error_q <= 1'b0;
-      entry_seg_q <= '0;
-      entry_next_q <= '0;
-      entry_head_q <= '0;
-      entry_tag_q <= '0;
-      entry_line_q <= '0;
-      entry_beat_q <= '0;
-      entry_keep_q <= '0;
       entry_wait_q <= '0;
     end else begin
       if (write_accept && entry_event) begin
         entry_valid_q <= 1'b1;
-        entry_close_q <= packet_close;
-        entry_error_q <= at_limit & !beat_last;
-        entry_seg_q <= beat_seg;
-        entry_next_q <= segment_end ? spare_seg_q : '0;
-        entry_head_q <= first_beat ? spare_seg_q : head_seg_q;
-        entry_tag_q <= beat_tag;
-        entry_line_q <= beat_line;
-        entry_beat_q <= beat_index;
-        entry_keep_q <= beat_last ? (beat_keep | {15'd0, beat_keep == '0}) : '1;
         entry_wait_q <= writes_after_beat;
       end else begin
         if (entry_go) begin
@@ -302,6 +308,30 @@ module stream_in import vailima_pkg::*; #(
         end
       end
     end
+  end
+
+  // entry fields
+  // The fields load the waiting beat in every cycle in which the stage is free or
+  // emptying, since its acceptance depends on the crossbar grant.
+  logic entry_gclk;
+
+  clock_gate u_entry_gate (
+    .clk,
+    .en(receive_valid & (!entry_valid_q | entry_go)),
+    .test_en(scan_en),
+    .gclk(entry_gclk)
+  );
+
+  always_ff @(posedge entry_gclk) begin
+    entry_close_q <= packet_close;
+    entry_error_q <= at_limit & !beat_last;
+    entry_seg_q <= beat_seg;
+    entry_next_q <= segment_end ? spare_seg_q : '0;
+    entry_head_q <= first_beat ? spare_seg_q : head_seg_q;
+    entry_tag_q <= beat_tag;
+    entry_line_q <= beat_line;
+    entry_beat_q <= beat_index;
+    entry_keep_q <= beat_last ? (beat_keep | {15'd0, beat_keep == '0}) : '1;
   end
 
   // byte count of the last beat
@@ -342,24 +372,31 @@ module stream_in import vailima_pkg::*; #(
     table_write_data[ENT_LAST_BIT] = table_last_q;
   end
 
+  logic table_gclk;
+
+  clock_gate u_table_gate (
+    .clk,
+    .en(entry_go),
+    .test_en(scan_en),
+    .gclk(table_gclk)
+  );
+
+  always_ff @(posedge table_gclk) begin
+    table_seg_q <= entry_seg_q;
+    table_next_q <= entry_next_q;
+    table_tag_q <= entry_tag_q;
+    table_bytes_q <= segment_bytes;
+    table_last_q <= entry_close_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_valid_q <= 1'b0;
       table_busy_q <= 1'b0;
       table_busy_close_q <= 1'b0;
-      table_seg_q <= '0;
-      table_next_q <= '0;
-      table_tag_q <= '0;
-      table_bytes_q <= '0;
-      table_last_q <= 1'b0;
     end else begin
       if (entry_go) begin
         table_valid_q <= 1'b1;
-        table_seg_q <= entry_seg_q;
-        table_next_q <= entry_next_q;
-        table_tag_q <= entry_tag_q;
-        table_bytes_q <= segment_bytes;
-        table_last_q <= entry_close_q;
       end else if (table_issue) begin
         table_valid_q <= 1'b0;
       end
@@ -378,19 +415,30 @@ module stream_in import vailima_pkg::*; #(
   assign record_push = record_valid_q & (record_wait_q == '0) & record_table_done_q;
   assign record_leaving = record_push & record_push_ready;
 
+  logic record_gclk;
+
+  clock_gate u_record_gate (
+    .clk,
+    .en(entry_go & entry_close_q),
+    .test_en(scan_en),
+    .gclk(record_gclk)
+  );
+
+  always_ff @(posedge record_gclk) begin
+    record_q[REC_HEAD_LSB +: SEG_BITS] <= entry_head_q;
+    record_q[REC_TAG_LSB +: 8] <= entry_tag_q;
+    record_q[REC_BYTES_LSB +: PKT_BYTES_BITS] <= packet_bytes;
+    record_q[REC_ERROR_BIT] <= entry_error_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_valid_q <= 1'b0;
-      record_q <= '0;
       record_wait_q <= '0;
       record_table_done_q <= 1'b0;
     end else begin
       if (entry_go && entry_close_q) begin
         record_valid_q <= 1'b1;
-        record_q[REC_HEAD_LSB +: SEG_BITS] <= entry_head_q;
-        record_q[REC_TAG_LSB +: 8] <= entry_tag_q;
-        record_q[REC_BYTES_LSB +: PKT_BYTES_BITS] <= packet_bytes;
-        record_q[REC_ERROR_BIT] <= entry_error_q;
         record_wait_q <= entry_wait_q - {2'b0, request_done && entry_wait_q != '0};
         record_table_done_q <= 1'b0;
       end else begin
