@@ -105,6 +105,21 @@ module stream_out import vailima_pkg::*; #(
                           & (walk_pushed_q | segment_push_ready) & rst_n;
   assign table_read_seg = walk_seg_q;
 
+  logic walk_gclk;
+
+  clock_gate u_walk_gate (
+    .clk,
+    .en(record_pop),
+    .test_en(scan_en),
+    .gclk(walk_gclk)
+  );
+
+  always_ff @(posedge walk_gclk) begin
+    walk_last_line_q <= record_last_line;
+    walk_keep_q <= record_bytes[3:0];
+    walk_tag_q <= record[REC_TAG_LSB +: 8];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_active_q <= 1'b0;
@@ -112,9 +127,6 @@ module stream_out import vailima_pkg::*; #(
       walk_reading_q <= 1'b0;
       walk_seg_q <= '0;
       walk_left_q <= '0;
-      walk_last_line_q <= '0;
-      walk_keep_q <= '0;
-      walk_tag_q <= '0;
     end else begin
       if (record_pop) begin
         walk_active_q <= 1'b1;
@@ -122,9 +134,6 @@ module stream_out import vailima_pkg::*; #(
         walk_reading_q <= 1'b0;
         walk_seg_q <= record[REC_HEAD_LSB +: SEG_BITS];
         walk_left_q <= record_segments_left;
-        walk_last_line_q <= record_last_line;
-        walk_keep_q <= record_bytes[3:0];
-        walk_tag_q <= record[REC_TAG_LSB +: 8];
       end else begin
         if (segment_push && walk_final) begin
           walk_active_q <= 1'b0;
@@ -197,21 +206,25 @@ module stream_out import vailima_pkg::*; #(
       current_valid_q <= 1'b0;
       current_seg_q <= '0;
       current_line_q <= '0;
-      current_last_line_q <= '0;
-      current_packet_last_q <= 1'b0;
-      current_keep_q <= '0;
-      current_tag_q <= '0;
     end else begin
       if (segment_pop) begin
         current_valid_q <= 1'b1;
         current_line_q <= '0;
-        {current_tag_q, current_keep_q, current_packet_last_q, current_last_line_q, current_seg_q} <= segment_head;
+        current_seg_q <= segment_head[SEG_BITS-1:0];
       end else if (read_accept) begin
         current_line_q <= current_line_q + 3'd1;
         if (segment_done) begin
           current_valid_q <= 1'b0;
         end
       end
+    end
+  end
+
+  // The segment's attributes keep a hold multiplexer, because the crossbar grant
+  // decides the pop and must not reach a clock gate's enable.
+  always_ff @(posedge clk) begin
+    if (segment_pop) begin
+      {current_tag_q, current_keep_q, current_packet_last_q, current_last_line_q} <= segment_head[SEGMENT_BITS-1:SEG_BITS];
     end
   end
 
@@ -335,9 +348,11 @@ module stream_out import vailima_pkg::*; #(
     end
   end
 
+  // The gate opens whenever a beat is ready, and tready only selects the load, since a
+  // port input must not reach a clock gate's enable.
   clock_gate u_output_gate (
     .clk,
-    .en(fill | !rst_n),
+    .en(transmit_valid | read_valid | !rst_n),
     .test_en(scan_en),
     .gclk(output_gclk)
   );
@@ -348,7 +363,7 @@ module stream_out import vailima_pkg::*; #(
       output_keep_q <= '0;
       output_last_q <= 1'b0;
       output_tid_q <= '0;
-    end else begin
+    end else if (output_load) begin
       output_data_q <= next_data;
       output_keep_q <= next_keep;
       output_last_q <= next_last;
@@ -377,8 +392,8 @@ module stream_out import vailima_pkg::*; #(
     if (!rst_n) begin
       busy_banks_q <= '0;
     end else begin
-      busy_banks_q <= (MAX_BANKS'(current_valid_q) << current_seg_q[8:5])
-                    | (MAX_BANKS'(segment_valid) << segment_head[8:5]);
+      busy_banks_q <= (current_valid_q ? (MAX_BANKS'(1) << current_seg_q[8:5]) : '0)
+                    | (segment_valid ? (MAX_BANKS'(1) << segment_head[8:5]) : '0);
     end
   end
 
