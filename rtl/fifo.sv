@@ -27,6 +27,7 @@ module fifo #(
   logic [COUNT_BITS-1:0] count_q;
   logic [COUNT_BITS-1:0] count_next;
   logic                  not_full_q;
+  logic                  not_full_next;
   logic                  push;
   logic                  pop;
 
@@ -46,6 +47,10 @@ module fifo #(
     end
   end
 
+  // late push and pop enter the flag at its last gate
+  assign not_full_next = (count_q == COUNT_BITS'(DEPTH)) ? pop
+                       : !((count_q == COUNT_BITS'(DEPTH - 1)) & push & !pop);
+
   // pointers and count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -61,7 +66,7 @@ module fifo #(
         read_ptr_q <= (read_ptr_q == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr_q + 1'b1;
       end
       count_q <= count_next;
-      not_full_q <= (count_next != COUNT_BITS'(DEPTH));
+      not_full_q <= not_full_next;
     end
   end
 
