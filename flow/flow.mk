@@ -446,3 +446,17 @@ $(CLOCK_DIR)/%.rpt: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN).spef flo
 	PNR_CORNERS=$* CLOCK_REPORT=$@ $(PNR_RUN) flow/clock_report.tcl > $(LOG_DIR)/clock_$*.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/clock_$*.log; exit 1)
 
+# power on the workload by group, from the sign-off run's folder, at its typical corner
+POWER_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)
+POWER_DIR = $(BUILD_DIR)/power
+.PHONY: power-breakdown
+power-breakdown: flow/power_breakdown.tcl scripts/power_breakdown.py
+	mkdir -p $(POWER_DIR)
+	POWER_SIGNOFF_DIR=$(POWER_SIGNOFF_DIR) POWER_TABLE=$(POWER_DIR)/instances.tsv \
+	  openroad -no_splash -no_init -threads 1 -exit flow/power_breakdown.tcl > $(POWER_DIR)/breakdown.log 2>&1 \
+	  || (tail -20 $(POWER_DIR)/breakdown.log; exit 1)
+	python3 scripts/power_breakdown.py --table $(POWER_DIR)/instances.tsv \
+	  --activity $(POWER_SIGNOFF_DIR)/activity/activity.tcl --report $(POWER_SIGNOFF_DIR)/report.json \
+	  --limits signoff/$(DESIGN).limits.toml --json $(POWER_DIR)/breakdown.json > $(POWER_DIR)/breakdown.txt \
+	  || (cat $(POWER_DIR)/breakdown.txt; exit 1)
+	cat $(POWER_DIR)/breakdown.txt
