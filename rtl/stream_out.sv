@@ -333,8 +333,8 @@ module stream_out import vailima_pkg::*; #(
   logic [LINE_BYTES-1:0] next_keep;
   logic                  output_gclk;
   logic                  output_valid_q;
-  logic [LINE_BITS-1:0]  output_data_q;
-  logic [LINE_BYTES-1:0] output_keep_q;
+  logic [LINE_BITS-1:0]  output_data_n_q;
+  logic [LINE_BYTES-1:0] output_keep_n_q;
   logic                  output_last_q;
   logic [7:0]            output_tid_q;
 
@@ -357,15 +357,17 @@ module stream_out import vailima_pkg::*; #(
     .gclk(output_gclk)
   );
 
+  // Data and keep are held inverted, so the flops' inverted outputs drive the pins
+  // without an inverter; their reset of all ones still reads as zero at the pins.
   always_ff @(posedge output_gclk) begin
     if (!rst_n) begin
-      output_data_q <= '0;
-      output_keep_q <= '0;
+      output_data_n_q <= '1;
+      output_keep_n_q <= '1;
       output_last_q <= 1'b0;
       output_tid_q <= '0;
     end else if (output_load) begin
-      output_data_q <= next_data;
-      output_keep_q <= next_keep;
+      output_data_n_q <= ~next_data;
+      output_keep_n_q <= ~next_keep;
       output_last_q <= next_last;
       output_tid_q <= next_tag;
     end
@@ -380,8 +382,8 @@ module stream_out import vailima_pkg::*; #(
   end
 
   assign out_tvalid = output_valid_q & rst_n;
-  assign out_tdata = output_data_q;
-  assign out_tkeep = output_keep_q;
+  assign out_tdata = ~output_data_n_q;
+  assign out_tkeep = ~output_keep_n_q;
   assign out_tlast = output_last_q;
   assign out_tid = output_tid_q;
 
