@@ -115,7 +115,7 @@ module stream_in import vailima_pkg::*; #(
 
   // pending packet record
   logic                    record_valid_q;
-  logic [PKT_REC_BITS-1:0] record_q;
+  logic [PKT_REC_BITS-1:0] record_n_q;
   logic [2:0]              record_wait_q;
   logic                    record_table_done_q;
   logic                    record_push;
@@ -425,10 +425,10 @@ module stream_in import vailima_pkg::*; #(
   );
 
   always_ff @(posedge record_gclk) begin
-    record_q[REC_HEAD_LSB +: SEG_BITS] <= entry_head_q;
-    record_q[REC_TAG_LSB +: 8] <= entry_tag_q;
-    record_q[REC_BYTES_LSB +: PKT_BYTES_BITS] <= packet_bytes;
-    record_q[REC_ERROR_BIT] <= entry_error_q;
+    record_n_q[REC_HEAD_LSB +: SEG_BITS] <= ~entry_head_q;
+    record_n_q[REC_TAG_LSB +: 8] <= ~entry_tag_q;
+    record_n_q[REC_BYTES_LSB +: PKT_BYTES_BITS] <= ~packet_bytes;
+    record_n_q[REC_ERROR_BIT] <= ~entry_error_q;
   end
 
   always_ff @(posedge clk) begin
@@ -468,7 +468,7 @@ module stream_in import vailima_pkg::*; #(
     .scan_en,
     .push_valid(record_push),
     .push_ready(record_push_ready),
-    .push_data(record_q),
+    .push_data(~record_n_q),
     .pop_valid(queue_valid),
     .pop_ready(packet_ready),
     .pop_data(packet_record),
