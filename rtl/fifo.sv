@@ -22,7 +22,7 @@ module fifo #(
   localparam bit GATED = (WIDTH >= 4);
 
   logic [WIDTH-1:0]      words [DEPTH];
-  logic [DEPTH-1:0]      write_select_q;
+  logic [DEPTH-1:0]      write_select_n_q;
   logic [PTR_BITS-1:0]   read_ptr_q;
   logic [COUNT_BITS-1:0] count_q;
   logic [COUNT_BITS-1:0] count_next;
@@ -52,15 +52,16 @@ module fifo #(
                        : !((count_q == COUNT_BITS'(DEPTH - 1)) & push & !pop);
 
   // pointers and count
+  // The write pointer is held inverted, a single zero at the word to be written.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_select_q <= DEPTH'(1);
+      write_select_n_q <= ~DEPTH'(1);
       read_ptr_q <= '0;
       count_q <= '0;
       not_full_q <= 1'b1;
     end else begin
       if (push) begin
-        write_select_q <= (write_select_q << 1) | (write_select_q >> (DEPTH - 1));
+        write_select_n_q <= (write_select_n_q << 1) | (write_select_n_q >> (DEPTH - 1));
       end
       if (pop) begin
         read_ptr_q <= (read_ptr_q == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr_q + 1'b1;
@@ -81,7 +82,7 @@ module fifo #(
 
       clock_gate u_gate (
         .clk,
-        .en(write_select_q[i] & not_full_q),
+        .en(!write_select_n_q[i] & not_full_q),
         .test_en(scan_en),
         .gclk(word_clk)
       );
@@ -91,7 +92,7 @@ module fifo #(
       end
     end else begin : g_plain
       always_ff @(posedge clk) begin
-        if (push && write_select_q[i]) begin
+        if (push && !write_select_n_q[i]) begin
           word_q <= push_data;
         end
       end
