@@ -102,8 +102,8 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   logic cpl_gclk;
   logic cpl_valid_q;
   logic [1:0] cpl_status_q;
-  logic [6:0] cpl_index_q;
-  logic [15:0] cpl_id_q;
+  logic [6:0] cpl_index_n_q;
+  logic [15:0] cpl_id_n_q;
 
   // current command
   logic cur_valid_q;
@@ -160,7 +160,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   // read address output
   logic ar_valid_q;
   logic [3:0] ar_id_q;
-  logic [35:0] ar_addr_q;
+  logic [35:0] ar_addr_n_q;
   logic [7:0] ar_len_q;
   logic ar_gclk;
 
@@ -172,7 +172,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   logic [2:0] s1_line_q;
   logic [CMD_BITS-1:0] s1_cmd_q;
   logic s1_bad_q;
-  logic [LINE_BITS-1:0] s1_data_q;
+  logic [LINE_BITS-1:0] s1_data_n_q;
   logic s1_gclk;
   logic s1_drop;
   logic [8:0] s1_seg;
@@ -200,13 +200,13 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   logic [RING_DEPTH-1:0] ring_last_q;
   logic [RING_DEPTH-1:0] ring_end_q;
   logic [CMD_BITS-1:0] ring_cmd_q [RING_DEPTH];
-  logic [3:0] ring_lines_q [RING_DEPTH];
-  logic [RING_DEPTH-1:0] ring_table_q;
+  logic [3:0] ring_lines_n_q [RING_DEPTH];
+  logic [RING_DEPTH-1:0] ring_table_n_q;
   logic [RING_BITS-1:0] alloc_slot;
   logic alloc_step;
   logic [RING_BITS:0] alloc_ptr_next;
   logic [RING_BITS:0] packet_start_next;
-  logic [RING_DEPTH-1:0] ring_write_q;
+  logic [RING_DEPTH-1:0] ring_write_n_q;
   logic ring_room_q;
 
   // allocation planner
@@ -397,14 +397,14 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
 
   always_ff @(posedge cpl_gclk) begin
     cpl_status_q <= cmd_error_q[cmd_head_slot] ? CPL_AXI_ERROR : CPL_OK;
-    cpl_index_q <= cmd_ring_index_q[cmd_head_slot];
-    cpl_id_q <= cmd_id_q[cmd_head_slot];
+    cpl_index_n_q <= ~cmd_ring_index_q[cmd_head_slot];
+    cpl_id_n_q <= ~cmd_id_q[cmd_head_slot];
   end
 
   assign cpl_valid = cpl_valid_q;
   assign cpl_status = cpl_status_q;
-  assign cpl_index = cpl_index_q;
-  assign cpl_id = cpl_id_q;
+  assign cpl_index = ~cpl_index_n_q;
+  assign cpl_id = ~cpl_id_n_q;
 
   // packet and burst cutting
   assign cur_errored = cmd_error_q[cur_slot_q];
@@ -569,7 +569,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
 
   always_ff @(posedge ar_gclk) begin
     ar_id_q <= slot_pick_q;
-    ar_addr_q <= {issue_page_q, issue_offset_q};
+    ar_addr_n_q <= ~{issue_page_q, issue_offset_q};
     ar_len_q <= {2'd0, burst_beats_q - 6'd1};
   end
 
@@ -585,7 +585,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
 
   assign ar_valid = ar_valid_q;
   assign ar_id = ar_id_q;
-  assign ar_addr = {ar_addr_q, 4'd0};
+  assign ar_addr = {~ar_addr_n_q, 4'd0};
   assign ar_len = ar_len_q;
 
   // burst slots
@@ -649,7 +649,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   );
 
   always_ff @(posedge s1_gclk) begin
-    s1_data_q <= r_data;
+    s1_data_n_q <= ~r_data;
     s1_ring_q <= slot_ring_q[r_id];
     s1_line_q <= slot_line_q[r_id];
     s1_cmd_q <= slot_cmd_q[r_id];
@@ -675,7 +675,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   assign error_cmd = s1_cmd_q;
   assign s1_seg = ring_seg_q[s1_ring_q];
   assign write_push = s1_valid_q && !s1_drop;
-  assign write_push_data = {s1_ring_q, s1_seg, s1_line_q, s1_data_q};
+  assign write_push_data = {s1_ring_q, s1_seg, s1_line_q, ~s1_data_n_q};
 
   fifo #(
     .WIDTH(WRITE_WIDTH),
@@ -771,11 +771,11 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   // segment ring write entry and room
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ring_write_q <= RING_DEPTH'(1);
+      ring_write_n_q <= ~RING_DEPTH'(1);
       ring_room_q <= 1'b1;
     end else begin
       if (alloc_step) begin
-        ring_write_q <= {ring_write_q[RING_DEPTH-2:0], ring_write_q[RING_DEPTH-1]};
+        ring_write_n_q <= {ring_write_n_q[RING_DEPTH-2:0], ring_write_n_q[RING_DEPTH-1]};
       end
       ring_room_q <= (alloc_ptr_next - packet_start_next) != (RING_BITS+1)'(RING_DEPTH);
     end
@@ -794,7 +794,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
 
     clock_gate u_cg (
       .clk(clk),
-      .en(ring_write_q[i] & ring_room_q),
+      .en(!ring_write_n_q[i] & ring_room_q),
       .test_en(scan_en),
       .gclk(entry_gclk)
     );
@@ -817,21 +817,21 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   // lines still to be granted and table entry state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ring_table_q <= '0;
+      ring_table_n_q <= '1;
       for (int i = 0; i < RING_DEPTH; i++) begin
-        ring_lines_q[i] <= '0;
+        ring_lines_n_q[i] <= '1;
       end
     end else begin
       for (int i = 0; i < RING_DEPTH; i++) begin
         if (alloc_grant && alloc_slot == RING_BITS'(i)) begin
-          ring_lines_q[i] <= alloc_lines;
-          ring_table_q[i] <= 1'b0;
+          ring_lines_n_q[i] <= ~alloc_lines;
+          ring_table_n_q[i] <= 1'b1;
         end else begin
           if (request_done && granted_ring == RING_BITS'(i)) begin
-            ring_lines_q[i] <= ring_lines_q[i] - 1'b1;
+            ring_lines_n_q[i] <= ring_lines_n_q[i] + 1'b1;
           end
           if (table_write_done && table_done_ring == RING_BITS'(i)) begin
-            ring_table_q[i] <= 1'b1;
+            ring_table_n_q[i] <= 1'b0;
           end
         end
       end
@@ -1005,7 +1005,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
     retire_end_q <= ring_end_q[retire_slot];
     retire_cmd_q <= ring_cmd_q[retire_slot];
     retire_errored_q <= cmd_error_q[ring_cmd_q[retire_slot]];
-    retire_complete_q <= (ring_lines_q[retire_slot] == '0) && ring_table_q[retire_slot];
+    retire_complete_q <= (ring_lines_n_q[retire_slot] == '1) && !ring_table_n_q[retire_slot];
     retire_tag_q <= cmd_tag_q[ring_cmd_q[retire_slot]];
     retire_side_q <= cmd_side_q[ring_cmd_q[retire_slot]];
   end
@@ -1041,7 +1041,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   // is handed over, which keeps the enable off the completion and error terms
   for (genvar s = 0; s < 2; s++) begin : g_record
     logic record_gclk;
-    logic [PKT_REC_BITS-1:0] record_q;
+    logic [PKT_REC_BITS-1:0] record_n_q;
 
     clock_gate u_cg (
       .clk(clk),
@@ -1052,13 +1052,13 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
     );
 
     always_ff @(posedge record_gclk) begin
-      record_q[REC_HEAD_LSB +: SEG_BITS] <= record_head;
-      record_q[REC_TAG_LSB +: 8] <= retire_tag_q;
-      record_q[REC_BYTES_LSB +: PKT_BYTES_BITS] <= record_bytes;
-      record_q[REC_ERROR_BIT] <= 1'b0;
+      record_n_q[REC_HEAD_LSB +: SEG_BITS] <= ~record_head;
+      record_n_q[REC_TAG_LSB +: 8] <= ~retire_tag_q;
+      record_n_q[REC_BYTES_LSB +: PKT_BYTES_BITS] <= ~record_bytes;
+      record_n_q[REC_ERROR_BIT] <= 1'b1;
     end
 
-    assign out_record_q[s] = record_q;
+    assign out_record_q[s] = ~record_n_q;
   end
 
   assign out_packet_valid = out_valid_q;
@@ -1087,13 +1087,13 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   logic [3:0] granted_lines;
   logic [8:0] packet_start_seg;
 
-  assign granted_lines = ring_lines_q[granted_ring];
+  assign granted_lines = ~ring_lines_n_q[granted_ring];
   assign packet_start_seg = ring_seg_q[packet_start_q[RING_BITS-1:0]];
 
   line_written_once: assert property (@(posedge clk) rst_n !== 1'b1
     || (request_done -> granted_pop_valid && (granted_lines != '0)));
   table_written_once: assert property (@(posedge clk) rst_n !== 1'b1
-    || (table_write_done -> table_pop_valid && !ring_table_q[table_done_ring]));
+    || (table_write_done -> table_pop_valid && ring_table_n_q[table_done_ring]));
   write_queue_room: assert property (@(posedge clk) rst_n !== 1'b1
     || (write_push -> write_push_ready));
   slot_idle_at_issue: assert property (@(posedge clk) rst_n !== 1'b1
@@ -1101,7 +1101,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   slot_busy_at_beat: assert property (@(posedge clk) rst_n !== 1'b1
     || (r_accept -> slot_busy_q[r_id]));
   no_4k_crossing: assert property (@(posedge clk) rst_n !== 1'b1
-    || (ar_valid_q -> ({1'b0, ar_addr_q[7:0]} + {1'b0, ar_len_q}) < 9'd256 && ar_len_q < 8'd32));
+    || (ar_valid_q -> ({1'b0, ~ar_addr_n_q[7:0]} + {1'b0, ar_len_q}) < 9'd256 && ar_len_q < 8'd32));
   grant_requested: assert property (@(posedge clk) rst_n !== 1'b1
     || (alloc_grant -> $past(alloc_request) && (ring_used < (RING_BITS+1)'(RING_DEPTH))));
   grant_in_range: assert property (@(posedge clk) rst_n !== 1'b1

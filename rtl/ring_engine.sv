@@ -88,8 +88,9 @@ module ring_engine import vailima_pkg::*; #(
   logic [7:0] head_q;
   logic fetch_pending_q;
   logic held_valid_q;
-  logic [127:0] held_desc_q;
-  logic [6:0] held_index_q;
+  logic [127:0] ring_wdata;
+  logic [127:0] held_desc;
+  logic [6:0] held_index_n_q;
   logic ring_fetch;
   logic ring_read;
   logic ring_ce;
@@ -125,7 +126,7 @@ module ring_engine import vailima_pkg::*; #(
     .ce(ring_ce),
     .we(desc_write),
     .addr(ring_addr),
-    .wdata(desc_data[63:0]),
+    .wdata(ring_wdata[63:0]),
     .rdata(ring_rdata_lo)
   );
 
@@ -135,7 +136,7 @@ module ring_engine import vailima_pkg::*; #(
     .ce(ring_ce),
     .we(desc_write),
     .addr(ring_addr),
-    .wdata(desc_data[127:64]),
+    .wdata(ring_wdata[127:64]),
     .rdata(ring_rdata_hi)
   );
 
@@ -173,8 +174,31 @@ module ring_engine import vailima_pkg::*; #(
   );
 
   always_ff @(posedge held_gclk) begin
-    held_desc_q <= {ring_rdata_hi, ring_rdata_lo};
-    held_index_q <= head_q[6:0];
+    held_index_n_q <= ~head_q[6:0];
+  end
+
+  // the b2h ring keeps its descriptors inverted, which the b2h command slots take directly;
+  // the h2b contexts merge the fields with true-valued registers and keep them true
+  if (IS_H2B) begin : g_held
+    logic [127:0] held_desc_q;
+
+    assign ring_wdata = desc_data;
+
+    always_ff @(posedge held_gclk) begin
+      held_desc_q <= {ring_rdata_hi, ring_rdata_lo};
+    end
+
+    assign held_desc = held_desc_q;
+  end else begin : g_held
+    logic [127:0] held_desc_n_q;
+
+    assign ring_wdata = ~desc_data;
+
+    always_ff @(posedge held_gclk) begin
+      held_desc_n_q <= {ring_rdata_hi, ring_rdata_lo};
+    end
+
+    assign held_desc = ~held_desc_n_q;
   end
 
   assign head = head_q;
@@ -188,8 +212,8 @@ module ring_engine import vailima_pkg::*; #(
         .scan_en(scan_en),
         .cmd_valid(cmd_valid),
         .cmd_ready(cmd_ready),
-        .cmd_desc(held_desc_q),
-        .cmd_index(held_index_q),
+        .cmd_desc(held_desc),
+        .cmd_index(~held_index_n_q),
         .cpl_valid(mover_cpl_valid),
         .cpl_ready(mover_cpl_ready),
         .cpl_status(mover_cpl_status),
@@ -255,8 +279,8 @@ module ring_engine import vailima_pkg::*; #(
         .scan_en(scan_en),
         .cmd_valid(cmd_valid),
         .cmd_ready(cmd_ready),
-        .cmd_desc(held_desc_q),
-        .cmd_index(held_index_q),
+        .cmd_desc(held_desc),
+        .cmd_index(~held_index_n_q),
         .cpl_valid(mover_cpl_valid),
         .cpl_ready(mover_cpl_ready),
         .cpl_status(mover_cpl_status),
