@@ -201,7 +201,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   logic [RING_DEPTH-1:0] ring_end_q;
   logic [CMD_BITS-1:0] ring_cmd_q [RING_DEPTH];
   logic [3:0] ring_lines_n_q [RING_DEPTH];
-  logic [RING_DEPTH-1:0] ring_table_n_q;
+  logic [RING_DEPTH-1:0] ring_table_q;
   logic [RING_BITS-1:0] alloc_slot;
   logic alloc_step;
   logic [RING_BITS:0] alloc_ptr_next;
@@ -817,7 +817,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   // lines still to be granted and table entry state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ring_table_n_q <= '1;
+      ring_table_q <= '0;
       for (int i = 0; i < RING_DEPTH; i++) begin
         ring_lines_n_q[i] <= '1;
       end
@@ -825,13 +825,13 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
       for (int i = 0; i < RING_DEPTH; i++) begin
         if (alloc_grant && alloc_slot == RING_BITS'(i)) begin
           ring_lines_n_q[i] <= ~alloc_lines;
-          ring_table_n_q[i] <= 1'b1;
+          ring_table_q[i] <= 1'b0;
         end else begin
           if (request_done && granted_ring == RING_BITS'(i)) begin
             ring_lines_n_q[i] <= ring_lines_n_q[i] + 1'b1;
           end
           if (table_write_done && table_done_ring == RING_BITS'(i)) begin
-            ring_table_n_q[i] <= 1'b0;
+            ring_table_q[i] <= 1'b1;
           end
         end
       end
@@ -1005,7 +1005,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
     retire_end_q <= ring_end_q[retire_slot];
     retire_cmd_q <= ring_cmd_q[retire_slot];
     retire_errored_q <= cmd_error_q[ring_cmd_q[retire_slot]];
-    retire_complete_q <= (ring_lines_n_q[retire_slot] == '1) && !ring_table_n_q[retire_slot];
+    retire_complete_q <= (ring_lines_n_q[retire_slot] == '1) && ring_table_q[retire_slot];
     retire_tag_q <= cmd_tag_q[ring_cmd_q[retire_slot]];
     retire_side_q <= cmd_side_q[ring_cmd_q[retire_slot]];
   end
@@ -1093,7 +1093,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   line_written_once: assert property (@(posedge clk) rst_n !== 1'b1
     || (request_done -> granted_pop_valid && (granted_lines != '0)));
   table_written_once: assert property (@(posedge clk) rst_n !== 1'b1
-    || (table_write_done -> table_pop_valid && ring_table_n_q[table_done_ring]));
+    || (table_write_done -> table_pop_valid && !ring_table_q[table_done_ring]));
   write_queue_room: assert property (@(posedge clk) rst_n !== 1'b1
     || (write_push -> write_push_ready));
   slot_idle_at_issue: assert property (@(posedge clk) rst_n !== 1'b1
