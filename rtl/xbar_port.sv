@@ -30,6 +30,7 @@ module xbar_port #(
   logic ready_q;
   logic done_q;
   logic access_clk;
+  logic [PAYLOAD_BITS-1:0] access_payload_n_q;
   logic [NUM_BANKS-1:0] request_bank_onehot;
   logic [PAYLOAD_BITS-1:0] head_payload;
   logic head_valid;
@@ -95,7 +96,7 @@ module xbar_port #(
   assign head_bank = ({NUM_BANKS{head_select_q[0]}} & entry_bank_q[0]) | ({NUM_BANKS{head_select_q[1]}} & entry_bank_q[1]);
   assign head_payload = ({PAYLOAD_BITS{head_select_q[0]}} & entry_payload_q[0]) | ({PAYLOAD_BITS{head_select_q[1]}} & entry_payload_q[1]);
 
-  // access register
+  // access register, held inverted
   // The head is copied every cycle it is valid, so the grant stays out of the clock gate enable.
   // The copy is used only in the cycle after a grant, when it holds the granted request.
   clock_gate u_access_gate (
@@ -106,8 +107,10 @@ module xbar_port #(
   );
 
   always_ff @(posedge access_clk) begin
-    access_payload <= head_payload;
+    access_payload_n_q <= ~head_payload;
   end
+
+  assign access_payload = ~access_payload_n_q;
 
   // promotion after waiting
   if (PROMOTE) begin : g_promote

@@ -15,6 +15,7 @@ module xbar_return import vailima_pkg::*; #(
   logic read_d_q;
   logic return_clk;
   logic [LINE_BITS-1:0] return_data;
+  logic [LINE_BITS-1:0] read_data_n_q;
 
   // read pipeline, cycles C and D
   always_ff @(posedge clk) begin
@@ -37,7 +38,7 @@ module xbar_return import vailima_pkg::*; #(
     end
   end
 
-  // return register
+  // return register, held inverted
   clock_gate u_return_gate (
     .clk(clk),
     .en(read_d_q),
@@ -46,8 +47,10 @@ module xbar_return import vailima_pkg::*; #(
   );
 
   always_ff @(posedge return_clk) begin
-    read_data <= return_data;
+    read_data_n_q <= ~return_data;
   end
+
+  assign read_data = ~read_data_n_q;
 
   read_owner_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_d_q == |bank_owner);
 
