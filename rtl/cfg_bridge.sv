@@ -33,7 +33,7 @@ module cfg_bridge (
   logic        request_q;
   logic        write_q;
   logic [15:0] addr_q;
-  logic [31:0] wdata_q;
+  logic [31:0] wdata_n_q;
   logic [3:0]  wstrb_q;
   logic        access_take;
   logic        hold_clk;
@@ -78,12 +78,12 @@ module cfg_bridge (
     if (!rst_ctl_n) begin
       write_q <= 1'b0;
       addr_q <= '0;
-      wdata_q <= '0;
+      wdata_n_q <= '1;
       wstrb_q <= '0;
     end else begin
       write_q <= access_write;
       addr_q <= access_addr;
-      wdata_q <= access_wdata;
+      wdata_n_q <= ~access_wdata;
       wstrb_q <= access_wstrb;
     end
   end
@@ -92,7 +92,7 @@ module cfg_bridge (
   assign regs_request = request_q & !issued_q & both_up;
   assign regs_write = write_q;
   assign regs_addr = addr_q;
-  assign regs_wdata = wdata_q;
+  assign regs_wdata = ~wdata_n_q;
   assign regs_wstrb = wstrb_q;
 
   // acknowledge, level until the request falls. The register file answers two cycles after

@@ -55,7 +55,7 @@ module cfg_slave import vailima_pkg::*; (
   logic [1:0]  bresp_q;
   logic        rvalid_q;
   logic [1:0]  rresp_q;
-  logic [31:0] rdata_q;
+  logic [31:0] rdata_n_q;
   logic        irq_q;
 
   logic ar_take;
@@ -233,9 +233,9 @@ module cfg_slave import vailima_pkg::*; (
 
   always_ff @(posedge rdata_clk) begin
     if (!rst_n) begin
-      rdata_q <= '0;
+      rdata_n_q <= '1;
     end else begin
-      rdata_q <= read_done ? done_rdata : '0;
+      rdata_n_q <= read_done ? ~done_rdata : '1;
     end
   end
 
@@ -255,7 +255,7 @@ module cfg_slave import vailima_pkg::*; (
   assign cfg_bresp = bresp_q;
   assign cfg_rvalid = rvalid_q & rst_n;
   assign cfg_rresp = rresp_q;
-  assign cfg_rdata = rdata_q;
+  assign cfg_rdata = ~rdata_n_q;
   assign cfg_irq = irq_q;
 
 endmodule

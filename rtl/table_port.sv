@@ -50,7 +50,7 @@ module table_port import vailima_pkg::*; #(
   logic        ce_q;
   logic        we_q;
   logic [7:0]  addr_q;
-  logic [63:0] wdata_q;
+  logic [63:0] wdata_n_q;
   op_t         op_q;
   logic [2:0]  op_bank_q;
   logic [1:0]  op_client_q;
@@ -272,16 +272,16 @@ module table_port import vailima_pkg::*; #(
 
   always_ff @(posedge data_clk) begin
     if (push_now) begin
-      wdata_q <= 64'({HALF, select_bank, head[select_bank]});
+      wdata_n_q <= ~64'({HALF, select_bank, head[select_bank]});
     end else begin
-      wdata_q <= pick_data;
+      wdata_n_q <= ~pick_data;
     end
   end
 
   assign macro_ce = ce_q;
   assign macro_we = we_q;
   assign macro_addr = addr_q;
-  assign macro_wdata = wdata_q;
+  assign macro_wdata = ~wdata_n_q;
 
   // completion of the access in the macro register
   always_comb begin
