@@ -12,8 +12,8 @@ module bank_arbiter import vailima_pkg::*; (
   logic [NUM_REQ-1:0] low;
   logic [NUM_REQ-1:0] high_after;
   logic [NUM_REQ-1:0] low_after;
-  logic [NUM_REQ-1:0] high_mask_q;
-  logic [NUM_REQ-1:0] low_mask_q;
+  logic [NUM_REQ-1:0] high_mask_n_q;
+  logic [NUM_REQ-1:0] low_mask_n_q;
   logic [NUM_REQ-1:0] grant_after;
 
   function automatic logic [NUM_REQ-1:0] first_one(input logic [NUM_REQ-1:0] vector);
@@ -37,8 +37,8 @@ module bank_arbiter import vailima_pkg::*; (
   // classes and round-robin candidates
   assign high = request & allowed & high_class;
   assign low = request & allowed & ~high_class;
-  assign high_after = high & high_mask_q;
-  assign low_after = low & low_mask_q;
+  assign high_after = high & ~high_mask_n_q;
+  assign low_after = low & ~low_mask_n_q;
 
   always_comb begin
     if (|high_after) begin
@@ -52,7 +52,7 @@ module bank_arbiter import vailima_pkg::*; (
     end
   end
 
-  // pointers, one for each class
+  // pointers, one for each class, held inverted
   always_comb begin
     logic granted_below;
     granted_below = 1'b0;
@@ -64,12 +64,12 @@ module bank_arbiter import vailima_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      high_mask_q <= '0;
-      low_mask_q <= '0;
+      high_mask_n_q <= '1;
+      low_mask_n_q <= '1;
     end else if (|high) begin
-      high_mask_q <= grant_after;
+      high_mask_n_q <= ~grant_after;
     end else if (|low) begin
-      low_mask_q <= grant_after;
+      low_mask_n_q <= ~grant_after;
     end
   end
 
