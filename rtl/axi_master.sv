@@ -127,7 +127,7 @@ module axi_master (
   logic w_last_loaded;
   logic w_gclk;
   logic axi_wvalid_q;
-  logic [144:0] axi_w_q;
+  logic [144:0] axi_w_n_q;
 
   // a burst's W beats may leave once its AW is queued: AXI lets a slave wait for WVALID before AWREADY
   assign aw_issued = aw_valid & aw_ready;
@@ -154,7 +154,8 @@ module axi_master (
   end
 
   // The W register drives pins, so it keeps its reset and loads only on a pop. The gate opens
-  // while a beat may leave, because axi_wready must not reach the enable.
+  // while a beat may leave, because axi_wready must not reach the enable. It holds the beat
+  // inverted, so the flops' inverted outputs drive the pins.
   clock_gate u_cg_w (
     .clk(clk),
     .en(w_pop_possible | !rst_n),
@@ -164,16 +165,16 @@ module axi_master (
 
   always_ff @(posedge w_gclk) begin
     if (!rst_n) begin
-      axi_w_q <= '0;
+      axi_w_n_q <= '1;
     end else if (w_fifo_pop) begin
-      axi_w_q <= w_fifo_data;
+      axi_w_n_q <= ~w_fifo_data;
     end
   end
 
   assign axi_wvalid = axi_wvalid_q & rst_n;
-  assign axi_wlast = axi_w_q[144];
-  assign axi_wstrb = axi_w_q[143:128];
-  assign axi_wdata = axi_w_q[127:0];
+  assign axi_wlast = ~axi_w_n_q[144];
+  assign axi_wstrb = ~axi_w_n_q[143:128];
+  assign axi_wdata = ~axi_w_n_q[127:0];
 
   // B and R
   axi_response_channel #(.WIDTH(6), .DEPTH(RESPONSE_DEPTH)) u_b (

@@ -292,9 +292,9 @@ module h2b_writer import vailima_pkg::*; (
 
   // W register
   logic w_valid_q;
-  logic w_last_q;
-  logic [15:0] w_strb_q;
-  logic [127:0] w_data_q;
+  logic w_last_n_q;
+  logic [15:0] w_strb_n_q;
+  logic [127:0] w_data_n_q;
   logic w_gclk;
   logic [15:0] tail_strobes;
 
@@ -315,16 +315,18 @@ module h2b_writer import vailima_pkg::*; (
     .gclk(w_gclk)
   );
 
+  // The W register holds the beat inverted, so the flops' inverted outputs drive the W FIFO
+  // and the read data loads from the return register's inverted outputs.
   always_ff @(posedge w_gclk) begin
-    w_last_q <= info_data[5];
-    w_strb_q <= tail_strobes;
-    w_data_q <= read_data;
+    w_last_n_q <= ~info_data[5];
+    w_strb_n_q <= ~tail_strobes;
+    w_data_n_q <= ~read_data;
   end
 
   assign w_valid = w_valid_q;
-  assign w_last = w_last_q;
-  assign w_strb = w_strb_q;
-  assign w_data = w_data_q;
+  assign w_last = ~w_last_n_q;
+  assign w_strb = ~w_strb_n_q;
+  assign w_data = ~w_data_n_q;
 
   // B responses and segment release
   // A B response copies its slot's segment list into the release register and
