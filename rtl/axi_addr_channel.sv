@@ -20,7 +20,7 @@ module axi_addr_channel (
   logic [1:0] queue_count;
   logic load;
   logic port_valid_q;
-  logic [47:0] port_q;
+  logic [47:0] port_n_q;
   logic port_gclk;
 
   // address queue
@@ -51,7 +51,8 @@ module axi_addr_channel (
 
   // The port register drives pins, so it keeps its reset and loads only on a pop. The pop
   // depends on port_ready, which must not reach the gate, so the gate opens while the queue
-  // holds an entry and the pop selects the load.
+  // holds an entry and the pop selects the load. It holds the address inverted, so the flops'
+  // inverted outputs drive the pins.
   clock_gate u_cg (
     .clk(clk),
     .en(queue_valid | !rst_n),
@@ -61,15 +62,15 @@ module axi_addr_channel (
 
   always_ff @(posedge port_gclk) begin
     if (!rst_n) begin
-      port_q <= '0;
+      port_n_q <= '1;
     end else if (queue_pop) begin
-      port_q <= queue_data;
+      port_n_q <= ~queue_data;
     end
   end
 
   assign port_valid = port_valid_q & rst_n;
-  assign port_id = port_q[47:44];
-  assign port_addr = {port_q[43:8], 4'd0};
-  assign port_len = port_q[7:0];
+  assign port_id = ~port_n_q[47:44];
+  assign port_addr = {~port_n_q[43:8], 4'd0};
+  assign port_len = ~port_n_q[7:0];
 
 endmodule

@@ -14,6 +14,7 @@ module axi_response_channel #(
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam bit INVERT_QUEUE = (WIDTH >= 32);
 
   logic port_ready_q;
   logic input_valid_q;
@@ -21,6 +22,7 @@ module axi_response_channel #(
   logic queue_push_ready;
   logic [COUNT_BITS-1:0] queue_count;
   logic [COUNT_BITS+1:0] committed;
+  logic [WIDTH-1:0] queue_data;
 
   // input register, loaded straight from the port
   always_ff @(posedge clk) begin
@@ -66,18 +68,22 @@ module axi_response_channel #(
 
   assign port_ready = port_ready_q & rst_n;
 
+  // A wide channel's queue words hold each beat inverted, so the input register's inverted
+  // outputs load them and the read multiplexer gives the true value.
   axi_data_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_queue (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push_valid(input_valid_q),
     .push_ready(queue_push_ready),
-    .push_data(input_q),
+    .push_data(input_q ^ {WIDTH{INVERT_QUEUE}}),
     .pop_valid(out_valid),
     .pop_ready(out_ready),
-    .pop_data(out_data),
+    .pop_data(queue_data),
     .count(queue_count)
   );
+
+  assign out_data = queue_data ^ {WIDTH{INVERT_QUEUE}};
 
   queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !input_valid_q || queue_push_ready);
 

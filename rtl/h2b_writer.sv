@@ -90,9 +90,9 @@ module h2b_writer import vailima_pkg::*; (
   logic length_gclk;
 
   logic aw_valid_q;
-  logic [3:0] aw_id_q;
-  logic [35:0] aw_addr_q;
-  logic [4:0] aw_len_q;
+  logic [3:0] aw_id_n_q;
+  logic [35:0] aw_addr_n_q;
+  logic [4:0] aw_len_n_q;
   logic aw_gclk;
 
   assign packet_bytes = packet_data[12:0];
@@ -189,16 +189,18 @@ module h2b_writer import vailima_pkg::*; (
     .gclk(aw_gclk)
   );
 
+  // The AW register holds the request inverted, so the plan's inverted outputs load it and
+  // its own drive the AXI address queue.
   always_ff @(posedge aw_gclk) begin
-    aw_id_q <= slot_free;
-    aw_addr_q <= plan_addr_q;
-    aw_len_q <= 5'(plan_length_q - 6'd1);
+    aw_id_n_q <= ~slot_free;
+    aw_addr_n_q <= ~plan_addr_q;
+    aw_len_n_q <= ~5'(plan_length_q - 6'd1);
   end
 
   assign aw_valid = aw_valid_q;
-  assign aw_id = aw_id_q;
-  assign aw_addr = {aw_addr_q, 4'd0};
-  assign aw_len = {3'b0, aw_len_q};
+  assign aw_id = ~aw_id_n_q;
+  assign aw_addr = {~aw_addr_n_q, 4'd0};
+  assign aw_len = {3'b0, ~aw_len_n_q};
 
   // bursts waiting for their lines: {slot, length - 1, final, tail}
   logic burst_valid;
