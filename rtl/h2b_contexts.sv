@@ -65,14 +65,14 @@ module h2b_contexts import vailima_pkg::*; (
   state_t state_q;
   logic prefer_pcie_q;
   logic record_side_q;
-  logic [30:0] record_q;
+  logic [30:0] record_n_q;
   logic [15:0] match_q;
   logic hit_q;
   logic [3:0] winner_q;
   logic [8:0] record_lines_q;
-  logic [35:0] read_addr_q;
-  logic [35:0] update_addr_q;
-  logic [24:0] update_remaining_q;
+  logic [35:0] read_addr_n_q;
+  logic [35:0] update_addr_n_q;
+  logic [24:0] update_remaining_n_q;
   logic update_active_q;
   logic error_valid_q;
   logic [9:0] error_info_q;
@@ -106,10 +106,10 @@ module h2b_contexts import vailima_pkg::*; (
   assign open_ctx = {cmd_side, alloc_ptr_q[cmd_side][3:0]};
 
   // record fields
-  assign record_tag = record_q[REC_TAG_LSB +: 8];
-  assign record_bytes = record_q[REC_BYTES_LSB +: 13];
-  assign record_head = record_q[REC_HEAD_LSB +: 9];
-  assign record_error = record_q[REC_ERROR_BIT];
+  assign record_tag = ~record_n_q[REC_TAG_LSB +: 8];
+  assign record_bytes = ~record_n_q[REC_BYTES_LSB +: 13];
+  assign record_head = ~record_n_q[REC_HEAD_LSB +: 9];
+  assign record_error = ~record_n_q[REC_ERROR_BIT];
   assign match_ctx = {record_side_q, winner_q};
   assign discard = record_error | !hit_q;
 
@@ -180,9 +180,11 @@ module h2b_contexts import vailima_pkg::*; (
     .gclk(record_gclk)
   );
 
+  // The record, the read address and the stepped values are held inverted, so the flops'
+  // inverted outputs feed the compare, the packet queue and the contexts directly.
   always_ff @(posedge record_gclk) begin
     record_side_q <= pick_pcie;
-    record_q <= in_packet_record[pick_pcie];
+    record_n_q <= ~in_packet_record[pick_pcie];
   end
 
   clock_gate u_cg_match (
@@ -255,15 +257,15 @@ module h2b_contexts import vailima_pkg::*; (
   // Without a hit the context at match_ctx may never have been opened, and the job is a
   // discard that writes nothing back, so the compare is masked to keep the flag known.
   always_ff @(posedge read_gclk) begin
-    read_addr_q <= selected_addr;
-    update_addr_q <= selected_addr + 36'(record_lines_q);
-    update_remaining_q <= selected_remaining - 25'(record_bytes);
+    read_addr_n_q <= ~selected_addr;
+    update_addr_n_q <= ~(selected_addr + 36'(record_lines_q));
+    update_remaining_n_q <= ~(selected_remaining - 25'(record_bytes));
     update_active_q <= hit_q & (selected_remaining > 25'(record_bytes));
   end
 
   // packet job
   assign job_valid = (state_q == UPDATE);
-  assign job_data = {discard, match_ctx, read_addr_q, record_bytes, record_head};
+  assign job_data = {discard, match_ctx, ~read_addr_n_q, record_bytes, record_head};
 
   // completion, oldest open context first
   // The head and the done flags are registered to keep the close path short, so a new
@@ -393,7 +395,7 @@ module h2b_contexts import vailima_pkg::*; (
           end
           if (update_write && match_ctx == 5'(c)) begin
             ctx_active_q[c] <= update_active_q;
-            ctx_overrun_q[c] <= ctx_overrun_q[c] | update_remaining_q[24];
+            ctx_overrun_q[c] <= ctx_overrun_q[c] | ~update_remaining_n_q[24];
           end
           if (burst_done && burst_done_ctx == 5'(c) && burst_done_error) begin
             ctx_axi_error_q[c] <= 1'b1;
@@ -447,8 +449,8 @@ module h2b_contexts import vailima_pkg::*; (
         addr_q <= cmd_desc[DESC_ADDR_LSB + 4 +: 36];
         remaining_q <= {1'b0, cmd_desc[DESC_COUNT_LSB +: 24]};
       end else begin
-        addr_q <= update_addr_q;
-        remaining_q <= update_remaining_q;
+        addr_q <= ~update_addr_n_q;
+        remaining_q <= ~update_remaining_n_q;
       end
     end
 
