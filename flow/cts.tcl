@@ -63,9 +63,20 @@ foreach inst [$block getInsts] {
   dict set leaf_buffers [$driver getName] $driver
 }
 
+# each SRAM's gate stands beside the SRAM's clock pin, so that the gated clock has no long wire
+set dbu [$block getDbUnitsPerMicron]
 set sram_feeds {}
 foreach {pin macro} $sram_gates {
-  lassign [[$pin getInst] getLocation] x y
+  set gate [$pin getInst]
+  lassign [[$macro findITerm clk] getAvgXY] found x y
+  set outline [$macro getBBox]
+  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+    set x [expr {[$outline xMin] - 3 * $dbu}]
+  } else {
+    set x [expr {[$outline xMax] + $dbu}]
+  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   set best ""
   dict for {name driver} $leaf_buffers {
     lassign [$driver getLocation] leaf_x leaf_y
@@ -81,7 +92,8 @@ foreach {pin macro} $sram_gates {
 source flow/scan_order.tcl
 detailed_placement
 
-# a gate that comes late moves up the tree a level at a time, to the register's latency or just ahead
+# a gate that comes late moves up the tree a level at a time, and stays at the level nearest the
+# registers' latency
 proc pin_arrival {inst pin} {
   set name [$inst getName]/$pin
   with_output_to_variable text [list report_arrival -scene slow [get_pins $name]]
@@ -103,16 +115,29 @@ estimate_parasitics -placement
 dict for {input found} $sram_feeds {
   lassign $found leaf macro
   set target [pin_arrival [sample_register $leaf] CLK]
-  for {set level 0} {$level < 4} {incr level} {
-    set late [expr {[pin_arrival $macro clk] - $target}]
-    if {$late < 12.0} break
+  set best_net [$input getNet]
+  set best_late [expr {[pin_arrival $macro clk] - $target}]
+  set best_level 0
+  set late $best_late
+  for {set level 1} {$level <= 6 && $late >= 12.0} {incr level} {
     set source [net_driver [$input getNet]]
     if {$source eq "" || ![regexp {^BUF} [[$source getMaster] getName]]} break
     $input disconnect
     $input connect [[$source findITerm A] getNet]
     estimate_parasitics -placement
+    set late [expr {[pin_arrival $macro clk] - $target}]
+    if {abs($late) < abs($best_late)} {
+      set best_net [$input getNet]
+      set best_late $late
+      set best_level $level
+    }
   }
-  puts [format "cts: %s clocked %.1f ps after its registers, %d levels up" [$macro getName] $late $level]
+  if {[$input getNet] ne $best_net} {
+    $input disconnect
+    $input connect $best_net
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s clocked %.1f ps after its registers, %d levels up" [$macro getName] $best_late $best_level]
 }
 
 # clk_ctl starts at its own port, so its tree is delayed at the root until its mean latency

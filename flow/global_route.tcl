@@ -1,7 +1,7 @@
 source flow/corners.tcl
 load_stage 5_cts
 
-global_route -guide_file $results/route.guide -congestion_report_file $reports/6_congestion.rpt
+global_route -guide_file $results/route.guide -congestion_report_file $reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners 6_global_route_first
 

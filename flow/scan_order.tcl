@@ -92,6 +92,9 @@ foreach clock [lsort -unique $scan_chain_clocks] {
 set flop_count 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    # spare flops have their clock tied low and stay off the chains
+    set driver [output_iterm [[$inst findITerm CLK] getNet]]
+    if {$driver ne "" && [string match TIELO* [[[$driver getInst] getMaster] getName]]} continue
     incr flop_count
     if {![dict exists $scan_leaf $inst]} {
       error "scan_order: [$inst getName] is reached from no scan clock"
