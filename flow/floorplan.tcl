@@ -9,9 +9,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline frozen at the first synthesis (46% starting utilization, aspect 1.5)
-set die_width 374.382
-set die_height 251.100
+# outline fixed at release 2.0's first synthesis (46% starting utilization, aspect 1.5)
+set die_width 366.228
+set die_height 245.700
 set margin 2.16
 set core_x0 $margin
 set core_y0 $margin
@@ -36,12 +36,6 @@ set channel 17.0
 set pair_width [expr {2 * $sram_width + $channel}]
 set bank_field [expr {4 * $pair_width}]
 set macro_column $sram_width
-set spare [expr {$core_width - $bank_field - $macro_column}]
-set host_width [expr {$spare * 41.0 / 114.0}]
-set corridor_width [expr {$spare * 40.0 / 114.0}]
-set bank_x0 [expr {$core_x0 + $host_width}]
-set corridor_x0 [expr {$bank_x0 + $bank_field}]
-set column_x0 [expr {$corridor_x0 + $corridor_width}]
 
 # macro origins on the M4 and M5 track grids and whole sites
 proc snap {value pitch} {
@@ -72,22 +66,35 @@ proc put_macro {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# the host, corridor and east regions share what the bank field and macro column leave in the
+# proportions 41, 40 and 33; macro origins snap to whole sites and the M4 and M5 tracks, which
+# widens the bank field by 2 um, so the corridor starts where the placed field ends
+proc regions {core_x0 core_width} {
+  global sram_width channel bank_field macro_column
+  set spare [expr {$core_width - $bank_field - $macro_column}]
+  set host_width [expr {$spare * 41.0 / 114.0}]
+  set bank_x0 [expr {$core_x0 + $host_width}]
+  set column_x0 [expr {$bank_x0 + $bank_field + $spare * 40.0 / 114.0}]
+  set pairs {}
+  set west_x [snap_up $bank_x0 0.432]
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set east_x [snap_up [expr {$west_x + $sram_width + $channel}] 0.432]
+    lappend pairs $west_x $east_x
+    set west_x [snap_up [expr {$east_x + $sram_width}] 0.432]
+  }
+  return [list $pairs $west_x [expr {$column_x0 - $west_x}] $column_x0]
+}
+lassign [regions $core_x0 $core_width] pairs corridor_x0 corridor_width column_x0
+
 # bank pairs: the west bank mirrored, so both banks face the channel; pairs abut back to back
 set north_y [snap_down [expr {$core_y1 - 84.0}] 0.048]
 set south_y $core_y0
-set west_x [snap_up $bank_x0 0.432]
-for {set pair 0} {$pair < 4} {incr pair} {
-  set east_x [snap_up [expr {$west_x + $sram_width + $channel}] 0.432]
+foreach {west_x east_x} $pairs pair {0 1 2 3} {
   foreach {row y} [list 0 $north_y 8 $south_y] {
     put_macro [find_macro "bank\\W+[expr {$row + 2 * $pair}]\\W"] $west_x $y MY
     put_macro [find_macro "bank\\W+[expr {$row + 2 * $pair + 1}]\\W"] $east_x $y R0
   }
-  set west_x [snap_up [expr {$east_x + $sram_width}] 0.432]
 }
-
-# snapping widens the bank field by 2 um, so the corridor starts where the placed field ends
-set corridor_x0 $west_x
-set corridor_width [expr {$column_x0 - $corridor_x0}]
 
 # segment tables north-east, descriptor rings south-east, pins east
 # stacked macros keep ten M4 tracks apart, since abutted ones break M4 spacing at their pins
@@ -130,33 +137,61 @@ foreach stage {1 2} {
   make_region pass1_stage$stage $corridor_middle $y0 [expr {$corridor_x0 + $corridor_width}] $y1 "^u_pass1\\.stage${stage}_q"
 }
 
-# pins by edge and interface
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports -quiet $patterns] {
-    lappend names [get_name $port]
+# pins in release 1.2's order: each keeps its edge and layer, the west and east pins scale with
+# the die's height and the north and south ones with the corridor, and each goes to the first
+# track of its layer at or past its scaled place and past the pin before it on the edge
+set old_die_width 374.382
+set old_die_height 251.100
+lassign [regions $margin [expr {$old_die_width - 2 * $margin}]] old_pairs old_corridor_x0 old_corridor_width
+set pin_tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
+set handle [open signoff/release_1.2_pins.def]
+set old_pins {}
+set pin_name ""
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s+- (\S+) \+ NET \S+ (\+ SPECIAL )?} $line -> name special]} {
+    set pin_name [expr {$special eq "" ? $name : ""}]
+    set shape {}
+  } elseif {[regexp {\+ LAYER (M\d) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+    set shape [list $layer [expr {($x1 - $x0) / 1000.0}] [expr {($y1 - $y0) / 1000.0}]]
+  } elseif {$pin_name ne "" && [regexp {\+ PLACED \( (\d+) (\d+) \)} $line -> x y]} {
+    set x [expr {$x / 1000.0}]
+    set y [expr {$y / 1000.0}]
+    if {$x < 0.1 || $x > $old_die_width - 0.1} {
+      set edge [expr {$x < 0.1 ? "left" : "right"}]
+      set along $y
+      set place [expr {$y * $die_height / $old_die_height}]
+    } else {
+      set edge [expr {$y < 0.1 ? "bottom" : "top"}]
+      set along $x
+      set place [expr {$corridor_x0 + ($x - $old_corridor_x0) * $corridor_width / $old_corridor_width}]
+    }
+    lappend old_pins [list $edge $along $place $pin_name {*}$shape]
   }
-  return $names
 }
-
-proc pin_region {patterns edge from to} {
-  set names [port_names $patterns]
-  if {![llength $names]} {
-    error "floorplan: no ports match $patterns"
+close $handle
+set placed 0
+foreach edge {left right bottom top} {
+  set edge_pins [lsort -real -index 1 [lsearch -all -inline -index 0 $old_pins $edge]]
+  set last -1.0
+  set layer_last [dict create M4 -1.0 M5 -1.0 M6 -1.0 M7 -1.0]
+  foreach pin $edge_pins {
+    lassign $pin edge old place name layer width height
+    lassign [dict get $pin_tracks $layer] offset pitch
+    set place [expr {max($place, $last + 0.001, [dict get $layer_last $layer] + $pitch)}]
+    set place [expr {$offset + ceil(($place - $offset) / $pitch - 1e-6) * $pitch}]
+    set location [expr {$edge eq "left" ? [list 0 $place] : $edge eq "right" ? [list $die_width $place] :
+      $edge eq "bottom" ? [list $place 0] : [list $place $die_height]}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height] \
+      -force_to_die_boundary
+    set last $place
+    dict set layer_last $layer $place
+    incr placed
   }
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $from $to]
 }
-
-pin_region uas_* left [expr {0.58 * $die_height}] [expr {$die_height - $margin}]
-pin_region {cfg_* clk_ctl rst_ctl_n} left [expr {0.46 * $die_height}] [expr {0.58 * $die_height}]
-pin_region {clk_core rst_core_n scan_* test_mode} left [expr {0.40 * $die_height}] [expr {0.46 * $die_height}]
-pin_region pcie_* left $margin [expr {0.40 * $die_height}]
-pin_region axi_* right $margin [expr {$die_height - $margin}]
-pin_region {pass0_in* clk_flash rst_flash_n} bottom $corridor_x0 $corridor_middle
-pin_region pass1_in* bottom $corridor_middle [expr {$corridor_x0 + $corridor_width}]
-pin_region pass0_out* top $corridor_x0 $corridor_middle
-pin_region pass1_out* top $corridor_middle [expr {$corridor_x0 + $corridor_width}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+if {$placed != [llength [get_ports *]]} {
+  error "floorplan: $placed pins placed from release 1.2, [llength [get_ports *]] ports"
+}
+puts "floorplan: $placed pins in release 1.2's order"
 
 # taps, with rows cut 1 um from the macros so that the 17 um channels keep 15 um rows
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

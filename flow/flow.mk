@@ -158,7 +158,7 @@ check-floorplan-negative: $(CHECK_FLOORPLAN_DB)
 	grep -q "^FAIL utilization .* below the 46%" $(CHECK_FLOORPLAN_DIR)/check.log
 	grep -q "^FAIL bank 3 is FS" $(CHECK_FLOORPLAN_DIR)/check.log
 	grep -q "^FAIL chain 20 has 0 flops" $(CHECK_FLOORPLAN_DIR)/check.log
-	grep -q "^FAIL die 374.436 x 251.100 um, the frozen die" $(CHECK_FLOORPLAN_DIR)/check.log
+	grep -q "^FAIL die 366.282 x 245.700 um, the frozen die" $(CHECK_FLOORPLAN_DIR)/check.log
 	grep -q "^FAIL spare flop spare_fault_11 drives" $(CHECK_FLOORPLAN_DIR)/check.log
 	@echo "the floorplan check rejects tests/cases/floorplan_faults.tcl as expected"
 
