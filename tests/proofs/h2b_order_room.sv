@@ -28,6 +28,7 @@ module h2b_order_room import vailima_pkg::*; #(
     ) u_packet_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(1'b0),
       .push_valid(record_push[s]),
       .push_ready(push_ready[s]),
       .push_data(record[s]),
@@ -127,6 +128,10 @@ module h2b_order_room import vailima_pkg::*; #(
       assert ((u_mover.order_side_q & ~u_mover.order_full_q) == '0);
       assert (pcie_marked == 5'(g_side[1].count));
       assert (g_side[0].count <= 8 && g_side[1].count <= 8);
+
+      // each queue's registered room flag follows its count
+      assert (g_side[0].u_packet_queue.not_full_q == (g_side[0].count != QUEUE_DEPTH));
+      assert (g_side[1].u_packet_queue.not_full_q == (g_side[1].count != QUEUE_DEPTH));
 
       // the mutated term, bit 16 of first_free, is only used together with a push
       assert (!(u_mover.order_full_q[15] && u_mover.push_first));
