@@ -64,7 +64,7 @@ FINAL_NETLIST = $(RESULTS_DIR)/$(DESIGN)_final.v
 # the whole level from RTL to GDS, the project's own scripts on the routed netlist, then the
 # sign-off command; every part runs, and the target fails if any part failed
 SIGNOFF_FLAGS ?=
-signoff: gds views routed_image gates_image clock-report
+signoff: gds views routed_image gates_image clock-report gate-report
 	status=0; \
 	$(if $(ECO_BASE_DIR),$(MAKE) views-compare || status=1;) \
 	$(MAKE) scan-shift reset-x-netlist SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \

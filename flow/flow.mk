@@ -437,6 +437,16 @@ $(REPORTS_DIR)/views_check_$(1)_$(2).rpt: $(VIEWS_DIR)/$(DESIGN)_$(1).sdc $(VIEW
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check,$(mode),$(corner)))))
 
+# the clock gates' enables (setup) and the inputs of the flops behind them (hold), one corner a session
+GATE_DIR = $(BUILD_DIR)/gates
+.PHONY: gate-report
+gate-report: $(foreach corner,slow fast,$(GATE_DIR)/$(corner).rpt)
+$(GATE_DIR)/%.rpt: $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/$(DESIGN).spef flow/gate_report.tcl
+	mkdir -p $(GATE_DIR) $(LOG_DIR)
+	PNR_CORNERS=$* GATE_REPORT=$@ $(PNR_RUN) flow/gate_report.tcl > $(LOG_DIR)/gates_$*.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/gates_$*.log; exit 1)
+	grep "slack (" $@
+
 # clock insertion and skew at each corner, one corner a session
 CLOCK_DIR = $(BUILD_DIR)/clock
 .PHONY: clock-report

@@ -341,11 +341,44 @@ def hold_endings(design, kinds):
     return endings
 
 
+def clock_gates(design, kinds):
+    """Clock gates by unit, with the flops and SRAMs behind them, traced through clock buffers."""
+    gates = collections.Counter()
+    gated = collections.Counter()
+    srams = collections.Counter()
+    behind = set()
+    for name, cell in design.cells.items():
+        if kinds[name] != "clock gates":
+            continue
+        unit = prefix_unit(name) or UNATTRIBUTED
+        gates[unit] += 1
+        nets = [net for net, driver in design.drivers.items() if driver == name]
+        while nets:
+            net = nets.pop()
+            for load in design.loads[net]:
+                if load.startswith("port:"):
+                    continue
+                pins = {pin for pin, input_net in design.inputs[load] if input_net == net}
+                if kinds[load] == "flops" and "CLK" in pins:
+                    gated[unit] += 1
+                    behind.add(load)
+                elif kinds[load] == "macro" and "clk" in pins:
+                    srams[unit] += 1
+                elif kinds[load] in ("buffers", "clock buffers", "inverters"):
+                    nets.extend(net for net, driver in design.drivers.items() if driver == load)
+    flops = collections.Counter()
+    for name, kind in kinds.items():
+        if kind == "flops" and name not in behind:
+            flops[prefix_unit(name) or UNATTRIBUTED] += 1
+    return gates, gated, srams, flops
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="flat Verilog netlist or DEF")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF, to add an area column")
     parser.add_argument("--rst", action="store_true", help="print the table as reStructuredText")
+    parser.add_argument("--gates", action="store_true", help="also list the clock gates and what they clock")
     args = parser.parse_args()
 
     with open_text(args.netlist) as handle:
@@ -426,6 +459,21 @@ def main():
             print("  ".join(text.ljust(widths[i]) if i == 0 else text.rjust(widths[i]) for i, text in enumerate(line)))
     print(f"{args.netlist}: {sum(totals.values()):,} standard cells, {macros} macros, "
           f"{physical:,} tap and fill cells left out")
+    if args.gates:
+        gates, gated, srams, flops = clock_gates(design, kinds)
+        print()
+        header = ["Unit", "Clock gates", "Flops behind them", "SRAMs behind them", "Other flops"]
+        lines = [[row, f"{gates[row]:,}", f"{gated[row]:,}", f"{srams[row]:,}", f"{flops[row]:,}"]
+                 for row in rows if gates[row] or flops[row]]
+        lines.append(["total", f"{sum(gates.values()):,}", f"{sum(gated.values()):,}",
+                      f"{sum(srams.values()):,}", f"{sum(flops.values()):,}"])
+        widths = [max(len(line[column]) for line in [header] + lines) for column in range(len(header))]
+        rule = "  ".join("=" * width for width in widths)
+        for line in [rule, header, rule] + lines + [rule]:
+            if isinstance(line, str):
+                print(line)
+            else:
+                print("  ".join(text.ljust(widths[i]) if i == 0 else text.rjust(widths[i]) for i, text in enumerate(line)))
     endings = hold_endings(design, kinds)
     if endings:
         listing = ", ".join(f"{ending} {count:,}" for ending, count in endings.most_common())
