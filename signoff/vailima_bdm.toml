@@ -49,6 +49,6 @@ modes = ["func"]
 reason = "each reset is an asynchronous input of the SoC, sampled by its domain's two-stage synchronizer"
 
 [frozen]
-start = "signoff/release_1.2_pins.def"
+start = "build/release-1.2/build/pnr/results/vailima_bdm.def"
 keep = ["ports", "pin_order"]
-reason = "release 2.0 is a new layout of release 1.2's function in an outline of its own; its ports and the order of its pins on each edge are release 1.2's"
+reason = "release 2.0 is a new layout of release 1.2's function in an outline of its own; its ports and the order of its pins on each edge are release 1.2's, whose routed layout make release-1.2 rebuilds from its commit"
