@@ -119,3 +119,37 @@ B2     serious   TAIL written at or behind HEAD while the engine  open: a TAIL w
                                                                   forward and within 128 entries
                                                                   of HEAD
 =====  ========  ===============================================  =================================  ===========================
+
+Release 2.0
+-----------
+
+The release 2.0 change (power and area recovery in a new layout of the same function) was
+reviewed against the requirements, the specification, the RTL and the constraints of release
+1.2, hunting failures in ordinary operation, at limits and mode changes, and against the budgets.
+
+=====  ========  ===============================================  =================================  ===========================
+No.    Severity  Failing case                                     Fix                                Covered by
+=====  ========  ===============================================  =================================  ===========================
+17     serious   the registers that drive the AXI pins load on    every register that drives a pin   ``reset_alone``,
+                 every free cycle from the queue's read entry:    keeps its reset, and one that      ``resets``,
+                 without a reset the pins show the last burst     copies a store to a pin loads      ``reset_minimum`` on the
+                 during a core reset, and with one they load the  only on a pop                      RTL and the routed
+                 unreset entry 0 in the first cycle after it                                         netlist, four-state run
+18     serious   a receive-FIFO word enabled by the port's valid  gate enables come from flops       slow-corner setup with
+                 and ready puts the block's worst path, from      only: a FIFO word is enabled by    both stream ports'
+                 ``pcie_in_tvalid``, on a clock gate's enable,    its one-hot write pointer and      budgets, and the worst
+                 whose clock arrives early                        not-full                           gate-enable slack (run r27)
+19     serious   the area removed from release 1.2's outline      release 2.0's outline is derived   floorplan check on the
+                 leaves about 43.6% starting utilization, below   again at its RTL freeze at 46%     placed design; the
+                 the 46% that sizes the core                      and an aspect of 1.5; the central  central band at global
+                                                                  band is judged at global route     route (run r27)
+20     serious   shorter data paths and gated branches bring      hold is at least 0 after the 8 ps  sign-off hold at the fast
+                 fast-corner hold near the flow's 8 ps repair     uncertainty at every corner        corner in both modes
+                 margin, so "no worse than +10.6 ps" is missed    and mode; slow-corner setup keeps  (run r27)
+                 by design                                        release 1.2's margin or the loss
+                                                                  is traced
+21     serious   the SRAMs' Liberty power charges every clock     each SRAM is clocked through a     power breakdown of
+                 edge whatever ``ce_in`` is, so 142 mW is a       gate opened in its access cycles;  release 1.2 (run r25)
+                 floor for any change of enables                  the SRAMs' saving is reported      and of release 2.0
+                                                                  apart from the standard cells'     (run r27)
+=====  ========  ===============================================  =================================  ===========================

@@ -300,9 +300,10 @@ flash reset alone clears the pass-through pipes, whose outputs read zero until n
 Identification
 --------------
 
-The ID register reads 0x5644_4D03. Its low byte is the revision, which counts releases: release
-1.0 reads 0x01, and release 1.1, built before this rule, also reads 0x01 where it should have
-read 0x02. Release 1.2 reads 0x03. A revision of 0x03 or more tells firmware that MOVE bit 2
+The ID register reads 0x5644_4D03. Its low byte is the revision, which moves when firmware can
+see a difference: release 1.0 reads 0x01, and release 1.1, built before this rule, also reads
+0x01 where it should have read 0x02. Release 1.2 reads 0x03. Release 2.0 changes the layout and
+the power, not what firmware sees, so it keeps 0x03. A revision of 0x03 or more tells firmware that MOVE bit 2
 reports a refused move request. With 0x01, firmware must not rely on it, since on release 1.0
 MOVE bit 2 reads 0 after a refusal. No release so far checks TAIL writes.
 
@@ -522,7 +523,9 @@ Floorplan
 
 The die is a rectangle 1.5 times as wide as it is tall. Its core is sized so that the cells and
 macros fill 46% of it after scan replacement and taps, before any buffering, because the
-crossbar is wire-bound. From west to east the core holds these regions:
+crossbar is wire-bound. The widths and figures of this section are those of releases 1.0 to 1.2;
+release 2.0 scales the same regions to its own outline (Release 2.0, Size and outline). From
+west to east the core holds these regions:
 
 =====================  ========  ==========================================================
 Region                 Width     Contents
@@ -618,9 +621,9 @@ of each net, which are the block's supply pins.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit cce795a. From there on an RTL change needs a reason from a report,
-a review or a failing test. The outline is fixed from the first synthesis at 46% starting
-utilization and an aspect of 1.5:
+Release 1.0's RTL was frozen at commit cce795a, and release 2.0's is given in its own section.
+From there on an RTL change needs a reason from a report, a review or a failing test. The outline
+is fixed from the first synthesis at 46% starting utilization and an aspect of 1.5:
 
 =============  =====================  =============
 Outline        Size                   Area
@@ -801,10 +804,10 @@ Release 1.2
 
 Release 1.2 is release 1.1 changed in metal alone: it sets the revision in the ID register's low
 byte (Vailima-BDM interface, Registers, row ID). Every cell of release 1.1, fill included, stays
-where it is, and only the spare cells' wiring and the nets they touch change. The build rebuilds
-release 1.1 below it in ``build/base11``, from the current RTL with
-``flow/release_1.2_rtl.patch`` taken back out and checked against
-``flow/release_1.1_rtl.sha256``, and release 1.0 below that in ``build/base``.
+where it is, and only the spare cells' wiring and the nets they touch change. Its build, on commit
+2312223, rebuilt release 1.1 below it in ``build/base11`` and release 1.0 below that in
+``build/base``. From release 2.0 on, ``make release-1.0``, ``make release-1.1`` and
+``make release-1.2`` rebuild each of them to GDS from its own commit.
 
 The register read multiplexer is built on the knowledge that one select at most is set, so a
 revision bit inside it has no small equivalent in the routed netlist: copying the new read logic
@@ -855,3 +858,204 @@ The TAIL check that was specified with the revision is not in release 1.2. Mappe
 kinds it took 58 to 228 gates spread over many clusters, and its path from the register write
 data to TAIL missed the slow corner by 675 ps at best (run r18). Its test, ``make tail-guard``,
 fails on release 1.2 and passes on the RTL with the check (``make tail-guard-fixed``).
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout, on every layer, of release 1.2's function, made to draw less power
+and take less area. The ports, the pin order and side of every pin, the clocks, the modes, the
+port budgets and the ID value 0x5644_4D03 stay as they are, and so does the testbench. Its
+targets, each on the same workload at the same period, are the standard cells' power at the
+typical corner at most 40 mW (release 1.2: 50.8 mW), the total at most 150 mW (192.8 mW), the
+standard-cell area at most 16,400 um2 (18,242 um2), setup at the slow corner no worse than
+release 1.2's +36.5 ps unless the record traces the loss, and hold at least 0 after its 8 ps
+uncertainty at every corner.
+
+Release 1.2's power on the workload (run r25, ``make power-breakdown``) put 142.0 mW in the
+SRAMs, 66.0 mW of it their Liberty power, which charges 1.345 pJ on every clock edge whatever
+``ce_in`` is, at access duties of 22% (banks), 39% (tables) and 0.3% (rings). Of the standard
+cells' 50.8 mW, the flops' clock pins drew 19.6 mW and the clock network 11.7 mW, mostly for the
+14,122 flops behind no clock gate, the flops' data 4.6 mW and the combinational logic 14.9 mW.
+Four changes follow from it.
+
+Gated storage
+~~~~~~~~~~~~~
+
+Each store written a word at a time loads that word through a clock gate (``clock_gate``, the
+approved ICGx1) in place of a multiplexer that holds its old value. A gate's enable comes from
+flops: a FIFO word is enabled by its one-hot write pointer and a registered not-full flag, so
+the word at the pointer loads every cycle while the FIFO has room and the port's valid or ready
+only moves the pointer. No port input reaches a gate's enable, because the gate's clock arrives
+one or two buffer levels before its flops'. Where a register that drives a pin must hold while
+the receiver stalls (the stream output registers, the AXI address and W registers), the ready
+selects the load in front of the register, and the gate opens on the queue's valid. Registers
+that load every cycle, the pass-through stages among them, stay ungated. ``scan_en`` opens every
+gate in shift mode, and a gate in front of registers that keep a reset is open during reset
+(review item 12). ``fifo`` keeps a plain register for words narrower than 4 bits, where a gate
+costs more than the multiplexers it removes.
+
+The clock gates and the flops behind them, as synthesized (``scripts/cell_breakdown.py
+--gates``):
+
+========================  ===========  ===========  ===========  ===========  ===========  ===========
+Unit                      Gates, 1.2   Behind, 1.2  Others, 1.2  Gates, 2.0   Behind, 2.0  Others, 2.0
+========================  ===========  ===========  ===========  ===========  ===========  ===========
+buffer manager                      8          347          747           19          455          639
+h2b ring engine                    68        3,299        2,488          215        5,147          696
+b2h ring engine                     6          600        3,329          128        3,311          714
+stream-in ports (2)                 0            0        2,190           34        2,032          176
+stream-out ports (2)                2          306        3,592           72        3,668          282
+crossbar                           21        1,872          429           21        1,872          429
+bank read registers (16)           16        2,048            0           32        2,048            0
+AXI master                         28        3,428           77           32        3,452           76
+configuration                       8          469          176           10          546           99
+pass-through                        0            0        1,088            0            0        1,088
+clock, reset and scan               0            0            6            0            0            6
+total                             157       12,369       14,122          563       22,531        4,205
+========================  ===========  ===========  ===========  ===========  ===========  ===========
+
+Release 2.0 has 26,736 flops against 26,491, the one-hot write pointers and not-full flags of the
+FIFOs. The 22 SRAM gates (one a macro) are counted in the bank read registers, buffer manager
+and ring engines. A gate's enable reaches back at most a few levels of logic from flops: the
+b2h command slots through the AXI master's response queue (7 levels), the b2h read request
+through the AR queue's count (6), and the stream ports' entry and record gates (5).
+
+Resets
+~~~~~~
+
+The reset stays on every register whose value a pin or a decision can see before the register is
+written: valid bits, pointers, counters, state machines, credits, the configuration registers,
+and every register that drives a pin, since the interface description gives the outputs during
+and after each reset. A register that copies a store to a pin loads only on a pop, not in every
+cycle in which it is free (review item 17). Data stores inside the block lose the reset:
+
+===========================================  =====================================================
+Registers without a reset                    Why nothing reads them before a write
+===========================================  =====================================================
+every ``fifo`` and AXI queue word            read only at the read pointer while the count is not
+                                             zero, and the word at the write pointer is never counted
+bank read registers (16 x 128)               reach the return bus only through ``read_owner_d_q``,
+                                             set the cycle after the capture
+crossbar queue entries and access payload    seen only through ``head_select_q`` and ``select_q``,
+                                             set after the push or grant that loaded them
+crossbar return data (3 x 128)               taken only on ``read_valid``, which rises after the load
+buffer manager holding registers and         used only under the holder's valid bit, the tag
+read data, table port address and data       compare of ``read_pending`` included, or with ``we_q``
+                                             and ``ce_q``
+configuration slave addresses and write      leave only under the held flags, set at the handshake
+data; register file request and read data    that loads them, or under ``valid_q``
+b2h command slots (index, id, tag, side)     read only between head and tail, or for ring entries
+                                             that name accepted slots
+b2h segment ring (segment, bytes, last,      read only between the packet start and the
+end, command) and its table registers        allocation pointer, under ``retire_exists_q`` or
+                                             ``table_act_q``
+b2h slot, beat, read request, completion,    used only with their valid bit, set by the same load
+record and free registers
+ring engines' held descriptor and index      read only with ``cmd_valid``
+h2b contexts' tag, id, index, address and    the tag compare is ANDed with ``ctx_valid_q`` and
+remaining count                              ``ctx_active_q``, set by the same open; the rest are
+                                             copied only at the close of an open context
+h2b slot segment lists and contexts          only entries below ``slot_count_q`` are released, and
+                                             each was written by the append that raised it
+h2b plan, AW and W registers, release and    read only while ``plan_loaded_q``, the valid bits or
+completion registers, walker position        ``release_busy_q`` are set, or after ``job_take``
+stream input head, tag, entry, table and     read only while ``in_packet_q``, ``entry_valid_q``,
+record registers                             ``table_write_valid`` or ``record_valid_q`` is set
+stream output walk and segment fields        used only through ``segment_push`` and
+                                             ``request_valid``, which need the walk's valid bits
+===========================================  =====================================================
+
+The completion status, index and id of the h2b contexts now load only on ``close``; in release 1.2
+they loaded from context 0 in every free cycle, the first after reset too. The AXI payload pins
+now read zero after a reset until the first transfer and then hold the last one while valid is
+low, where release 1.2 showed the queue's read entry; the interface leaves the payload free while
+valid is low. The cycle-level behaviour at the ports is otherwise that of release 1.2: every bench
+run gives the same figures (16,390 cycles of workload, 0.948 beats per cycle each way).
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM's clock passes through its own clock gate, inside ``sram_bank``, ``table_ram`` and
+``ring_ram``, enabled by the macro's ``ce``: the OR of the bank channel's select flops, the table
+port's ``ce_q`` flop, or the ring engine's descriptor write or fetch (about 5 levels from
+register-file and ring-engine flops, with no pin on the path). The clock tree stage takes each
+gate off ``clk_core`` before the tree is built, sets it beside the SRAM's clock pin, and feeds it
+from the net above the nearest leaf buffer, at the tree level whose arrival is nearest the
+registers around the SRAM; the bank read path is timed with the gate in the tree. The saving is
+the model's: a real macro would charge little for an edge with ``ce_in`` low, so the SRAMs'
+saving is reported apart from the standard cells'.
+
+Inverted outputs
+~~~~~~~~~~~~~~~~
+
+The kit's flops have only an inverted output, so a register that holds the true value needs an
+inverter wherever its reader wants the true value. Where the read path and the write side can
+both absorb the inversion, release 2.0 keeps the data inverted in the register (``_n_q``), and a
+register that keeps a reset resets to the inverted value, so every pin reads what it read
+before. This holds for the crossbar's return data and access payload, the table ports' write
+data, the bridge's write data and the AXI4-Lite read data, the arbiters' round-robin masks, the
+stream output data and keep and the stream input record, the FIFOs' one-hot write pointers, the
+h2b writer's W and AW registers with the AXI W and address registers, the R queue words, four
+h2b context registers, and the b2h read data, read address, records, completions, ring pointer,
+line counts and held index. The b2h ring SRAMs store each descriptor inverted, so its held
+register loads the macro's output directly. A copy between two registers is free when they hold
+opposite polarities, so chains alternate. Flops whose output drives an inverter fell from 5,465
+to 3,843, and the synthesized cell area by 114 um2; each change was kept only where the area
+fell.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The RTL of release 2.0 synthesizes to 67,571 standard cells (release 1.2: 88,699):
+
+========================  ======  ===========  =========  ======  =======  ======
+Unit                       Flops  Clock gates  Inverters   Logic  Buffers   Total
+========================  ======  ===========  =========  ======  =======  ======
+buffer manager             1,094           19      1,320   3,585        2   6,020
+h2b ring engine            5,843          215      1,384   7,210        4  14,656
+b2h ring engine            4,025          128      1,211   5,661        4  11,029
+stream-in ports (2)        2,208           34        325     817        0   3,384
+stream-out ports (2)       3,950           72      1,002   2,719        3   7,746
+crossbar                   2,301           21        815   7,630       54  10,821
+bank read registers (16)   2,048           32         96     684        0   2,860
+AXI master                 3,528           32        251   1,740        8   5,559
+configuration                645           10        475   1,497        0   2,627
+pass-through               1,088            0         11   1,632        0   2,731
+clock, reset and scan          6            0         10       6      116     138
+total                     26,736          563      6,900  33,181      191  67,571
+========================  ======  ===========  =========  ======  =======  ======
+
+Against release 1.2 (26,491 flops, 157 gates, 14,406 inverters, 47,340 logic cells), the hold
+multiplexers, the synchronous-reset gates of the data stores and the inverters account for the
+21,128 cells fewer. The outline is derived by the rule that sized release 1.0
+(``scripts/outline.py``): the synthesized cells (12,452.2 um2), their scan replacement
+(1,949.1 um2 for 26,736 flops) and the taps (0.496% of the core, as on release 1.0's floorplan)
+with the 22 macros (25,320.8 um2) fill 46% of the core at an aspect of 1.5. That needs
+87,293.5 um2, a width of 361.857 um and a height of 241.238 um, rounded up to whole sites
+(6,702 x 0.054 = 361.908 um) and rows (894 x 0.27 = 241.380 um), inside the same 2.16 um inset:
+
+=============  =====================  ===============
+Outline        Size                   Area
+=============  =====================  ===============
+die            366.228 x 245.700 um   89,982.220 um2
+core           361.908 x 241.380 um   87,357.353 um2
+=============  =====================  ===============
+
+The floorplan keeps its regions and the macro arrangement, scaled to the new core: the host strip
+is 51.6 um wide (54.5 um in release 1.2), the bank field 203.9 um as placed, the corridor 47.9 um
+(50.7 um), the macro column 16.7 um and the east region 41.5 um (43.9 um). The bank rows stay
+84 um tall, so the central band between them narrows from 78.8 um to 73.4 um; it was judged at
+global route before the outline was frozen (run r26). Every pin keeps its edge, its layer and its
+order on the edge from release 1.2's routed layout (``signoff/release_1.2_pins.def``, written by
+``scripts/frozen_extract.py``), at a place scaled with the die's height on the west and east
+edges and with the corridor on the north and south edges, on the first free track of its layer.
+The sign-off configuration compares the ports and the pin order with release 1.2's routed
+layout in its ``[frozen]`` table; that check needs the layout's cells, so ``make signoff``
+rebuilds release 1.2 from its commit (``make release-1.2``) for it. The spare-cell clusters of release 1.1 are placed again in the new outline
+(``flow/spare_cells.tcl``) by the placement stage, for later changes in metal.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of release 2.0 is frozen at commit bdc8b68, and its outline at commit 285c1cd. From
+there on an RTL change needs a reason from a report, the review table or a failing test.
