@@ -13,7 +13,9 @@ proc net_driver {net} {
 
 # each SRAM is clocked through a clock gate of its own, whose clock input comes off clk_core, so
 # that the tree builder does not put the SRAMs on a macro tree of their own, clocked well before
-# the registers around them
+# the registers around them; the gates are sized up to drive the SRAM's 25 fF clock pin, on which
+# the RTL's one-drive gate gave 388 ps of slew
+set sram_gate_cell [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -21,6 +23,7 @@ foreach inst [$block getInsts] {
   if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
     error "cts: [$inst getName] is not clocked through a clock gate"
   }
+  $gate swapMaster $sram_gate_cell
   set pin [$gate findITerm CLK]
   [[$gate findITerm GCLK] getNet] setSigType CLOCK
   lappend sram_gates $pin $inst
