@@ -4,7 +4,7 @@ Runs
 Each row is a run of the flow that decided something. The commit is the one whose files the run
 was made from. Slacks are at the slow corner (SS, 0.63 V, 100 C) in func mode, from the
 place-and-route tool's own timing with estimated wires and ideal clocks unless the record says
-otherwise; runs r06, r10, r11, r12, r16, r17, r21, r23 and r24 give the sign-off command's figures on the extracted layout. Hold is at the
+otherwise; runs r06, r10, r11, r12, r16, r17, r21, r23, r24, r27 and r28 give the sign-off command's figures on the extracted layout. Hold is at the
 fast corner once the clock trees are built. Cells count the placed standard cells without taps and fill.
 
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
@@ -34,6 +34,10 @@ r21     409d460  sign-off     +36.5     0.0         +10.6      0         0      
 r22     2312223  release      n/a       n/a         n/a        n/a       n/a    n/a         `Whole sign-off run of release 1.2`_
 r23     2312223  sign-off     +36.5     0.0         +10.6      0         0      43,933      `Empty-build run of release 1.2`_
 r24     2312223  release      +36.5     0.0         +10.6      0         0      43,933      `Release 1.2`_
+r25     2312223  power        n/a       n/a         n/a        n/a       n/a    n/a         `Power of release 1.2 by group`_
+r26     40fd773  trial route  +25.3     0.0         n/a        0         0      41,365      `Release 2.0 RTL and outline`_
+r27     285c1cd  sign-off     +22.6     0.0         +6.8       0         0      42,515      `Release 2.0 first full pass`_
+r28     26ae203  slack check  +55.1     0.0         +7.2       0         0      n/a         `SRAM clock gates sized up`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
@@ -58,6 +62,10 @@ r24     2312223  release      +36.5     0.0         +10.6      0         0      
 .. _Whole sign-off run of release 1.2: r20_whole_signoff.rst
 .. _Empty-build run of release 1.2: r23_whole_signoff.rst
 .. _Release 1.2: r24_release.rst
+.. _Power of release 1.2 by group: r25_power_before.rst
+.. _Release 2.0 RTL and outline: r26_rtl_changes.rst
+.. _Release 2.0 first full pass: r27_first_pass.rst
+.. _SRAM clock gates sized up: r28_sram_gates.rst
 
 The closure of run r11 has a record for each class of miss that run r06 left:
 `static IR drop <closure_ir_drop.rst>`_, `record of the whole run <closure_record.rst>`_,

@@ -62,7 +62,7 @@ What the figures chose
 ----------------------
 
 - The flops' clock pins and the clock network (31.2 mW, 61% of the standard cells) follow the
-  14,978 flops clocked every cycle. A flop behind a closed gate draws about 0.1 uW against
+  14,974 flops clocked every cycle. A flop behind a closed gate draws about 0.1 uW against
   1.3 uW for a free-running one, so the stream ports' FIFOs and records, the b2h segment ring
   and command slots, the h2b lists and the AXI and completion queues are put behind clock gates
   (gated storage). The pass-through pipes load every cycle and stay ungated.

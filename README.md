@@ -10,11 +10,11 @@ subset of the cell library. The design is described in [the specification](doc/p
 
 ![Release 1.2: the spare cells used and left over release 1.1](doc/metal.png)
 
-The picture is drawn by `make eco_image` from the routed layout of run r23: the sixteen banks in
-two rows with their channels, the table and ring SRAMs in the east column and the pass-through
-corridor with its two stage regions; release 1.1's cells in grey, the three spare cells that
-release 1.2's change uses in red, in the first stage band of pass-through 0, and the spare cells
-still tied low in blue. Release 1.1's change is drawn in [doc/eco.png](doc/eco.png), the placed
+The picture is drawn by `make eco_image` on commit 2312223 from the routed layout of run r23:
+the sixteen banks in two rows with their channels, the table and ring SRAMs in the east column
+and the pass-through corridor with its two stage regions; release 1.1's cells in grey, the three
+spare cells that release 1.2's change uses in red, in the first stage band of pass-through 0, and
+the spare cells still tied low in blue. Release 1.1's change is drawn in [doc/eco.png](doc/eco.png), the placed
 cells by unit in [doc/units.png](doc/units.png) and the routed layout in
 [doc/layout.png](doc/layout.png).
 
@@ -36,10 +36,71 @@ runs r23 and r24. The earlier runs of the same build (r20 to r22) are in
 [runs/](runs/index.rst).
 
 Release 1.1 rests on commit 773801b and runs r16 and r17, and release 1.0 on commit bb53584 and
-runs r11 and r12. Each is rebuilt by `make signoff` on its own commit, and also as part of every
-later build, from the RTL that the later patches in `flow/` take back and their checksum files
-check. In run r20 both rebuilds gave DEFs equal byte for byte to run r16's; run r23 records the
-SHA-256 sums of its three routed DEFs.
+runs r11 and r12. Each release is rebuilt by `make signoff` on its own commit, and to GDS by
+`make release-1.0`, `make release-1.1` or `make release-1.2` from this checkout, which takes the
+release's commit out of the history into a folder of its own. In run r27, `make release-1.2`
+rebuilt releases 1.0, 1.1 and 1.2 from commit 2312223 with routed DEFs equal byte for byte to run
+r23's (SHA-256 ecff0aad..., d48c41e1... and e0c39a48...); the other two targets were not run.
+
+## Release 2.0, in progress
+
+Release 2.0 is a new layout, on every layer, of release 1.2's function, to draw less power and
+take less area; it is not signed off or released, and release 1.2 stays the released design
+with the figures below. Its stores now load through clock gates enabled from flops (563 gates,
+22,531 of the 26,736 flops behind them, against 157 and 12,369 in release 1.2), its data stores
+have no reset, each SRAM's clock passes through a gate opened only in its access cycles, and
+registers whose inverted output the read path can take hold their data inverted. The ports, the
+pin order and side of every pin, the clocks, modes, port budgets, the testbench and the ID value
+0x5644_4D03 are release 1.2's; every bench run gives release 1.2's figures. The specification's
+Release 2.0 section gives the clock gates, the register groups without a reset and the derivation
+of the outline; runs r25 to r27 record the measurements.
+
+**RTL freeze.** The RTL is frozen at commit bdc8b68 and the outline at commit 285c1cd; a later
+RTL change needs a reason from a report, the review table or a failing test. The outline is
+derived from the first synthesis at 46% starting utilization and an aspect of 1.5:
+
+| Outline | Width x height | Area |
+|---|---|---|
+| die | 366.228 x 245.700 um | 89,982.220 um2 |
+| core | 361.908 x 241.380 um | 87,357.353 um2 |
+
+**First full pass (run r27, commit 285c1cd).** The frozen RTL went through the whole flow in
+this outline and through the sign-off command in both modes at every corner, from an empty build
+folder. Its figures against release 1.2's run r23:
+
+| Figure | Release 2.0 target | Release 2.0, run r27 | Release 1.2, run r23 |
+|---|---|---|---|
+| Standard cells' power, TT, workload | <= 40 mW | 38.76 mW | 50.79 mW |
+| Total power (`power_mw`) | <= 150 mW | 130.28 mW (SRAMs 91.52, of which 76 stated) | 192.82 mW |
+| Cell area (`cell_area_um2`) | <= 16,400 um2 | **16,829.1 um2, missed** | 18,242.2 um2 |
+| Cells, routed | | 93,015 (6,067 hold buffers) | 110,048 (3,213) |
+| Setup, slow corner | no worse than +36.5 ps, or traced | func +22.6 ps, traced (run r27), shift +814.6 ps | +36.5 ps, +827.6 ps |
+| Setup, TT and FF | slack >= 0 | func +149.7 / +199.5 ps, shift +851.0 / +870.0 ps | +150.9 / +199.2 ps |
+| Hold, SS / TT / FF, both modes | >= 0 after 8 ps | +29.8 / +14.8 / +6.8 ps | +28.5 / +19.7 / +10.6 ps |
+| Worst clock-gate enable, SS | no port input, no long path | +101.5 ps (flow's report) | n/a |
+| Hold behind the gates, FF | >= 0 | +10.6 ps (flow's report) | n/a |
+| Static drop | <= 3% a rail | VDD 0.92%, VSS 0.89% | 2.00%, 1.46% |
+| Utilization | 46% starting | 46.0% at the outline, 48.7% routed | 46.0%, 48.1% |
+| Clocks | port skew <= 47 ps, slew <= 60 ps | 23.5 ps, 37.6 ps | 14.3 ps, 41.3 ps |
+| Mutants, coverage | 85% / 70%, 90% | 93.3% / 85.0%; 100% lines, 99.8% branches (clean checkout) | 93.3% / 90%; 100%, 99.7% |
+
+The run's verdict was `SIGNOFF FAIL` with 25 checks passed and five failed:
+
+- `coverage`: the coverage build of the locked testbench, made in the working folder of the run,
+  stopped in the testbench's AXI4-Lite model in the first cycle of the workload run, while the
+  same build of the same commit from a clean checkout in another folder passed twice (100% of
+  lines, 99.8% of branches), so the fault follows the build's folder, not the design (a fault of
+  the tool, which CI's clean checkout does not meet, so no pending row can stand for it);
+- `frozen`: the check refuses a start without cells, so it now starts from release 1.2's layout
+  rebuilt by `make release-1.2`, and then passed, 2 of 2 (ports and pin order);
+- `electrical`: the SRAMs' one-drive clock gates gave up to 388 ps of slew on the SRAM clock
+  pins against 320 ps; the clock tree stage now sizes them up, and run r28 (the same placement
+  routed again with that change) passed `electrical`, 13 of 13, and `slack`, with func setup
+  +55.1 / +165.2 / +216.0 ps and hold +31.1 / +19.2 / +7.2 ps at SS / TT / FF;
+- `goals` and `record`: the locked die area still holds release 1.2's outline, and
+  `runs/signoff.csv` keeps release 1.2's figures; both are listed in `signoff/pending`.
+
+The layout by unit with the clock gates marked is [doc/gates.png](doc/gates.png).
 
 ## Targets
 
@@ -90,7 +151,11 @@ release 1.0 (runs r11 and r12). Release 1.1: the MOVE refusal fix, its change st
 spare cells and its sign-off (runs r13 to r17). Release 1.2: the ID revision with its test,
 shown failing on release 1.1's RTL (run r18); the metal change stage and its trials (run r19);
 the comparison of the timing views with the previous release's, with its bad case; and the
-whole sign-off and release of release 1.2 (runs r23 and r24). The pending list is empty.
+whole sign-off and release of release 1.2 (runs r23 and r24). Release 2.0: the power breakdown
+of release 1.2 (run r25), the review rows 17 to 21, the RTL changes with their measured gains,
+the RTL freeze and the outline (run r26), and the first full pass in the new outline (run r27),
+with the standard cells' and total power targets met. For release 2.0 the pending list holds the
+open items below that the sign-off command judges.
 
 `make signoff` runs the project's own scripts on the routed netlist, and each also runs on a
 bad case that it must reject:
@@ -110,7 +175,39 @@ and skew at each corner for the integration notes. The constraints set no slew l
 paths, so no own clock-slew measurement applies. The level is flat, so flat cross-hierarchy
 timing does not apply.
 
-Open:
+Open in release 2.0 (run r27):
+
+- **cell area missed**: 16,829.1 um2 against at most 16,400 um2; the 6,067 hold buffers (twice
+  release 1.0's) and 2,190 clock buffers follow the gated branches' clocks, chiefly at the
+  stream-in ports (2,056 hold buffers) and the crossbar (1,352);
+- the slow-corner setup slack is +22.6 ps, 13.9 ps below release 1.2's: the stream inputs'
+  port-to-FIFO paths lost their hold multiplexer and carry up to ten hold buffers (traced in run
+  r27);
+- the SRAM clock gates' slew, which failed in run r27, passed in run r28 with the gates sized up
+  by the clock tree stage, but only the parasitics, slack and electrical checks ran on that
+  layout, so no whole sign-off of the committed flow has been made yet;
+- the locked die-area goal still holds release 1.2's outline, so it fails until the goal moves to
+  release 2.0's (89,982.220 um2);
+- `runs/signoff.csv` keeps release 1.2's figures, so the record check fails on the new layout's;
+- tool: the coverage build of the locked testbench made in run r27's working folder stopped in
+  the testbench's AXI4-Lite model in the first cycle of the workload run, while the same build
+  from a clean checkout of the same commit passed (100% of lines, 99.8% of branches), which
+  stands in; the cause inside the simulator's build was not found;
+- two new surviving mutants that the locked testbench cannot kill: the reset term of the AXI W
+  register's clock-gate enable held off (the W payload pins are not zero during a core reset,
+  which no test looks at), and a push forced in the h2b order FIFO's one-bit words (seen only
+  when that FIFO is full);
+- the RTL comparison of the routed netlist rests 8 of its 84,070 compare points on random cycles,
+  among them `u_pcie_in.record_n_q[18]`, `[19]` and `table_bytes_q[1]`;
+- a gate's enable reaches back up to 7 levels of logic from flops (the b2h command slots through
+  the AXI master's response queue); the worst enable keeps +101.5 ps at the slow corner;
+- **listed miss**, as in release 1.2: the TAIL write check is not in release 2.0, whose function
+  is release 1.2's; `make tail-guard` fails on its RTL with 50 errors, and `make tail-guard-fixed`
+  passes;
+- release 2.0 is not released: its hand-off views are built by `make signoff` but not compared
+  with release 1.2's, the integration notes are release 1.2's, and no release run was made.
+
+Open in release 1.2:
 
 - **listed miss**: the check of TAIL writes (a TAIL write taken only 1 to 128 entries ahead of
   HEAD) is not in release 1.2. Its test, `make tail-guard`, fails on release 1.2's RTL with 50
@@ -132,10 +229,10 @@ Open:
   `record_q[18]` and `table_bytes_q[1]` of the two stream inputs, rest on 20,000 random cycles,
   in every release (runs r11, r15 and r23); the comparison with the synthesized netlist proves
   every register;
-- `make check-floorplan-negative` makes its bad case from the placed database of the build
-  folder it runs in; in a release 1.2 build that folder has none of its own, so the target
-  places release 1.2's netlist afresh there (one minute) and writes a placed DEF that is not
-  the release's layout; nothing that the sign-off or the pictures read comes from it (run r23);
+- `make check-floorplan-negative` made its bad case from the placed database of the build
+  folder it ran in, and in a release 1.2 build placed release 1.2's netlist afresh there (run
+  r23); from release 2.0 on it starts from the placed database of the release whose layout the
+  build holds, so it places nothing of its own;
 - release 1.1's slow-corner setup slack is 0.9 ps below release 1.0's (+36.7 against +37.6 ps),
   on release 1.0's own port path, because the input budget counts from the mean clock arrival
   at the port registers, which the rerouted clock leaf moved by 0.8 ps (run r16);
@@ -163,26 +260,23 @@ SoC constraint generator refusing a constraint on an inner pin, runs the sign-of
 early checks on it, and runs the netlist comparison of a functional change on a small case and on
 that case with a copied cell left out, which it must reject. `make model` runs the two protocol models (outside CI). `make mutant-proofs`
 runs the SymbiYosys proofs that three surviving mutants change nothing at the ports (outside CI,
-run r14).
+run r14; passed on release 2.0's RTL).
 
-`make signoff` builds release 1.2: it rebuilds release 1.0 from its own RTL in `build/base`,
-makes release 1.1's change on it in `build/base11` and builds release 1.1's views, then
-synthesizes the current RTL, finds and proves release 1.2's change with `scripts/eco_diff.py`,
-makes it in metal on a copy of release 1.1's routed database (`flow/eco_metal.tcl`,
-`flow/eco_metal_route.tcl`, `flow/splice_routes.py`, `flow/eco_metal_finish.tcl`), builds the
-hand-off views and compares them with release 1.1's, draws the pictures, writes the clock report,
-runs the project's own scripts on the routed netlist and then the whole sign-off with the
-frozen-layout check against release 1.1. `SIGNOFF_FLAGS=--release` applies the release bars,
+`make signoff` builds release 2.0 from its RTL to GDS: synthesis, the floorplan with release
+1.2's pin order, the power grid, placement with the spare cells, the clock trees with the SRAM
+clock gates fed from the tree, routing, the post-route repair and fill, then the hand-off views,
+the pictures, the clock and clock-gate reports, the project's own scripts on the routed netlist,
+the whole sign-off with the ports and pin order compared with release 1.2's layout, and the power
+breakdown by group (`make power-breakdown`). `SIGNOFF_FLAGS=--release` applies the release bars,
 and `SIGNOFF_FLAGS=--record` writes the run's figures into `runs/signoff.csv`; the command
-takes one of the two in a run. Each release's RTL is the current RTL with the later patches
-taken back out (`flow/release_1.2_rtl.patch`, `flow/release_1.1_rtl.patch`), checked against
-`flow/release_1.1_rtl.sha256` and `flow/release_1.0_rtl.sha256`; `make release-files` writes
-them from the releases' commits. Each flow stage is redone only when the content of one of its
-inputs changes. From an empty build folder on 8 threads, release 1.0 took 17 minutes, release
-1.1's change and views 13.5, release 1.2's synthesis and metal change 10, its GDS, views,
-comparison, pictures and clock report 14, and the project's own scripts 1.5; the sign-off
-command took 80 minutes on 14 cores, at a peak of 18.9 GB for the whole target (run r23).
-`make tail-guard` runs the listed miss.
+takes one of the two in a run. Each flow stage is redone only when the content of one of its
+inputs changes. From an empty build folder on 8 threads the flow to GDS took 25 minutes,
+the views, pictures and reports 13, the project's own scripts 1 and the sign-off command 91 on
+12 cores, with other runs beside it (run r27). The frozen check's start, release 1.2's layout,
+is rebuilt once in a build folder by `make release-1.2`, which took 60 minutes on 6 threads. A
+later change made on release 2.0's routed database sets `ECO_BASE_DIR` and the other change
+variables of the Makefile, as releases 1.1 and 1.2 did on theirs. `make tail-guard` runs the
+listed miss.
 
 `make views` builds the hand-off views into `build/views`: the GDS, the routed netlist and an
 LVS netlist, the parasitics, the abstract, the timing models at the slow, typical and fast
