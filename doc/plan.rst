@@ -978,9 +978,10 @@ SRAM clocks
 Each SRAM's clock passes through its own clock gate, inside ``sram_bank``, ``table_ram`` and
 ``ring_ram``, enabled by the macro's ``ce``: the OR of the bank channel's select flops, the table
 port's ``ce_q`` flop, or the ring engine's descriptor write or fetch (about 5 levels from
-register-file and ring-engine flops, with no pin on the path). The clock tree stage takes each
-gate off ``clk_core`` before the tree is built, sets it beside the SRAM's clock pin, and feeds it
-from the net above the nearest leaf buffer, at the tree level whose arrival is nearest the
+register-file and ring-engine flops, with no pin on the path). The clock tree stage sizes each
+gate up to ICGx4 for the SRAM's 25 fF clock pin, takes it off ``clk_core`` before the tree is
+built, sets it beside the SRAM's clock pin, and feeds it from the net above the nearest leaf
+buffer, at the tree level whose arrival is nearest the
 registers around the SRAM; the bank read path is timed with the gate in the tree. The saving is
 the model's: a real macro would charge little for an edge with ``ce_in`` low, so the SRAMs'
 saving is reported apart from the standard cells'.
