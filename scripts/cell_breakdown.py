@@ -341,8 +341,22 @@ def hold_endings(design, kinds):
     return endings
 
 
+def print_table(header, lines, rst):
+    widths = [max(len(line[column]) for line in [header] + lines) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    rows = [rule, header, rule] + lines + [rule] if rst else [header] + lines
+    for line in rows:
+        if line is rule:
+            print(rule)
+        else:
+            print("  ".join(text.ljust(widths[i]) if i == 0 else text.rjust(widths[i]) for i, text in enumerate(line)))
+
+
 def clock_gates(design, kinds):
     """Clock gates by unit, with the flops and SRAMs behind them, traced through clock buffers."""
+    driven = collections.defaultdict(list)
+    for net, driver in design.drivers.items():
+        driven[driver].append(net)
     gates = collections.Counter()
     gated = collections.Counter()
     srams = collections.Counter()
@@ -352,7 +366,7 @@ def clock_gates(design, kinds):
             continue
         unit = prefix_unit(name) or UNATTRIBUTED
         gates[unit] += 1
-        nets = [net for net, driver in design.drivers.items() if driver == name]
+        nets = list(driven[name])
         while nets:
             net = nets.pop()
             for load in design.loads[net]:
@@ -365,7 +379,7 @@ def clock_gates(design, kinds):
                 elif kinds[load] == "macro" and "clk" in pins:
                     srams[unit] += 1
                 elif kinds[load] in ("buffers", "clock buffers", "inverters"):
-                    nets.extend(net for net, driver in design.drivers.items() if driver == load)
+                    nets.extend(driven[load])
     flops = collections.Counter()
     for name, kind in kinds.items():
         if kind == "flops" and name not in behind:
@@ -445,18 +459,7 @@ def main():
         total_line.append(f"{sum(area.values()):,.0f}")
     lines.append(total_line)
 
-    widths = [max(len(line[column]) for line in [header] + lines) for column in range(len(header))]
-    if args.rst:
-        rule = "  ".join("=" * width for width in widths)
-        print(rule)
-        print("  ".join(text.ljust(widths[i]) if i == 0 else text.rjust(widths[i]) for i, text in enumerate(header)))
-        print(rule)
-        for line in lines:
-            print("  ".join(text.ljust(widths[i]) if i == 0 else text.rjust(widths[i]) for i, text in enumerate(line)))
-        print(rule)
-    else:
-        for line in [header] + lines:
-            print("  ".join(text.ljust(widths[i]) if i == 0 else text.rjust(widths[i]) for i, text in enumerate(line)))
+    print_table(header, lines, args.rst)
     print(f"{args.netlist}: {sum(totals.values()):,} standard cells, {macros} macros, "
           f"{physical:,} tap and fill cells left out")
     if args.gates:
@@ -467,13 +470,7 @@ def main():
                  for row in rows if gates[row] or flops[row]]
         lines.append(["total", f"{sum(gates.values()):,}", f"{sum(gated.values()):,}",
                       f"{sum(srams.values()):,}", f"{sum(flops.values()):,}"])
-        widths = [max(len(line[column]) for line in [header] + lines) for column in range(len(header))]
-        rule = "  ".join("=" * width for width in widths)
-        for line in [rule, header, rule] + lines + [rule]:
-            if isinstance(line, str):
-                print(line)
-            else:
-                print("  ".join(text.ljust(widths[i]) if i == 0 else text.rjust(widths[i]) for i, text in enumerate(line)))
+        print_table(header, lines, True)
     endings = hold_endings(design, kinds)
     if endings:
         listing = ", ".join(f"{ending} {count:,}" for ending, count in endings.most_common())
