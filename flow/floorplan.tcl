@@ -140,15 +140,16 @@ foreach stage {1 2} {
 # pins in release 1.2's order: each keeps its edge and layer, the west and east pins scale with
 # the die's height and the north and south ones with the corridor, and each goes to the first
 # track of its layer at or past its scaled place and past the pin before it on the edge
-set old_die_width 374.382
-set old_die_height 251.100
-lassign [regions $margin [expr {$old_die_width - 2 * $margin}]] old_pairs old_corridor_x0 old_corridor_width
 set pin_tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
 set handle [open signoff/release_1.2_pins.def]
 set old_pins {}
 set pin_name ""
 while {[gets $handle line] >= 0} {
-  if {[regexp {^\s+- (\S+) \+ NET \S+ (\+ SPECIAL )?} $line -> name special]} {
+  if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> width height]} {
+    set old_die_width [expr {$width / 1000.0}]
+    set old_die_height [expr {$height / 1000.0}]
+    lassign [regions $margin [expr {$old_die_width - 2 * $margin}]] old_pairs old_corridor_x0 old_corridor_width
+  } elseif {[regexp {^\s+- (\S+) \+ NET \S+ (\+ SPECIAL )?} $line -> name special]} {
     set pin_name [expr {$special eq "" ? $name : ""}]
     set shape {}
   } elseif {[regexp {\+ LAYER (M\d) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
