@@ -46,3 +46,66 @@ views-compare-case: scripts/compare_views.py tests/cases/views_axes_old.lib test
 	grep -qxF "  arc valid rising_edge from clk: axes differ, compared at the old points in fall_transition, total_output_net_capacitance(0.5,5,10,40) -> (0.5,10,40)" \
 	  $(VIEWS_COMPARE_CASE_DIR)/axes.log
 	@echo "the views comparison passes tests/cases/views_axes_new.lib, whose axes differ, as expected"
+
+# release 1.2's views, built by its own commit in the folder that make release-1.2 rebuilt
+# release 1.2 is a change in metal on release 1.1, so its views target first checks releases 1.0 and
+# 1.1 in base and base11 of that folder. The stamps there hold absolute paths: a folder that is moved
+# or copied needs its stamps' paths rewritten, or every stage of the three releases runs again.
+RELEASE_1_2_BUILD = $(BUILD_DIR)/release-1.2/build
+RELEASE_1_2_VIEWS_DIR = $(RELEASE_1_2_BUILD)/views
+RELEASE_1_2_VIEWS = $(RELEASE_1_2_VIEWS_DIR)/$(DESIGN).lef \
+  $(foreach corner,$(VIEWS_COMPARE_CORNERS),$(RELEASE_1_2_VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+
+.PHONY: release-1.2-views views-release-compare views-release-compare-negative pins-compare-negative
+release-1.2-views: $(RELEASE_1_2_VIEWS)
+$(RELEASE_1_2_VIEWS) &: $(RELEASE_1_2_BUILD)/pnr/results/$(DESIGN).def
+	$(MAKE) -C $(BUILD_DIR)/release-1.2/source views BUILD_DIR=$(abspath $(RELEASE_1_2_BUILD)) THREADS=$(THREADS)
+
+# release 2.0 against release 1.2: the pins, buses and arcs must be the same and the pins keep their
+# names, layers, edges and order; delays, transitions and coordinates are reported without a bound
+# the delays are also read at the port budgets' load
+VIEWS_RELEASE_LOAD_FF = 10
+views-release-compare: scripts/compare_views.py scripts/compare_pins.py $(RELEASE_1_2_VIEWS)
+	mkdir -p $(REPORTS_DIR)
+	status=0; \
+	python3 scripts/compare_views.py --unbounded --load $(VIEWS_RELEASE_LOAD_FF) \
+	  --report $(REPORTS_DIR)/views_release_compare.txt \
+	  $(foreach corner,$(VIEWS_COMPARE_CORNERS),\
+	    --pair $(RELEASE_1_2_VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+	  > $(REPORTS_DIR)/views_release_compare.log 2>&1 || status=1; \
+	python3 scripts/compare_pins.py --report $(REPORTS_DIR)/pins_release_compare.txt \
+	  $(RELEASE_1_2_VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef > $(REPORTS_DIR)/pins_release_compare.log 2>&1 \
+	  || status=1; \
+	grep -hE "^(FAIL|summary|differences in [^,]+, [^,]+: )|comparison (passed|failed)" \
+	  $(REPORTS_DIR)/views_release_compare.txt $(REPORTS_DIR)/pins_release_compare.txt; \
+	exit $$status
+
+# the case removes a pin and an arc and reverses a bus, and moves a delay by 60 ps and a transition
+# by 40%, which the comparison without bounds must report and not fail on
+views-release-compare-negative: scripts/compare_views.py tests/cases/views_old.lib tests/cases/views_release_new.lib
+	mkdir -p $(VIEWS_COMPARE_CASE_DIR)
+	! python3 scripts/compare_views.py --unbounded --load 10 --pair tests/cases/views_old.lib tests/cases/views_release_new.lib \
+	  --report $(VIEWS_COMPARE_CASE_DIR)/release_report.txt > $(VIEWS_COMPARE_CASE_DIR)/release.log 2>&1
+	grep -qxF "FAIL: pin ready only in the old file (removed)" $(VIEWS_COMPARE_CASE_DIR)/release.log
+	grep -qxF "FAIL: arc data_in hold_rising from clk only in the old file (removed)" $(VIEWS_COMPARE_CASE_DIR)/release.log
+	grep -qxF "FAIL: bus type count changed its bit_from from 1 to 0" $(VIEWS_COMPARE_CASE_DIR)/release.log
+	grep -qxF "FAIL: pin order differs from position 4: pin count[1] -> pin count[0]" $(VIEWS_COMPARE_CASE_DIR)/release.log
+	grep -qF "differences in delay, views_case_slow: 8 arcs with delay or constraint tables, largest +60.00 ps at data_out rising_edge from clk (cell_rise)" \
+	  $(VIEWS_COMPARE_CASE_DIR)/release_report.txt
+	grep -qF "  +56.40 ps  data_out rising_edge from clk  (rise_transition, +40.00%)" $(VIEWS_COMPARE_CASE_DIR)/release_report.txt
+	! grep -q "over the bound" $(VIEWS_COMPARE_CASE_DIR)/release.log
+	@echo "the views comparison without bounds rejects tests/cases/views_release_new.lib as expected"
+
+# the case removes one pin, adds one, changes a layer, moves a pin to another edge and swaps two
+# pins, all in a smaller outline; pin e only moves along its edge and must pass
+pins-compare-negative: scripts/compare_pins.py tests/cases/pins_old.lef tests/cases/pins_new.lef
+	mkdir -p $(VIEWS_COMPARE_CASE_DIR)
+	! python3 scripts/compare_pins.py tests/cases/pins_old.lef tests/cases/pins_new.lef > $(VIEWS_COMPARE_CASE_DIR)/pins.log 2>&1
+	grep -qxF "FAIL: pin b only in the old abstract (removed)" $(VIEWS_COMPARE_CASE_DIR)/pins.log
+	grep -qxF "FAIL: pin d only in the new abstract (added)" $(VIEWS_COMPARE_CASE_DIR)/pins.log
+	grep -qxF "FAIL: layer of pin clk changed from M4 to M6" $(VIEWS_COMPARE_CASE_DIR)/pins.log
+	grep -qxF "FAIL: pin c moved from the north edge to the south" $(VIEWS_COMPARE_CASE_DIR)/pins.log
+	grep -qxF "FAIL: pin order on the west edge differs from position 0 (a[0] -> a[1]), 2 pins out of place" \
+	  $(VIEWS_COMPARE_CASE_DIR)/pins.log
+	grep -qxF "pin comparison failed: 5 faults" $(VIEWS_COMPARE_CASE_DIR)/pins.log
+	@echo "the pin comparison rejects tests/cases/pins_new.lef as expected"

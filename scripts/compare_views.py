@@ -23,6 +23,11 @@ ATTRIBUTE_TOLERANCE = 0.01
 DELAY_KINDS = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")
 TRANSITION_KINDS = ("rise_transition", "fall_transition")
 
+LOAD_AXIS = "total_output_net_capacitance"
+
+# a bus keeps its width and bit order
+BUS_KEYS = ("bit_width", "bit_from", "bit_to", "downto")
+
 
 class ParseError(Exception):
     def __init__(self, message, position):
@@ -452,6 +457,88 @@ def resample(old, new):
     return values, changed, extrapolated, moved
 
 
+# old points beyond the end of a new axis lie past the new model's max_capacitance or
+# max_transition, where its values are extrapolated, so the report leaves them out
+def within_new_axes(old, new):
+    inside = []
+    for (variable, old_points), (new_variable, new_points) in zip(old.axes, new.axes):
+        end = new_points[-1] * (1.0 + AXIS_TOLERANCE)
+        inside.append([point <= end for point in old_points])
+    return [all(flags) for flags in itertools.product(*inside)]
+
+
+# each arc counts with its largest difference, signed, in its delay and constraint tables and
+# in its transition tables
+def spread_listing(label, spreads, top, groups):
+    listing = []
+    for group, unit in groups:
+        arcs = [(signed[group], name) for name, signed in spreads if signed.get(group) is not None]
+        if not arcs:
+            listing.append(f"differences in {group}, {label}: no arc {unit}")
+            continue
+        arcs.sort(key=lambda item: -abs(item[0][0]))
+        magnitudes = [abs(value) for (value, kind, percent), name in arcs]
+        (value, kind, percent), name = arcs[0]
+        listing.append(f"differences in {group}, {label}: {len(arcs)} arcs {unit}, largest {value:+.2f} ps "
+                       f"at {name} ({kind}), mean {sum(magnitudes) / len(magnitudes):.2f} ps, mean signed "
+                       f"{sum(value for (value, kind, percent), name in arcs) / len(arcs):+.2f} ps")
+        listing.append(f"{min(top, len(arcs))} largest differences in {group}, {label}:")
+        for (value, kind, percent), name in arcs[:top]:
+            share = "" if percent is None else f", {math.copysign(percent, value):+.2f}%"
+            listing.append(f"  {value:+9.2f} ps  {name}  ({kind}{share})")
+        for title, key in (("timing type", lambda name: name.split()[1]),
+                           ("port prefix and timing type",
+                            lambda name: name.split("_")[0] + "_ " + name.split()[1])):
+            listing.append(f"differences in {group}, {label}, by {title}:")
+            types = {}
+            for (value, kind, percent), name in arcs:
+                types.setdefault(key(name), []).append(value)
+            for timing_type, values in sorted(types.items()):
+                listing.append(f"  {timing_type:28s} {len(values):5d} arcs, mean {sum(map(abs, values)) / len(values):7.2f} "
+                               f"ps, mean signed {sum(values) / len(values):+7.2f} ps, from {min(values):+8.2f} to "
+                               f"{max(values):+8.2f} ps")
+    return listing
+
+
+# a table's value with the given axis variables set and every other axis at its first point
+def table_value(table, setting):
+    weights = []
+    for variable, points in table.axes:
+        if variable in setting and len(points) > 1:
+            weights.append(axis_weights([setting[variable]], points, variable, [])[0])
+        else:
+            weights.append(((0, 1.0),))
+    strides = [1] * len(table.axes)
+    for dimension in range(len(table.axes) - 2, -1, -1):
+        strides[dimension] = strides[dimension + 1] * len(table.axes[dimension + 1][1])
+    value = 0.0
+    for corner in itertools.product(*weights):
+        offset = sum(index * stride for (index, weight), stride in zip(corner, strides))
+        value += math.prod(weight for index, weight in corner) * table.values[offset]
+    return value
+
+
+# pins' own capacitance and limits by direction
+def limit_listing(label, old, new):
+    listing = [f"pin capacitance and limits in {label}, old -> new:"]
+    for direction in ("input", "output", "inout"):
+        for attribute in ("capacitance", "max_capacitance", "max_transition"):
+            pairs = [(old.pins[name][attribute], new.pins[name][attribute]) for name in old.pins
+                     if name.startswith("pin ") and name in new.pins
+                     and old.pins[name].get("direction") == direction
+                     and isinstance(old.pins[name].get(attribute), float)
+                     and isinstance(new.pins[name].get(attribute), float)]
+            if not pairs:
+                continue
+            changed = sum(1 for before, after in pairs if differs(before, after, ATTRIBUTE_TOLERANCE))
+            olds = [before for before, after in pairs]
+            news = [after for before, after in pairs]
+            listing.append(f"  {direction:6s} {attribute:15s} {len(pairs):5d} pins, {changed:5d} changed, "
+                           f"mean {sum(olds) / len(olds):.4g} -> {sum(news) / len(news):.4g}, "
+                           f"range {min(olds):.4g} to {max(olds):.4g} -> {min(news):.4g} to {max(news):.4g}")
+    return listing
+
+
 def compare_pair(old, new, arguments, output, record):
     failures = []
     label = new.name or new.path
@@ -473,8 +560,12 @@ def compare_pair(old, new, arguments, output, record):
     for name in sorted(set(old.types) | set(new.types)):
         if name in old.types and name in new.types:
             compare_attributes(f"type {name}", old.types[name], new.types[name], 0.0, notes)
+            for key in BUS_KEYS:
+                if old.types[name].get(key) != new.types[name].get(key):
+                    failures.append(f"bus type {name} changed its {key} from {show(old.types[name].get(key))} "
+                                    f"to {show(new.types[name].get(key))}")
         else:
-            notes.append(f"type {name} only in the {'old' if name in old.types else 'new'} file")
+            failures.append(f"bus type {name} only in the {'old' if name in old.types else 'new'} file")
 
     # pins
     for name in sorted(set(old.pins) | set(new.pins)):
@@ -488,6 +579,11 @@ def compare_pair(old, new, arguments, output, record):
             if old_direction != new_direction:
                 failures.append(f"direction of {name} changed from {old_direction} to {new_direction}")
             compare_attributes(name, old.pins[name], new.pins[name], ATTRIBUTE_TOLERANCE, notes)
+    old_order = [name for name in old.pins if name in new.pins]
+    new_order = [name for name in new.pins if name in old.pins]
+    if old_order != new_order:
+        position = next(index for index, (a, b) in enumerate(zip(old_order, new_order)) if a != b)
+        failures.append(f"pin order differs from position {position}: {old_order[position]} -> {new_order[position]}")
     output.append(f"attribute differences: {len(notes)}")
     output.extend("  " + note for note in notes)
 
@@ -499,6 +595,8 @@ def compare_pair(old, new, arguments, output, record):
         if name not in old.arcs:
             failures.append(f"arc {name} only in the new file (added)")
     largest = []
+    spreads = []
+    shortened = []
     axis_lines = []
     moved_arcs = 0
     largest_move = 0.0
@@ -547,8 +645,13 @@ def compare_pair(old, new, arguments, output, record):
         difference = (0.0, "", None)
         delay = (0.0, "")
         transition = (0.0, "")
+        signed = {"delay": None, "transition": None}
+        beyond = False
         for kind in sorted(old_tables):
-            for old_value, new_value in zip(old_tables[kind].values, resampled[kind]):
+            group = "transition" if kind in TRANSITION_KINDS else "delay"
+            inside = within_new_axes(old_tables[kind], new_tables[kind])
+            beyond = beyond or not all(inside)
+            for old_value, new_value, within in zip(old_tables[kind].values, resampled[kind], inside):
                 change = abs(new_value - old_value)
                 percent = None
                 if kind in TRANSITION_KINDS:
@@ -559,7 +662,25 @@ def compare_pair(old, new, arguments, output, record):
                     delay = (change, kind)
                 if change > difference[0]:
                     difference = (change, kind, percent)
+                if within and (signed[group] is None or change > abs(signed[group][0])):
+                    signed[group] = (new_value - old_value, kind, percent)
+        if arguments.load is not None:
+            for kind in sorted(old_tables):
+                if not any(variable == LOAD_AXIS for variable, points in old_tables[kind].axes):
+                    continue
+                group = f"{'transition' if kind in TRANSITION_KINDS else 'delay'} at {arguments.load:g} fF"
+                setting = {LOAD_AXIS: arguments.load}
+                old_value = table_value(old_tables[kind], setting)
+                change = table_value(new_tables[kind], setting) - old_value
+                percent = 100.0 * abs(change) / max(old_value, 1.0) if kind in TRANSITION_KINDS else None
+                if signed.get(group) is None or abs(change) > abs(signed[group][0]):
+                    signed[group] = (change, kind, percent)
         largest.append((difference, delay, transition, name))
+        spreads.append((name, signed))
+        if beyond:
+            shortened.append(name)
+        if arguments.unbounded:
+            continue
         if delay[0] > arguments.max_ps:
             failures.append(f"arc {name} differs by {delay[0]:.2f} ps in {delay[1]}, "
                             f"over the bound of {arguments.max_ps:g} ps")
@@ -591,10 +712,23 @@ def compare_pair(old, new, arguments, output, record):
         tops.append("no transition table differs")
     summary = (f"summary {label}: {len(largest)} arcs compared of {common} in both, {len(over)} over "
                f"{arguments.print_ps:g} ps, {', '.join(tops)}, {len(axis_lines) - 1} with axes that differ")
-    listing = [f"arcs over {arguments.print_ps:g} ps in {label}: {len(over)}"]
-    for (value, kind, percent), name in over:
-        share = "" if percent is None else f", {percent:.2f}%"
-        listing.append(f"  {value:8.2f} ps  {name}  ({kind}{share})")
+    if arguments.unbounded:
+        groups = [("delay", "with delay or constraint tables"), ("transition", "with transition tables")]
+        if arguments.load is not None:
+            groups += [(f"delay at {arguments.load:g} fF", "with a load axis"),
+                       (f"transition at {arguments.load:g} fF", "with a load axis")]
+        listing = spread_listing(label, spreads, arguments.top, groups)
+        summary = (f"summary {label}: {len(largest)} arcs compared of {common} in both, {len(axis_lines) - 1} with "
+                   f"axes that differ, {len(shortened)} without their old points beyond the new axes' ends")
+        listing.append(f"arcs compared without their old points beyond the new axes' ends in {label}: "
+                       f"{len(shortened)}")
+        listing.extend(f"  {name}" for name in shortened)
+        listing.extend(limit_listing(label, old, new))
+    else:
+        listing = [f"arcs over {arguments.print_ps:g} ps in {label}: {len(over)}"]
+        for (value, kind, percent), name in over:
+            share = "" if percent is None else f", {percent:.2f}%"
+            listing.append(f"  {value:8.2f} ps  {name}  ({kind}{share})")
     output.extend(listing)
     output.append(summary)
     record.append(summary)
@@ -606,11 +740,21 @@ def compare_pair(old, new, arguments, output, record):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pair", nargs=2, action="append", required=True, metavar=("OLD", "NEW"))
-    parser.add_argument("--max-ps", type=float, required=True)
-    parser.add_argument("--max-transition-pct", type=float, required=True)
+    parser.add_argument("--max-ps", type=float)
+    parser.add_argument("--max-transition-pct", type=float)
+    parser.add_argument("--unbounded", action="store_true",
+                        help="report the delay and transition differences without a bound")
+    parser.add_argument("--top", type=int, default=10)
+    parser.add_argument("--load", type=float, help="also report the output arcs at this load in fF, other axes "
+                        "at their first point")
     parser.add_argument("--print-ps", type=float, default=1.0)
     parser.add_argument("--report")
     arguments = parser.parse_args()
+    bounds = (arguments.max_ps, arguments.max_transition_pct)
+    if arguments.unbounded and bounds != (None, None):
+        parser.error("--unbounded takes neither --max-ps nor --max-transition-pct")
+    if not arguments.unbounded and None in bounds:
+        parser.error("--max-ps and --max-transition-pct are required without --unbounded")
 
     output = []
     record = []
@@ -634,8 +778,12 @@ def main():
         verdict = f"views comparison failed: {len(failures)} fault{'s' if len(failures) > 1 else ''}"
     else:
         pairs = f"{len(arguments.pair)} file pair{'s' if len(arguments.pair) > 1 else ''}"
-        verdict = (f"views comparison passed: every arc of {pairs} within {arguments.max_ps:g} ps in delay and "
-                   f"{arguments.max_transition_pct:g}% in transition")
+        if arguments.unbounded:
+            verdict = (f"views comparison passed: {pairs} with the same pins, directions, buses and arcs, "
+                       f"delays and transitions reported without a bound")
+        else:
+            verdict = (f"views comparison passed: every arc of {pairs} within {arguments.max_ps:g} ps in delay and "
+                       f"{arguments.max_transition_pct:g}% in transition")
     output.append(verdict)
     record.append(verdict)
     print("\n".join(output))
