@@ -104,6 +104,7 @@ Release  ID           Firmware may rely on
 1.1      0x5644_4D01  the same as 1.0, since it reads the same value; MOVE bit 2 is
                       present but cannot be told apart
 1.2      0x5644_4D03  MOVE bit 2 after a refused move request
+2.0      0x5644_4D03  the same as 1.2, from which it cannot be told apart
 =======  ===========  ==================================================================
 
 Any revision of 0x03 or more has MOVE bit 2. No release checks TAIL writes, release 1.2
@@ -194,6 +195,243 @@ Release 1.2 is release 1.1 changed in metal alone. For the SoC:
   moved by more than 1 ps (runs r20 and r23). The largest difference, 1.00 ps at the slow
   corner, is the setup arc of ``pass0_in[239]`` against ``clk_flash``, whose register stands
   beside the used spare cells. The abstract holds the same lines as release 1.1's.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.2's function in a new layout on every layer, in a smaller outline, made to
+draw less power. The ports with their directions, widths and bit order, the edge, layer and order
+of every pin, the clocks, modes, resets and port budgets and the ID value 0x5644_4D03 are those of
+release 1.2. Firmware sees no difference, and TAIL writes are still unchecked. Every view is new,
+so a top that held release 1.2 takes all of them again.
+
+The layout, clock and timing figures of this section are those of the build of commit 9685b15
+with the locked limits of commit 62e27b1, and the power figures those of run r27 (commit 285c1cd).
+Neither is the release run, which will give the final figures.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+=======  ====================  ====================
+Outline  Release 1.2           Release 2.0
+=======  ====================  ====================
+die      374.382 x 251.100 um  366.228 x 245.700 um
+core     370.062 x 246.780 um  361.908 x 241.380 um
+=======  ====================  ====================
+
+The die is 8.154 um narrower and 5.400 um lower, and the core keeps its 2.16 um inset. Every
+signal pin keeps its edge, its layer and its place in the order along the edge. Its position is
+scaled with the die's height on the west and east edges and with the pass-through corridor on the
+north and south edges, so the pins moved along their edges by 3.3 um on average and by 5.5 um at
+most (``pass1_out[261]``). The abstract gives the shape of every pin. The positions below are pin
+centres in um, counted from the south end of the west and east edges and from the west end of the
+north and south edges (build of commit 9685b15):
+
+=====  =======  ====  ==================  ==================  ===========================================
+Edge   Length   Pins  Span, release 2.0   Span, release 1.2   First and last pin
+=====  =======  ====  ==================  ==================  ===========================================
+west   245.700  929   70.908 to 167.952   72.444 to 171.600   ``pcie_in_tdata[63]``, ``uas_in_tdata[49]``
+north  366.228  544   262.908 to 302.172  266.172 to 307.596  ``pass0_out[105]``, ``pass1_out[258]``
+east   245.700  400   37.836 to 168.972   38.652 to 172.620   ``axi_awaddr[32]``, ``axi_rdata[106]``
+south  366.228  546   260.752 to 300.012  263.888 to 305.388  ``pass0_in[0]``, ``pass1_in[92]``
+=====  =======  ====  ==================  ==================  ===========================================
+
+Where the pins are densest, those of one layer stand on consecutive tracks at the layer's pitch,
+0.048 um on M4 and M5 and 0.064 um on M6 and M7. On the west edge (550 pins on M4, 379 on M6) the
+median spacing of each layer is its pitch, on the north and south edges (M5 and M7) twice the
+pitch, and on the east edge 0.384 um on M4 and 0.512 um on M6. By interface:
+
+========================  =====  =====  ==================
+Pins                      Edge   Count  Span, release 2.0
+========================  =====  =====  ==================
+``pcie_``                 west   320    70.908 to 98.320
+``scan_``, ``test_mode``  west   170    98.364 to 113.148
+``cfg_``                  west   115    113.168 to 142.544
+``uas_``                  west   320    142.572 to 167.952
+``axi_``                  east   400    37.836 to 168.972
+``pass0_out``             north  272    262.908 to 281.916
+``pass1_out``             north  272    283.692 to 302.172
+``pass0_in``              south  272    260.752 to 280.208
+``pass1_in``              south  272    282.012 to 300.012
+========================  =====  =====  ==================
+
+The clock and reset pins stand among them: ``clk_core`` at 100.044 and ``rst_core_n`` at 100.048
+on the west edge, ``clk_ctl`` at 120.684 and ``rst_ctl_n`` at 122.220, and on the south edge
+``rst_flash_n`` at 260.816 and ``clk_flash`` at 280.764 (release 1.2: 102.156, 102.160, 123.276,
+124.860, 263.952 and 285.084).
+
+The supply pins are 48 M9 straps of each net, against 49, with the same 1.2 um width, 7.5 um
+pitch and first strap. The left edges of the ``VDD`` straps run from x = 8.31 to 360.81 um and
+those of the ``VSS`` straps from 4.56 to 357.06 um, and the straps span y = 2.15 to 243.55 um
+(release 1.2: up to 368.31 um, 364.56 um and 248.95 um). M1 to M9 are still obstructed over the
+whole die.
+
+Clock trees
+~~~~~~~~~~~
+
+The clock trees are built again. Their insertion delay, from the port to the clock pins of the
+registers and SRAMs without derates, is read from ``build/clock/slow.rpt``, ``typical.rpt`` and
+``fast.rpt`` (``make clock-report``), and the mean arrival at the port registers from
+``build/pnr/reports/views_arrival_slow.txt``, ``_typical`` and ``_fast``, which the views carry
+(build of commit 9685b15):
+
+=============  ======  ==============  ====  =============
+Clock          Corner  Insertion (ps)  Skew  Mean at ports
+=============  ======  ==============  ====  =============
+``clk_core``   slow    329.9 to 405.0  75.1  341.1
+``clk_core``   typ     251.7 to 313.7  62.1  264.0
+``clk_core``   fast    207.9 to 262.2  54.3  220.6
+``clk_ctl``    slow    334.9 to 354.7  19.8  340.0
+``clk_ctl``    typ     240.5 to 256.2  15.7  244.8
+``clk_ctl``    fast    186.6 to 200.8  14.2  190.6
+``clk_flash``  slow    148.0 to 164.3  16.3  146.3
+``clk_flash``  typ     116.1 to 129.8  13.7  117.0
+``clk_flash``  fast    98.3 to 111.1   12.8  100.6
+=============  ======  ==============  ====  =============
+
+The latest ``clk_core`` pins are the SRAMs' clock pins (bank 1's at the slow corner), which now
+take their clock through a gate of their own, so the skew grew against the table of the Clocks
+section, which release 1.2 keeps. The mean arrival at the port registers, from which the budgets
+and the SoC constraints count, is 2.8 to 4.0 ps earlier for ``clk_core`` and 0.9 to 3.7 ps later
+for ``clk_flash``. ``clk_ctl`` arrives 7.1, 14.6 and 18.3 ps earlier at the slow, typical and fast
+corners, and so leads ``clk_core`` by 1.1, 19.2 and 30.0 ps (release 1.2: it trailed by 3.2 ps at
+the slow corner and led by 8.4 and 15.7 ps). Release 2.0's constraints carry these means, and a
+top that balanced its trees against release 1.2's must balance them again.
+
+Timing views
+~~~~~~~~~~~~
+
+``make views-release-compare`` compares release 2.0's Liberty models with release 1.2's at every
+corner, and the abstract with release 1.2's. Release 1.2's views are built by its own commit in the
+folder of ``make release-1.2`` when they are missing (``make release-1.2-views``). The comparison
+fails on a pin, bus or arc that is missing or added, on a changed direction, bus width, bit order
+or pin order, and on an abstract pin with another name, direction, layer or edge or out of its
+order on the edge. Delays, transitions and coordinates are reported without a bound in
+``build/pnr/reports/views_release_compare.txt`` and ``pins_release_compare.txt``. On the build of
+commit 9685b15 it passed: each model holds release 1.2's 2,419 signal pins, 40 buses, 2 supply pins
+and 4,812 arcs, and the abstract its 2,421 pins.
+
+Every arc moved, since every path was placed and routed again. Each arc counts with its largest
+difference, signed, over the points of its tables. Release 1.2's points beyond the end of a
+release 2.0 axis are left out (60 arcs of the scan ports, whose load or slew limits changed), and the
+clock-to-output arcs are also read at the budgets' 10 fF load and the smallest input slew. In ps
+(build of commit 9685b15):
+
+=======  =========================  =========================  ========================================
+Corner   Delays and checks          Transitions                Clock-to-output at 10 fF
+         (4,812 arcs)               (2,492 arcs)               (2,492 arcs)
+=======  =========================  =========================  ========================================
+slow     mean 40.2, largest -278.0  mean 59.8, largest -607.0  mean 37.9 (signed +12.3), largest -270.9
+typical  mean 26.6, largest -205.2  mean 40.5, largest -405.1  mean 26.1 (signed +10.1), largest -203.6
+fast     mean 20.0, largest -167.7  mean 34.6, largest -321.1  mean 20.5 (signed +9.1), largest -166.2
+=======  =========================  =========================  ========================================
+
+The largest delay differences are ``clk_ctl`` outputs that now come out earlier (``cfg_rdata[13]``,
+``cfg_rdata[19]`` and ``scan_out[5]``), and the largest transition differences are on ``scan_out``
+pins (``scan_out[82]`` and ``scan_out[78]`` faster, ``scan_out[45]`` slower). The report lists the
+ten largest of each kind at each corner. By interface, as the mean signed difference in ps, where a
+positive figure is a later output or a longer setup or hold requirement at the port:
+
+==========  =========================  ===========  ==========
+Ports       Clock-to-output at 10 fF,  Setup, slow  Hold, fast
+            slow, typical, fast
+==========  =========================  ===========  ==========
+``axi_``    +67.0, +49.0, +38.7        +33.8        -13.6
+``uas_``    +20.1, +13.4, +10.3        +1.6         +4.3
+``pcie_``   +19.4, +12.1, +9.2         +12.6        -8.3
+``cfg_``    -155.4, -117.3, -94.9      -110.2       +28.6
+``pass0_``  -0.5, +3.5, +5.6           0.0          +3.2
+``pass1_``  -4.1, +1.1, +4.2           -9.3         +7.0
+``scan_``   +1.4, 0.0, -0.6            -12.4        +2.9
+==========  =========================  ===========  ==========
+
+The AXI4 outputs moved most against the SoC, by up to +170.8 ps at the slow corner. Against
+release 2.0's constraints, read alone with the routed block (``views_check_func_slow.rpt`` and
+``views_check_func_fast.rpt``, without derates), every interface keeps positive slack at its ports,
+so a top that keeps to the budgets of the Pins and budgets section keeps its timing. A top that
+timed its paths to the block with release 1.2's models beyond those budgets must time them again.
+The worst slack in ps, setup at the slow corner and hold at the fast corner:
+
+======================  ===  ==========  ==========  =========  =========
+Ports                   Way  Setup, 1.2  Setup, 2.0  Hold, 1.2  Hold, 2.0
+======================  ===  ==========  ==========  =========  =========
+``uas_``                in   142.1       149.8       50.0       43.1
+``uas_``                out  161.3       117.5       77.4       75.4
+``pcie_``               in   98.6        117.9       57.6       54.0
+``pcie_``               out  99.0        105.3       64.7       76.7
+``cfg_``                in   350.5       525.5       58.8       42.1
+``cfg_``                out  348.2       556.2       72.5       65.3
+``axi_``                in   124.7       119.0       59.2       63.7
+``axi_``                out  149.9       142.2       51.8       57.4
+``pass0_``, ``pass1_``  in   504.2       494.5       29.6       30.8
+``pass0_``, ``pass1_``  out  332.1       357.1       87.7       87.0
+======================  ===  ==========  ==========  =========  =========
+
+The input pins' own capacitance averages 1.20 fF (release 1.2: 1.23 fF), the largest 25.0 fF on
+``scan_in[26]`` (21.8 fF on ``scan_in[1]``), and that of the output pins 1.11 fF (1.63 fF).
+Twenty-four ``scan_out`` pins and ``cfg_wready`` have another ``max_capacitance``, 92.16 or
+184.32 fF, which the models give. The constraints differ from release 1.2's only in the mean clock
+arrivals above.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+At the typical corner on the testbench workload (``make power-breakdown``, runs r25 and r27), in
+mW:
+
+=========================  ===========  ===========
+Group                      Release 1.2  Release 2.0
+=========================  ===========  ===========
+clock network              11.67        10.01
+flops' clock pins          19.57        9.16
+flops' data                4.63         5.57
+combinational logic        14.92        14.02
+standard cells             50.79        38.76
+SRAMs, Liberty model       66.03        15.52
+SRAMs, stated macro power  76.00        76.00
+total                      192.82       130.28
+=========================  ===========  ===========
+
+The SRAM rows rest on the kit's abstract SRAM model and are estimates. Its Liberty power charges
+every clock edge whatever ``ce_in`` is, so the gate on each SRAM's clock takes 50.5 mW off it. A
+real macro draws little on an edge without an access, so that saving is the model's. The model's
+access energy is therefore not relied on: the macro power is stated separately, as the
+specification's limits give it, 4 mW per bank and 2 mW per smaller SRAM, the same in both
+releases, and the SoC's power plan should put its macros' own figures there. The standard cells
+draw 12.0 mW less, most of it in the flops' clock pins and the clock network. The build of commit
+9685b15 sizes the SRAM clock gates up (run r28), and its power was not measured.
+
+The block's own static drop in run r27, computed as for release 1.2, is 0.92% (6.42 mV) on ``VDD``
+and 0.89% (6.23 mV) on ``VSS``. The SoC's grid and bumps may therefore take 2.08% (14.6 mV) on
+``VDD`` and 2.11% (14.8 mV) on ``VSS`` of the 3%, against 1.00% and 1.54% for release 1.2. Most of
+the lower drop comes from the SRAMs' lower Liberty power, the model's saving above, so a top that
+puts its macros' own figures in must check the block's drop with them.
+
+What a top must change
+~~~~~~~~~~~~~~~~~~~~~~
+
+A top that held release 1.2 keeps its pin assignment, bus order, clocks, resets, budgets and
+firmware, and changes the following:
+
+- The block's outline and place in the floorplan, for the die of 366.228 x 245.700 um.
+- Every route to a signal pin, which ends at the abstract's new position on the same edge and
+  layer, in the same order.
+- The supply connections from above, which must land on the 48 straps of each net at their new
+  length.
+- Every view: GDS, netlists, parasitics, abstract, timing models and constraints. The constraints
+  are still read with ``vailima_bdm_corner`` set.
+- The clock balance at the block's ports, against the mean arrivals above.
+- The timing of the top's paths to the block, with the new models, where they go beyond the
+  budgets.
+- The test program. The chains keep their number, clocks and ports, and chains 0 to 5 keep their
+  flops. Chains 6 to 83 hold 25,479 flops of ``clk_core`` at 326 or 327 each (release 1.2: 25,234
+  at 323 or 324), because the FIFOs' write pointers and not-full flags add flops, and 75 spare
+  flops stand outside the chains (77). The order follows the new clock trees and each chain's
+  inversion its length, so both are taken from the routed netlist.
+- The power and drop budgets, with the figures above.
+- A top testbench that compares the AXI4 master's payload pins while their valid is low. They now
+  read zero after a reset until the first transfer and then hold the last one, where release 1.2
+  showed the queue's read entry. The interface leaves them free while valid is low.
 
 Views
 -----

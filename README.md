@@ -204,8 +204,10 @@ Open in release 2.0 (run r27):
 - **listed miss**, as in release 1.2: the TAIL write check is not in release 2.0, whose function
   is release 1.2's; `make tail-guard` fails on its RTL with 50 errors, and `make tail-guard-fixed`
   passes;
-- release 2.0 is not released: its hand-off views are built by `make signoff` but not compared
-  with release 1.2's, the integration notes are release 1.2's, and no release run was made.
+- release 2.0 is not released and no release run was made. On the build of commit 9685b15 its
+  views passed `make views-release-compare` against release 1.2's, with the same pins, buses,
+  arcs and pin order and every arc and pin position moved, and the integration notes' Release
+  2.0 section gives that build's figures, which the release run must replace.
 
 Open in release 1.2:
 
@@ -281,7 +283,9 @@ listed miss.
 `make views` builds the hand-off views into `build/views`: the GDS, the routed netlist and an
 LVS netlist, the parasitics, the abstract, the timing models at the slow, typical and fast
 corners, the SoC's constraints for both modes and the approved cell list. The integration notes
-say what each view holds and how it was made.
+say what each view holds and how it was made. `make views-release-compare` compares them with
+release 1.2's views, which `make release-1.2-views` builds from release 1.2's commit in the folder
+of `make release-1.2`.
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD, Verilator,
 Yosys with ABC and SymbiYosys, KLayout, Python 3 with NumPy, the Tcl shell and the Debian package `rumur`, plus the synthesis,
