@@ -13,6 +13,11 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+[[extra_bench]]
+top = "vailima_reset_fill_tb"
+files = ["tb/vailima_model_pkg.sv", "tb/vailima_bfm_pkg.sv", "tests/bench/vailima_reset_fill_tb.sv"]
+plusargs = ["+test=reset_pins", "+test=order_fill"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -1,0 +1,722 @@
+`timescale 1ns/1ps
+
+module vailima_reset_fill_tb;
+
+  import vailima_pkg::SCAN_CHAINS;
+  import vailima_model_pkg::*;
+  import vailima_bfm_pkg::*;
+
+  // block ports
+  logic clk_core = 0;
+  logic clk_ctl = 0;
+  logic clk_flash = 0;
+  logic rst_core_n = 0;
+  logic rst_ctl_n = 0;
+  logic rst_flash_n = 0;
+
+  logic [127:0] uas_in_tdata = '0;
+  logic [15:0] uas_in_tkeep = '0;
+  logic uas_in_tlast = 0;
+  logic [7:0] uas_in_tid = '0;
+  logic uas_in_tvalid = 0;
+  logic uas_in_tready;
+  logic [127:0] uas_out_tdata;
+  logic [15:0] uas_out_tkeep;
+  logic uas_out_tlast;
+  logic [7:0] uas_out_tid;
+  logic uas_out_tvalid;
+  logic uas_out_tready = 0;
+  logic [9:0] uas_credit;
+
+  logic [127:0] pcie_in_tdata = '0;
+  logic [15:0] pcie_in_tkeep = '0;
+  logic pcie_in_tlast = 0;
+  logic [7:0] pcie_in_tid = '0;
+  logic pcie_in_tvalid = 0;
+  logic pcie_in_tready;
+  logic [127:0] pcie_out_tdata;
+  logic [15:0] pcie_out_tkeep;
+  logic pcie_out_tlast;
+  logic [7:0] pcie_out_tid;
+  logic pcie_out_tvalid;
+  logic pcie_out_tready = 0;
+  logic [9:0] pcie_credit;
+
+  logic [15:0] cfg_awaddr = '0;
+  logic cfg_awvalid = 0;
+  logic cfg_awready;
+  logic [31:0] cfg_wdata = '0;
+  logic [3:0] cfg_wstrb = '0;
+  logic cfg_wvalid = 0;
+  logic cfg_wready;
+  logic [1:0] cfg_bresp;
+  logic cfg_bvalid;
+  logic cfg_bready = 0;
+  logic [15:0] cfg_araddr = '0;
+  logic cfg_arvalid = 0;
+  logic cfg_arready;
+  logic [31:0] cfg_rdata;
+  logic [1:0] cfg_rresp;
+  logic cfg_rvalid;
+  logic cfg_rready = 0;
+  logic cfg_irq;
+
+  logic [3:0] axi_awid;
+  logic [39:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic axi_awvalid;
+  logic axi_awready = 0;
+  logic [127:0] axi_wdata;
+  logic [15:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_wvalid;
+  logic axi_wready = 0;
+  logic [3:0] axi_bid = '0;
+  logic [1:0] axi_bresp = '0;
+  logic axi_bvalid = 0;
+  logic axi_bready;
+  logic [3:0] axi_arid;
+  logic [39:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic axi_arvalid;
+  logic axi_arready = 0;
+  logic [3:0] axi_rid = '0;
+  logic [127:0] axi_rdata = '0;
+  logic [1:0] axi_rresp = '0;
+  logic axi_rlast = 0;
+  logic axi_rvalid = 0;
+  logic axi_rready;
+
+  logic [271:0] pass0_in = '0;
+  logic [271:0] pass1_in = '0;
+  logic [271:0] pass0_out;
+  logic [271:0] pass1_out;
+
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  vailima_bdm dut (.*);
+
+  // clocks: clk_ctl toggles on every rising edge of clk_core
+  real period_ns = 0.943;
+  real low_ns;
+  real high_ns;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    low_ns = $floor(period_ns * 500.0) / 1000.0;
+    high_ns = period_ns - low_ns;
+    forever begin
+      #(low_ns);
+      clk_core = 1;
+      clk_ctl = !clk_ctl;
+      #(high_ns);
+      clk_core = 0;
+    end
+  end
+
+  initial begin
+    #0.31;
+    forever begin
+      clk_flash = 1;
+      #0.625;
+      clk_flash = 0;
+      #0.625;
+    end
+  end
+
+  // bench state
+  bdm_model model;
+  stream_source uas_source;
+  stream_source pcie_source;
+  stream_sink uas_sink;
+  stream_sink pcie_sink;
+  memory_slave slave;
+  cfg_master cfg;
+
+  string test_name = "reset_pins";
+  longint watchdog_cycles = 30000;
+
+  bit core_reset_request = 1;
+  bit ctl_reset_request = 1;
+  bit flash_reset_request = 1;
+
+  // images of the reset synchronizers, -1 until a known level has been sampled
+  int core_sync1 = -1;
+  int core_sync2 = -1;
+  int core_sync2_before = -1;
+  int ctl_sync1 = -1;
+  int ctl_sync2 = -1;
+  int ctl_sync2_before = -1;
+  bit core_started = 0;
+  bit ctl_edge = 0;
+  bit asserting = 0;
+  int reset_cycles_checked = 0;
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // drive after the falling edge, sample shortly after: the block sees both at the next rising edge
+  always begin
+    @(negedge clk_core);
+    drive_phase();
+    #0.1;
+    sample_phase();
+  end
+
+  function automatic void drive_phase();
+    core_sync2_before = core_sync2;
+    core_sync2 = core_sync1;
+    core_sync1 = int'(rst_core_n);
+    ctl_edge = (clk_ctl == 1);
+    if (ctl_edge) begin
+      ctl_sync2_before = ctl_sync2;
+      ctl_sync2 = ctl_sync1;
+      ctl_sync1 = int'(rst_ctl_n);
+    end
+
+    // the interconnect and the host controllers share the core reset
+    if (core_sync2 == 0 && core_sync2_before != 0) begin
+      $display("cycle %0d: core reset", cycle);
+      if (!asserting) begin
+        $asserton;
+        asserting = 1;
+      end
+      model.reset();
+      uas_source.reset();
+      pcie_source.reset();
+      uas_sink.reset();
+      pcie_sink.reset();
+      slave.reset();
+    end
+    if (core_sync2 == 1 && core_sync2_before == 0) begin
+      core_started = 1;
+    end
+    if (core_sync2 == 1) begin
+      uas_source.drive();
+      pcie_source.drive();
+      uas_sink.drive();
+      pcie_sink.drive();
+      slave.drive();
+    end
+    if (ctl_edge) begin
+      if (ctl_sync2 == 0 && ctl_sync2_before != 0) begin
+        cfg.reset();
+      end
+      if (ctl_sync2 == 1) begin
+        cfg.drive();
+      end
+    end
+
+    uas_in_tvalid = uas_source.tvalid;
+    uas_in_tdata = uas_source.tdata;
+    uas_in_tkeep = uas_source.tkeep;
+    uas_in_tlast = uas_source.tlast;
+    uas_in_tid = uas_source.tid;
+    pcie_in_tvalid = pcie_source.tvalid;
+    pcie_in_tdata = pcie_source.tdata;
+    pcie_in_tkeep = pcie_source.tkeep;
+    pcie_in_tlast = pcie_source.tlast;
+    pcie_in_tid = pcie_source.tid;
+    uas_out_tready = uas_sink.tready;
+    pcie_out_tready = pcie_sink.tready;
+    axi_awready = slave.awready;
+    axi_wready = slave.wready;
+    axi_bid = slave.bid;
+    axi_bresp = slave.bresp;
+    axi_bvalid = slave.bvalid;
+    axi_arready = slave.arready;
+    axi_rid = slave.rid;
+    axi_rdata = slave.rdata;
+    axi_rresp = slave.rresp;
+    axi_rlast = slave.rlast;
+    axi_rvalid = slave.rvalid;
+    if (ctl_edge) begin
+      cfg_awaddr = cfg.awaddr;
+      cfg_awvalid = cfg.awvalid;
+      cfg_wdata = cfg.wdata;
+      cfg_wstrb = cfg.wstrb;
+      cfg_wvalid = cfg.wvalid;
+      cfg_bready = cfg.bready;
+      cfg_araddr = cfg.araddr;
+      cfg_arvalid = cfg.arvalid;
+      cfg_rready = cfg.rready;
+    end
+
+    rst_core_n = !core_reset_request;
+    rst_flash_n = !flash_reset_request;
+    if (ctl_edge) begin
+      rst_ctl_n = !ctl_reset_request;
+    end
+  endfunction
+
+  function automatic void sample_phase();
+    cycle++;
+
+    uas_source.tready = uas_in_tready;
+    pcie_source.tready = pcie_in_tready;
+    uas_sink.tvalid = uas_out_tvalid;
+    uas_sink.tdata = uas_out_tdata;
+    uas_sink.tkeep = uas_out_tkeep;
+    uas_sink.tlast = uas_out_tlast;
+    uas_sink.tid = uas_out_tid;
+    pcie_sink.tvalid = pcie_out_tvalid;
+    pcie_sink.tdata = pcie_out_tdata;
+    pcie_sink.tkeep = pcie_out_tkeep;
+    pcie_sink.tlast = pcie_out_tlast;
+    pcie_sink.tid = pcie_out_tid;
+    slave.awid = axi_awid;
+    slave.awaddr = axi_awaddr;
+    slave.awlen = axi_awlen;
+    slave.awvalid = axi_awvalid;
+    slave.wdata = axi_wdata;
+    slave.wstrb = axi_wstrb;
+    slave.wlast = axi_wlast;
+    slave.wvalid = axi_wvalid;
+    slave.bready = axi_bready;
+    slave.arid = axi_arid;
+    slave.araddr = axi_araddr;
+    slave.arlen = axi_arlen;
+    slave.arvalid = axi_arvalid;
+    slave.rready = axi_rready;
+
+    // from the first edge after the synchronized reset asserts until it releases
+    if (core_sync2_before == 0 && core_sync2 == 0) begin
+      check_reset_outputs();
+    end
+
+    if (core_sync2 == 1 && core_started) begin
+      uas_source.sample();
+      pcie_source.sample();
+      uas_sink.sample();
+      pcie_sink.sample();
+      slave.sample();
+    end
+
+    if (!ctl_edge) begin
+      cfg.awready = cfg_awready;
+      cfg.wready = cfg_wready;
+      cfg.bresp = cfg_bresp;
+      cfg.bvalid = cfg_bvalid;
+      cfg.arready = cfg_arready;
+      cfg.rdata = cfg_rdata;
+      cfg.rresp = cfg_rresp;
+      cfg.rvalid = cfg_rvalid;
+      if (ctl_sync2 == 1) begin
+        cfg.sample();
+      end
+    end
+
+    if (error_count >= error_limit) begin
+      $display("too many errors");
+      finish_run();
+    end
+    if (cycle > watchdog_cycles) begin
+      report_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      finish_run();
+    end
+  endfunction
+
+  function automatic void check_reset_outputs();
+    reset_cycles_checked++;
+    if ({axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready} !== 5'b0) begin
+      report_error($sformatf("axi valid or ready high in core reset (%b)", {axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready}));
+    end
+    if ({axi_awid, axi_awaddr, axi_awlen} !== '0) begin
+      report_error($sformatf("axi AW pins not zero in core reset: id %0h addr 0x%010h len %0d", axi_awid, axi_awaddr, axi_awlen));
+    end
+    if ({axi_wdata, axi_wstrb, axi_wlast} !== '0) begin
+      report_error($sformatf("axi W pins not zero in core reset: data 0x%032h strb 0x%04h last %b", axi_wdata, axi_wstrb, axi_wlast));
+    end
+    if ({axi_arid, axi_araddr, axi_arlen} !== '0) begin
+      report_error($sformatf("axi AR pins not zero in core reset: id %0h addr 0x%010h len %0d", axi_arid, axi_araddr, axi_arlen));
+    end
+    if ({uas_in_tready, pcie_in_tready, uas_out_tvalid, pcie_out_tvalid} !== 4'b0 || uas_credit !== 0 || pcie_credit !== 0) begin
+      report_error($sformatf("stream ready or valid (%b) or credits (%0d, %0d) not zero in core reset",
+                             {uas_in_tready, pcie_in_tready, uas_out_tvalid, pcie_out_tvalid}, uas_credit, pcie_credit));
+    end
+  endfunction
+
+  // firmware access
+  localparam logic [15:0] H2B = 16'h0100;
+  localparam logic [15:0] B2H = 16'h0200;
+  localparam logic [15:0] TAIL = 16'h14;
+  localparam logic [15:0] HEAD = 16'h18;
+  localparam logic [15:0] CPL = 16'h1C;
+  localparam logic [15:0] CPL_COUNT = 16'h20;
+  localparam logic [15:0] OPENED = 16'h24;
+  localparam logic [15:0] CTRL = 16'h28;
+
+  function automatic logic [15:0] engine(bit h2b);
+    return h2b ? H2B : B2H;
+  endfunction
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge clk_core);
+  endtask
+
+  task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic [1:0] response);
+    cfg_request request;
+    request = new();
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.strobe = 4'hF;
+    request.done = 0;
+    request.aborted = 0;
+    cfg.queue.push_back(request);
+    while (!request.done) begin
+      @(negedge clk_core);
+    end
+    if (request.aborted) begin
+      report_error($sformatf("cfg access to 0x%04h aborted", address));
+    end
+    read_data = request.data;
+    response = request.response;
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    logic [1:0] response;
+    cfg_access(1, address, data, unused, response);
+    if (response !== 2'b00) begin
+      report_error($sformatf("cfg write 0x%04h answered %0d", address, response));
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    cfg_access(0, address, 0, data, response);
+    if (response !== 2'b00 || $isunknown(data)) begin
+      report_error($sformatf("cfg read 0x%04h answered %0d with 0x%08h", address, response, data));
+    end
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value) begin
+      report_error($sformatf("%s reads 0x%08h, expected 0x%08h", what, data, value));
+    end
+  endtask
+
+  // rings as the firmware keeps them
+  int ring_written[2] = '{0, 0};
+  int tag_next[2] = '{8'h20, 8'hA0};
+  longint region_next = 40'h46_0000_0000;
+  longint read_region_next = 40'h67_0000_0000;
+
+  function automatic void firmware_reset();
+    ring_written = '{0, 0};
+  endfunction
+
+  function automatic logic [7:0] new_tag(bit side);
+    logic [7:0] tag;
+    tag = tag_next[side][7:0];
+    tag_next[side] = (tag_next[side] + 1) % 256;
+    return tag;
+  endfunction
+
+  // one command, and its data as one packet of non-zero bytes
+  function automatic command new_h2b(bit side, int bytes);
+    command c;
+    host_packet p;
+    c = model.make_command(1, side, new_tag(side), region_next[39:0], bytes, 0);
+    region_next += 4096;
+    p = new(side, c.tag, c.number);
+    for (int i = 0; i < bytes; i++) begin
+      p.data.push_back(8'($urandom_range(255, 1)));
+    end
+    c.packets.push_back(p);
+    return c;
+  endfunction
+
+  function automatic command new_b2h(bit side, int bytes, int mps);
+    command c;
+    c = model.make_command(0, side, new_tag(side), read_region_next[39:0], bytes, mps);
+    read_region_next += 8192;
+    return c;
+  endfunction
+
+  task automatic write_descriptor(bit h2b, command c);
+    logic [127:0] value;
+    value = c.descriptor();
+    for (int w = 0; w < 4; w++) begin
+      reg_write(engine(h2b) + 16'(4 * w), value[32 * w +: 32]);
+    end
+    model.submit(c, ring_written[h2b] % 128);
+    ring_written[h2b]++;
+  endtask
+
+  task automatic doorbell(bit h2b);
+    reg_write(engine(h2b) + TAIL, ring_written[h2b] % 256);
+  endtask
+
+  task automatic wait_head(bit h2b, string what, int target = -1, int limit = 1500);
+    logic [31:0] head;
+    int start;
+    if (target < 0) begin
+      target = ring_written[h2b];
+    end
+    start = cycle;
+    reg_read(engine(h2b) + HEAD, head);
+    while (head[7:0] != 8'(target) && cycle - start < limit) begin
+      wait_cycles(8);
+      reg_read(engine(h2b) + HEAD, head);
+    end
+    if (head[7:0] != 8'(target)) begin
+      report_error($sformatf("%s: HEAD reads %0d, expected %0d", what, head[7:0], target % 256));
+    end
+  endtask
+
+  // the host sends a command's data once HEAD has passed its descriptor
+  function automatic void send_data(command c);
+    model.open_command(c);
+    foreach (c.packets[i]) begin
+      if (c.side) begin
+        pcie_source.send(c.packets[i]);
+      end else begin
+        uas_source.send(c.packets[i]);
+      end
+    end
+  endfunction
+
+  task automatic start_engines();
+    reg_write(H2B + CTRL, 1);
+    reg_write(B2H + CTRL, 1);
+  endtask
+
+  task automatic read_completion(bit h2b);
+    logic [31:0] word;
+    reg_read(engine(h2b) + CPL, word);
+    void'(model.check_completion(h2b, word));
+  endtask
+
+  function automatic bit traffic_done();
+    return uas_source.idle() && pcie_source.idle() && model.outbound_due(0) == 0 && model.outbound_due(1) == 0
+           && model.unwritten_lines() == 0 && slave.idle()
+           && model.completions_due(0) == 0 && model.completions_due(1) == 0;
+  endfunction
+
+  // completions are read as they come, since a full queue holds its engine back
+  task automatic drain(string what, int limit = 8000);
+    int start;
+    start = cycle;
+    while (!traffic_done() && cycle - start < limit) begin
+      if (model.completions_due(1) > 0) begin
+        read_completion(1);
+      end
+      if (model.completions_due(0) > 0) begin
+        read_completion(0);
+      end
+      wait_cycles(4);
+    end
+    if (!traffic_done()) begin
+      report_error($sformatf("%s: not drained after %0d cycles: h2b completions due %0d, b2h %0d, lines %0d, bursts %0d",
+                             what, limit, model.completions_due(1), model.completions_due(0), model.unwritten_lines(),
+                             slave.writes_outstanding));
+    end
+  endtask
+
+  task automatic reset_all();
+    core_reset_request = 1;
+    ctl_reset_request = 1;
+    flash_reset_request = 1;
+    wait_cycles(12);
+    core_reset_request = 0;
+    ctl_reset_request = 0;
+    flash_reset_request = 0;
+    wait_cycles(6);
+    firmware_reset();
+  endtask
+
+  // a core reset alone, with every checked cycle counted
+  task automatic core_reset_pulse(int cycles, string what);
+    int checked;
+    checked = reset_cycles_checked;
+    core_reset_request = 1;
+    wait_cycles(cycles);
+    core_reset_request = 0;
+    while (core_sync2 !== 1) begin
+      wait_cycles(1);
+    end
+    if (reset_cycles_checked - checked != cycles - 1) begin
+      report_error($sformatf("%s: outputs checked in %0d cycles of a %0d-cycle core reset", what, reset_cycles_checked - checked, cycles));
+    end
+    firmware_reset();
+    slave.aw_ready_percent = 100;
+    slave.w_ready_percent = 100;
+    slave.ar_ready_percent = 100;
+    wait_cycles(4);
+  endtask
+
+  // The W, AW and AR registers keep the last transfer while valid is low, so the core reset
+  // must clear a payload that no pop follows, first after idle traffic and then on a held beat.
+  task automatic test_reset_pins();
+    command write_command;
+    command read_command;
+    command pcie_write;
+    int start;
+
+    // a write with a partial last beat and a read, then idle
+    start_engines();
+    write_command = new_h2b(0, 200);
+    write_descriptor(1, write_command);
+    doorbell(1);
+    wait_head(1, "write after reset");
+    send_data(write_command);
+    read_command = new_b2h(1, 256, 0);
+    write_descriptor(0, read_command);
+    doorbell(0);
+    drain("idle traffic");
+    wait_cycles(8);
+    if (axi_wvalid !== 1'b0 || axi_wlast !== 1'b1 || axi_wstrb !== 16'h00FF || axi_wdata[63:0] == '0
+        || axi_awaddr !== write_command.address || axi_awlen !== 8'd12 || axi_araddr == '0) begin
+      report_error($sformatf("pins before the reset: W valid %b last %b strb 0x%04h data 0x%032h, AW 0x%010h, AR 0x%010h",
+                             axi_wvalid, axi_wlast, axi_wstrb, axi_wdata, axi_awaddr, axi_araddr));
+    end
+    core_reset_pulse(8, "after idle traffic");
+
+    // a one-beat burst held by awready and wready low
+    start_engines();
+    slave.aw_ready_percent = 0;
+    slave.w_ready_percent = 0;
+    write_command = new_h2b(1, 5);
+    write_descriptor(1, write_command);
+    doorbell(1);
+    wait_head(1, "held write");
+    send_data(write_command);
+    start = cycle;
+    while (!(axi_wvalid === 1'b1 && axi_awvalid === 1'b1) && cycle - start < 1000) begin
+      wait_cycles(1);
+    end
+    wait_cycles(4);
+    if (axi_wvalid !== 1'b1 || axi_awvalid !== 1'b1 || axi_wlast !== 1'b1 || axi_wstrb !== 16'h001F || axi_awaddr !== write_command.address) begin
+      report_error($sformatf("held beat before the reset: AW valid %b addr 0x%010h, W valid %b last %b strb 0x%04h",
+                             axi_awvalid, axi_awaddr, axi_wvalid, axi_wlast, axi_wstrb));
+    end
+    core_reset_pulse(12, "on a held beat");
+
+    // traffic on both sides after the resets
+    start_engines();
+    write_command = new_h2b(0, 600);
+    pcie_write = new_h2b(1, 600);
+    write_descriptor(1, write_command);
+    write_descriptor(1, pcie_write);
+    doorbell(1);
+    wait_head(1, "writes after the resets");
+    send_data(write_command);
+    send_data(pcie_write);
+    write_descriptor(0, new_b2h(0, 384, 1));
+    doorbell(0);
+    drain("traffic after the resets");
+    model.check_drained();
+    $display("core reset cycles checked %0d, AW bursts %0d, AR bursts %0d", reset_cycles_checked, slave.aw_bursts, slave.ar_bursts);
+  endtask
+
+  // Every h2b context of both sides is opened before any data arrive, so the order queue holds
+  // 31 sides behind the oldest. Two rounds of 32 put both values in each of its words.
+  task automatic fill_orders(bit invert);
+    command commands[32];
+    bit side;
+    int first;
+    first = ring_written[1];
+    for (int i = 0; i < 32; i++) begin
+      side = i[0] ^ i[1] ^ invert;
+      commands[i] = new_h2b(side, 16 * (1 + i % 4));
+      write_descriptor(1, commands[i]);
+    end
+    doorbell(1);
+    wait_head(1, "fill");
+    reg_expect(H2B + OPENED, {3'h0, 5'd16, 3'h0, 5'd16, 8'h0, 8'(ring_written[1])}, "OPENED with every context open");
+    reg_expect(H2B + CPL_COUNT, 0, "CPL_COUNT with every context open");
+
+    // UAS data in ring order, PCIe data newest first
+    for (int i = 0; i < 32; i++) begin
+      if (!commands[i].side) begin
+        send_data(commands[i]);
+      end
+    end
+    for (int i = 31; i >= 0; i--) begin
+      if (commands[i].side) begin
+        send_data(commands[i]);
+      end
+    end
+    drain($sformatf("round from ring index %0d", first));
+    reg_expect(H2B + OPENED, {16'h0, 8'h0, 8'(ring_written[1])}, "OPENED after the drain");
+    reg_expect(H2B + CPL_COUNT, 0, "CPL_COUNT after the drain");
+    reg_expect(H2B + CPL, 0, "CPL after the drain");
+  endtask
+
+  // The host then serves only the oldest command, so each completion lets exactly one waiting
+  // descriptor in, and the write pointer passes every word with 31 sides queued.
+  task automatic rotate_orders();
+    command commands[64];
+    int first;
+    int start;
+    first = ring_written[1];
+    for (int i = 0; i < 64; i++) begin
+      commands[i] = new_h2b(i[0] ^ i[1], 16 * (1 + i % 4));
+      write_descriptor(1, commands[i]);
+    end
+    doorbell(1);
+    wait_head(1, "rotation start", first + 32);
+    for (int i = 0; i < 64; i++) begin
+      send_data(commands[i]);
+      start = cycle;
+      while (model.completions_due(1) > 63 - i && cycle - start < 2000) begin
+        read_completion(1);
+      end
+      if (model.completions_due(1) > 63 - i) begin
+        report_error($sformatf("rotation: no completion of ring index %0d", commands[i].ring_index));
+      end
+      wait_head(1, $sformatf("rotation after ring index %0d", commands[i].ring_index), first + ((i < 32) ? 33 + i : 64));
+    end
+    drain("rotation");
+    reg_expect(H2B + OPENED, {16'h0, 8'h0, 8'(ring_written[1])}, "OPENED after the rotation");
+  endtask
+
+  task automatic test_order_fill();
+    reg_write(H2B + CTRL, 1);
+    fill_orders(0);
+    fill_orders(1);
+    rotate_orders();
+    model.check_drained();
+    $display("h2b commands %0d, AW bursts %0d, W beats %0d", ring_written[1], slave.aw_bursts, slave.w_beats);
+  endtask
+
+  // the block may start from any state, so its assertions wait for the core reset
+  initial begin
+    $assertoff;
+    model = new();
+    uas_source = new("uas_in", 0, model);
+    pcie_source = new("pcie_in", 1, model);
+    uas_sink = new("uas_out", 0, model);
+    pcie_sink = new("pcie_out", 1, model);
+    slave = new(model);
+    cfg = new();
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s period %0.3f ns", test_name, period_ns);
+    reset_all();
+    case (test_name)
+      "reset_pins": test_reset_pins();
+      "order_fill": test_order_fill();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    if (reset_cycles_checked == 0) begin
+      report_error("no cycle of core reset checked");
+    end
+    finish_run();
+  end
+
+endmodule
