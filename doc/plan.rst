@@ -432,6 +432,41 @@ Item  Case                                Tests                 Checked         
                                                                 completion of the two entries withdrawn
 ====  ==================================  ====================  ========================================  ========
 
+Reset pin and order queue tests
+-------------------------------
+
+A second testbench top, ``vailima_reset_fill_tb``, drives the block with the main testbench's
+reference model and port models and has two runs of its own, ``+test=reset_pins`` and
+``+test=order_fill``, because the main testbench's twelve runs are fixed. The synchronized core
+reset asserts at the second ``clk_core`` edge after ``rst_core_n`` falls, so the payload pins are
+checked from the third edge until the edge at which the synchronized reset releases, that is in
+seven cycles of a reset of the minimum length.
+
+====  ==================================  ====================  ========================================  ======
+Item  Case                                Tests                 Checked                                   Status
+====  ==================================  ====================  ========================================  ======
+1     core reset of 8 cycles after the    ``reset_pins``        every AXI output, the stream readies and  passes
+      traffic has drained, with the AW,                         valids and the credits read zero in each
+      W and AR registers holding the                            checked cycle; the held beat is dropped;
+      last transfer (a partial last                             writes and a read on both sides then
+      beat); core reset of 12 cycles on                         complete
+      a one-beat burst held by
+      ``axi_awready`` and ``axi_wready``
+      low
+2     all 32 h2b contexts opened before   ``order_fill``        OPENED and CPL_COUNT with every context   passes
+      any data arrive, twice with the                           open; completions in ring order with
+      sides interchanged, UAS data in                           their index, id and status; every line
+      ring order and PCIe data newest                           written once with its data; OPENED,
+      first; then 64 commands served                            CPL_COUNT and CPL after the drain
+      oldest first, so that each
+      completion lets one descriptor in
+====  ==================================  ====================  ========================================  ======
+
+The h2b order queue has 32 one-bit words but never holds more than 31 sides, because a side has
+at most 16 open contexts and the side of the oldest open one sits in the head register. Its full
+state is therefore not reachable, and a fault that shows only in a full queue cannot be seen at
+the ports. ``order_fill`` holds the queue at 31 sides while its write pointer passes every word.
+
 Clocking
 --------
 
