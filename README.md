@@ -193,10 +193,13 @@ Open in release 2.0 (run r27):
   the testbench's AXI4-Lite model in the first cycle of the workload run, while the same build
   from a clean checkout of the same commit passed (100% of lines, 99.8% of branches), which
   stands in; the cause inside the simulator's build was not found;
-- two new surviving mutants that the locked testbench cannot kill: the reset term of the AXI W
-  register's clock-gate enable held off (the W payload pins are not zero during a core reset,
-  which no test looks at), and a push forced in the h2b order FIFO's one-bit words (seen only
-  when that FIFO is full);
+- two surviving mutants of the locked testbench: the reset term of the AXI W register's
+  clock-gate enable held off, which the second testbench's `reset_pins` run now catches, and the
+  push term held high in word 9 of the h2b order FIFO, which then loads that word whenever the
+  write pointer selects it. That changes a queued side only in a full FIFO, which the 32 contexts
+  and the head register never allow (at most 31 sides are queued), so no test at the ports
+  reaches it and it stays a survivor. With the second testbench 18 of 20 control mutants are
+  caught (90%), and the locked testbench alone, which binds at a release, catches 17 (85%);
 - the RTL comparison of the routed netlist rests 8 of its 84,070 compare points on random cycles,
   among them `u_pcie_in.record_n_q[18]`, `[19]` and `table_bytes_q[1]`;
 - a gate's enable reaches back up to 7 levels of logic from flops (the b2h command slots through
