@@ -45,18 +45,20 @@ proc read_constraints {built} {
   read_sdc $::env(SDC_FILE)
 }
 
-# limits and hold are repaired with scan_en free, so that its tree and the scan paths of shift mode
-# are mended too; its setup would be timed against clk_flash and clk_ctl at the functional periods,
-# so it stays held for setup; slews keep a 20% margin, since some rose by more than 10% from the
-# global routes to the extracted layout
+# limits are repaired with scan_en free, so that its tree is mended too; its setup would be timed
+# against clk_flash and clk_ctl at the functional periods, so it stays held for setup; slews keep a
+# 20% margin, since some rose by more than 10% from the global routes to the extracted layout
 proc repair_limits {} {
   unset_case_analysis [get_ports scan_en]
   repair_design -case_ports -slew_margin 20 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# hold is repaired in each mode with scan_en held as sign-off holds it, functional and then shift;
+# with scan_en free, its own paths to the scan enables took hold buffers that no mode times
 proc repair_hold {} {
-  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 10
+  set_case_analysis 1 [get_ports scan_en]
   repair_timing -hold -hold_margin 10
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -93,11 +95,12 @@ proc report_corners {stage} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/${stage}_paths.rpt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/${stage}_paths.rpt
 
-  # hold and limits as the repairs see them, with scan_en free
-  unset_case_analysis [get_ports scan_en]
+  # hold of shift mode, and limits as the repair sees them, with scan_en free
+  set_case_analysis 1 [get_ports scan_en]
   foreach corner $corners {
     report_check_types -scenes $corner -min_delay -format slack_only >> $report
   }
+  unset_case_analysis [get_ports scan_en]
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   set_case_analysis 0 [get_ports scan_en]
 }

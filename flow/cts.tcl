@@ -31,6 +31,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_gates] / 2}] SRAM clock gates taken off the net"
 
+# the tree builder sized most clock gates up to the DC gates, which take 2.2 times the area of an
+# ICGx5 for the same input and brought 800 more clock buffers; smaller gates and buffers behind
+# them drive the branches for less area
+set_dont_use [get_lib_cells */ICG*DC_*]
+
 # trees of low-Vt buffers, which take a tenth off each level's delay and a fifth off the insertion
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers -max_skew 30 -max_slew 55
