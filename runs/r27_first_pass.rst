@@ -56,13 +56,49 @@ goals, record``. The five:
    FAIL  record    cell_area_um2, core_area_um2, die_area_um2, power_mw, synth_cells and
                    wire_length_um differ from release 1.2's recorded figures
 
-- coverage: the coverage build of the locked testbench, made in this checkout's folder, stops in
-  the first cycle of the workload run, inside the AXI4-Lite master model, before the block has
-  taken any input. The same build from a clean checkout of the same commit in another folder
-  passed twice (100% of lines, 99.8% of branches), and running that build's binary from this
-  folder passes too, while this build's binary fails every time. The fault follows the build, not
-  the RTL. It is a fault of the tool; CI's clean checkout does not meet it, and the sign-off
-  command refuses a pending row under which nothing fails, so it is listed in the README only.
+- coverage: the coverage build of the locked testbench stops in the first cycle after the control
+  reset, inside the AXI4-Lite master model, before the block has taken any input. The simulator
+  emitted the test at ``tb/vailima_bfm_pkg.sv:735``, ``active && cycle - current.started >
+  4000``, as a bitwise ``&`` in C++, so ``current.started`` is read while ``current`` is still
+  null. A passing build emits ``&&`` there, and its C++ differs from the failing build's in
+  nothing else once the paths are set aside:
+
+  .. code-block:: text
+
+     failing  if (VL_UNLIKELY((((IData)(this->__PVT__active)
+                               & VL_LTS_IQQ(64, 0x0000000000000fa0ULL, (... cycle
+                                 - VL_NULL_CHECK(this->__PVT__current, ..., 735)->__PVT__started)
+     passing  if (VL_UNLIKELY((((IData)(this->__PVT__active)
+                               && VL_LTS_IQQ(64, 0x0000000000000fa0ULL, (... cycle
+                                 - VL_NULL_CHECK(this->__PVT__current, ..., 735)->__PVT__started)
+
+  The simulator's choice follows its own memory layout, which the checkout's path, the output
+  folder's path and contents and the job count (``--output-groups``) move, and which glibc's
+  allocator settings flip either way. The command line, the optimization level (``-O1``) and the
+  variables that make exports are the same in both builds, and the same paths give the same
+  result from a shell or from a recipe:
+
+  ===============================  =======================  ====  ===========  =======
+  Checkout                         Started                  Jobs  Emitted      Verdict
+  ===============================  =======================  ====  ===========  =======
+  run r27's                        ``make signoff``         12    ``&``        fail
+  clean, path as long as r27's     command                  2     ``&``        fail
+  clean, path as long as r27's     recipe, ``make -j 10``   2     ``&``        fail
+  clean, shorter path              command                  2     ``&``        fail
+  clean, shorter path              recipe, ``make -j 10``   2     ``&``        fail
+  clean, other paths               command                  2     ``&&``       pass
+  clean, other paths               recipe, ``make -j 10``   2     ``&&``       pass
+  ===============================  =======================  ====  ===========  =======
+
+  The passing builds reach 100% of lines and 99.75% of branches. Random initial values play no
+  part: ``active`` is cleared by the model's constructor, and the failing build also stops with
+  ``+verilator+rand+reset+2``. The reset run passes in every build because it queues a read
+  before the control reset ends, so ``current`` is set before the first check. A 30-line class
+  with a preceding ``&&`` in the same function shows the same fault with the default allocator
+  and passes with glibc's thread cache off. It is a fault of the tool, and CI's clean checkout
+  passes by the same chance. A one-line change to the locked testbench avoids it: declaring
+  ``cfg_request current = new;`` (line 634) leaves no null handle behind any test of
+  ``active``, or line 735 can test ``active`` in an ``if`` of its own, as ``sample()`` does.
 - frozen: the start was the extract of release 1.2's outline and pins, which the check turns into
   a netlist and refuses for having no cell. The start is now release 1.2's routed layout rebuilt
   from commit 2312223 (``make release-1.2``, 60 minutes beside the sign-off run): its DEF has

@@ -86,11 +86,13 @@ folder. Its figures against release 1.2's run r23:
 
 The run's verdict was `SIGNOFF FAIL` with 25 checks passed and five failed:
 
-- `coverage`: the coverage build of the locked testbench, made in the working folder of the run,
-  stopped in the testbench's AXI4-Lite model in the first cycle of the workload run, while the
-  same build of the same commit from a clean checkout in another folder passed twice (100% of
-  lines, 99.8% of branches), so the fault follows the build's folder, not the design (a fault of
-  the tool, which CI's clean checkout does not meet, so no pending row can stand for it);
+- `coverage`: the coverage build of the locked testbench stopped in the testbench's AXI4-Lite
+  model in the first cycle of the workload run, because the simulator emitted the `&&` at
+  `tb/vailima_bfm_pkg.sv:735` as a bitwise `&` and so read a member of a null handle; builds from
+  clean checkouts in other folders emit `&&` and pass (100% of lines, 99.8% of branches), and the
+  choice follows the simulator's memory layout (paths, folder contents, job count), not the
+  design or the environment (a fault of the tool, which CI's clean checkout does not meet, so no
+  pending row can stand for it);
 - `frozen`: the check refuses a start without cells, so it now starts from release 1.2's layout
   rebuilt by `make release-1.2`, and then passed, 2 of 2 (ports and pin order);
 - `electrical`: the SRAMs' one-drive clock gates gave up to 388 ps of slew on the SRAM clock
@@ -192,7 +194,9 @@ Open in release 2.0 (run r27):
 - tool: the coverage build of the locked testbench made in run r27's working folder stopped in
   the testbench's AXI4-Lite model in the first cycle of the workload run, while the same build
   from a clean checkout of the same commit passed (100% of lines, 99.8% of branches), which
-  stands in; the cause inside the simulator's build was not found;
+  stands in; depending on its memory layout, the simulator drops the short-circuit of the `&&`
+  at `tb/vailima_bfm_pkg.sv:735` and reads `current.started` while `current` is null, and a
+  one-line change to the locked testbench (`cfg_request current = new;`) would avoid it;
 - two surviving mutants of the locked testbench: the reset term of the AXI W register's
   clock-gate enable held off, which the second testbench's `reset_pins` run now catches, and the
   push term held high in word 9 of the h2b order FIFO, which then loads that word whenever the
