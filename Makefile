@@ -73,6 +73,7 @@ signoff: gds views routed_image gates_image clock-report gate-report $(RELEASE_1
 	  --slvt-max-pct 32 $(FINAL_DEF) || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --flow flow --package rtl/vailima_pkg.sv || status=1; \
 	$(MAKE) check-floorplan-negative || status=1; \
+	$(MAKE) views-release-compare || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_LAYOUT_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) power-breakdown || status=1; \
 	exit $$status
