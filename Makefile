@@ -61,6 +61,12 @@ test: lint bench check-cells-negative reset-x reset-x-negative check-flow check-
 SIGNOFF_LAYOUT_CORES ?= 10
 FINAL_NETLIST = $(RESULTS_DIR)/$(DESIGN)_final.v
 
+# release 1.2's routed layout, the start of the frozen comparison of ports and pin order; the
+# comparison needs the layout's cells, so the pin extract that the floorplan reads does not serve
+RELEASE_1_2_DEF = $(BUILD_DIR)/release-1.2/build/pnr/results/$(DESIGN).def
+$(RELEASE_1_2_DEF):
+	$(MAKE) release-1.2
+
 # the whole level from RTL to GDS, the project's own scripts on the routed netlist, then the
 # sign-off command; every part runs, and the target fails if any part failed
 SIGNOFF_FLAGS ?=
@@ -81,12 +87,6 @@ signoff: gds views routed_image gates_image clock-report gate-report $(RELEASE_1
 # the release bars on the signed-off build, with reports of their own; nothing may stand open
 release:
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/release -j $(SIGNOFF_LAYOUT_CORES)
-
-# release 1.2's routed layout, the start of the frozen comparison of ports and pin order; the
-# comparison needs the layout's cells, so the pin extract that the floorplan reads does not serve
-RELEASE_1_2_DEF = $(BUILD_DIR)/release-1.2/build/pnr/results/$(DESIGN).def
-$(RELEASE_1_2_DEF):
-	$(MAKE) release-1.2
 
 # an earlier release, rebuilt to GDS from its own commit in a folder of its own
 RELEASE_COMMITS = 1.0:bb53584 1.1:773801b 1.2:2312223

@@ -14,6 +14,8 @@ FUNC_SDC_FILES = constraints/func.sdc constraints/common.sdc constraints/scan_ch
 NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 SDC_FILE ?= constraints/func.sdc
 PLACED_DEF = $(RESULTS_DIR)/$(DESIGN)_placed.def
+FINAL_DEF = $(RESULTS_DIR)/$(DESIGN).def
+FINAL_GDS = $(RESULTS_DIR)/$(DESIGN).gds
 
 export DESIGN PLATFORM_DIR THREADS CELLS_DIR RESULTS_DIR REPORTS_DIR NETLIST SDC_FILE
 
@@ -39,7 +41,7 @@ endef
   check-cells-negative check-floorplan early
 cells: $(CELLS_DIR)/approved.txt
 
-$(CELLS_DIR)/approved.txt $(CELLS_DIR)/dont_use.txt: scripts/cell_list.py
+$(CELLS_DIR)/approved.txt $(CELLS_DIR)/dont_use.txt &: scripts/cell_list.py
 	python3 scripts/cell_list.py --out $(CELLS_DIR)
 
 check-cells: $(NETLIST) $(CELLS_DIR)/approved.txt
@@ -212,8 +214,6 @@ check-placed: check-cells-placed check-floorplan
 
 # clock tree, routing and hand-off; every stage from here on times the slow and fast corners
 CORNER_SETUP = flow/corners.tcl $(CELLS_DIR)/dont_use.txt $(FUNC_SDC_FILES)
-FINAL_DEF = $(RESULTS_DIR)/$(DESIGN).def
-FINAL_GDS = $(RESULTS_DIR)/$(DESIGN).gds
 
 .PHONY: cts global_route detail_route eco finish gds routed_image
 
