@@ -1095,3 +1095,41 @@ RTL freeze
 
 The RTL of release 2.0 is frozen at commit bdc8b68, and its outline at commit 285c1cd. From
 there on an RTL change needs a reason from a report, the review table or a failing test.
+
+Planned size of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements estimated about 51,000 standard cells as placed, before the RTL existed.
+Release 2.0 synthesizes to 67,571 standard cells beside the 22 macros, is placed at 83,497 and
+routed at 91,821, without taps and fill (release 1.0: 88,502, 104,446 and 109,016; releases 1.1
+and 1.2 route 110,048). The planned
+size of release 2.0 is therefore 84,000 standard cells as placed and 92,000 routed, 1.8 times
+the estimate. The routed netlist holds these cells by unit:
+
+========================  ======  ===========  =========  ======  =======  ============  =============  ======
+Unit                       Flops  Clock gates  Inverters   Logic  Buffers  Hold buffers  Clock buffers   Total
+========================  ======  ===========  =========  ======  =======  ============  =============  ======
+buffer manager             1,094           19      1,258   3,694      424           437              0   6,926
+h2b ring engine            5,843          215      1,328   7,212      898           187              0  15,683
+b2h ring engine            4,025          128      1,193   5,665      500           109              0  11,620
+stream-in ports (2)        2,208           34        325     823      440         1,939              0   5,769
+stream-out ports (2)       3,950           72        939   2,720    1,154            63              0   8,898
+crossbar                   2,301           21        812   6,131    5,848           861              0  15,974
+bank read registers (16)   2,048           32         71   2,174      305           208              0   4,838
+AXI master                 3,528           32        223   1,749    1,117           912              0   7,561
+configuration                645           10        464   1,502      576         1,011              0   4,208
+pass-through               1,088            0         11   1,632    1,680            49              0   4,460
+clock, reset and scan          6            0          4       5    2,098             1          1,370   3,484
+spares and their ties         75            0        150   2,100       75             0              0   2,400
+total                     26,811          563      6,778  35,407   15,115         5,777          1,370  91,821
+========================  ======  ===========  =========  ======  =======  ============  =============  ======
+
+The table is written by ``make cell-breakdown`` from the routed netlist of the release run (run
+r31), whose synthesized netlist is the Size and outline table's. The flops are 29% of the cells
+and nearly 60% of the cell area, and their number is set by the 128-bit stores that the function
+needs (Planned size). The gated stores take 21,000 hold-multiplexer, reset and inverter cells of
+release 1.2 away, but placement still adds 15,000 buffers on the same wide fan-outs as before,
+5,800 of them on the crossbar's spine and return buses. The hold buffers sit mostly on the input
+pins' paths to the port registers (the stream-in ports, the AXI read queue and the AXI4-Lite
+slave) and on the SRAMs' data pins; run r30 traces their causes. The last row holds the 975
+cells of the 75 spare clusters and the tie cells that hold their inputs low.
