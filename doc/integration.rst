@@ -205,9 +205,10 @@ of every pin, the clocks, modes, resets and port budgets and the ID value 0x5644
 release 1.2. Firmware sees no difference, and TAIL writes are still unchecked. Every view is new,
 so a top that held release 1.2 takes all of them again.
 
-The layout, clock and timing figures of this section are those of the build of commit 9685b15
-with the locked limits of commit 62e27b1, and the power figures those of run r27 (commit 285c1cd).
-Neither is the release run, which will give the final figures.
+The layout, clock and timing figures of this section are those of the release run r31 at commit
+f185f37, which built the block from an empty build folder with
+``make signoff SIGNOFF_FLAGS=--record`` under the locked limits of commit 62e27b1. The power and
+drop figures are still those of run r27 (commit 285c1cd).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -225,7 +226,7 @@ scaled with the die's height on the west and east edges and with the pass-throug
 north and south edges, so the pins moved along their edges by 3.3 um on average and by 5.5 um at
 most (``pass1_out[261]``). The abstract gives the shape of every pin. The positions below are pin
 centres in um, counted from the south end of the west and east edges and from the west end of the
-north and south edges (build of commit 9685b15):
+north and south edges (run r31):
 
 =====  =======  ====  ==================  ==================  ===========================================
 Edge   Length   Pins  Span, release 2.0   Span, release 1.2   First and last pin
@@ -273,28 +274,28 @@ The clock trees are built again. Their insertion delay, from the port to the clo
 registers and SRAMs without derates, is read from ``build/clock/slow.rpt``, ``typical.rpt`` and
 ``fast.rpt`` (``make clock-report``), and the mean arrival at the port registers from
 ``build/pnr/reports/views_arrival_slow.txt``, ``_typical`` and ``_fast``, which the views carry
-(build of commit 9685b15):
+(run r31):
 
 =============  ======  ==============  ====  =============
 Clock          Corner  Insertion (ps)  Skew  Mean at ports
 =============  ======  ==============  ====  =============
-``clk_core``   slow    329.9 to 405.0  75.1  341.1
-``clk_core``   typ     251.7 to 313.7  62.1  264.0
-``clk_core``   fast    207.9 to 262.2  54.3  220.6
-``clk_ctl``    slow    334.9 to 354.7  19.8  340.0
-``clk_ctl``    typ     240.5 to 256.2  15.7  244.8
-``clk_ctl``    fast    186.6 to 200.8  14.2  190.6
-``clk_flash``  slow    148.0 to 164.3  16.3  146.3
-``clk_flash``  typ     116.1 to 129.8  13.7  117.0
-``clk_flash``  fast    98.3 to 111.1   12.8  100.6
+``clk_core``   slow    317.3 to 405.1  87.8  331.0
+``clk_core``   typ     246.5 to 319.6  73.2  260.0
+``clk_core``   fast    206.6 to 270.6  64.0  220.1
+``clk_ctl``    slow    327.6 to 343.5  16.0  330.4
+``clk_ctl``    typ     235.6 to 246.9  11.3  238.0
+``clk_ctl``    fast    183.2 to 192.1  8.9   185.0
+``clk_flash``  slow    148.9 to 168.4  19.5  148.4
+``clk_flash``  typ     118.8 to 135.4  16.6  120.5
+``clk_flash``  fast    102.6 to 117.4  14.9  105.3
 =============  ======  ==============  ====  =============
 
 The latest ``clk_core`` pins are the SRAMs' clock pins (bank 1's at the slow corner), which now
 take their clock through a gate of their own, so the skew grew against the table of the Clocks
 section, which release 1.2 keeps. The mean arrival at the port registers, from which the budgets
-and the SoC constraints count, is 2.8 to 4.0 ps earlier for ``clk_core`` and 0.9 to 3.7 ps later
-for ``clk_flash``. ``clk_ctl`` arrives 7.1, 14.6 and 18.3 ps earlier at the slow, typical and fast
-corners, and so leads ``clk_core`` by 1.1, 19.2 and 30.0 ps (release 1.2: it trailed by 3.2 ps at
+and the SoC constraints count, is 4.5 to 12.9 ps earlier for ``clk_core`` and 3.0 to 8.4 ps later
+for ``clk_flash``. ``clk_ctl`` arrives 16.7, 21.4 and 23.9 ps earlier at the slow, typical and fast
+corners, and so leads ``clk_core`` by 0.6, 22.0 and 35.1 ps (release 1.2: it trailed by 3.2 ps at
 the slow corner and led by 8.4 and 15.7 ps). Release 2.0's constraints carry these means, and a
 top that balanced its trees against release 1.2's must balance them again.
 
@@ -307,45 +308,46 @@ folder of ``make release-1.2`` when they are missing (``make release-1.2-views``
 fails on a pin, bus or arc that is missing or added, on a changed direction, bus width, bit order
 or pin order, and on an abstract pin with another name, direction, layer or edge or out of its
 order on the edge. Delays, transitions and coordinates are reported without a bound in
-``build/pnr/reports/views_release_compare.txt`` and ``pins_release_compare.txt``. On the build of
-commit 9685b15 it passed: each model holds release 1.2's 2,419 signal pins, 40 buses, 2 supply pins
-and 4,812 arcs, and the abstract its 2,421 pins.
+``build/pnr/reports/views_release_compare.txt`` and ``pins_release_compare.txt``. In run r31 it
+passed: each model holds release 1.2's 2,419 signal pins, 40 buses, 2 supply pins and 4,812 arcs,
+and the abstract its 2,421 pins.
 
 Every arc moved, since every path was placed and routed again. Each arc counts with its largest
 difference, signed, over the points of its tables. Release 1.2's points beyond the end of a
-release 2.0 axis are left out (60 arcs of the scan ports, whose load or slew limits changed), and the
+release 2.0 axis are left out (42 arcs of the scan ports, whose load or slew limits changed), and the
 clock-to-output arcs are also read at the budgets' 10 fF load and the smallest input slew. In ps
-(build of commit 9685b15):
+(run r31):
 
 =======  =========================  =========================  ========================================
 Corner   Delays and checks          Transitions                Clock-to-output at 10 fF
          (4,812 arcs)               (2,492 arcs)               (2,492 arcs)
 =======  =========================  =========================  ========================================
-slow     mean 40.2, largest -278.0  mean 59.8, largest -607.0  mean 37.9 (signed +12.3), largest -270.9
-typical  mean 26.6, largest -205.2  mean 40.5, largest -405.1  mean 26.1 (signed +10.1), largest -203.6
-fast     mean 20.0, largest -167.7  mean 34.6, largest -321.1  mean 20.5 (signed +9.1), largest -166.2
+slow     mean 43.7, largest -337.6  mean 47.7, largest -452.5  mean 39.6 (signed +15.0), largest -254.8
+typical  mean 29.3, largest -248.2  mean 34.9, largest -305.9  mean 28.5 (signed +14.0), largest -192.7
+fast     mean 22.5, largest -198.5  mean 30.4, largest -259.3  mean 23.8 (signed +13.9), largest -161.1
 =======  =========================  =========================  ========================================
 
-The largest delay differences are ``clk_ctl`` outputs that now come out earlier (``cfg_rdata[13]``,
-``cfg_rdata[19]`` and ``scan_out[5]``), and the largest transition differences are on ``scan_out``
-pins (``scan_out[82]`` and ``scan_out[78]`` faster, ``scan_out[45]`` slower). The report lists the
-ten largest of each kind at each corner. By interface, as the mean signed difference in ps, where a
-positive figure is a later output or a longer setup or hold requirement at the port:
+The largest delay differences are ``clk_ctl`` outputs that now come out earlier (``cfg_rdata[19]``
+and ``cfg_rdata[6]``), and the largest transition differences are on ``scan_out`` pins
+(``scan_out[82]`` and ``scan_out[71]`` faster, ``scan_out[55]`` and ``scan_out[56]`` slower). The
+report lists the ten largest of each kind at each corner. By interface, as the mean signed
+difference in ps, where a positive figure is a later output or a longer setup or hold requirement
+at the port:
 
 ==========  =========================  ===========  ==========
 Ports       Clock-to-output at 10 fF,  Setup, slow  Hold, fast
             slow, typical, fast
 ==========  =========================  ===========  ==========
-``axi_``    +67.0, +49.0, +38.7        +33.8        -13.6
-``uas_``    +20.1, +13.4, +10.3        +1.6         +4.3
-``pcie_``   +19.4, +12.1, +9.2         +12.6        -8.3
-``cfg_``    -155.4, -117.3, -94.9      -110.2       +28.6
-``pass0_``  -0.5, +3.5, +5.6           0.0          +3.2
-``pass1_``  -4.1, +1.1, +4.2           -9.3         +7.0
-``scan_``   +1.4, 0.0, -0.6            -12.4        +2.9
+``axi_``    +62.5, +47.6, +39.7        +62.7        -17.7
+``uas_``    +28.4, +22.4, +19.8        +88.4        -27.4
+``pcie_``   +23.2, +16.1, +12.8        +27.4        -12.5
+``cfg_``    -159.5, -121.1, -98.9      -111.2       +24.3
+``pass0_``  +1.6, +7.4, +10.9          -0.2         +6.8
+``pass1_``  +2.6, +7.8, +11.3          -6.6         +10.6
+``scan_``   +4.7, +3.8, +3.5           +40.0        -15.4
 ==========  =========================  ===========  ==========
 
-The AXI4 outputs moved most against the SoC, by up to +170.8 ps at the slow corner. Against
+The AXI4 outputs moved most against the SoC, by up to +182.1 ps at the slow corner. Against
 release 2.0's constraints, read alone with the routed block (``views_check_func_slow.rpt`` and
 ``views_check_func_fast.rpt``, without derates), every interface keeps positive slack at its ports,
 so a top that keeps to the budgets of the Pins and budgets section keeps its timing. A top that
@@ -355,26 +357,28 @@ The worst slack in ps, setup at the slow corner and hold at the fast corner:
 ======================  ===  ==========  ==========  =========  =========
 Ports                   Way  Setup, 1.2  Setup, 2.0  Hold, 1.2  Hold, 2.0
 ======================  ===  ==========  ==========  =========  =========
-``uas_``                in   142.1       149.8       50.0       43.1
-``uas_``                out  161.3       117.5       77.4       75.4
-``pcie_``               in   98.6        117.9       57.6       54.0
-``pcie_``               out  99.0        105.3       64.7       76.7
-``cfg_``                in   350.5       525.5       58.8       42.1
-``cfg_``                out  348.2       556.2       72.5       65.3
-``axi_``                in   124.7       119.0       59.2       63.7
-``axi_``                out  149.9       142.2       51.8       57.4
-``pass0_``, ``pass1_``  in   504.2       494.5       29.6       30.8
-``pass0_``, ``pass1_``  out  332.1       357.1       87.7       87.0
+``uas_``                in   142.1       99.9        50.0       67.6
+``uas_``                out  161.3       107.7       77.4       88.1
+``pcie_``               in   98.6        102.8       57.6       65.2
+``pcie_``               out  99.0        90.2        64.7       86.7
+``cfg_``                in   350.5       557.4       58.8       34.3
+``cfg_``                out  348.2       556.3       72.5       66.6
+``axi_``                in   124.7       132.4       59.2       61.7
+``axi_``                out  149.9       127.4       51.8       52.4
+``pass0_``, ``pass1_``  in   504.2       493.5       29.6       30.4
+``pass0_``, ``pass1_``  out  332.1       377.1       87.7       87.0
 ======================  ===  ==========  ==========  =========  =========
 
-The input pins' own capacitance averages 1.20 fF (release 1.2: 1.23 fF), the largest 25.0 fF on
-``scan_in[26]`` (21.8 fF on ``scan_in[1]``), and that of the output pins 1.11 fF (1.63 fF).
-Twenty-four ``scan_out`` pins and ``cfg_wready`` have another ``max_capacitance``, 92.16 or
+The input pins' own capacitance averages 1.10 fF (release 1.2: 1.23 fF), the largest 20.2 fF on
+``scan_en`` (21.8 fF on ``scan_in[1]``), and that of the output pins 0.42 fF (1.63 fF).
+Seventeen ``scan_out`` pins and ``cfg_rdata[19]`` have another ``max_capacitance``, 92.16 or
 184.32 fF, which the models give. The constraints differ from release 1.2's only in the mean clock
 arrivals above.
 
 Power and drop
 ~~~~~~~~~~~~~~
+
+POWER FIGURES TO COME FROM RUN R31.
 
 At the typical corner on the testbench workload (``make power-breakdown``, runs r25 and r27), in
 mW:
@@ -398,8 +402,8 @@ real macro draws little on an edge without an access, so that saving is the mode
 access energy is therefore not relied on: the macro power is stated separately, as the
 specification's limits give it, 4 mW per bank and 2 mW per smaller SRAM, the same in both
 releases, and the SoC's power plan should put its macros' own figures there. The standard cells
-draw 12.0 mW less, most of it in the flops' clock pins and the clock network. The build of commit
-9685b15 sizes the SRAM clock gates up (run r28), and its power was not measured.
+draw 12.0 mW less, most of it in the flops' clock pins and the clock network. Run r27 predates
+the larger SRAM clock gates of run r28, which run r31 has.
 
 The block's own static drop in run r27, computed as for release 1.2, is 0.92% (6.42 mV) on ``VDD``
 and 0.89% (6.23 mV) on ``VSS``. The SoC's grid and bumps may therefore take 2.08% (14.6 mV) on

@@ -211,10 +211,12 @@ Open in release 2.0 (run r27):
 - **listed miss**, as in release 1.2: the TAIL write check is not in release 2.0, whose function
   is release 1.2's; `make tail-guard` fails on its RTL with 50 errors, and `make tail-guard-fixed`
   passes;
-- release 2.0 is not released and no release run was made. On the build of commit 9685b15 its
-  views passed `make views-release-compare` against release 1.2's, with the same pins, buses,
-  arcs and pin order and every arc and pin position moved, and the integration notes' Release
-  2.0 section gives that build's figures, which the release run must replace.
+- release 2.0 is not released. In the release run r31 (commit f185f37,
+  `make signoff SIGNOFF_FLAGS=--record` from an empty build folder) its views passed
+  `make views-release-compare` against release 1.2's, with the same pins, buses, arcs and pin
+  order and every arc and pin position moved. The integration notes' Release 2.0 section gives
+  that run's layout, clock and timing figures, and run r27's power and drop figures until run
+  r31's replace them.
 
 Open in release 1.2:
 
