@@ -5,8 +5,9 @@ This run is the first whole sign-off of the committed flow of release 2.0, with 
 gates sized up (commit 26ae203) and the locked limits on release 2.0's outline: ``make signoff
 THREADS=8`` on commit 62e27b1 in the build folder of run r28, with release 1.2's rebuilt layout
 copied in from run r27's. Every stage was redone from the floorplan, whose script had changed in
-text only, and gave run r28's layout again. The sign-off command ran in both modes at every
-corner on 10 cores in 77 minutes, while area trials ran beside it.
+text only, and gave run r28's layout again. The whole target took 2 hours 12 minutes, 77 of
+them in the sign-off command, which ran in both modes at every corner on 10 cores while the area
+trials of run r30 ran beside it.
 
 Verdict: ``SIGNOFF FAIL vailima_bdm (not signed off): 28 passed; failed: coverage; open:
 record; not applicable: antenna, rebuilt, levels, faults``.

@@ -6,16 +6,16 @@ vailima_bdm,bench_split_to_back_end_beats_per_cycle,1
 vailima_bdm,bench_split_to_host_beats_per_cycle,0.968
 vailima_bdm,bench_to_back_end_beats_per_cycle,0.948
 vailima_bdm,bench_to_host_beats_per_cycle,0.948
-vailima_bdm,cell_area_um2,18242.2
-vailima_bdm,core_area_um2,91323.9
-vailima_bdm,die_area_um2,94007.3
+vailima_bdm,cell_area_um2,16502.3
+vailima_bdm,core_area_um2,87357.4
+vailima_bdm,die_area_um2,89982.2
 vailima_bdm,excepted_endpoints,12
 vailima_bdm,exceptions,6
-vailima_bdm,hold_slack_ns,0.010599
+vailima_bdm,hold_slack_ns,0.008911
 vailima_bdm,max_delays_ns,0.943
 vailima_bdm,period_ns,0.943
-vailima_bdm,power_mw,192.819
-vailima_bdm,setup_slack_ns,0.036542
-vailima_bdm,synth_cells,88699
-vailima_bdm,timed_endpoints,113818
-vailima_bdm,wire_length_um,1.48486e+06
+vailima_bdm,power_mw,127.632
+vailima_bdm,setup_slack_ns,0.032965
+vailima_bdm,synth_cells,67571
+vailima_bdm,timed_endpoints,115607
+vailima_bdm,wire_length_um,1.42925e+06
