@@ -207,8 +207,8 @@ so a top that held release 1.2 takes all of them again.
 
 The layout, clock and timing figures of this section are those of the release run r31 at commit
 f185f37, which built the block from an empty build folder with
-``make signoff SIGNOFF_FLAGS=--record`` under the locked limits of commit 62e27b1. The power and
-drop figures are still those of run r27 (commit 285c1cd).
+``make signoff SIGNOFF_FLAGS=--record`` under the locked limits of commit 62e27b1, and so are
+the power and drop figures.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -378,22 +378,20 @@ arrivals above.
 Power and drop
 ~~~~~~~~~~~~~~
 
-POWER FIGURES TO COME FROM RUN R31.
-
-At the typical corner on the testbench workload (``make power-breakdown``, runs r25 and r27), in
+At the typical corner on the testbench workload (``make power-breakdown``, runs r25 and r31), in
 mW:
 
 =========================  ===========  ===========
 Group                      Release 1.2  Release 2.0
 =========================  ===========  ===========
-clock network              11.67        10.01
-flops' clock pins          19.57        9.16
-flops' data                4.63         5.57
-combinational logic        14.92        14.02
-standard cells             50.79        38.76
-SRAMs, Liberty model       66.03        15.52
+clock network              11.67        7.59
+flops' clock pins          19.57        9.11
+flops' data                4.63         5.48
+combinational logic        14.92        13.93
+standard cells             50.79        36.11
+SRAMs, Liberty model       66.03        15.51
 SRAMs, stated macro power  76.00        76.00
-total                      192.82       130.28
+total                      192.82       127.63
 =========================  ===========  ===========
 
 The SRAM rows rest on the kit's abstract SRAM model and are estimates. Its Liberty power charges
@@ -402,12 +400,11 @@ real macro draws little on an edge without an access, so that saving is the mode
 access energy is therefore not relied on: the macro power is stated separately, as the
 specification's limits give it, 4 mW per bank and 2 mW per smaller SRAM, the same in both
 releases, and the SoC's power plan should put its macros' own figures there. The standard cells
-draw 12.0 mW less, most of it in the flops' clock pins and the clock network. Run r27 predates
-the larger SRAM clock gates of run r28, which run r31 has.
+draw 14.7 mW less, most of it in the flops' clock pins and the clock network.
 
-The block's own static drop in run r27, computed as for release 1.2, is 0.92% (6.42 mV) on ``VDD``
-and 0.89% (6.23 mV) on ``VSS``. The SoC's grid and bumps may therefore take 2.08% (14.6 mV) on
-``VDD`` and 2.11% (14.8 mV) on ``VSS`` of the 3%, against 1.00% and 1.54% for release 1.2. Most of
+The block's own static drop in run r31, computed as for release 1.2, is 0.92% (6.42 mV) on ``VDD``
+and 0.88% (6.16 mV) on ``VSS``. The SoC's grid and bumps may therefore take 2.08% (14.6 mV) on
+``VDD`` and 2.12% (14.8 mV) on ``VSS`` of the 3%, against 1.00% and 1.54% for release 1.2. Most of
 the lower drop comes from the SRAMs' lower Liberty power, the model's saving above, so a top that
 puts its macros' own figures in must check the block's drop with them.
 

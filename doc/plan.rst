@@ -1021,6 +1021,12 @@ registers around the SRAM; the bank read path is timed with the gate in the tree
 the model's: a real macro would charge little for an edge with ``ce_in`` low, so the SRAMs'
 saving is reported apart from the standard cells'.
 
+The tree builder may size the other 541 gates, but not to the DC gates (ICGx2p67DC to ICGx8DC),
+which take 0.700 um2 each against 0.321 um2 for an ICGx5 and brought 800 more clock buffers
+behind them; buffers behind the smaller gates drive the branches instead. Hold is repaired once
+with ``scan_en`` at 0 and once at 1, as the func and shift modes hold it, so the ``scan_en``
+paths to the scan enables, which neither mode times, get no hold buffers (run r30).
+
 Inverted outputs
 ~~~~~~~~~~~~~~~~
 

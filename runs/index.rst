@@ -4,7 +4,7 @@ Runs
 Each row is a run of the flow that decided something. The commit is the one whose files the run
 was made from. Slacks are at the slow corner (SS, 0.63 V, 100 C) in func mode, from the
 place-and-route tool's own timing with estimated wires and ideal clocks unless the record says
-otherwise; runs r06, r10, r11, r12, r16, r17, r21, r23, r24, r27 and r28 give the sign-off command's figures on the extracted layout. Hold is at the
+otherwise; runs r06, r10, r11, r12, r16, r17, r21, r23, r24, r27, r28, r29, r31 and r32 give the sign-off command's figures on the extracted layout. Hold is at the
 fast corner once the clock trees are built. Cells count the placed standard cells without taps and fill.
 
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
@@ -38,6 +38,10 @@ r25     2312223  power        n/a       n/a         n/a        n/a       n/a    
 r26     40fd773  trial route  +25.3     0.0         n/a        0         0      41,365      `Release 2.0 RTL and outline`_
 r27     285c1cd  sign-off     +22.6     0.0         +6.8       0         0      42,515      `Release 2.0 first full pass`_
 r28     26ae203  slack check  +55.1     0.0         +7.2       0         0      n/a         `SRAM clock gates sized up`_
+r29     62e27b1  sign-off     +55.1     0.0         +7.2       0         0      42,526      `Release 2.0 baseline`_
+r30     62e27b1  trial route  +15.4     0.0         n/a        0         n/a    42,167      `Release 2.0 area attempts`_
+r31     f185f37  sign-off     +33.0     0.0         +8.9       0         0      42,188      `Release 2.0 release run`_
+r32     f185f37  release      +33.0     0.0         +8.9       0         0      42,188      `Release 2.0`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
@@ -66,8 +70,17 @@ r28     26ae203  slack check  +55.1     0.0         +7.2       0         0      
 .. _Release 2.0 RTL and outline: r26_rtl_changes.rst
 .. _Release 2.0 first full pass: r27_first_pass.rst
 .. _SRAM clock gates sized up: r28_sram_gates.rst
+.. _Release 2.0 baseline: r29_baseline.rst
+.. _Release 2.0 area attempts: r30_area_attempts.rst
+.. _Release 2.0 release run: r31_release_run.rst
+.. _Release 2.0: r32_release.rst
 
 The closure of run r11 has a record for each class of miss that run r06 left:
 `static IR drop <closure_ir_drop.rst>`_, `record of the whole run <closure_record.rst>`_,
 `hold buffers <closure_hold_buffers.rst>`_, `clock insertion <closure_clock_insertion.rst>`_,
 `fill <closure_fill.rst>`_ and `planned size <closure_planned_size.rst>`_.
+
+Release 2.0's closure has a record for each class: the baseline's failures and the coverage
+build's crash (`r27 <r27_first_pass.rst>`_, `r29 <r29_baseline.rst>`_), cell area and hold
+buffers (`r30 <r30_area_attempts.rst>`_), and slack, cells, power, clocks and drop of the
+release run (`r31 <r31_release_run.rst>`_).

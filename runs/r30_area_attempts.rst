@@ -109,9 +109,8 @@ a10     a7 and no hold repair behind the tree       16,536.0     6,462    1,370 
   with slack was lost as well.
 - a10: all hold repair at global route gave 6,462 hold buffers, more than two rounds.
 
-The committed flow takes a3 and a7 (commit f49d246). Its whole run from an empty build is run r31.
-The target stays missed on these figures by about 80 um2 (16,481.0 at global route, where run
-r29's 16,812.7 became its routed figure with the post-route repair's cells added). What limits
-it: the flops are 58% of the area and fixed by the RTL; the hold buffers of the port paths come
+The committed flow takes a3 and a7 (commit f49d246). Its whole run from an empty build, run r31,
+repeated a7's global route exactly and routed it at 16,502.3 um2 (run r29: 16,840.1 um2), so the
+target stays missed by 102.3 um2. What limits it: the flops are 58% of the area and fixed by the RTL; the hold buffers of the port paths come
 from the derates on the clock tree's insertion, which the constraints fix; and the placement's
 repair buffers serve fan-outs that the function has.
