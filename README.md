@@ -30,7 +30,7 @@ r31) built release 2.0 from its RTL, rebuilt release 1.2 from its commit for the
 comparison, passed the project's own scripts and gave **SIGNOFF PASS** in both modes at the slow,
 typical and fast corners, with the lock and release 1.2's ports and pin order compared, in
 2 hours 55 minutes (release 2.0 to GDS in 44 minutes beside release 1.2's rebuild in 65, the sign-off command 94 on 10 cores). Its figures are in `runs/signoff.csv`. `make release` on that build (run r32) gave
-@R32_VERDICT@ under the release bars in @R32_WALL@. Release 2.0 rests on commit f185f37 and runs
+**SIGNOFF PASS** under the release bars in 81 minutes on 10 cores. Release 2.0 rests on commit f185f37 and runs
 r31 and r32; the baseline of the committed flow (run r29) and the area attempts (run r30) led to
 it. The specification's Release 2.0 section gives the clock gates, the register groups without a
 reset, the outline and the planned size, and the integration notes say what a top that held
@@ -47,10 +47,10 @@ release 1.2's run r23 in brackets; the runs and the closure records are in
 | Standard cells' power, TT, workload | <= 40 mW | 36.11 mW (50.79) | run r31, `make power-breakdown` |
 | Total power (`power_mw`) | <= 150 mW | 127.63 mW (192.82), SRAMs 91.52 mW of it, 76 mW of that stated for their access energy | run r31 |
 | Cell area (`cell_area_um2`) | <= 16,400 um2 | **16,502.3 um2, missed** (18,242.2) | run r31; attempts in run r30 |
-| Setup, slow corner | no worse than +36.5 ps, or the loss traced | func +33.0, the loss of 3.5 ps traced (run r31) ps (+36.5), shift +825.7 ps (+827.6) | run r31 |
+| Setup, slow corner | no worse than +36.5 ps, or the loss traced | func +33.0 ps (+36.5), 3.5 ps less, traced in run r31; shift +825.7 ps (+827.6) | run r31 |
 | Setup, typical and fast corners | slack >= 0 | func +152.8 / +202.7 ps, shift +859.0 / +876.9 ps | run r31 |
 | Hold, SS / TT / FF, both modes | >= 0 after the 8 ps uncertainty | +29.0 / +15.9 / +8.9 ps (+28.5 / +19.7 / +10.6) | run r31 |
-| Ports and pin order | release 1.2's | frozen check passed against release 1.2's rebuilt layout; views and abstract: the same pins, buses, arcs and order on every edge | runs r31 |
+| Ports and pin order | release 1.2's | frozen check passed against release 1.2's rebuilt layout; views and abstract: the same pins, buses, arcs and order on every edge | run r31 |
 | ID revision | 0x5644_4D03 | 0x5644_4D03 | run r31, testbench `id_revision` |
 | TAIL check | TAIL refused behind HEAD or over 128 ahead | **missed**, as in release 1.2; `make tail-guard` fails with 50 errors | runs r18 and r19 |
 | Outline | 46% starting utilization, aspect 1.5 | die 366.228 x 245.700 um (89,982.220 um2), core 361.908 x 241.380 um; 46.0% at the outline, 48.3% routed | run r31 |
@@ -105,10 +105,10 @@ bad case that it must reject:
 | Script | Routed design (run r31) | Bad case |
 |---|---|---|
 | scan shift | 84 of 84 chains flushed at 10 ns, 75 spare flops outside them | a chain whose scan enable is tied low |
-| four-state run (DR-12) | control outputs known after reset | a clock gate closed through reset |
+| four-state run (DR-12) | 26 control outputs known over 64 cycles after reset | a clock gate closed through reset |
 | cell list and SLVT share | every instance approved, SLVT 3.0% | a netlist with removed cells |
 | floorplan | die and core against the frozen outline, utilization, macros, pins, chains, layers | low utilization, a flipped bank, a cut chain, a spare flop that drives a load, a grown die |
-| views and abstract against release 1.2's | the same pins, buses, arcs and pin order on every edge; differences reported by corner | a removed pin and arc, a reversed bus, a moved pin, a swapped pair (`make test`) |
+| views and abstract against release 1.2's | the same pins, buses, arcs and pin order on every edge; differences reported by corner | models with a removed pin and arc and a reversed bus; an abstract with a removed, an added, a moved and two swapped pins and a changed layer (`make test`) |
 | netlist comparison of a change (in `make test`) | n/a in release 2.0 | a patch with a copied cell left out |
 
 Skew and insertion delay at the port registers are judged by the sign-off command's clock
@@ -129,10 +129,10 @@ Open in release 2.0:
   as a bitwise `&` and reads `current.started` while `current` is still null. Which operator it
   emits follows its memory layout (the checkout's and the build's paths, the folders' contents,
   the job count), not the design or the environment; it met runs r27 and r29 in this working
-  folder. The release run's folder was checked beforehand by building the coverage testbench
-  alone there, which emitted `&&`, and its coverage check passed. A one-line change to the
-  locked testbench (`cfg_request current = new;` at line 634) would avoid it. A small case of
-  the fault is described in run r27's record;
+  folder. The folders of the release runs r31 and r32 were checked beforehand by building the
+  coverage testbench alone there, which emitted `&&`, and both coverage checks passed. A
+  one-line change to the locked testbench (`cfg_request current = new;` at line 634) would avoid
+  it;
 - two surviving mutants of the locked testbench in control logic: the reset term of the AXI W
   register's clock-gate enable held off, which the second testbench's `reset_pins` run catches
   (the W pins then keep the last beat through a core reset), and the push term held high in word
@@ -213,7 +213,8 @@ bad case), proves the global-placement netlist equal to the RTL, holds the place
 floorplan and scan targets (and shows that check failing on a copy with five faults), shows the
 SoC constraint generator refusing a constraint on an inner pin, runs the sign-off command's
 early checks on it, and runs the netlist comparison of a functional change on a small case and on
-that case with a copied cell left out, which it must reject. `make model` runs the two protocol models (outside CI). `make mutant-proofs`
+that case with a copied cell left out, which it must reject, and shows the comparisons of the
+timing views and of the abstract's pins rejecting their bad cases. `make model` runs the two protocol models (outside CI). `make mutant-proofs`
 runs the SymbiYosys proofs that three surviving mutants change nothing at the ports (outside CI,
 run r14; passed on release 2.0's RTL). The sign-off configuration adds a second testbench
 (`tests/bench/vailima_reset_fill_tb.sv`, runs `reset_pins` and `order_fill`) to the coverage and
