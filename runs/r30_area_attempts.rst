@@ -30,15 +30,15 @@ spare cells                     2,400    170.6
 The hold buffers were traced from each buffer back to the first cell that is not a hold buffer
 and forward to the pins they pad:
 
-=====================================================  =======  ========
-Cause                                                  Buffers  Sources
-=====================================================  =======  ========
-input pin to a port register (mostly FIFO words)         2,580       602
-logic to a register's data pin, between neighbors        1,846       692
-scan_en to the scan enables                                 325        17
-register to an SRAM's data pins                            ~600       ~90
-scan data, register to register                            165        93
-=====================================================  =======  ========
+=====================================================  =========  ========
+Cause                                                    Buffers   Sources
+=====================================================  =========  ========
+input pin to a port register (mostly FIFO words)           2,580       602
+logic to a register's data pin, between neighbors          1,846       692
+scan_en to the scan enables                                  325        17
+register to an SRAM's data pins                        about 600  about 90
+scan data, register to register                              165        93
+=====================================================  =========  ========
 
 The port paths need the most, for two reasons seen in the fast-corner paths. First, the port
 budgets count from the register nearest the clock tree's mean arrival, whose clock path is taken
