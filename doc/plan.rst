@@ -1108,9 +1108,8 @@ Planned size of release 2.0
 The requirements estimated about 51,000 standard cells as placed, before the RTL existed.
 Release 2.0 synthesizes to 67,571 standard cells beside the 22 macros, is placed at 83,497 and
 routed at 91,821, without taps and fill (release 1.0: 88,502, 104,446 and 109,016; releases 1.1
-and 1.2 route 110,048). The planned
-size of release 2.0 is therefore 84,000 standard cells as placed and 92,000 routed, 1.8 times
-the estimate. The routed netlist holds these cells by unit:
+and 1.2 route 110,048). The planned size of release 2.0 is therefore 84,000 standard cells as
+placed and 92,000 routed, 1.8 times the estimate. The routed netlist holds these cells by unit:
 
 ========================  ======  ===========  =========  ======  =======  ============  =============  ======
 Unit                       Flops  Clock gates  Inverters   Logic  Buffers  Hold buffers  Clock buffers   Total

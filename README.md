@@ -27,14 +27,15 @@ port budgets, the locked testbench and the ID value 0x5644_4D03 are release 1.2'
 of the locked testbench gives release 1.2's figures. A whole `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit f185f37 into an empty build folder (run
 r31) built release 2.0 from its RTL, rebuilt release 1.2 from its commit for the frozen
-comparison, passed the project's own scripts and gave **SIGNOFF PASS** in both modes at the slow,
-typical and fast corners, with the lock and release 1.2's ports and pin order compared, in
-2 hours 55 minutes (release 2.0 to GDS in 44 minutes beside release 1.2's rebuild in 65, the sign-off command 94 on 10 cores). Its figures are in `runs/signoff.csv`. `make release` on that build (run r32) gave
-**SIGNOFF PASS** under the release bars in 81 minutes on 10 cores. Release 2.0 rests on commit f185f37 and runs
-r31 and r32; the baseline of the committed flow (run r29) and the area attempts (run r30) led to
-it. The specification's Release 2.0 section gives the clock gates, the register groups without a
-reset, the outline and the planned size, and the integration notes say what a top that held
-release 1.2 must change.
+comparison, passed the project's own scripts and gave **SIGNOFF PASS** in both modes at the
+slow, typical and fast corners, with the lock and release 1.2's ports and pin order compared, in
+2 hours 55 minutes (release 2.0 to GDS in 44 minutes beside release 1.2's rebuild in 65, the
+sign-off command 94 on 10 cores). Its figures are in `runs/signoff.csv`. `make release` on that
+build (run r32) gave **SIGNOFF PASS** under the release bars in 81 minutes on 10 cores. Release
+2.0 rests on commit f185f37 and runs r31 and r32; the baseline of the committed flow (run r29)
+and the area attempts (run r30) led to it. The specification's Release 2.0 section gives the
+clock gates, the register groups without a reset, the outline and the planned size, and the
+integration notes say what a top that held release 1.2 must change.
 
 ## Targets
 
@@ -208,15 +209,16 @@ Open in release 1.2:
 The test command is `make test`, which CI runs through `.ci/run`. It lints the RTL, runs the
 sign-off command's lock, design, testbench, coverage and mutant checks, checks the cell list
 against a bad netlist, runs the four-state check, synthesizes and places the design, holds the
-global placement to its constraints, macros and supplies (each check also shown failing on a
-bad case), proves the global-placement netlist equal to the RTL, holds the placed design to the
+global placement to its constraints, macros and supplies (each check also shown failing on a bad
+case), proves the global-placement netlist equal to the RTL, holds the placed design to the
 floorplan and scan targets (and shows that check failing on a copy with five faults), shows the
 SoC constraint generator refusing a constraint on an inner pin, runs the sign-off command's
-early checks on it, and runs the netlist comparison of a functional change on a small case and on
-that case with a copied cell left out, which it must reject, and shows the comparisons of the
-timing views and of the abstract's pins rejecting their bad cases. `make model` runs the two protocol models (outside CI). `make mutant-proofs`
-runs the SymbiYosys proofs that three surviving mutants change nothing at the ports (outside CI,
-run r14; passed on release 2.0's RTL). The sign-off configuration adds a second testbench
+early checks on it, and runs the netlist comparison of a functional change on a small case and
+on that case with a copied cell left out, which it must reject, and shows the comparisons of the
+timing views and of the abstract's pins rejecting their bad cases. `make model` runs the two
+protocol models (outside CI). `make mutant-proofs` runs the SymbiYosys proofs that three
+surviving mutants change nothing at the ports (outside CI, run r14; passed on release 2.0's
+RTL). The sign-off configuration adds a second testbench
 (`tests/bench/vailima_reset_fill_tb.sv`, runs `reset_pins` and `order_fill`) to the coverage and
 mutant checks, since the locked testbench already has the twelve runs that the command allows;
 it does not count at a release.
@@ -225,18 +227,17 @@ it does not count at a release.
 1.2's pin order, the power grid, placement with the spare cells, the clock trees with the SRAM
 clock gates fed from the tree, routing, the post-route repair and fill, then the hand-off views,
 the pictures, the clock and clock-gate reports, the project's own scripts on the routed netlist,
-the whole sign-off with the ports and pin order compared with release 1.2's layout, and the power
-breakdown by group (`make power-breakdown`). `SIGNOFF_FLAGS=--release` applies the release bars,
-and `SIGNOFF_FLAGS=--record` writes the run's figures into `runs/signoff.csv`; the command
+the whole sign-off with the ports and pin order compared with release 1.2's layout, and the
+power breakdown by group (`make power-breakdown`). `SIGNOFF_FLAGS=--release` applies the release
+bars, and `SIGNOFF_FLAGS=--record` writes the run's figures into `runs/signoff.csv`; the command
 takes one of the two in a run. Each flow stage is redone only when the content of one of its
 inputs changes. From an empty build folder, `make -j2 signoff THREADS=8` builds release 2.0 and
 rebuilds release 1.2's layout, the frozen check's start (`make release-1.2`), side by side: in
 run r31 release 2.0 took 44 minutes to GDS and 52 with its views, pictures and reports, release
 1.2's rebuild 65 minutes, the project's own scripts with the views comparison 10, and the
-sign-off command 93 on 10 cores. A
-later change made on release 2.0's routed database sets `ECO_BASE_DIR` and the other change
-variables of the Makefile, as releases 1.1 and 1.2 did on theirs. `make tail-guard` runs the
-listed miss.
+sign-off command 94 on 10 cores. A later change made on release 2.0's routed database sets
+`ECO_BASE_DIR` and the other change variables of the Makefile, as releases 1.1 and 1.2 did on
+theirs. `make tail-guard` runs the listed miss.
 
 `make views` builds the hand-off views into `build/views`: the GDS, the routed netlist and an
 LVS netlist, the parasitics, the abstract, the timing models at the slow, typical and fast
