@@ -695,6 +695,254 @@ module vailima_reset_fill_tb;
     $display("h2b commands %0d, AW bursts %0d, W beats %0d", ring_written[1], slave.aw_bursts, slave.w_beats);
   endtask
 
+  // Sustained rates. The interconnect keeps every ready high and answers each address a fixed
+  // latency after its handshake, so the rates measure the block alone.
+  localparam int RATE_WARMUP = 3000;
+  localparam int RATE_WINDOW = 8000;
+  localparam int RATE_B2H_BYTES = 76000;
+  localparam int RATE_H2B_BYTES = 24'h10_0000;
+  localparam logic [39:0] RATE_READ_BASE = 40'h52_0000_0000;
+  localparam logic [39:0] RATE_WRITE_BASE = 40'h53_0000_0000;
+
+  typedef struct {
+    logic [3:0] id;
+    logic [39:0] address;
+    int beats;
+    longint accepted;
+  } write_record;
+
+  bit rate_active = 0;
+  bit rate_inbound = 0;
+  bit rate_flood = 0;
+  int rate_latency = 480;
+  int rate_packet_bytes = 4096;
+  int rate_seed;
+  longint window_first;
+  longint window_last;
+  command rate_reads[4];
+  command rate_writes[2];
+  write_record write_records[$];
+  int write_bursts_closed = 0;
+  longint window_r_beats = 0;
+  longint window_w_beats = 0;
+  longint window_out_beats = 0;
+  longint window_reads_in_flight = 0;
+  longint read_lines[2] = '{0, 0};
+  longint out_lines[2] = '{0, 0};
+  longint written_lines[2] = '{0, 0};
+  longint read_lines_total = 0;
+
+  function automatic int read_side(logic [39:0] address);
+    foreach (rate_reads[i]) begin
+      if (address >= rate_reads[i].address && address < rate_reads[i].address + RATE_B2H_BYTES) begin
+        return rate_reads[i].side;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int write_side(logic [39:0] address);
+    foreach (rate_writes[i]) begin
+      if (address >= rate_writes[i].address && address < rate_writes[i].address + RATE_H2B_BYTES) begin
+        return rate_writes[i].side;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic host_packet rate_packet(bit side);
+    host_packet p;
+    p = new(side, rate_writes[side].tag, rate_writes[side].number);
+    for (int i = 0; i < rate_packet_bytes; i++) begin
+      p.data.push_back(8'($urandom_range(255, 1)));
+    end
+    return p;
+  endfunction
+
+  // The memory model times B from the last W beat, so each response is held back here until
+  // the latency has passed since its AW handshake.
+  function automatic void close_write_bursts();
+    write_record record;
+    int side;
+    while (write_records.size() > 0 && write_bursts_closed > 0) begin
+      record = write_records.pop_front();
+      write_bursts_closed--;
+      side = write_side(record.address);
+      if (side < 0) begin
+        report_error($sformatf("axi AW at 0x%010h outside both h2b commands", record.address));
+      end else begin
+        written_lines[side] += record.beats;
+      end
+      for (int i = 0; i < slave.responses[record.id].size(); i++) begin
+        if (slave.responses[record.id][i].address == record.address
+            && slave.responses[record.id][i].due < record.accepted + rate_latency - 1) begin
+          slave.responses[record.id][i].due = record.accepted + rate_latency - 1;
+        end
+      end
+    end
+  endfunction
+
+  // handshakes at the coming edge, after the bench has sampled them
+  function automatic void rate_sample();
+    bit counting;
+    int side;
+    counting = cycle > window_first && cycle <= window_last;
+
+    if (axi_rvalid && axi_rready) begin
+      side = read_side(slave.reading.address);
+      if (side < 0) begin
+        report_error($sformatf("axi R beat of a burst at 0x%010h outside every b2h command", slave.reading.address));
+      end else begin
+        read_lines[side]++;
+      end
+      read_lines_total++;
+      window_r_beats += counting;
+    end
+    if (uas_out_tvalid && uas_out_tready) begin
+      out_lines[0]++;
+      window_out_beats += counting;
+    end
+    if (pcie_out_tvalid && pcie_out_tready) begin
+      out_lines[1]++;
+      window_out_beats += counting;
+    end
+    if (axi_awvalid && axi_awready) begin
+      write_records.push_back('{axi_awid, axi_awaddr, int'(axi_awlen) + 1, cycle});
+    end
+    if (axi_wvalid && axi_wready) begin
+      window_w_beats += counting;
+      write_bursts_closed += axi_wlast;
+    end
+    close_write_bursts();
+    if (counting) begin
+      window_reads_in_flight += slave.reads_outstanding;
+    end
+
+    // inbound offer for the next cycle
+    if (rate_inbound) begin
+      if (uas_source.queue.size() < 2) begin
+        uas_source.send(rate_packet(0));
+      end
+      if (pcie_source.queue.size() < 2) begin
+        pcie_source.send(rate_packet(1));
+      end
+      if (rate_flood) begin
+        uas_source.valid_percent = 100;
+        pcie_source.valid_percent = 100;
+      end else begin
+        uas_source.valid_percent = ($unsigned($random(rate_seed)) % 1000 < 475) ? 100 : 0;
+        pcie_source.valid_percent = ($unsigned($random(rate_seed)) % 1000 < 475) ? 100 : 0;
+      end
+    end
+  endfunction
+
+  task automatic test_rate(int latency, int mps, bit inbound, bit flood);
+    real r_rate;
+    real out_rate;
+    real w_rate;
+    real in_flight;
+    string offer;
+    logic [31:0] count;
+    longint taken[2];
+    int capacity;
+
+    // set here, because the simulator loses the declared value of a variable passed to $random
+    rate_seed = 1;
+    void'($value$plusargs("rate_seed=%d", rate_seed));
+    rate_latency = latency;
+    rate_packet_bytes = mps_bytes(mps);
+    rate_flood = flood;
+    slave.read_latency = latency - 1;
+    slave.write_latency = 0;
+    uas_source.valid_percent = 0;
+    pcie_source.valid_percent = 0;
+    fork
+      begin
+        rate_active = 1;
+        while (rate_active) begin
+          @(negedge clk_core);
+          #0.2;
+          rate_sample();
+        end
+      end
+    join_none
+
+    // four b2h commands, sides alternating
+    start_engines();
+    for (int i = 0; i < 4; i++) begin
+      rate_reads[i] = model.make_command(0, i[0], new_tag(i[0]), RATE_READ_BASE + 40'(i) * 40'h2_0000, RATE_B2H_BYTES, mps);
+      write_descriptor(0, rate_reads[i]);
+    end
+    doorbell(0);
+    window_first = cycle + RATE_WARMUP;
+    window_last = window_first + RATE_WINDOW;
+
+    // one long h2b command per side
+    for (int s = 0; s < 2; s++) begin
+      rate_writes[s] = model.make_command(1, s, new_tag(s), RATE_WRITE_BASE + 40'(s) * 40'h100_0000, RATE_H2B_BYTES, 0);
+    end
+    if (inbound) begin
+      write_descriptor(1, rate_writes[0]);
+      write_descriptor(1, rate_writes[1]);
+      doorbell(1);
+      wait_head(1, "rate h2b commands");
+      model.open_command(rate_writes[0]);
+      model.open_command(rate_writes[1]);
+      rate_inbound = 1;
+    end
+
+    while (cycle < window_last) begin
+      wait_cycles(16);
+    end
+    wait_cycles(1);
+    rate_active = 0;
+    rate_inbound = 0;
+    uas_source.valid_percent = 0;
+    pcie_source.valid_percent = 0;
+
+    r_rate = real'(window_r_beats) / RATE_WINDOW;
+    out_rate = real'(window_out_beats) / RATE_WINDOW;
+    w_rate = real'(window_w_beats) / RATE_WINDOW;
+    in_flight = real'(window_reads_in_flight) / RATE_WINDOW;
+    offer = flood ? "flood" : "none";
+    if (inbound && !flood) begin
+      offer = "0.475";
+    end
+    $display("RATE %s latency %0d packet %0d inbound %s: axi_r %0.3f host_out %0.3f axi_w %0.3f reads_in_flight %0.1f",
+             test_name, latency, rate_packet_bytes, offer, r_rate, out_rate, w_rate, in_flight);
+    if (r_rate < 0.9) begin
+      report_error($sformatf("axi R %0.3f beats per cycle, below 0.9", r_rate));
+    end
+    if (out_rate < 0.9) begin
+      report_error($sformatf("host out %0.3f beats per cycle, below 0.9", out_rate));
+    end
+    if (inbound && w_rate < 0.9) begin
+      report_error($sformatf("axi W %0.3f beats per cycle, below 0.9", w_rate));
+    end
+    if (read_lines_total >= 4 * RATE_B2H_BYTES / 16) begin
+      report_error("b2h commands finished inside the window");
+    end
+
+    // Without a drain, each side's lines in flight must fit in the side's banks, with a margin
+    // for the port FIFOs.
+    taken = '{uas_source.sent_beats, pcie_source.sent_beats};
+    for (int s = 0; s < 2; s++) begin
+      capacity = 256 * model.banks_of(s) + 64;
+      if (out_lines[s] > read_lines[s] || read_lines[s] - out_lines[s] > capacity) begin
+        report_error($sformatf("side %0d: %0d lines read, %0d sent to the host", s, read_lines[s], out_lines[s]));
+      end
+      if (written_lines[s] > taken[s] || taken[s] - written_lines[s] > capacity) begin
+        report_error($sformatf("side %0d: %0d lines taken from the host, %0d written", s, taken[s], written_lines[s]));
+      end
+    end
+
+    // completions of the b2h commands finished so far
+    reg_read(B2H + CPL_COUNT, count);
+    repeat (count[7:0]) begin
+      read_completion(0);
+    end
+  endtask
+
   // the block may start from any state, so its assertions wait for the core reset
   initial begin
     $assertoff;
@@ -711,6 +959,11 @@ module vailima_reset_fill_tb;
     case (test_name)
       "reset_pins": test_reset_pins();
       "order_fill": test_order_fill();
+      "rate_long_4k": test_rate(480, 5, 0, 0);
+      "rate_long_2k": test_rate(480, 4, 0, 0);
+      "rate_long_both": test_rate(480, 5, 1, 0);
+      "rate_short_both": test_rate(64, 3, 1, 0);
+      "rate_flood": test_rate(64, 5, 1, 1);
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     if (reset_cycles_checked == 0) begin
