@@ -30,6 +30,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   input  logic free_ready,
   output logic [8:0] free_seg,
   output logic [15:0] busy_banks,
+  input  logic [15:0] other_banks,
   output logic [1:0] out_packet_valid,
   input  logic [1:0] out_packet_ready,
   output logic [1:0][30:0] out_packet_record,
@@ -46,7 +47,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   input  logic r_last
 );
 
-  localparam int RING_DEPTH = 64;
+  localparam int RING_DEPTH = 128;
   localparam int RING_BITS = $clog2(RING_DEPTH);
   localparam int CMD_DEPTH = 8;
   localparam int CMD_BITS = $clog2(CMD_DEPTH);
@@ -55,6 +56,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   localparam int WRITE_DEPTH = 4;
   localparam int WRITE_WIDTH = RING_BITS + 4 + LINE_ADDR_BITS + LINE_BITS;
   localparam int TRACK_DEPTH = 4;
+  localparam int BIND_CHOICES = 4;
 
   typedef enum logic [1:0] {
     ISSUE_PACKET,
@@ -208,6 +210,19 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   logic [RING_BITS:0] packet_start_next;
   logic [RING_DEPTH-1:0] ring_write_n_q;
   logic ring_room_q;
+
+  // binding of segments to entries at their first beat
+  logic [RING_DEPTH-1:0] ring_bound_q;
+  logic [RING_BITS:0] bind_ptr_q;
+  logic [RING_BITS-1:0] bind_slot;
+  logic bind_step;
+  logic bind_pick_valid_q;
+  logic [RING_BITS-1:0] bind_pick_q;
+  logic [RING_BITS-1:0] bind_pick_next;
+  logic [8:0] bind_pick_seg_q;
+  logic s1_bind;
+  logic s1_swap;
+  logic [8:0] s1_own_seg;
 
   // allocation planner
   logic [23:0] alloc_remaining_q;
@@ -673,7 +688,10 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   assign s1_drop = s1_bad_q || cmd_error_q[s1_cmd_q];
   assign error_set = s1_valid_q && s1_bad_q;
   assign error_cmd = s1_cmd_q;
-  assign s1_seg = ring_seg_q[s1_ring_q];
+  assign s1_own_seg = ring_seg_q[s1_ring_q];
+  assign s1_bind = s1_valid_q && !s1_drop && !ring_bound_q[s1_ring_q];
+  assign s1_swap = s1_bind && bind_pick_valid_q && (s1_ring_q == bind_slot) && (bind_pick_q != bind_slot);
+  assign s1_seg = s1_swap ? bind_pick_seg_q : s1_own_seg;
   assign write_push = s1_valid_q && !s1_drop;
   assign write_push_data = {s1_ring_q, s1_seg, s1_line_q, ~s1_data_n_q};
 
@@ -786,6 +804,9 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   // the pointer
   for (genvar i = 0; i < RING_DEPTH; i++) begin : g_ring
     logic entry_gclk;
+    logic seg_gclk;
+    logic swap_in;
+    logic swap_out;
     logic [8:0] seg_q;
     logic [6:0] bytes_q;
     logic last_q;
@@ -799,8 +820,21 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
       .gclk(entry_gclk)
     );
 
+    assign swap_in = s1_swap && (bind_slot == RING_BITS'(i));
+    assign swap_out = s1_swap && (bind_pick_q == RING_BITS'(i));
+
+    clock_gate u_seg_cg (
+      .clk(clk),
+      .en((!ring_write_n_q[i] & ring_room_q) | swap_in | swap_out),
+      .test_en(scan_en),
+      .gclk(seg_gclk)
+    );
+
+    always_ff @(posedge seg_gclk) begin
+      seg_q <= swap_in ? bind_pick_seg_q : swap_out ? s1_own_seg : alloc_seg;
+    end
+
     always_ff @(posedge entry_gclk) begin
-      seg_q <= alloc_seg;
       bytes_q <= alloc_bytes;
       last_q <= alloc_last;
       end_q <= alloc_small_q;
@@ -818,6 +852,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_table_q <= '0;
+      ring_bound_q <= '0;
       for (int i = 0; i < RING_DEPTH; i++) begin
         ring_lines_n_q[i] <= '1;
       end
@@ -826,7 +861,11 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
         if (alloc_grant && alloc_slot == RING_BITS'(i)) begin
           ring_lines_n_q[i] <= ~alloc_lines;
           ring_table_q[i] <= 1'b0;
+          ring_bound_q[i] <= 1'b0;
         end else begin
+          if (s1_bind && s1_ring_q == RING_BITS'(i)) begin
+            ring_bound_q[i] <= 1'b1;
+          end
           if (request_done && granted_ring == RING_BITS'(i)) begin
             ring_lines_n_q[i] <= ring_lines_n_q[i] + 1'b1;
           end
@@ -838,11 +877,51 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
     end
   end
 
+  // segment binding
+  // An entry's segment is fixed only by its first beat. That beat may take instead the segment of one
+  // of the next three entries of the same command that are still unbound, in a bank that no other
+  // requester is using, so that the write seldom meets a read of the same bank. The choice is made a
+  // cycle ahead for the oldest unbound entry, and table entries are written only for bound segments.
+  assign bind_slot = bind_ptr_q[RING_BITS-1:0];
+  assign bind_step = (bind_ptr_q != alloc_ptr_q) && (ring_bound_q[bind_slot] || cmd_error_q[ring_cmd_q[bind_slot]]
+                                                    || (s1_bind && s1_ring_q == bind_slot));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bind_ptr_q <= '0;
+      bind_pick_valid_q <= 1'b0;
+      bind_pick_q <= '0;
+    end else begin
+      if (bind_step) begin
+        bind_ptr_q <= bind_ptr_q + 1'b1;
+      end
+      bind_pick_valid_q <= !s1_bind && !bind_step && (bind_ptr_q != alloc_ptr_q) && !ring_bound_q[bind_slot];
+      bind_pick_q <= bind_pick_next;
+    end
+  end
+
+  always_comb begin
+    bind_pick_next = bind_slot;
+    for (int k = BIND_CHOICES - 1; k >= 0; k--) begin
+      logic [RING_BITS-1:0] c;
+      c = bind_slot + RING_BITS'(k);
+      if (((alloc_ptr_q - bind_ptr_q) > (RING_BITS+1)'(k)) && !ring_bound_q[c]
+          && (ring_cmd_q[c] == ring_cmd_q[bind_slot]) && !other_banks[ring_seg_q[c][8:5]]) begin
+        bind_pick_next = c;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bind_pick_seg_q <= ring_seg_q[bind_pick_next];
+  end
+
   // table entry writes once the next segment is known
   // an entry is looked up in one cycle and written or skipped in the next
   assign table_slot = table_ptr_q[RING_BITS-1:0];
   assign table_next_slot = table_slot + 1'b1;
-  assign table_look = !table_act_q && !table_valid_q && (table_ptr_q != alloc_ptr_q);
+  assign table_look = !table_act_q && !table_valid_q && (table_ptr_q != alloc_ptr_q)
+                      && (ring_bound_q[table_slot] || cmd_error_q[ring_cmd_q[table_slot]]);
   assign table_skip = table_act_q && table_errored_q;
   assign table_load = table_act_q && !table_errored_q && (table_last_q || table_next_exists_q) && table_track_ready;
 
@@ -872,7 +951,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
     end else begin
       table_act_q <= table_look;
       if (table_look) begin
-        table_next_exists_q <= (table_ptr_q + 1'b1) != alloc_ptr_q;
+        table_next_exists_q <= ((table_ptr_q + 1'b1) != alloc_ptr_q) && ring_bound_q[table_next_slot];
         table_errored_q <= cmd_error_q[ring_cmd_q[table_slot]];
       end
       if (table_load || table_skip) begin

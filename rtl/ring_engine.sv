@@ -49,6 +49,7 @@ module ring_engine import vailima_pkg::*; #(
   input  logic free_ready,
   output logic [8:0] free_seg,
   output logic [15:0] busy_banks,
+  input  logic [15:0] other_banks,
   // packet queues
   input  logic [1:0] in_packet_valid,
   output logic [1:0] in_packet_ready,
@@ -305,6 +306,7 @@ module ring_engine import vailima_pkg::*; #(
         .free_ready(free_ready),
         .free_seg(free_seg),
         .busy_banks(busy_banks),
+        .other_banks(other_banks),
         .out_packet_valid(out_packet_valid),
         .out_packet_ready(out_packet_ready),
         .out_packet_record(out_packet_record),
