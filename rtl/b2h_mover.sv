@@ -18,6 +18,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   output logic [127:0] request_wdata,
   input  logic request_done,
   output logic alloc_request,
+  output logic alloc_active,
   output logic alloc_side,
   input  logic alloc_grant,
   input  logic [8:0] alloc_seg,
@@ -757,6 +758,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   // a grant answers the request of the cycle before, so the request drops with the grant that fills the need
   assign alloc_request = alloc_want_one_q && (!alloc_grant || alloc_want_two_q);
   assign alloc_side = cur_side_q;
+  assign alloc_active = alloc_base && (alloc_remaining_q != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

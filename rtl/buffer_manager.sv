@@ -7,6 +7,7 @@ module buffer_manager import vailima_pkg::*; #(
   // allocation, clients 0 uas_in, 1 pcie_in, 2 b2h
   input  logic [2:0]                       alloc_request,
   input  logic                             alloc_b2h_side,
+  input  logic                             alloc_b2h_active,
   output logic [2:0]                       alloc_grant,
   output logic [SEG_BITS-1:0]              alloc_seg,
   // table writes, clients 0 uas_in, 1 pcie_in, 2 b2h
@@ -28,6 +29,7 @@ module buffer_manager import vailima_pkg::*; #(
   // allocation hints
   input  logic [NUM_REQ-1:0][MAX_BANKS-1:0] busy_banks,
   input  logic [1:0]                       spare_held,
+  output logic [1:0]                       start_hold,
   // partition, moves, credits
   output logic [MAX_BANKS-1:0]             bank_side,
   output logic [MAX_BANKS-1:0]             bank_leaving,
@@ -394,7 +396,11 @@ module buffer_manager import vailima_pkg::*; #(
     .complete(move_complete),
     .move_bank(pending_bank),
     .spare_held(spare_held),
+    .b2h_request(alloc_request[2]),
+    .b2h_active(alloc_b2h_active),
+    .b2h_side(alloc_b2h_side),
     .reserve_ok(reserve_ok),
+    .start_hold(start_hold),
     .side_free(side_free)
   );
 

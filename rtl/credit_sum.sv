@@ -14,7 +14,11 @@ module credit_sum import vailima_pkg::*; #(
   input  logic                       complete,
   input  logic [3:0]                 move_bank,
   input  logic [1:0]                 spare_held,
+  input  logic                       b2h_request,
+  input  logic                       b2h_active,
+  input  logic                       b2h_side,
   output logic [1:0]                 reserve_ok,
+  output logic [1:0]                 start_hold,
   output logic [1:0][9:0]            side_free
 );
 
@@ -72,6 +76,33 @@ module credit_sum import vailima_pkg::*; #(
         2'b10:   reserve_ok[sd] = (side_free_q[sd] >= 10'd34);
         default: reserve_ok[sd] = (side_free_q[sd] >= 10'd33);
       endcase
+    end
+  end
+
+  // A side on which b2h has been refused at the reserve for REFUSE_LIMIT cycles in a row holds its
+  // stream-in port at the start of each packet until RELEASE_FREE segments are free, so that inbound
+  // traffic that arrives faster than it leaves cannot keep b2h at its reserve. The port bounds its
+  // own wait, so an inbound packet still fits beside b2h on a side of two banks.
+  localparam int REFUSE_LIMIT = 16;
+  localparam logic [9:0] RELEASE_FREE = 10'd96;
+
+  logic [1:0][3:0] refused_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused_q <= '0;
+      start_hold <= '0;
+    end else begin
+      for (int sd = 0; sd < 2; sd++) begin
+        logic refused;
+        refused = b2h_request && (b2h_side == sd[0]) && !reserve_ok[sd];
+        refused_q[sd] <= refused ? refused_q[sd] + 4'd1 : 4'd0;
+        if (!b2h_active || (b2h_side != sd[0]) || (side_free_q[sd] >= RELEASE_FREE)) begin
+          start_hold[sd] <= 1'b0;
+        end else if (refused && (refused_q[sd] == 4'(REFUSE_LIMIT - 1))) begin
+          start_hold[sd] <= 1'b1;
+        end
+      end
     end
   end
 

@@ -32,6 +32,7 @@ module ring_engine import vailima_pkg::*; #(
   input  logic [127:0] read_data,
   // buffer manager
   output logic alloc_request,
+  output logic alloc_active,
   output logic alloc_side,
   input  logic alloc_grant,
   input  logic [8:0] alloc_seg,
@@ -262,6 +263,7 @@ module ring_engine import vailima_pkg::*; #(
 
       assign request_wdata = '0;
       assign alloc_request = 1'b0;
+      assign alloc_active = 1'b0;
       assign alloc_side = 1'b0;
       assign table_write_valid = 1'b0;
       assign table_write_seg = '0;
@@ -294,6 +296,7 @@ module ring_engine import vailima_pkg::*; #(
         .request_wdata(request_wdata),
         .request_done(request_done),
         .alloc_request(alloc_request),
+        .alloc_active(alloc_active),
         .alloc_side(alloc_side),
         .alloc_grant(alloc_grant),
         .alloc_seg(alloc_seg),

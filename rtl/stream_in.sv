@@ -30,6 +30,7 @@ module stream_in import vailima_pkg::*; #(
   input  logic [MAX_BANKS-1:0]     bank_leaving,
   output logic [MAX_BANKS-1:0]     busy_banks,
   output logic                     spare_held,
+  input  logic                     start_hold,
   output logic                     packet_valid,
   input  logic                     packet_ready,
   output logic [PKT_REC_BITS-1:0]  packet_record,
@@ -37,6 +38,7 @@ module stream_in import vailima_pkg::*; #(
 );
 
   localparam int BEAT_BITS = 8 + 1 + LINE_BYTES + LINE_BITS;
+  localparam logic [10:0] START_WAIT_LIMIT = 11'd1536;
 
   // receive fifo
   logic                  receive_push_ready;
@@ -138,6 +140,8 @@ module stream_in import vailima_pkg::*; #(
   logic                packet_close;
   logic                entry_event;
   logic                needs_spare;
+  logic                start_held;
+  logic [10:0]         start_wait_q;
   logic                beat_allowed;
   logic                write_valid;
   logic                write_accept;
@@ -155,8 +159,10 @@ module stream_in import vailima_pkg::*; #(
   assign entry_event = segment_end | packet_close;
   assign needs_spare = first_beat | segment_end;
 
-  // a beat waits for the spare it takes and for a free entry stage
-  assign beat_allowed = (!needs_spare | spare_valid_q) & (!entry_event | !entry_valid_q | entry_go);
+  // a beat waits for the spare it takes and for a free entry stage, and a first beat also for the
+  // start hold, but for at most START_WAIT_LIMIT cycles
+  assign start_held = first_beat & start_hold & (start_wait_q != START_WAIT_LIMIT);
+  assign beat_allowed = (!needs_spare | spare_valid_q) & (!entry_event | !entry_valid_q | entry_go) & !start_held;
   assign write_valid = receive_valid & !dropping_q & beat_allowed;
   assign write_accept = write_valid & request_ready;
   assign receive_pop = receive_valid & (dropping_q | (beat_allowed & request_ready));
@@ -165,6 +171,17 @@ module stream_in import vailima_pkg::*; #(
   assign request_bank = beat_seg[8:5];
   assign request_line = {beat_seg[4:0], beat_line};
   assign request_wdata = beat_data;
+
+  // start hold wait
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_wait_q <= '0;
+    end else if (!in_packet_q & receive_valid & !dropping_q) begin
+      start_wait_q <= start_held ? start_wait_q + 11'd1 : start_wait_q;
+    end else begin
+      start_wait_q <= '0;
+    end
+  end
 
   // packet state
   always_ff @(posedge clk) begin

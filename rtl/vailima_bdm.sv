@@ -142,6 +142,8 @@ module vailima_bdm import vailima_pkg::*; #(
   // buffer manager clients
   logic [2:0]                               alloc_request;
   logic                                     alloc_b2h_side;
+  logic                                     alloc_b2h_active;
+  logic                                     h2b_alloc_active;
   logic [2:0]                               alloc_grant;
   logic [SEG_BITS-1:0]                      alloc_seg;
   logic [2:0]                               table_write_valid;
@@ -159,6 +161,7 @@ module vailima_bdm import vailima_pkg::*; #(
   logic [5:0][SEG_BITS-1:0]                 free_seg;
   logic [NUM_REQ-1:0][MAX_BANKS-1:0]        busy_banks;
   logic [1:0]                               spare_held;
+  logic [1:0]                               start_hold;
 
   // partition, moves and credits
   logic [MAX_BANKS-1:0]                     bank_side;
@@ -337,6 +340,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .bank_leaving(bank_leaving),
     .busy_banks(busy_banks[REQ_UAS_IN]),
     .spare_held(spare_held[SIDE_UAS]),
+    .start_hold(start_hold[SIDE_UAS]),
     .packet_valid(in_packet_valid[SIDE_UAS]),
     .packet_ready(in_packet_ready[SIDE_UAS]),
     .packet_record(in_packet_record[SIDE_UAS]),
@@ -375,6 +379,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .bank_leaving(bank_leaving),
     .busy_banks(busy_banks[REQ_PCIE_IN]),
     .spare_held(spare_held[SIDE_PCIE]),
+    .start_hold(start_hold[SIDE_PCIE]),
     .packet_valid(in_packet_valid[SIDE_PCIE]),
     .packet_ready(in_packet_ready[SIDE_PCIE]),
     .packet_record(in_packet_record[SIDE_PCIE]),
@@ -454,6 +459,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .scan_en(scan_en),
     .alloc_request(alloc_request),
     .alloc_b2h_side(alloc_b2h_side),
+    .alloc_b2h_active(alloc_b2h_active),
     .alloc_grant(alloc_grant),
     .alloc_seg(alloc_seg),
     .table_write_valid(table_write_valid),
@@ -471,6 +477,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .free_seg(free_seg),
     .busy_banks(busy_banks),
     .spare_held(spare_held),
+    .start_hold(start_hold),
     .bank_side(bank_side),
     .bank_leaving(bank_leaving),
     .move_request(move_request),
@@ -519,6 +526,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .read_valid(xbar_read_valid[REQ_H2B - NUM_WRITERS]),
     .read_data(xbar_read_data[REQ_H2B - NUM_WRITERS]),
     .alloc_request(h2b_alloc_request),
+    .alloc_active(h2b_alloc_active),
     .alloc_side(h2b_alloc_side),
     .alloc_grant(1'b0),
     .alloc_seg('0),
@@ -602,6 +610,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .read_valid(1'b0),
     .read_data('0),
     .alloc_request(alloc_request[ALLOC_B2H]),
+    .alloc_active(alloc_b2h_active),
     .alloc_side(alloc_b2h_side),
     .alloc_grant(alloc_grant[ALLOC_B2H]),
     .alloc_seg(alloc_seg),
