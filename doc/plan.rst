@@ -436,11 +436,11 @@ Reset pin and order queue tests
 -------------------------------
 
 A second testbench top, ``vailima_reset_fill_tb``, drives the block with the main testbench's
-reference model and port models and has two runs of its own, ``+test=reset_pins`` and
-``+test=order_fill``, because the main testbench's twelve runs are fixed. The synchronized core
-reset asserts at the second ``clk_core`` edge after ``rst_core_n`` falls, so the payload pins are
-checked from the third edge until the edge at which the synchronized reset releases, that is in
-seven cycles of a reset of the minimum length.
+reference model and port models and has three runs of its own, ``+test=reset_pins``,
+``+test=order_fill`` and ``+test=reset_drop``, because the main testbench's twelve runs are
+fixed. The synchronized core reset asserts at the second ``clk_core`` edge after ``rst_core_n``
+falls, so the payload pins are checked from the third edge until the edge at which the
+synchronized reset releases, that is in seven cycles of a reset of the minimum length.
 
 ====  ==================================  ====================  ========================================  ======
 Item  Case                                Tests                 Checked                                   Status
@@ -460,7 +460,18 @@ Item  Case                                Tests                 Checked         
       first; then 64 commands served                            CPL_COUNT and CPL after the drain
       oldest first, so that each
       completion lets one descriptor in
+3     core reset of 8 cycles with both    ``reset_drop``        no assertion fails; ``tvalid`` low with   passes
+      receive FIFOs full (AXI writes                            ``rst_core_n``; stream and AXI outputs
+      held by ``axi_awready`` and                               idle and credits zero in each checked
+      ``axi_wready`` low), the host                             cycle; both ``tready`` back after the
+      dropping ``tvalid`` in the cycle                          reset; a write on each side and a read
+      in which ``rst_core_n`` falls                             then complete
 ====  ==================================  ====================  ========================================  ======
+
+A host that shares the core reset drops ``tvalid`` in the cycle in which ``rst_core_n`` falls,
+two edges before the synchronized reset reaches the stream inputs. The assertion that a waiting
+beat is held until it is taken is therefore checked only while both ``rst_core_n`` and the
+synchronized reset are high.
 
 The h2b order queue has 32 one-bit words but never holds more than 31 sides, because a side has
 at most 16 open contexts and the side of the oldest open one sits in the head register. Its full

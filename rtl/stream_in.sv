@@ -3,6 +3,7 @@ module stream_in import vailima_pkg::*; #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     port_rst_n,
   input  logic                     scan_en,
   input  logic [LINE_BITS-1:0]     in_tdata,
   input  logic [LINE_BYTES-1:0]    in_tkeep,
@@ -518,7 +519,9 @@ module stream_in import vailima_pkg::*; #(
   keep_contiguous_on_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(in_tvalid && in_tlast) || (in_tkeep != '0 && (in_tkeep & (in_tkeep + 16'd1)) == '0));
 
-  input_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The host drops tvalid as soon as the shared port reset falls, two edges before rst_n
+  // follows, so the raw reset excuses the rule as well.
+  input_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
     !$past(rst_n && in_tvalid && !in_tready)
     || (in_tvalid && {in_tkeep, in_tlast, in_tid} == $past({in_tkeep, in_tlast, in_tid})));
 

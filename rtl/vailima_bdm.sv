@@ -313,6 +313,7 @@ module vailima_bdm import vailima_pkg::*; #(
   ) u_uas_in (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .port_rst_n(rst_core_n),
     .scan_en(scan_en),
     .in_tdata(uas_in_tdata),
     .in_tkeep(uas_in_tkeep),
@@ -352,6 +353,7 @@ module vailima_bdm import vailima_pkg::*; #(
   ) u_pcie_in (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .port_rst_n(rst_core_n),
     .scan_en(scan_en),
     .in_tdata(pcie_in_tdata),
     .in_tkeep(pcie_in_tkeep),

@@ -16,7 +16,7 @@ model = ["sim/fakeram7_128x64.sv"]
 [[extra_bench]]
 top = "vailima_reset_fill_tb"
 files = ["tb/vailima_model_pkg.sv", "tb/vailima_bfm_pkg.sv", "tests/bench/vailima_reset_fill_tb.sv"]
-plusargs = ["+test=reset_pins", "+test=order_fill"]
+plusargs = ["+test=reset_pins", "+test=order_fill", "+test=reset_drop"]
 
 [[mode]]
 name = "func"

@@ -943,6 +943,84 @@ module vailima_reset_fill_tb;
     end
   endtask
 
+  // Both receive FIFOs are filled while the AXI writes are held, so that each input waits with
+  // a beat and tready low. The host drops tvalid as rst_core_n falls, as AXI4-Stream requires of
+  // a shared reset, two edges before the synchronized reset reaches the stream ports.
+  task automatic test_reset_drop();
+    command commands[$];
+    int start;
+    int held;
+
+    // sixteen 4,096-byte commands on each side, more than a side's banks hold
+    start_engines();
+    slave.aw_ready_percent = 0;
+    slave.w_ready_percent = 0;
+    for (int i = 0; i < 32; i++) begin
+      commands.push_back(new_h2b(i % 2, 4096));
+      write_descriptor(1, commands[i]);
+    end
+    doorbell(1);
+    wait_head(1, "commands before the fill");
+    foreach (commands[i]) begin
+      send_data(commands[i]);
+    end
+
+    // both inputs stalled with a beat waiting
+    start = cycle;
+    held = 0;
+    while (held < 16 && cycle - start < 12000) begin
+      wait_cycles(1);
+      if (uas_in_tvalid === 1'b1 && uas_in_tready === 1'b0 && pcie_in_tvalid === 1'b1 && pcie_in_tready === 1'b0) begin
+        held++;
+      end else begin
+        held = 0;
+      end
+    end
+    if (held < 16) begin
+      report_error($sformatf("fill: inputs not held full (UAS valid %b ready %b, PCIe valid %b ready %b, credits %0d, %0d)",
+                             uas_in_tvalid, uas_in_tready, pcie_in_tvalid, pcie_in_tready, uas_credit, pcie_credit));
+    end
+    $display("cycle %0d: both inputs held full, credits %0d and %0d", cycle, uas_credit, pcie_credit);
+
+    // the request and the host's drop reach the pins at the same falling edge
+    uas_source.reset();
+    pcie_source.reset();
+    fork
+      begin
+        wait (rst_core_n === 1'b0);
+        if ({uas_in_tvalid, pcie_in_tvalid, uas_in_tready, pcie_in_tready} !== 4'b0) begin
+          report_error($sformatf("rst_core_n fell with tvalid %b%b, tready %b%b", uas_in_tvalid, pcie_in_tvalid,
+                                 uas_in_tready, pcie_in_tready));
+        end
+      end
+    join_none
+    core_reset_pulse(8, "on full receive FIFOs");
+
+    start = cycle;
+    while (!(uas_in_tready === 1'b1 && pcie_in_tready === 1'b1) && cycle - start < 100) begin
+      wait_cycles(1);
+    end
+    if (uas_in_tready !== 1'b1 || pcie_in_tready !== 1'b1) begin
+      report_error($sformatf("tready not back after the reset (UAS %b, PCIe %b)", uas_in_tready, pcie_in_tready));
+    end
+
+    // a write on each side and a read after the reset
+    commands.delete();
+    start_engines();
+    commands.push_back(new_h2b(0, 300));
+    commands.push_back(new_h2b(1, 300));
+    write_descriptor(1, commands[0]);
+    write_descriptor(1, commands[1]);
+    doorbell(1);
+    wait_head(1, "writes after the reset");
+    send_data(commands[0]);
+    send_data(commands[1]);
+    write_descriptor(0, new_b2h(0, 256, 0));
+    doorbell(0);
+    drain("traffic after the reset");
+    model.check_drained();
+  endtask
+
   // the block may start from any state, so its assertions wait for the core reset
   initial begin
     $assertoff;
@@ -964,6 +1042,7 @@ module vailima_reset_fill_tb;
       "rate_long_both": test_rate(480, 5, 1, 0);
       "rate_short_both": test_rate(64, 3, 1, 0);
       "rate_flood": test_rate(64, 5, 1, 1);
+      "reset_drop": test_reset_drop();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     if (reset_cycles_checked == 0) begin

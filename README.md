@@ -219,9 +219,9 @@ timing views and of the abstract's pins rejecting their bad cases. `make model` 
 protocol models (outside CI). `make mutant-proofs` runs the SymbiYosys proofs that three
 surviving mutants change nothing at the ports (outside CI, run r14; passed on release 2.0's
 RTL). The sign-off configuration adds a second testbench
-(`tests/bench/vailima_reset_fill_tb.sv`, runs `reset_pins` and `order_fill`) to the coverage and
-mutant checks, since the locked testbench already has the twelve runs that the command allows;
-it does not count at a release.
+(`tests/bench/vailima_reset_fill_tb.sv`, runs `reset_pins`, `order_fill` and `reset_drop`) to the
+coverage and mutant checks, since the locked testbench already has the twelve runs that the
+command allows; it does not count at a release.
 
 `make signoff` builds release 2.0 from its RTL to GDS: synthesis, the floorplan with release
 1.2's pin order, the power grid, placement with the spare cells, the clock trees with the SRAM
