@@ -511,11 +511,13 @@ Cell list
 ---------
 
 Synthesis, placement, the clock tree and every repair step use only the approved cell list,
-generated from the installed kit's Liberty at build time. It removes every combinational cell
-with a fractional drive strength (such as ``xp33``, ``x1p5`` and ``x5p33``, hold buffers and
-clock inverters included), every AOI and OAI cell with three transistors in series (three or
-more input groups, or a group of three inputs, such as AOI211, AOI221 and AOI31), and every
-SLVT flop, latch and clock gate. AO and OA cells stay, and nothing is added, so the kit's decks
+generated from the installed kit's Liberty at build time. It removes every fractional-drive
+logic cell (such as ``xp33``, ``x1p5`` and ``x5p33``), whatever its class, so hold buffers, clock
+inverters and the clock gates ICGx2p67DC, ICGx5p33DC and ICGx6p67DC go too. The kit has no flop
+or latch with a fractional drive, and its fillers (FILLERxp5 among them) have no logic and stay.
+The list also removes every AOI and OAI cell with three transistors in series (three or more
+input groups, or a group of three inputs, such as AOI211, AOI221 and AOI31), and every SLVT
+flop, latch and clock gate. AO and OA cells stay, and nothing is added, so the kit's decks
 still apply. SLVT stays at or below 32% of instances.
 
 Timing budget

@@ -59,6 +59,7 @@ check-cells-negative: $(CELLS_DIR)/approved.txt
 	grep -q "not approved: AOI211x1_ASAP7_75t_R" $(BUILD_DIR)/check_cells_negative.txt
 	grep -q "not approved: INVxp67_ASAP7_75t_R" $(BUILD_DIR)/check_cells_negative.txt
 	grep -q "not approved: DFFHQNx1_ASAP7_75t_SL" $(BUILD_DIR)/check_cells_negative.txt
+	grep -q "not approved: ICGx2p67DC_ASAP7_75t_R" $(BUILD_DIR)/check_cells_negative.txt
 	@echo "check_cells rejects tests/cases/unapproved_cells.v as expected"
 
 # synthesis

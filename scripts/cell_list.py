@@ -143,7 +143,7 @@ def classify(cell, info):
     kind = info["kind"]
     drive = drive_of(base)
 
-    if kind == "combinational" and drive and "p" in drive:
+    if drive and "p" in drive:
         reasons.append(("fractional drive", f"fractional drive x{drive}"))
 
     tree = complex_gate_tree(base)
@@ -218,7 +218,8 @@ def main():
         print(f"  {key:40s} {counts[key]}")
     for cell, expected in (("AOI211x1_ASAP7_75t_R", "removed"),
                            ("AOI221x1_ASAP7_75t_R", "removed"),
-                           ("AO33x2_ASAP7_75t_R", "kept")):
+                           ("AO33x2_ASAP7_75t_R", "kept"),
+                           ("ICGx2p67DC_ASAP7_75t_R", "removed")):
         actual = "removed" if cell in removed else "kept" if cell in approved else "missing"
         print(f"  {cell:40s} {actual}")
         if actual != expected:
