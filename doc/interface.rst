@@ -136,18 +136,28 @@ cfg_rdata     out  32
 cfg_rresp     out  2
 cfg_rvalid    out  1
 cfg_rready    in   1
-cfg_irq       out  1      OR of IRQ_STATUS and IRQ_ENABLE, registered on ``clk_ctl``
+cfg_irq       out  1      high while a bit is set in both IRQ_STATUS and IRQ_ENABLE, registered
+                          on ``clk_ctl``
 ============  ===  =====  =====================================================================
 
-The slave takes one access at a time. A write needs both its address and its data. Between a
-waiting read and a waiting write the one that arrived first is taken, and the read on a tie.
-The address readies rise again only after the previous response has been accepted, so the
-master must not hold ``cfg_bready`` or ``cfg_rready`` back until it sees an address ready.
-An access to an unmapped address reads zero and answers DECERR, and a write there has no effect.
-A write to a read-only register has no effect and answers OKAY.
+The slave holds at most one read and one write, and a write needs both its address and its data.
+While the slave holds no access and no response, ``cfg_arready``, ``cfg_awready`` and
+``cfg_wready`` are all high, so every channel presented in that cycle is taken. Once it holds a
+read or part of a write, it takes only the missing channel of that write. It therefore holds a
+read and a write together only when the read's address was taken in the same cycle as the
+write's first channel, and the write's missing channel is then taken whenever it is presented.
 
-An access takes at least five ``clk_ctl`` cycles from its address handshake to the next
-address handshake. ``cfg_awready`` and ``cfg_arready`` are registered on ``clk_ctl`` and fall at
+Accesses are served one at a time in the order of their first handshake, and a read before a
+write taken in the same cycle. Because the readies rise together, a read and a write that are
+both waiting at that moment tie, and the read is served first. The write's response can then be
+accepted before the read's, as AXI4-Lite allows. The readies rise again at the edge at which the
+slave holds no access and its last response is accepted, so the master must not hold
+``cfg_bready`` or ``cfg_rready`` back until it sees an address ready. Address handshakes are at
+least five ``clk_ctl`` cycles apart, except between a read and a write that are held together.
+
+An access to an unmapped address reads zero and answers DECERR, and a write there has no effect.
+A write to a read-only register has no effect and answers OKAY. A read answered SLVERR returns
+zero. ``cfg_awready`` and ``cfg_arready`` are registered on ``clk_ctl`` and fall at
 the first ``clk_ctl`` edge after the core reset has taken effect, because that reset can begin
 on a ``clk_core`` edge in the middle of a ``clk_ctl`` cycle. An address accepted at that edge is
 answered with SLVERR.
@@ -171,7 +181,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at byte addresses. Reserved bits read zero. Byte strobes are honoured
-on every writable field. A write with no strobe set has no side effect.
+on every writable field. A write with no strobe set has no side effect. After reset every
+register reads zero except ID, CONFIG, PART_MAP, UAS_FREE, PCIE_FREE and BANK_FREE, which read
+their stated values.
 
 =======  ===========  ======  ====================================================================
 Address  Name         Access  Fields
@@ -183,14 +195,17 @@ Address  Name         Access  Fields
 0x0014   IRQ_ENABLE   RW      same bits
 0x0020   PART_MAP     RO      bit b: side of bank b (1 = PCIe); reset: upper half of the banks set
 0x0024   LEAVING      RO      bit b: bank b is leaving its side
-0x0028   MOVE         RW      write: [3:0] bank, [8] side, requests a move; read: [1:0] state
+0x0028   MOVE         RW      write: [3:0] bank, [8] side; any strobe requests a move, and a field
+                              whose byte is not strobed keeps its last value; read: [1:0] state
                               (0 idle, 1 pending, 2 done, 3 refused), [2] the last request was
-                              refused (0 at reset), [7:4] bank, [8] side
+                              refused (0 at reset), [7:4] bank and [8] side of the last request,
+                              refused or taken
 0x0030   UAS_FREE     RO      [9:0] the UAS credit
 0x0034   PCIE_FREE    RO      [9:0] the PCIe credit
-0x0040   BANK_FREE    RO      one word per bank at 0x0040 + 4 * bank: [5:0] free segments
-0x0080   ERR_COUNT    RW      [15:0] inbound packets dropped, saturating; any write clears it (a
-                              drop in the same cycle then counts 1)
+0x0040   BANK_FREE    RO      one word per bank at 0x0040 + 4 * bank: [5:0] free segments; the
+                              words of banks beyond the count in CONFIG read zero and answer OKAY
+0x0080   ERR_COUNT    RW      [15:0] inbound packets dropped, saturating; a write with any strobe
+                              set clears it (a drop in the same cycle then counts 1)
 0x0084   ERR_LAST     RO      [7:0] tag, [8] side, [9] oversize, of the last dropped packet
 =======  ===========  ======  ====================================================================
 
@@ -365,13 +380,21 @@ a write and the next access       Every effect of a write is in place before the
                                   bit included. ``cfg_irq`` follows a write to IRQ_STATUS or
                                   IRQ_ENABLE no later than the edge at which ``cfg_bvalid`` rises.
 a register access and a core      No address is accepted after the first ``clk_ctl`` edge of the
-reset                             core reset. An accepted access whose response is not yet
-                                  presented answers SLVERR, and a write among them may have taken
-                                  effect before the reset cleared it. A presented response is held
-                                  until accepted. ``cfg_awready`` and ``cfg_arready`` rise at the
-                                  first ``clk_ctl`` edge after the core reset has ended.
+reset                             core reset. An access of which any part is held when the reset
+                                  takes effect, and whose response is not yet presented, is
+                                  cancelled and answers SLVERR. A write among them that had
+                                  reached the register file may have taken effect before the reset
+                                  cleared it. A cancelled write that still lacks its data takes it
+                                  during or after the reset, and one that lacks its address takes
+                                  it after the reset, and neither has an effect. A presented
+                                  response is held until accepted. After the reset,
+                                  ``cfg_arready`` and ``cfg_awready`` rise at the first ``clk_ctl``
+                                  edge at which the slave holds no access and no response. Until
+                                  then only the missing channel of a cancelled write is ready.
 a register access and a control   The slave and the bridge are cleared, and an access not yet
 reset                             answered gets no response. A write that had reached the register
                                   file takes effect there. The AXI4-Lite master must therefore be
-                                  reset with ``rst_ctl_n``.
+                                  reset with ``rst_ctl_n``. ``cfg_irq`` is low while the control
+                                  reset is in effect and follows IRQ_STATUS and IRQ_ENABLE again
+                                  from the first ``clk_ctl`` edge after it.
 ================================  =================================================================

@@ -50,7 +50,8 @@ Data flow
 
 Descriptors describe commands, not packets. Firmware writes a descriptor as four 32-bit words
 into a staging register of the engine. The fourth word writes the 128-bit entry into both ring
-macros in one cycle. Writing the ring's tail pointer starts the engine.
+macros in one cycle. Writing the ring's tail pointer starts the engine. Every AXI burst of either
+engine holds at most 32 beats (512 B) of one packet and never crosses a 4 KB boundary.
 
 Inbound (host to back end)
    An h2b descriptor opens a command context (side, tag, system address, byte count). Each
@@ -72,9 +73,11 @@ Inbound (host to back end)
    freed when the write response of the burst that holds its last line arrives. The command
    completes when the remaining count reaches zero or below and every burst of it has its
    response. A context whose remaining count has reached zero takes no further packets and only
-   waits for its responses. A packet with no open context, or one that arrived longer than 4 KB,
-   is freed and reported as an error. An oversize packet's record closes at 4,096 bytes, and the
-   port drops the rest of its beats up to tlast.
+   waits for its responses. A packet for its side and tag then goes to another open context of
+   that side and tag, or is dropped and counted as a packet with no open context. A packet with
+   no open context, or one that arrived longer than 4 KB, is freed and reported as an error. An
+   oversize packet's record closes at 4,096 bytes, and the port drops the rest of its beats up to
+   tlast.
 
    Completions of both sides are posted in ring order, so the contexts of a side form a circular
    list in opening order, and the oldest open context of either side posts first.
@@ -82,12 +85,14 @@ Inbound (host to back end)
 Outbound (back end to host)
    A b2h descriptor names the side, tag, byte count, system address and maximum packet size
    (128 B to 4 KB). The b2h engine takes one command at a time, cuts it into packets, allocates
-   segments from the side, issues AXI read bursts, and writes the R beats into the segments. A
-   packet is handed to its side's stream-out port when all its lines are written and its table
-   entries are in place, and only after every earlier packet of the command has been handed
-   over. Read data can return out of order across IDs, so this ordering rule keeps the packets
-   of a command in order at the host. The stream-out port sends the lines with the tag and
-   tlast, and frees each segment after its last line has been read.
+   segments from the side, issues AXI read bursts, and writes the R beats into the segments. It
+   takes the next command once every read burst of the current one has been issued, while fewer
+   than eight commands that it has taken are without a completion. A packet is handed to its
+   side's stream-out port when all its lines are written and its table entries are in place, and
+   only after every earlier packet of the command has been handed over. Read data can return
+   out of order across IDs, so this ordering rule keeps the packets of a command in order at the
+   host. The stream-out port sends the lines with the tag and tlast, and frees each segment after
+   its last line has been read.
 
    The b2h engine allocates only while its side has more than 32 free segments, counting the
    stream-in port's spare as free. A maximum inbound packet can therefore always complete.
@@ -151,13 +156,18 @@ Credits
    A side's credit counter (``uas_credit``, ``pcie_credit``) is the number of free segments in
    the banks that the side owns and that are not leaving. It is computed by a pipelined sum and
    lags events by at most three cycles. Credits are advisory, and ``tready`` remains the flow
-   control. After reset each stream-in port holds its spare, so an idle side reads 32 segments
-   per bank less one.
+   control. After reset a side's credit reads 32 segments per bank until its stream-in port has
+   taken its spare, and 32 per bank less one from then on while the side is idle. The spares are
+   granted one a cycle, UAS first, so the UAS credit drops in the fourth cycle after the reset
+   and the PCIe credit in the fifth.
 
 Symmetry
-   The two sides follow the same rules through the same pipeline stages. The same requests on
-   either side, with the same banks and the other side idle, give the same port and AXI
-   activity in the same cycles.
+   The two sides follow the same rules through the same pipeline stages. From reset, with 16
+   banks and the reset partition, the same requests on either side with the other side idle give
+   the same port and AXI activity in the same cycles, for requests that begin in the fourth cycle
+   after the reset or later. Before that the PCIe spare arrives a cycle after the UAS spare. After
+   bank moves the allocator's state can differ between the sides, so the activity can differ
+   too.
 
 Crossbar and pipeline
 ---------------------
@@ -212,7 +222,8 @@ Bits     Field    Meaning
 
 Other bits are reserved and ignored. Completions are posted in ring order, from a 16-entry queue
 per engine, with status 0 (OK), 1 (an AXI response was not OKAY) or 2 (h2b: a packet exceeded
-the command's remaining bytes, and the whole packet was written).
+the command's remaining bytes, and the whole packet was written). A command with both faults
+posts status 1.
 
 Ring pointers
    HEAD and TAIL are 8-bit values, the ring index and a wrap bit. The engine fetches the entry at
@@ -233,10 +244,13 @@ Ring pointers
 Error handling
 --------------
 
-On a read error response the b2h engine stops issuing reads for the command, waits for the
-command's outstanding bursts, frees the segments of every packet not handed over, and posts
-status 1. The packets already handed over are whole and correct. On a write error response the
-h2b engine finishes the command and posts status 1. An inbound packet without an open context,
+On a read error response the b2h engine issues no read of the command later than the cycle after
+it takes the failing beat, and at most four reads issued before then can still appear on the AR
+channel afterwards, from the AXI master's address queue. The engine waits for the command's
+outstanding bursts, frees the segments of every packet not handed over, and posts status 1. It
+takes no further command and issues no read of another command until those segments are free.
+The packets already handed over are whole and correct. On a write error response the h2b engine
+finishes the command and posts status 1. An inbound packet without an open context,
 or longer than 4 KB, is freed and counted in the error registers, and no command is affected.
 
 Rules from the protocol models
