@@ -16,7 +16,8 @@ model = ["sim/fakeram7_128x64.sv"]
 [[extra_bench]]
 top = "vailima_reset_fill_tb"
 files = ["tb/vailima_model_pkg.sv", "tb/vailima_bfm_pkg.sv", "tests/bench/vailima_reset_fill_tb.sv"]
-plusargs = ["+test=reset_pins", "+test=order_fill", "+test=reset_drop"]
+plusargs = ["+test=reset_pins", "+test=order_fill", "+test=reset_drop", "+test=rate_long_4k", "+test=rate_long_2k",
+            "+test=rate_long_both", "+test=rate_short_both", "+test=rate_flood"]
 
 [[mode]]
 name = "func"
