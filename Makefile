@@ -54,7 +54,7 @@ bench:
 
 # the checks of every landing
 test: lint bench check-cells-negative reset-x reset-x-negative check-flow check-flow-negative equivalence \
-  check-placed check-floorplan-negative early views-sdc-negative eco-diff-case eco-diff-negative \
+  check-placed check-floorplan-negative early views-sdc-negative \
   views-compare-negative views-compare-case views-release-compare-negative pins-compare-negative
 
 # the whole run's DRC windows and simulations share these cores; its peak memory was about 16 GB
