@@ -89,6 +89,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   logic [15:0] cmd_id_q [CMD_DEPTH];
   logic [7:0] cmd_tag_q [CMD_DEPTH];
   logic [CMD_DEPTH-1:0] cmd_side_q;
+  logic [6:0] cmd_tail_bytes_q [CMD_DEPTH];
   logic [CMD_DEPTH-1:0] cmd_error_q;
   logic [CMD_DEPTH-1:0] cmd_done_q;
   logic error_active_q;
@@ -199,7 +200,6 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   // segment ring
   logic [RING_BITS:0] alloc_ptr_q;
   logic [8:0] ring_seg_q [RING_DEPTH];
-  logic [6:0] ring_bytes_q [RING_DEPTH];
   logic [RING_DEPTH-1:0] ring_last_q;
   logic [RING_DEPTH-1:0] ring_end_q;
   logic [CMD_BITS-1:0] ring_cmd_q [RING_DEPTH];
@@ -231,7 +231,6 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   logic [4:0] alloc_index_last;
   logic alloc_small_q;
   logic [3:0] alloc_tail_lines_q;
-  logic [6:0] alloc_bytes;
   logic alloc_last;
   logic [3:0] alloc_lines;
   logic [RING_BITS:0] ring_used;
@@ -338,6 +337,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
     logic [15:0] id_q;
     logic [7:0] tag_q;
     logic side_q;
+    logic [6:0] tail_bytes_q;
 
     clock_gate u_cg (
       .clk(clk),
@@ -351,12 +351,14 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
       id_q <= desc_id;
       tag_q <= desc_tag;
       side_q <= desc_side;
+      tail_bytes_q <= desc_count[6:0];
     end
 
     assign cmd_ring_index_q[i] = ring_index_q;
     assign cmd_id_q[i] = id_q;
     assign cmd_tag_q[i] = tag_q;
     assign cmd_side_q[i] = side_q;
+    assign cmd_tail_bytes_q[i] = tail_bytes_q;
   end
 
   // command state and error flags
@@ -742,7 +744,6 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   assign alloc_step = alloc_grant && !cmd_accept;
   assign alloc_ptr_next = alloc_ptr_q + {{RING_BITS{1'b0}}, alloc_step};
   assign alloc_index_last = 5'((6'd1 << cur_mps_q) - 6'd1);
-  assign alloc_bytes = alloc_small_q ? alloc_remaining_q[6:0] : 7'd0;
   assign alloc_lines = alloc_small_q ? alloc_tail_lines_q : 4'd8;
   assign alloc_last = alloc_small_q || (alloc_index_q == alloc_index_last);
 
@@ -810,7 +811,6 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
     logic swap_in;
     logic swap_out;
     logic [8:0] seg_q;
-    logic [6:0] bytes_q;
     logic last_q;
     logic end_q;
     logic [CMD_BITS-1:0] cmd_q;
@@ -837,14 +837,12 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
     end
 
     always_ff @(posedge entry_gclk) begin
-      bytes_q <= alloc_bytes;
       last_q <= alloc_last;
       end_q <= alloc_small_q;
       cmd_q <= cur_slot_q;
     end
 
     assign ring_seg_q[i] = seg_q;
-    assign ring_bytes_q[i] = bytes_q;
     assign ring_last_q[i] = last_q;
     assign ring_end_q[i] = end_q;
     assign ring_cmd_q[i] = cmd_q;
@@ -938,7 +936,8 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
     table_seg_q <= ring_seg_q[table_slot];
     table_next_q <= ring_last_q[table_slot] ? 9'd0 : ring_seg_q[table_next_slot];
     table_tag_q <= cmd_tag_q[ring_cmd_q[table_slot]];
-    table_bytes_q <= (ring_bytes_q[table_slot] == '0) ? 8'd128 : {1'b0, ring_bytes_q[table_slot]};
+    table_bytes_q <= (!ring_end_q[table_slot] || (cmd_tail_bytes_q[ring_cmd_q[table_slot]] == '0)) ? 8'd128
+                     : {1'b0, cmd_tail_bytes_q[ring_cmd_q[table_slot]]};
     table_side_q <= cmd_side_q[ring_cmd_q[table_slot]];
     table_last_q <= ring_last_q[table_slot];
   end
@@ -1081,7 +1080,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
 
   always_ff @(posedge retire_gclk) begin
     retire_seg_q <= ring_seg_q[retire_slot];
-    retire_bytes_q <= ring_bytes_q[retire_slot];
+    retire_bytes_q <= ring_end_q[retire_slot] ? cmd_tail_bytes_q[ring_cmd_q[retire_slot]] : 7'd0;
     retire_last_q <= ring_last_q[retire_slot];
     retire_end_q <= ring_end_q[retire_slot];
     retire_cmd_q <= ring_cmd_q[retire_slot];
