@@ -60,7 +60,9 @@ and it is dropped and counted as an error. Outbound ``tdata``, ``tkeep``, ``tid`
 are undefined while ``tvalid`` is low.
 
 The credit counters lag buffer events by at most three cycles. While the core domain is in
-reset, ``tready`` and ``tvalid`` are low and the credits read zero.
+reset, ``tready`` and ``tvalid`` are low and the credits read zero. An input can hold ``tready``
+low before the first beat of a packet while the b2h engine is kept at its side's reserve
+(Outcomes where requests meet, Segments and the segment table).
 
 AXI4 master
 -----------
@@ -276,6 +278,13 @@ Case                              Outcome
 allocation requests from          One segment is granted a cycle, by round-robin over the three
 several clients in one cycle      clients. The b2h engine is granted only while its side keeps
                                   more than 32 free segments, counting the stream-in port's spare.
+inbound packets and b2h on one    Once b2h has been refused at that reserve for 16 cycles in a row
+side with the side at the         while its command still needs segments of the side, the side's
+reserve                           stream-in port holds the first beat of each packet until 96
+                                  segments are free or the command needs no more, and at most
+                                  1,536 cycles for one packet. Its ``tready`` falls when the
+                                  receive FIFO fills behind that beat. Beats of a packet already
+                                  started are not held.
 two allocations from one bank     A bank is never granted in two consecutive cycles. Once its 32
                                   never-used segments have been handed out, a grant pops its free
                                   list, and the bank is not offered again until the head read has

@@ -94,12 +94,48 @@ Outbound (back end to host)
    host. The stream-out port sends the lines with the tag and tlast, and frees each segment after
    its last line has been read.
 
+   The engine keeps its allocated segments in a ring of 128 entries (16 KB) and releases a
+   packet's entries when the packet is handed over, so that 16 read bursts of 512 B stay
+   outstanding behind a partly written 4 KB packet. An entry's segment is granted ahead of its
+   read burst, but fixed only by the entry's first beat. That beat may take instead the segment
+   of one of the next three unbound entries of the same command, in a bank that no other
+   requester is using or about to use, so that the engine's writes seldom meet the reads of the
+   same bank. A table entry is written once its segment and the following one are fixed.
+
    The b2h engine allocates only while its side has more than 32 free segments, counting the
    stream-in port's spare as free. A maximum inbound packet can therefore always complete.
+   Inbound data that arrive faster than h2b writes them out would otherwise hold the side at
+   this reserve. Once b2h has been refused at the reserve for 16 cycles in a row while its
+   command still needs segments of the side, the side's stream-in port holds the first beat of
+   each packet until 96 segments are free or the command needs no more. A packet started then
+   leaves b2h above its reserve. A first beat waits at most 1,536 cycles, so an inbound packet is
+   still taken beside b2h on a side of two banks.
 
-An AXI burst covers up to four consecutive segments of a chain (512 B) and never crosses a 4 KB
-boundary. With 16 bursts outstanding in each direction, 0.9 beats per cycle is sustained with
-up to about 500 core cycles of round-trip latency.
+Throughput
+   With 16 bursts outstanding in each direction, 16 banks and the reset partition, at least 0.9
+   beats per cycle are sustained in each direction for this workload. The interconnect keeps
+   its readies high, answers each address handshake after a fixed round trip of up to 480 core
+   cycles (the first R beat, or B), and returns a burst's R beats back to back. b2h commands
+   alternate between the sides, each large enough to keep the engine busy, with packets of
+   1 KB, 2 KB or 4 KB. Inbound packets of the same sizes arrive on both ports, each port
+   offering up to 0.475 beats per cycle, or both ports offering a beat in every cycle. Both
+   stream outputs keep tready high. The second testbench's rate runs measure this workload
+   over 8,000 cycles after 3,000 cycles of warm-up.
+
+   ================  ==========  ======  ==================  ======  ========  ======
+   Run               Round trip  Packet  Inbound per port    AXI R   Host out  AXI W
+   ================  ==========  ======  ==================  ======  ========  ======
+   rate_long_4k      480         4 KB    none                0.984   0.985     n/a
+   rate_long_2k      480         2 KB    none                0.984   0.984     n/a
+   rate_long_both    480         4 KB    0.475               0.948   0.940     0.937
+   rate_short_both   64          1 KB    0.475               0.955   0.970     0.924
+   rate_flood        64          4 KB    1 (every cycle)     0.901   0.926     0.967
+   ================  ==========  ======  ==================  ======  ========  ======
+
+   With 12 banks the b2h rates stay above 0.9 in every run, but the inbound rate falls to 0.63
+   (``rate_long_both``) and 0.75 (``rate_short_both``), because the six banks of a side cannot
+   hold both directions' data in flight as well as the reserve. The figure does not cover
+   inbound and outbound traffic at full rate on the same side.
 
 Buffer organisation
 -------------------
@@ -446,13 +482,16 @@ Item  Case                                Tests                 Checked         
                                                                 completion of the two entries withdrawn
 ====  ==================================  ====================  ========================================  ========
 
-Reset pin and order queue tests
--------------------------------
+Second testbench
+----------------
 
 A second testbench top, ``vailima_reset_fill_tb``, drives the block with the main testbench's
-reference model and port models and has three runs of its own, ``+test=reset_pins``,
-``+test=order_fill`` and ``+test=reset_drop``, because the main testbench's twelve runs are
-fixed. The synchronized core reset asserts at the second ``clk_core`` edge after ``rst_core_n``
+reference model and port models and has runs of its own, because the main testbench's twelve
+runs are fixed: ``+test=reset_pins``, ``+test=order_fill`` and ``+test=reset_drop`` below, and
+the five rate runs of the Throughput paragraph (``rate_long_4k``, ``rate_long_2k``,
+``rate_long_both``, ``rate_short_both``, ``rate_flood``). A rate run fails when AXI R or the host
+output moves fewer than 0.9 beats per cycle, or AXI W does with inbound traffic, and it also
+compares every packet and write beat with the model. The synchronized core reset asserts at the second ``clk_core`` edge after ``rst_core_n``
 falls, so the payload pins are checked from the third edge until the edge at which the
 synchronized reset releases, that is in seven cycles of a reset of the minimum length.
 
@@ -1006,11 +1045,11 @@ read data, table port address and data       compare of ``read_pending`` include
                                              and ``ce_q``
 configuration slave addresses and write      leave only under the held flags, set at the handshake
 data; register file request and read data    that loads them, or under ``valid_q``
-b2h command slots (index, id, tag, side)     read only between head and tail, or for ring entries
-                                             that name accepted slots
-b2h segment ring (segment, bytes, last,      read only between the packet start and the
-end, command) and its table registers        allocation pointer, under ``retire_exists_q`` or
-                                             ``table_act_q``
+b2h command slots (index, id, tag, side,     read only between head and tail, or for ring entries
+tail bytes)                                  that name accepted slots
+b2h segment ring (segment, last, end,        read only between the packet start and the
+command), its table registers and the        allocation pointer, under ``retire_exists_q`` or
+binding choice                               ``table_act_q``, or with ``bind_pick_valid_q``
 b2h slot, beat, read request, completion,    used only with their valid bit, set by the same load
 record and free registers
 ring engines' held descriptor and index      read only with ``cmd_valid``
