@@ -42,6 +42,7 @@ r29     62e27b1  sign-off     +55.1     0.0         +7.2       0         0      
 r30     62e27b1  trial route  +15.4     0.0         n/a        0         n/a    42,167      `Release 2.0 area attempts`_
 r31     f185f37  sign-off     +33.0     0.0         +8.9       0         0      42,188      `Release 2.0 release run`_
 r32     f185f37  release      +33.0     0.0         +8.9       0         0      42,188      `Release 2.0`_
+r33     34a3ab6  bench        n/a       n/a         n/a        n/a       n/a    n/a         `Throughput repair of the b2h engine`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
@@ -74,6 +75,7 @@ r32     f185f37  release      +33.0     0.0         +8.9       0         0      
 .. _Release 2.0 area attempts: r30_area_attempts.rst
 .. _Release 2.0 release run: r31_release_run.rst
 .. _Release 2.0: r32_release.rst
+.. _Throughput repair of the b2h engine: r33_throughput.rst
 
 The closure of run r11 has a record for each class of miss that run r06 left:
 `static IR drop <closure_ir_drop.rst>`_, `record of the whole run <closure_record.rst>`_,
