@@ -105,6 +105,7 @@ Release  ID           Firmware may rely on
                       present but cannot be told apart
 1.2      0x5644_4D03  MOVE bit 2 after a refused move request
 2.0      0x5644_4D03  the same as 1.2, from which it cannot be told apart
+2.1      0x5644_4D03  the same as 2.0, from which it cannot be told apart
 =======  ===========  ==================================================================
 
 Any revision of 0x03 or more has MOVE bit 2. No release checks TAIL writes, release 1.2
@@ -433,6 +434,55 @@ firmware, and changes the following:
 - A top testbench that compares the AXI4 master's payload pins while their valid is low. They now
   read zero after a reset until the first transfer and then hold the last one, where release 1.2
   showed the queue's read entry. The interface leaves them free while valid is low.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with four repairs, in a new layout of release 2.0's outline. The b2h
+engine keeps 16 read bursts in flight at round trips up to 480 cycles and chooses a segment's
+bank when its data arrive, a stream-in port holds the first beat of a packet while inbound
+traffic keeps b2h at its side's reserve, the stream input's assertion no longer fires when a
+host drops ``tvalid`` at the shared core reset, and the approved cell list removes the clock
+gates with fractional drives. The ports, the edge, layer and order of every pin, the outline,
+the clocks, modes, resets, port budgets, registers and the ID value 0x5644_4D03 are release
+2.0's, so firmware cannot tell the two releases apart by the ID. The figures of this section
+are those of run r34 at commit 68cf302.
+
+For the SoC:
+
+- A stream input can hold ``tready`` low before the first beat of a packet, for at most 1,536
+  cycles a packet, while the b2h engine is refused at its side's reserve (interface, Outcomes
+  where requests meet). A host that waits for ``tready`` needs no change.
+- The throughput figure holds for the workload that the specification's Throughput paragraph
+  states, with 16 banks. With 12 banks the inbound direction falls to 0.63 to 0.75 beats per
+  cycle beside b2h traffic.
+- Every view is new, since every path was placed and routed again. The clock trees are deeper,
+  because the b2h ring has 128 more clock gates, so the clock arrives later at the ports:
+
+  =============  ======  ==============  ====  =============
+  Clock          Corner  Insertion (ps)  Skew  Mean at ports
+  =============  ======  ==============  ====  =============
+  ``clk_core``   slow    363.2 to 448.6  85.4  376.2
+  ``clk_core``   typ     276.9 to 339.2  62.3  294.5
+  ``clk_core``   fast    227.8 to 278.6  50.8  248.6
+  ``clk_ctl``    slow    368.7 to 384.8  16.2  370.9
+  ``clk_ctl``    typ     263.1 to 276.9  13.8  267.0
+  ``clk_ctl``    fast    203.2 to 216.2  12.9  207.6
+  ``clk_flash``  slow    148.9 to 165.5  16.6  147.8
+  ``clk_flash``  typ     117.0 to 129.9  12.9  117.3
+  ``clk_flash``  fast     97.5 to 109.6  12.1   99.7
+  =============  ======  ==============  ====  =============
+
+  The mean ``clk_core`` arrival at the port registers is 45.2, 34.5 and 28.5 ps later than
+  release 2.0's at the slow, typical and fast corners, and the constraints carry it, so a top
+  balanced against release 2.0 must balance its trees again.
+- The test program takes the chains' order and inversion from the routed netlist again. Chains 6
+  to 83 hold 26,586 flops of ``clk_core`` at 340 or 341 each (release 2.0: 25,479 at 326 or
+  327), and 75 spare flops stand outside the chains.
+- The power and drop budgets. At the typical corner on the workload the block draws 132.73 mW,
+  the standard cells 41.25 mW of it and the SRAMs 91.49 mW (release 2.0: 127.63, 36.11 and
+  91.52 mW). Its own static drop is 0.91% (6.38 mV) on ``VDD`` and 0.89% (6.26 mV) on ``VSS``, so
+  the SoC's grid and bumps may take 2.09% and 2.11% of the 3%.
 
 Views
 -----

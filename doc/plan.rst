@@ -1204,3 +1204,37 @@ release 1.2 away, but placement still adds 15,000 buffers on the same wide fan-o
 pins' paths to the port registers (the stream-in ports, the AXI read queue and the AXI4-Lite
 slave) and on the SRAMs' data pins; run r30 traces their causes. The last row holds the 975
 cells of the 75 spare clusters and the tie cells that hold their inputs low.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the b2h engine's 128-entry segment ring and segment binding,
+the stream-in ports' start hold (Data flow), the stream input's assertion disabled while
+``rst_core_n`` is low (Second testbench) and the cell list of the Cell list section, laid out
+anew in release 2.0's outline with release 2.0's flow. It synthesizes to 79,488 standard cells,
+is placed at 97,669 and routed at 107,003 (run r34). The routed netlist holds these cells by
+unit:
+
+========================  ======  ===========  =========  ======  =======  ============  =============  =======
+Unit                       Flops  Clock gates  Inverters   Logic  Buffers  Hold buffers  Clock buffers    Total
+========================  ======  ===========  =========  ======  =======  ============  =============  =======
+buffer manager             1,104           19      1,201   3,459      483           926              0    7,192
+h2b ring engine            5,843          215      1,285   7,220      937           396              0   15,896
+b2h ring engine            5,100          320      3,200  14,190    2,375           211              0   25,396
+stream-in ports (2)        2,230           34        385     901      407         1,214              0    5,171
+stream-out ports (2)       3,950           72        941   2,698    1,183           189              0    9,033
+crossbar                   2,301           21        775   6,464    5,915           585              0   16,061
+bank read registers (16)   2,048           32         61   1,857      291            41              0    4,330
+AXI master                 3,528           32        168   1,733    1,404           939              0    7,804
+configuration                645           10        494   1,490      630         1,299              0    4,568
+pass-through               1,088            0          0   1,632    1,912             1              0    4,633
+clock, reset and scan          6            0          8       6    2,198             0          2,301    4,519
+spares and their ties         75            0        150   2,100       75             0              0    2,400
+total                     27,918          755      8,668  43,750   17,810         5,801          2,301  107,003
+========================  ======  ===========  =========  ======  =======  ============  =============  =======
+
+The b2h ring engine grows from 11,620 to 25,396 cells. Its 64 added ring entries bring 1,075
+flops and 192 clock gates with the segment fields' own gates, and the binding's choice, which
+reads the bank, command and bound flag of four consecutive entries and the segment of the chosen
+one, brings most of the 8,525 added logic cells. The choice is also the slowest path at the slow
+corner, at +24.5 ps (run r34).

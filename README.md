@@ -8,73 +8,70 @@ subset of the cell library. The design is described in [the specification](doc/p
 [the interface](doc/interface.rst), [the integration notes](doc/integration.rst) and
 [the design review](doc/design_review.rst).
 
-![Release 2.0: the routed cells by unit, with the clock gates marked](doc/gates.png)
+![Release 2.1: the routed cells by unit, with the clock gates marked](doc/gates.png)
 
-The picture is drawn by `make gates_image` from the routed layout of the release run (run r31,
-commit f185f37): the sixteen banks in two rows with their channels, the table and ring SRAMs in
-the east column and the pass-through corridor with its two stage regions, the routed cells
-coloured by unit and the 563 clock gates in black, each SRAM's gate beside its clock pin. The
-routed layout of the same run is in [doc/layout.png](doc/layout.png), and release 1.2's placed
-cells by unit in [doc/units.png](doc/units.png).
+The picture is drawn by `make gates_image` from the routed layout of run r34 (commit 68cf302):
+the sixteen banks in two rows with their channels, the table and ring SRAMs in the east column
+and the pass-through corridor with its two stage regions, the routed cells coloured by unit and
+the 755 clock gates in black. The routed layout of the same run is in
+[doc/layout.png](doc/layout.png), and release 1.2's placed cells by unit in
+[doc/units.png](doc/units.png).
 
-The design is **signed off** and released as **release 2.0**, a new layout on every layer of
-release 1.2's function that draws less power and takes less area. Its stores load through clock
-gates enabled from flops (563 gates, 22,531 of the 26,811 flops and all 22 SRAMs behind them,
-against 157 gates and 12,369 flops in release 1.2), its data stores have no reset, each SRAM is
-clocked only in its access cycles, and registers whose inverted output the read path can take
-hold their data inverted. The ports, the pin order and side of every pin, the clocks, modes,
-port budgets, the locked testbench and the ID value 0x5644_4D03 are release 1.2's, and every run
-of the locked testbench gives release 1.2's figures. A whole `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit f185f37 into an empty build folder (run
-r31) built release 2.0 from its RTL, rebuilt release 1.2 from its commit for the frozen
-comparison, passed the project's own scripts and gave **SIGNOFF PASS** in both modes at the
-slow, typical and fast corners, with the lock and release 1.2's ports and pin order compared, in
-2 hours 55 minutes (release 2.0 to GDS in 44 minutes beside release 1.2's rebuild in 65, the
-sign-off command 94 on 10 cores). Its figures are in `runs/signoff.csv`. `make release` on that
-build (run r32) gave **SIGNOFF PASS** under the release bars in 81 minutes on 10 cores. Release
-2.0 rests on commit f185f37 and runs r31 and r32; the baseline of the committed flow (run r29)
-and the area attempts (run r30) led to it. The specification's Release 2.0 section gives the
-clock gates, the register groups without a reset, the outline and the planned size, and the
-integration notes say what a top that held release 1.2 must change.
+The design is **signed off** as **release 2.1**, a new layout of release 2.0 with four
+repairs: the b2h engine keeps 16 read bursts in flight at long round trips and chooses a
+segment's bank when its data arrive, a stream-in port holds its packet starts while inbound
+traffic keeps b2h at its reserve, the stream input's assertion no longer fires when a host drops
+`tvalid` at the shared core reset, and the approved cell list removes the fractional-drive clock
+gates. The ports, the pin order and side of every pin, the clocks, modes, port budgets, the
+outline, the locked testbench and the ID value 0x5644_4D03 are release 2.0's. A whole `make
+signoff SIGNOFF_FLAGS=--record` on commit 68cf302 (run r34, in a build folder that already held
+release 1.2's rebuild, as its record gives) built release 2.1 from its RTL to GDS, passed the
+project's own scripts and gave **SIGNOFF PASS** in both modes at the slow, typical and fast
+corners, with the lock and release 1.2's ports and pin order compared; its figures are in
+`runs/signoff.csv`. Release 2.1 has not been through the release run (`make
+release`), so release 2.0 (commit f185f37, runs r31 and r32) is the last released layout. The
+throughput repair and its trials are recorded in run r33.
 
 ## Targets
 
-Release 2.0's figures from the sign-off of the release run (run r31, commit f185f37), with
-release 1.2's run r23 in brackets; the runs and the closure records are in
-[runs/](runs/index.rst).
+Release 2.1's figures from the sign-off of run r34 (commit 68cf302), with release 2.0's run r31
+in brackets; the runs and the closure records are in [runs/](runs/index.rst).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Standard cells' power, TT, workload | <= 40 mW | 36.11 mW (50.79) | run r31, `make power-breakdown` |
-| Total power (`power_mw`) | <= 150 mW | 127.63 mW (192.82), SRAMs 91.52 mW of it, 76 mW of that stated for their access energy | run r31 |
-| Cell area (`cell_area_um2`) | <= 16,400 um2 | **16,502.3 um2, missed** (18,242.2) | run r31; attempts in run r30 |
-| Setup, slow corner | no worse than +36.5 ps, or the loss traced | func +33.0 ps (+36.5), 3.5 ps less, traced in run r31; shift +825.7 ps (+827.6) | run r31 |
-| Setup, typical and fast corners | slack >= 0 | func +152.8 / +202.7 ps, shift +859.0 / +876.9 ps | run r31 |
-| Hold, SS / TT / FF, both modes | >= 0 after the 8 ps uncertainty | +29.0 / +15.9 / +8.9 ps (+28.5 / +19.7 / +10.6) | run r31 |
-| Ports and pin order | release 1.2's | frozen check passed against release 1.2's rebuilt layout; views and abstract: the same pins, buses, arcs and order on every edge | run r31 |
-| ID revision | 0x5644_4D03 | 0x5644_4D03 | run r31, testbench `id_revision` |
+| Throughput to back end and host | >= 0.9 beats per cycle in each direction | AXI R, host output and AXI W at least 0.901, 0.926 and 0.924 in the five rate runs (release 2.0: 0.068, 0.130 and 0.925); the locked testbench's workload 0.962 and 0.960 (0.948 and 0.948) | runs r33 and r34; specification, Throughput |
+| Standard cells' power, TT, workload | <= 40 mW | **41.25 mW, missed** (36.11) | run r34, `make power-breakdown` |
+| Total power (`power_mw`) | <= 150 mW | 132.73 mW (127.63), SRAMs 91.49 mW of it, 76 mW of that stated for their access energy | run r34 |
+| Cell area (`cell_area_um2`) | <= 16,400 um2 | **18,545.1 um2, missed** (16,502.3) | run r34 |
+| Setup, slow corner | no worse than release 1.2's +36.5 ps, or the loss traced | func +24.5 ps (+33.0), 12.0 ps under release 1.2's, traced in run r34 to the segment binding's choice; shift +811.9 ps (+825.7) | run r34 |
+| Setup, typical and fast corners | slack >= 0 | func +150.3 / +206.9 ps, shift +857.1 / +881.3 ps | run r34 |
+| Hold, SS / TT / FF, both modes | >= 0 after the 8 ps uncertainty | +30.0 / +20.3 / +5.3 ps (+29.0 / +15.9 / +8.9) | run r34 |
+| Ports and pin order | release 1.2's | frozen check passed against release 1.2's rebuilt layout; views and abstract: the same pins, buses, arcs and order on every edge | run r34 |
+| ID revision | 0x5644_4D03 | 0x5644_4D03 | run r34, testbench `id_revision` |
 | TAIL check | TAIL refused behind HEAD or over 128 ahead | **missed**, as in release 1.2; `make tail-guard` fails with 50 errors | runs r18 and r19 |
-| Outline | 46% starting utilization, aspect 1.5 | die 366.228 x 245.700 um (89,982.220 um2), core 361.908 x 241.380 um; 46.0% at the outline, 48.3% routed | run r31 |
-| Cells | about 51,000 as placed (requirements' estimate) | 67,571 synthesized, 83,497 placed, 91,821 routed, of them 5,777 hold buffers and 1,370 clock buffers (release 1.2: 110,048, 3,213, 1,720) | run r31; specification, Planned size of release 2.0 |
-| Macros | 22 SRAMs | 22, each behind a clock gate | run r31 |
-| SLVT share | <= 32% of instances | 3.0% | run r31 |
-| Cell list | only approved cells | every routed instance approved | run r31 |
-| Scan chains | <= 350 flops, one clock each | 84 chains, all flushed at 10 ns; 75 spare flops outside them | run r31 |
-| Throughput to back end and host | >= 0.9 beats per cycle | 0.948 and 0.948 | run r31, testbench workload |
-| Equivalence and RTL match, routed netlist | pass | pass | run r31 |
-| DRC | no marker beyond a stock block's | pass (sampled windows) | run r31 |
-| LVS | pins and ports on their nets | pass (connectivity only, the kit has no device deck) | run r31 |
-| Static IR drop | <= 3% per rail | VDD 0.92% (6.42 mV), VSS 0.88% (6.16 mV) (2.00%, 1.46%) | run r31 |
-| Clocks | port skew <= 47 ps, clock-pin slew <= 60 ps at TT | 19.2 ps, 40.1 ps; `clk_core` insertion 317 to 405 ps at SS | run r31, `make clock-report` |
-| Clock gates | enables from flops, no port input | worst enable +94.9 ps at SS, hold behind the gates +10.0 ps at FF | run r31, `make gate-report` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 90% (18 of 20) with the second testbench; the locked testbench alone, which binds at a release, catches 17 of 20 (85%) | run r31 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.9% of branches (99.8% by the locked testbench alone) | run r31 |
+| Outline | 46% starting utilization, aspect 1.5 | die 366.228 x 245.700 um, core 361.908 x 241.380 um (release 2.0's); 50.6% routed (48.3%) | run r34 |
+| Cells | about 51,000 as placed (requirements' estimate) | 79,488 synthesized, 97,669 placed, 107,003 routed, of them 5,801 hold buffers and 2,301 clock buffers (91,821, 5,777 and 1,370); specification, Release 2.1 | run r34 |
+| Macros | 22 SRAMs | 22, each behind a clock gate | run r34 |
+| SLVT share | <= 32% of instances | 7.0% (3.0%) | run r34 |
+| Cell list | only approved cells; the list removes every fractional-drive logic cell, clock gates included | every routed instance approved; 393 cells approved (399 before the clock gates ICGx2p67DC, ICGx5p33DC and ICGx6p67DC left) | run r34 |
+| Scan chains | <= 350 flops, one clock each | 84 chains, all flushed at 10 ns, at most 341 flops a chain; 75 spare flops outside them | run r34 |
+| Equivalence and RTL match, routed netlist | pass | pass | run r34 |
+| DRC | no marker beyond a stock block's | pass (sampled windows) | run r34 |
+| LVS | pins and ports on their nets | pass (connectivity only, the kit has no device deck) | run r34 |
+| Static IR drop | <= 3% per rail | VDD 0.91% (6.38 mV), VSS 0.89% (6.26 mV) (0.92%, 0.88%) | run r34 |
+| Clocks | port skew <= 47 ps, clock-pin slew <= 60 ps at TT | port skew 40.0 ps (19.2), clock-pin slew 34.7 ps (40.1); `clk_core` insertion 363 to 449 ps at SS (317 to 405) | run r34, `make clock-report` |
+| Clock gates | enables from flops, no port input | 755 gates; worst enable +63.1 ps at SS, hold behind the gates +5.6 ps at FF (+94.9, +10.0) | run r34, `make gate-report` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 90% (18 of 20) with the second testbench; the locked testbench alone, which binds at a release, catches 90% and 75% | run r34 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (100% and 99.6% by the locked testbench alone) | run r34 |
 | Read latency | <= 6 cycles | 4 at the requester, 5 at the port | specification |
 
 ## Earlier releases
 
-Release 1.2 (commit 2312223, runs r23 and r24) is a change in metal alone on release 1.1's
-spare cells: the ID register reads 0x5644_4D03. Release 1.1 (commit 773801b, runs r16 and r17)
+Release 2.0 (commit f185f37, runs r31 and r32) is release 1.2's function in a new layout that
+draws less power and takes less area: its stores load through clock gates enabled from flops,
+its data stores have no reset, and each SRAM is clocked only in its access cycles, all of which
+release 2.1 keeps. Release 1.2 (commit 2312223, runs r23 and r24) is a change in metal alone on
+release 1.1's spare cells: the ID register reads 0x5644_4D03. Release 1.1 (commit 773801b, runs r16 and r17)
 fixed the bank-move refusal with a functional change on release 1.0's layout, and release 1.0
 (commit bb53584, runs r11 and r12) is the first signed-off layout. `make release-1.0`,
 `make release-1.1` and `make release-1.2` rebuild each of them to GDS from this checkout, taking
@@ -83,7 +80,8 @@ rebuilt releases 1.0, 1.1 and 1.2 for the frozen comparison. Each release was si
 `make signoff` on its own commit against the limits of its time. The locked limits now hold
 release 2.0's outline, so a sign-off of an earlier release against them fails `die_area_um2`
 (goal 89,981 to 89,983 um2 against release 1.2's 94,007 um2) and the record check against
-release 2.0's `runs/signoff.csv`; their figures stand in their runs' records.
+`runs/signoff.csv`, which holds release 2.1's figures; their figures stand in their runs'
+records.
 
 ## What is closed and what is open
 
@@ -98,70 +96,93 @@ their measured gains, the RTL freeze and the outline (run r26), the first full p
 the SRAM gates' sizing (run r28), the baseline sign-off of the committed flow (run r29), the
 area attempts (run r30), the cause of the coverage build's crash, the second testbench for the
 AXI pins through a core reset and the h2b order queue, the comparison of the views with release
-1.2's, and the release run and release (runs r31 and r32). The pending list is empty.
+1.2's, and the release run and release (runs r31 and r32). Release 2.1: the b2h engine's
+throughput at long round trips and beside inbound traffic, with the five rate runs of the second
+testbench that fail on release 2.0's RTL (run r33); the hold of inbound packet starts that keeps
+b2h moving while the hosts offer more than the back end takes; the stream input's assertion at
+the shared core reset, with the `reset_drop` run; the approved cell list without fractional-drive
+clock gates, with a bad case for the cell check; the specification's statement of the workload
+that the throughput figure holds for; and the whole sign-off of the new layout (run r34). The
+pending list is empty.
 
 `make signoff` runs the project's own scripts on the routed netlist, and each also runs on a
 bad case that it must reject:
 
-| Script | Routed design (run r31) | Bad case |
+| Script | Routed design (run r34) | Bad case |
 |---|---|---|
-| scan shift | 84 of 84 chains flushed at 10 ns, 75 spare flops outside them | a chain whose scan enable is tied low |
+| scan shift | 84 of 84 chains flushed at 10 ns (27,843 flops, at most 341 a chain), 75 spare flops outside them | a chain whose scan enable is tied low |
 | four-state run (DR-12) | 26 control outputs known over 64 cycles after reset | a clock gate closed through reset |
-| cell list and SLVT share | every instance approved, SLVT 3.0% | a netlist with removed cells |
+| cell list and SLVT share | every instance approved, SLVT 7.0% | a netlist with removed cells, a fractional-drive clock gate among them |
 | floorplan | die and core against the frozen outline, utilization, macros, pins, chains, layers | low utilization, a flipped bank, a cut chain, a spare flop that drives a load, a grown die |
 | views and abstract against release 1.2's | the same pins, buses, arcs and pin order on every edge; differences reported by corner | models with a removed pin and arc and a reversed bus; an abstract with a removed, an added, a moved and two swapped pins and a changed layer (`make test`) |
-| netlist comparison of a change (in `make test`) | n/a in release 2.0 | a patch with a copied cell left out |
+| netlist comparison of a change (outside `make test`) | n/a, release 2.1 is laid out anew | a patch with a copied cell left out |
 
 Skew and insertion delay at the port registers are judged by the sign-off command's clock
 check, which the project does not duplicate; `make clock-report` gives each clock's insertion
 and skew at each corner for the integration notes, and `make gate-report` the clock gates'
 enable and hold slack. The level is flat, so flat cross-hierarchy timing does not apply.
 
-Open in release 2.0:
+Open in release 2.1:
 
-- **cell area missed**: 16,502.3 um2 against at most 16,400 um2. Ten attempts are recorded in
-  run r30; two are in the flow (hold repaired in each mode with `scan_en` held, and no DC clock
-  gates in the tree), 332 um2 under the baseline at global route. What limits it: the flops are
-  nearly 60% of the area and set by the RTL, the input pins' hold buffers follow from the
-  derates on the clock tree's insertion against the port budgets, and the placement's buffers
-  serve the stores' wide fan-outs;
+- **cell area missed**: 18,545.1 um2 against at most 16,400 um2 (release 2.0: 16,502.3 um2). The
+  128-entry b2h ring with its 128 entry gates and the segment binding, whose choice reads four
+  ring entries and whose segment fields have a gate each, add the most; no area attempt was made
+  on release 2.1. What limits it otherwise is release 2.0's: the flops are most of the area and
+  set by the RTL, the input pins' hold buffers follow from the derates on the clock tree's
+  insertion against the port budgets, and the placement's buffers serve the stores' wide
+  fan-outs;
+- **standard cells' power missed**: 41.25 mW at the typical corner on the workload against at
+  most 40 mW (release 2.0: 36.11 mW). The clock network draws 11.24 mW (7.59), because the 192
+  added clock gates of the b2h ring deepen the tree and add 931 clock buffers; the flops' clock
+  pins draw 9.93 mW (9.11) and the combinational logic 14.73 mW (13.93). No power attempt was
+  made on release 2.1;
+- the throughput figure holds for 16 banks. With 12 banks the inbound direction moves 0.632 and
+  0.752 beats per cycle in `rate_long_both` and `rate_short_both`, because six banks a side cannot
+  hold both directions' data in flight with the reserve. `rate_flood` clears 0.9 at AXI R by
+  0.001. Inbound and outbound traffic at full rate on one side is outside the stated workload and
+  was not measured on release 2.1 (run r33);
+- release 2.1 has not been through the release run (`make release`);
 - tool: the coverage build of the locked testbench stops with a null-pointer error in some
   folders, because the simulator (Verilator 5.046) emits the `&&` at `tb/vailima_bfm_pkg.sv:735`
   as a bitwise `&` and reads `current.started` while `current` is still null. Which operator it
   emits follows its memory layout (the checkout's and the build's paths, the folders' contents,
-  the job count), not the design or the environment; it met runs r27 and r29 in this working
-  folder. The folders of the release runs r31 and r32 were checked beforehand by building the
-  coverage testbench alone there, which emitted `&&`, and both coverage checks passed. A
-  one-line change to the locked testbench (`cfg_request current = new;` at line 634) would avoid
+  the job count), not the design or the environment. It stopped the coverage check in the first
+  checkout tried for run r34. The sign-off's own command line for that build was then run from
+  six checkouts of the commit at different paths, one of them emitted `&&`, and run r34 was made
+  from that checkout, where its coverage check passed.
+  A one-line change to the locked testbench (`cfg_request current = new;` at line 634) would avoid
   it;
-- two surviving mutants of the locked testbench in control logic: the reset term of the AXI W
-  register's clock-gate enable held off, which the second testbench's `reset_pins` run catches
-  (the W pins then keep the last beat through a core reset), and the push term held high in word
-  9 of the h2b order FIFO, which then loads that word whenever the write pointer selects it. That
-  changes a queued side only in a full FIFO, which the 32 contexts and the head register never
-  allow (at most 31 entries are queued; the second testbench's `order_fill` run holds it at 31
-  with the pointer on word 9 and sees no change), so no test at the ports reaches it and it stays
-  a survivor. A formal proof that the FIFO never fills was tried and its induction did not close
-  within 90 minutes, so it is not in `make mutant-proofs`. Survivors 16, 23 and 90 are proved
-  without effect at the ports by `make mutant-proofs`;
-- the RTL comparison of the routed netlist rests 8 of its 84,070 compare points on random
-  cycles, among them `u_pcie_in.record_n_q[18]`, `[19]` and `table_bytes_q[1]`;
-- a gate's enable reaches back up to 7 levels of logic from flops (the b2h command slots through
-  the AXI master's response queue);
+- surviving mutants: with the second testbench, 2 of 30 in all logic (16, the h2b order queue's
+  full bit in the free-context search, and 25, the bridge's acknowledge term) and 2 of 20 in
+  control logic (90, the reset term of the bank move's accept register, and 100, the push term
+  held high in word 9 of the h2b order FIFO). 16, 25 and 90 are proved without effect at the
+  ports by `make mutant-proofs` (run on release 2.0's RTL; release 2.1 leaves the units they lie
+  in unchanged). 100 changes a queued side only in a full FIFO, which the 32 contexts and the
+  head register never allow (at most 31 entries are queued; `order_fill` holds the FIFO at 31
+  with the pointer on word 9 and sees no change), so no test at the ports reaches it; a formal
+  proof that the FIFO never fills was tried on release 2.0 and its induction did not close
+  within 90 minutes. The locked testbench alone also misses 31 and 94 (the binding's bank mask
+  and its pointer step, which cost only throughput and which `rate_long_both` catches), 92 (the
+  AXI W register's gate reset term, caught by `reset_pins`) and 97 (caught by `order_fill`);
+- the RTL comparison of the routed netlist rests 4 of its 87,391 compare points on random cycles
+  (`u_pcie_in.record_n_q[18]`, `u_pcie_in.table_bytes_q[1]`, `u_uas_in.record_n_q[18]` and one
+  more);
+- a gate's enable reaches back up to 18 cells, buffers included, from flops: the b2h table-write
+  gate through the ring's bound flags, with the worst enable slack (+63.1 ps at SS); the b2h
+  ring's segment gates take theirs through the bound flag of the beat's entry;
 - the AXI master's write-data FIFO and W register sit in the central band beside the crossbar's
   readers that fill them, about 200 um from the AXI pins on the east edge (run r31's record
   gives the reason from the data flow and the outputs' slack);
-- **listed miss**, as in release 1.2: the TAIL write check is not in release 2.0, whose function
-  is release 1.2's; `make tail-guard` fails on its RTL with 50 errors, and `make tail-guard-fixed`
-  passes. Firmware must keep TAIL moving forward and within 128 entries of HEAD on every release
-  (integration notes);
+- **listed miss**, as in release 1.2: the TAIL write check is not in release 2.1; `make
+  tail-guard` fails on its RTL with 50 errors, and `make tail-guard-fixed` passes. Firmware must
+  keep TAIL moving forward and within 128 entries of HEAD on every release (integration notes);
 - the power figures' SRAM share rests on the SRAMs' Liberty power, whose access energy the kit's
   models do not give: 76 mW of it is stated in the sign-off configuration;
 - the place-and-route tool's own netlist-update command was not tried for the earlier changes
   (tools notes); the power grid has M8 straps over the SRAMs only, which the specification
   explains; the pipe 1 stage regions reach 0.14 um over the table and ring SRAMs; the timing
-  views' clock-to-output arcs read up to 2.9 ps shorter than the block's own paths; the abstract
-  was not tried on a routed top, and the LVS netlist was not compared with the GDS.
+  views' clock-to-output arcs read up to 2.9 ps shorter than the block's own paths (run r11); the
+  abstract was not tried on a routed top, and the LVS netlist was not compared with the GDS.
 
 Open in release 1.2:
 
@@ -213,17 +234,18 @@ global placement to its constraints, macros and supplies (each check also shown 
 case), proves the global-placement netlist equal to the RTL, holds the placed design to the
 floorplan and scan targets (and shows that check failing on a copy with five faults), shows the
 SoC constraint generator refusing a constraint on an inner pin, runs the sign-off command's
-early checks on it, and runs the netlist comparison of a functional change on a small case and
-on that case with a copied cell left out, which it must reject, and shows the comparisons of the
-timing views and of the abstract's pins rejecting their bad cases. `make model` runs the two
+early checks on it, and shows the comparisons of the timing views and of the abstract's pins
+rejecting their bad cases. `make model` runs the two
 protocol models (outside CI). `make mutant-proofs` runs the SymbiYosys proofs that three
 surviving mutants change nothing at the ports (outside CI, run r14; passed on release 2.0's
-RTL). The sign-off configuration adds a second testbench
-(`tests/bench/vailima_reset_fill_tb.sv`, runs `reset_pins`, `order_fill` and `reset_drop`) to the
-coverage and mutant checks, since the locked testbench already has the twelve runs that the
-command allows; it does not count at a release.
+RTL, whose `bank_move`, `cfg_bridge` and h2b units release 2.1 keeps unchanged). The sign-off
+configuration adds a second testbench (`tests/bench/vailima_reset_fill_tb.sv`, runs
+`reset_pins`, `order_fill`, `reset_drop` and the five rate runs `rate_long_4k`, `rate_long_2k`,
+`rate_long_both`, `rate_short_both` and `rate_flood`) to the coverage and mutant checks, since
+the locked testbench already has the twelve runs that the command allows; it does not count at a
+release.
 
-`make signoff` builds release 2.0 from its RTL to GDS: synthesis, the floorplan with release
+`make signoff` builds release 2.1 from its RTL to GDS: synthesis, the floorplan with release
 1.2's pin order, the power grid, placement with the spare cells, the clock trees with the SRAM
 clock gates fed from the tree, routing, the post-route repair and fill, then the hand-off views,
 the pictures, the clock and clock-gate reports, the project's own scripts on the routed netlist,
@@ -231,13 +253,18 @@ the whole sign-off with the ports and pin order compared with release 1.2's layo
 power breakdown by group (`make power-breakdown`). `SIGNOFF_FLAGS=--release` applies the release
 bars, and `SIGNOFF_FLAGS=--record` writes the run's figures into `runs/signoff.csv`; the command
 takes one of the two in a run. Each flow stage is redone only when the content of one of its
-inputs changes. From an empty build folder, `make -j2 signoff THREADS=8` builds release 2.0 and
+inputs changes. From an empty build folder, `make -j2 signoff THREADS=8` builds the release and
 rebuilds release 1.2's layout, the frozen check's start (`make release-1.2`), side by side: in
 run r31 release 2.0 took 44 minutes to GDS and 52 with its views, pictures and reports, release
 1.2's rebuild 65 minutes, the project's own scripts with the views comparison 10, and the
-sign-off command 94 on 10 cores. A later change made on release 2.0's routed database sets
-`ECO_BASE_DIR` and the other change variables of the Makefile, as releases 1.1 and 1.2 did on
-theirs. `make tail-guard` runs the listed miss.
+sign-off command 94 on 10 cores. Run r34, which started with release 1.2's rebuild in place, took 13 minutes from synthesis to detailed routing, 16 more to the sign-off command, and 91 minutes of sign-off on 10 cores. `make tail-guard` runs the listed miss.
+
+The change stage on a routed database is not part of release 2.1's build or of CI, since
+release 2.1 is laid out anew. A later change sets `ECO_BASE_DIR` and the other change variables
+of the Makefile. The cell change (`flow/eco_change.tcl`) ran at commit 773801b for release 1.1,
+the metal change (`flow/eco_metal.tcl`, `flow/eco_metal_route.tcl`, `flow/splice_routes.py`,
+`flow/eco_metal_finish.tcl`) at commit 2312223 for release 1.2, and the netlist comparison of a
+change (`scripts/eco_diff.py`, with `make eco-diff-case` and `make eco-diff-negative`) at both.
 
 `make views` builds the hand-off views into `build/views`: the GDS, the routed netlist and an
 LVS netlist, the parasitics, the abstract, the timing models at the slow, typical and fast
