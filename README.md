@@ -149,7 +149,14 @@ Open in release 2.1:
   the job count), not the design or the environment. It stopped the coverage check in the first
   checkout tried for run r34. The sign-off's own command line for that build was then run from
   six checkouts of the commit at different paths, one of them emitted `&&`, and run r34 was made
-  from that checkout, where its coverage check passed.
+  from that checkout, where its coverage check passed. It also stopped CI on commit 6627363; the
+  same command line, run on that commit's sources from 34 folders of different names, emitted
+  `&` in 20 of them; four of them, run again with and without an empty environment, gave the
+  same operator each time. CI therefore makes its checks from `/tmp/vailima`, where the build
+  is correct for these sources: CI's script, run from a clean clone with an empty HOME, passed
+  there on commit 32ff3ea, whose RTL and testbenches are 6627363's. A change to the RTL or the
+  testbenches can move the fault into that folder, which is then chosen again. The copy's own
+  lock item reads N/A, since the lock is compared in the checkout.
   A one-line change to the locked testbench (`cfg_request current = new;` at line 634) would avoid
   it;
 - surviving mutants: with the second testbench, 2 of 30 in all logic (16, the h2b order queue's
@@ -227,7 +234,9 @@ Open in release 1.2:
 
 ## Building and testing
 
-The test command is `make test`, which CI runs through `.ci/run`. It lints the RTL, runs the
+The test command is `make test`, which CI runs through `.ci/run`. CI compares the lock in its
+checkout and then runs `make test` from a copy of the checkout in `/tmp/vailima`, because of the
+simulator fault under Open items. `make test` lints the RTL, runs the
 sign-off command's lock, design, testbench, coverage and mutant checks, checks the cell list
 against a bad netlist, runs the four-state check, synthesizes and places the design, holds the
 global placement to its constraints, macros and supplies (each check also shown failing on a bad
