@@ -84,9 +84,12 @@ signoff: gds views routed_image gates_image clock-report gate-report $(RELEASE_1
 	$(MAKE) power-breakdown || status=1; \
 	exit $$status
 
-# the release bars on the signed-off build, with reports of their own; nothing may stand open
+# the release bars on the signed-off build, with reports of their own; nothing may stand open.
+# The simulator's build of the locked testbench follows the folder (README, Open items): release
+# 2.1's coverage build is correct in release-2.1 and not in release
+RELEASE_OUT ?= $(BUILD_DIR)/release-2.1
 release:
-	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/release -j $(SIGNOFF_LAYOUT_CORES)
+	signoff run $(SIGNOFF_CONFIG) --release --out $(RELEASE_OUT) -j $(SIGNOFF_LAYOUT_CORES)
 
 # an earlier release, rebuilt to GDS from its own commit in a folder of its own
 RELEASE_COMMITS = 1.0:bb53584 1.1:773801b 1.2:2312223

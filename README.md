@@ -17,7 +17,7 @@ the 755 clock gates in black. The routed layout of the same run is in
 [doc/layout.png](doc/layout.png), and release 1.2's placed cells by unit in
 [doc/units.png](doc/units.png).
 
-The design is **signed off** as **release 2.1**, a new layout of release 2.0 with four
+The design is **signed off and released** as **release 2.1**, a new layout of release 2.0 with four
 repairs: the b2h engine keeps 16 read bursts in flight at long round trips and chooses a
 segment's bank when its data arrive, a stream-in port holds its packet starts while inbound
 traffic keeps b2h at its reserve, the stream input's assertion no longer fires when a host drops
@@ -28,9 +28,9 @@ signoff SIGNOFF_FLAGS=--record` on commit 68cf302 (run r34, in a build folder th
 release 1.2's rebuild, as its record gives) built release 2.1 from its RTL to GDS, passed the
 project's own scripts and gave **SIGNOFF PASS** in both modes at the slow, typical and fast
 corners, with the lock and release 1.2's ports and pin order compared; its figures are in
-`runs/signoff.csv`. Release 2.1 has not been through the release run (`make
-release`), so release 2.0 (commit f185f37, runs r31 and r32) is the last released layout. The
-throughput repair and its trials are recorded in run r33.
+`runs/signoff.csv`. The release bars (`make release`, run r35, on run r34's build from a clean
+checkout of commit b9b4229) then gave **SIGNOFF PASS** with the same figures. The throughput
+repair and its trials are recorded in run r33.
 
 ## Targets
 
@@ -102,8 +102,8 @@ testbench that fail on release 2.0's RTL (run r33); the hold of inbound packet s
 b2h moving while the hosts offer more than the back end takes; the stream input's assertion at
 the shared core reset, with the `reset_drop` run; the approved cell list without fractional-drive
 clock gates, with a bad case for the cell check; the specification's statement of the workload
-that the throughput figure holds for; and the whole sign-off of the new layout (run r34). The
-pending list is empty.
+that the throughput figure holds for; the whole sign-off of the new layout (run r34); and its
+release run (run r35). The pending list is empty.
 
 `make signoff` runs the project's own scripts on the routed netlist, and each also runs on a
 bad case that it must reject:
@@ -141,7 +141,6 @@ Open in release 2.1:
   hold both directions' data in flight with the reserve. `rate_flood` clears 0.9 at AXI R by
   0.001. Inbound and outbound traffic at full rate on one side is outside the stated workload and
   was not measured on release 2.1 (run r33);
-- release 2.1 has not been through the release run (`make release`);
 - tool: the coverage build of the locked testbench stops with a null-pointer error in some
   folders, because the simulator (Verilator 5.046) emits the `&&` at `tb/vailima_bfm_pkg.sv:735`
   as a bitwise `&` and reads `current.started` while `current` is still null. Which operator it
@@ -156,9 +155,10 @@ Open in release 2.1:
   is correct for these sources: CI's script, run from a clean clone with an empty HOME, passed
   there on commit 32ff3ea, whose RTL and testbenches are 6627363's. A change to the RTL or the
   testbenches can move the fault into that folder, which is then chosen again. The copy's own
-  lock item reads N/A, since the lock is compared in the checkout.
-  A one-line change to the locked testbench (`cfg_request current = new;` at line 634) would avoid
-  it;
+  lock item reads N/A, since the lock is compared in the checkout. For the same reason `make
+  release` writes to `build/release-2.1`, where the coverage builds were correct for run r35,
+  and not to `build/release`, where the locked testbench's was not. A one-line change to the
+  locked testbench (`cfg_request current = new;` at line 634) would avoid it;
 - surviving mutants: with the second testbench, 2 of 30 in all logic (16, the h2b order queue's
   full bit in the free-context search, and 25, the bridge's acknowledge term) and 2 of 20 in
   control logic (90, the reset term of the bank move's accept register, and 100, the push term
