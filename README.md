@@ -17,8 +17,8 @@ the 755 clock gates in black. The routed layout of the same run is in
 [doc/layout.png](doc/layout.png), and release 1.2's placed cells by unit in
 [doc/units.png](doc/units.png).
 
-The design is **signed off and released** as **release 2.1**, a new layout of release 2.0 with four
-repairs: the b2h engine keeps 16 read bursts in flight at long round trips and chooses a
+The design is **signed off and released** as **release 2.1**, a new layout of release 2.0 with
+four repairs: the b2h engine keeps 16 read bursts in flight at long round trips and chooses a
 segment's bank when its data arrive, a stream-in port holds its packet starts while inbound
 traffic keeps b2h at its reserve, the stream input's assertion no longer fires when a host drops
 `tvalid` at the shared core reset, and the approved cell list removes the fractional-drive clock
@@ -144,7 +144,7 @@ Open in release 2.1:
 - tool: the coverage build of the locked testbench stops with a null-pointer error in some
   folders, because the simulator (Verilator 5.046) emits the `&&` at `tb/vailima_bfm_pkg.sv:735`
   as a bitwise `&` and reads `current.started` while `current` is still null. Which operator it
-  emits follows its memory layout (the checkout's and the build's paths, the folders' contents,
+  emits follows the folders (the checkout's and the build's paths, the folders' contents,
   the job count), not the design or the environment. It stopped the coverage check in the first
   checkout tried for run r34. The sign-off's own command line for that build was then run from
   six checkouts of the commit at different paths, one of them emitted `&&`, and run r34 was made
@@ -153,7 +153,7 @@ Open in release 2.1:
   `&` in 20 of them; four of them, run again with and without an empty environment, gave the
   same operator each time. CI therefore makes its checks from `/tmp/vailima`, where the build
   is correct for these sources: CI's script, run from a clean clone with an empty HOME, passed
-  there on commit 32ff3ea, whose RTL and testbenches are 6627363's. A change to the RTL or the
+  there on commits 32ff3ea and 8f7b941, whose RTL and testbenches are 6627363's. A change to the RTL or the
   testbenches can move the fault into that folder, which is then chosen again. The copy's own
   lock item reads N/A, since the lock is compared in the checkout. For the same reason `make
   release` writes to `build/release-2.1`, where the coverage builds were correct for run r35,
