@@ -61,8 +61,9 @@ are undefined while ``tvalid`` is low.
 
 The credit counters lag buffer events by at most three cycles. While the core domain is in
 reset, ``tready`` and ``tvalid`` are low and the credits read zero. An input can hold ``tready``
-low before the first beat of a packet while the b2h engine is kept at its side's reserve
-(Outcomes where requests meet, Segments and the segment table).
+low before the first beat of a packet while the b2h engine has a command and inbound data take
+more than their share of the side (Outcomes where requests meet, Segments and the segment
+table).
 
 AXI4 master
 -----------
@@ -102,9 +103,8 @@ axi_rready      out  1
 ==============  ===  =====  ==================================================================
 
 No burst crosses a 4 KB boundary. At most 16 write bursts and 16 read bursts are outstanding.
-W beats follow the order of their AW bursts. A burst's W beats can reach the port before its
-AW has been accepted, as AXI allows, so the interconnect must not wait for AWREADY before it
-takes write data. An ID is issued again only after the response to its previous burst (the B
+W beats follow the order of their AW bursts, and a burst's first W beat reaches the port only
+after its AW has been accepted. An ID is issued again only after the response to its previous burst (the B
 response, or the R beat with RLAST) has been accepted, so each ID has at most one burst
 outstanding, and responses may return in any order. Any response other than OKAY is an error of
 the command that issued the burst.
@@ -276,15 +276,17 @@ all six requesters. Banks 0 to 7 use one table macro and banks 8 to 15 the other
 Case                              Outcome
 ================================  =================================================================
 allocation requests from          One segment is granted a cycle, by round-robin over the three
-several clients in one cycle      clients. The b2h engine is granted only while its side keeps
-                                  more than 32 free segments, counting the stream-in port's spare.
-inbound packets and b2h on one    Once b2h has been refused at that reserve for 16 cycles in a row
-side with the side at the         while its command still needs segments of the side, the side's
-reserve                           stream-in port holds the first beat of each packet until 96
-                                  segments are free or the command needs no more, and at most
-                                  1,536 cycles for one packet. Its ``tready`` falls when the
-                                  receive FIFO fills behind that beat. Beats of a packet already
-                                  started are not held.
+several clients in one cycle      clients. The b2h engine is granted only while its side's free
+                                  segments, the stream-in port's spare and the segments of the
+                                  port's packet in progress come to more than 32.
+inbound packets while the b2h     While the b2h engine has a command that still needs segments,
+engine has a command              each stream-in port holds the first beat of a packet while its
+                                  side's free segments and the b2h engine's segments on that side
+                                  come to fewer than 192. On a side of fewer than eight banks the
+                                  bound is the side's segments less 64, so a side of two banks is
+                                  never held. Its ``tready`` falls when the receive FIFO fills
+                                  behind that beat. Beats of a packet already started are not
+                                  held, nor a first beat that already waits at the crossbar.
 two allocations from one bank     A bank is never granted in two consecutive cycles. Once its 32
                                   never-used segments have been handed out, a grant pops its free
                                   list, and the bank is not offered again until the head read has

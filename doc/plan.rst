@@ -69,8 +69,9 @@ Inbound (host to back end)
    The h2b engine takes the records of both sides in arrival order, finds the open context of
    that side and tag (the first opened if two match), and writes the packet's chain to the
    context's current address in AXI write bursts. The address then advances by the packet's
-   byte count rounded up to 16, and the remaining count falls by the byte count. A segment is
-   freed when the write response of the burst that holds its last line arrives. The command
+   byte count rounded up to 16, and the remaining count falls by the byte count. A burst's lines
+   are read from the buffer only after its address handshake on AW, and a segment is freed when
+   the read of its last line has returned, because the line is then in the W FIFO. The command
    completes when the remaining count reaches zero or below and every burst of it has its
    response. A context whose remaining count has reached zero takes no further packets and only
    waits for its responses. A packet for its side and tag then goes to another open context of
@@ -102,14 +103,19 @@ Outbound (back end to host)
    requester is using or about to use, so that the engine's writes seldom meet the reads of the
    same bank. A table entry is written once its segment and the following one are fixed.
 
-   The b2h engine allocates only while its side has more than 32 free segments, counting the
-   stream-in port's spare as free. A maximum inbound packet can therefore always complete.
-   Inbound data that arrive faster than h2b writes them out would otherwise hold the side at
-   this reserve. Once b2h has been refused at the reserve for 16 cycles in a row while its
-   command still needs segments of the side, the side's stream-in port holds the first beat of
-   each packet until 96 segments are free or the command needs no more. A packet started then
-   leaves b2h above its reserve. A first beat waits at most 1,536 cycles, so an inbound packet is
-   still taken beside b2h on a side of two banks.
+   The b2h engine allocates only while its side's free segments, the stream-in port's spare and
+   the segments of the port's packet in progress come to more than 32. The packet in progress,
+   at most 4 KB, can therefore always complete, and inbound data that wait for AW hold nothing
+   that b2h needs to finish a packet.
+
+   While the b2h engine has a command that still needs segments, each stream-in port holds the
+   first beat of a packet once its side's free segments and b2h's segments on that side come to
+   fewer than 192 (the 128-entry ring, a packet in the stream-out port and the reserve). Inbound
+   data that arrive faster than h2b writes them out therefore leave b2h what it needs on both
+   sides, including the side that its next command uses. On a side of fewer than eight banks the
+   bound is the side's segments less 64, so that inbound data can always hold two 4 KB packets,
+   and a side of two banks is never held. A request that the port already presents to the
+   crossbar is not withdrawn by the hold.
 
 Throughput
    With 16 bursts outstanding in each direction, 16 banks and the reset partition, at least 0.9

@@ -8,6 +8,7 @@ module axi_master (
   input  logic [3:0] aw_id,
   input  logic [39:0] aw_addr,
   input  logic [7:0] aw_len,
+  output logic aw_taken,
   input  logic w_valid,
   output logic w_ready,
   input  logic [127:0] w_data,
@@ -95,6 +96,15 @@ module axi_master (
     .port_valid(axi_arvalid),
     .port_ready(axi_arready)
   );
+
+  // AW handshakes at the port, registered for h2b
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_taken <= 1'b0;
+    end else begin
+      aw_taken <= axi_awvalid & axi_awready;
+    end
+  end
 
   // W data FIFO
   logic w_fifo_push_ready;

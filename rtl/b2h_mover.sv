@@ -48,7 +48,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   input  logic r_last
 );
 
-  localparam int RING_DEPTH = 128;
+  localparam int RING_DEPTH = B2H_RING_DEPTH;
   localparam int RING_BITS = $clog2(RING_DEPTH);
   localparam int CMD_DEPTH = 8;
   localparam int CMD_BITS = $clog2(CMD_DEPTH);

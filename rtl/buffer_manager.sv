@@ -29,6 +29,7 @@ module buffer_manager import vailima_pkg::*; #(
   // allocation hints
   input  logic [NUM_REQ-1:0][MAX_BANKS-1:0] busy_banks,
   input  logic [1:0]                       spare_held,
+  input  logic [1:0][5:0]                  packet_segments,
   output logic [1:0]                       start_hold,
   // partition, moves, credits
   output logic [MAX_BANKS-1:0]             bank_side,
@@ -379,6 +380,19 @@ module buffer_manager import vailima_pkg::*; #(
     .move_done(move_done)
   );
 
+  // b2h segments freed on each side, by the side's stream-out port or by b2h itself
+  logic [1:0][1:0] b2h_freed;
+  logic            b2h_free_side;
+
+  assign b2h_free_side = bank_side[free_seg[3][8:5]];
+
+  always_comb begin
+    for (int sd = 0; sd < 2; sd++) begin
+      b2h_freed[sd] = 2'(free_valid[sd] && free_ready[sd])
+                      + 2'(free_valid[3] && free_ready[3] && (b2h_free_side == sd[0]));
+    end
+  end
+
   // credits
   credit_sum #(
     .NUM_BANKS(NUM_BANKS)
@@ -396,9 +410,10 @@ module buffer_manager import vailima_pkg::*; #(
     .complete(move_complete),
     .move_bank(pending_bank),
     .spare_held(spare_held),
-    .b2h_request(alloc_request[2]),
+    .packet_segments(packet_segments),
     .b2h_active(alloc_b2h_active),
-    .b2h_side(alloc_b2h_side),
+    .b2h_grant(alloc_grant[2]),
+    .b2h_freed(b2h_freed),
     .reserve_ok(reserve_ok),
     .start_hold(start_hold),
     .side_free(side_free)

@@ -14,9 +14,10 @@ module credit_sum import vailima_pkg::*; #(
   input  logic                       complete,
   input  logic [3:0]                 move_bank,
   input  logic [1:0]                 spare_held,
-  input  logic                       b2h_request,
+  input  logic [1:0][5:0]            packet_segments,
   input  logic                       b2h_active,
-  input  logic                       b2h_side,
+  input  logic                       b2h_grant,
+  input  logic [1:0][1:0]            b2h_freed,
   output logic [1:0]                 reserve_ok,
   output logic [1:0]                 start_hold,
   output logic [1:0][9:0]            side_free
@@ -66,42 +67,74 @@ module credit_sum import vailima_pkg::*; #(
     end
   end
 
-  // b2h is granted only while free + spare - pending grant exceeds 32
+  // b2h is granted only while the free segments, the spare and the segments of the packet in
+  // progress, less a pending grant, come to more than 32, so that the stream-in port can always
+  // finish a 4 KB packet
   always_comb begin
     for (int sd = 0; sd < 2; sd++) begin
-      logic pending;
-      pending = grant_valid && (grant_side == sd[0]);
-      case ({pending, spare_held[sd]})
-        2'b01:   reserve_ok[sd] = (side_free_q[sd] >= 10'd32);
-        2'b10:   reserve_ok[sd] = (side_free_q[sd] >= 10'd34);
-        default: reserve_ok[sd] = (side_free_q[sd] >= 10'd33);
-      endcase
+      logic [10:0] credit;
+      credit = 11'(side_free_q[sd]) + 11'(spare_held[sd]) + 11'(packet_segments[sd]);
+      reserve_ok[sd] = credit >= ((grant_valid && (grant_side == sd[0])) ? 11'd34 : 11'd33);
     end
   end
 
-  // A side on which b2h has been refused at the reserve for REFUSE_LIMIT cycles in a row holds its
-  // stream-in port at the start of each packet until RELEASE_FREE segments are free, so that inbound
-  // traffic that arrives faster than it leaves cannot keep b2h at its reserve. The port bounds its
-  // own wait, so an inbound packet still fits beside b2h on a side of two banks.
-  localparam int REFUSE_LIMIT = 16;
-  localparam logic [9:0] RELEASE_FREE = 10'd96;
-
-  logic [1:0][3:0] refused_q;
+  // segments held by b2h on each side, from its grants to the frees of the side's
+  // stream-out port and of b2h itself
+  logic [1:0][9:0] b2h_held_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      refused_q <= '0;
+      b2h_held_q <= '0;
+    end else begin
+      for (int sd = 0; sd < 2; sd++) begin
+        b2h_held_q[sd] <= b2h_held_q[sd] + 10'(b2h_grant && (grant_side == sd[0])) - 10'(b2h_freed[sd]);
+      end
+    end
+  end
+
+  // segments of the owned banks that are not leaving
+  logic [1:0][9:0] owned_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owned_q[0] <= UAS_RESET;
+      owned_q[1] <= PCIE_RESET;
+    end else begin
+      for (int sd = 0; sd < 2; sd++) begin
+        logic [4:0] banks;
+        banks = '0;
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          banks = banks + 5'((bank_side[b] == sd[0]) && !bank_leaving[b]);
+        end
+        owned_q[sd] <= {banks, 5'd0};
+      end
+    end
+  end
+
+  // While b2h has a command that still needs segments, each stream-in port holds the first beat
+  // of a packet once its side's inbound data leave fewer than B2H_ROOM segments to b2h and the
+  // free list, so that inbound data arriving faster than h2b writes them out cannot take what b2h
+  // needs on either side. B2H_ROOM covers a full b2h ring, a packet in the stream-out port and
+  // the reserve. Inbound data may always hold two 4 KB packets.
+  localparam logic [9:0] B2H_ROOM = 10'(B2H_RING_DEPTH + 32 + 32);
+  localparam logic [9:0] INBOUND_MIN = 10'd64;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       start_hold <= '0;
     end else begin
       for (int sd = 0; sd < 2; sd++) begin
-        logic refused;
-        refused = b2h_request && (b2h_side == sd[0]) && !reserve_ok[sd];
-        refused_q[sd] <= refused ? refused_q[sd] + 4'd1 : 4'd0;
-        if (!b2h_active || (b2h_side != sd[0]) || (side_free_q[sd] >= RELEASE_FREE)) begin
-          start_hold[sd] <= 1'b0;
-        end else if (refused && (refused_q[sd] == 4'(REFUSE_LIMIT - 1))) begin
-          start_hold[sd] <= 1'b1;
+        logic [9:0] room;
+        logic [9:0] limit;
+        room = side_free_q[sd] + b2h_held_q[sd];
+        if (owned_q[sd] >= B2H_ROOM + INBOUND_MIN) begin
+          limit = B2H_ROOM;
+        end else if (owned_q[sd] >= INBOUND_MIN) begin
+          limit = owned_q[sd] - INBOUND_MIN;
+        end else begin
+          limit = '0;
         end
+        start_hold[sd] <= b2h_active && (room < limit);
       end
     end
   end

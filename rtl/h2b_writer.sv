@@ -35,6 +35,7 @@ module h2b_writer import vailima_pkg::*; (
   output logic [3:0] aw_id,
   output logic [39:0] aw_addr,
   output logic [7:0] aw_len,
+  input  logic aw_taken,
   output logic w_valid,
   input  logic w_ready,
   output logic [127:0] w_data,
@@ -47,13 +48,11 @@ module h2b_writer import vailima_pkg::*; (
 );
 
   localparam int SLOTS = 16;
-  localparam int SLOT_SEGMENTS = 5;
+  localparam int RELEASE_DEPTH = 4;
 
   // burst slots, one per AWID
   logic [SLOTS-1:0] slot_busy_q;
   logic [SLOTS-1:0][4:0] slot_ctx;
-  logic [SLOTS-1:0][2:0] slot_count_q;
-  logic [SLOTS-1:0][SLOT_SEGMENTS-1:0][8:0] slot_segments;
   logic slot_available;
   logic [3:0] slot_free;
 
@@ -202,37 +201,48 @@ module h2b_writer import vailima_pkg::*; (
   assign aw_addr = {~aw_addr_n_q, 4'd0};
   assign aw_len = {3'b0, ~aw_len_n_q};
 
-  // bursts waiting for their lines: {slot, length - 1, final, tail}
+  // bursts waiting for their lines: {length - 1, final, tail}
   logic burst_valid;
   logic burst_pop;
-  logic [13:0] burst_data;
+  logic [9:0] burst_data;
   logic [2:0] burst_count;
-  logic [3:0] burst_slot;
   logic [4:0] burst_last_beat;
   logic burst_is_final;
   logic [3:0] burst_tail;
 
-  fifo #(.WIDTH(14), .DEPTH(4)) u_bursts (
+  fifo #(.WIDTH(10), .DEPTH(4)) u_bursts (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push_valid(plan_issue),
     .push_ready(burst_queue_ready),
-    .push_data({slot_free, 5'(plan_length_q - 6'd1), plan_final, plan_tail_q}),
+    .push_data({5'(plan_length_q - 6'd1), plan_final, plan_tail_q}),
     .pop_valid(burst_valid),
     .pop_ready(burst_pop),
     .pop_data(burst_data),
     .count(burst_count)
   );
 
-  assign burst_slot = burst_data[13:10];
   assign burst_last_beat = burst_data[9:5];
   assign burst_is_final = burst_data[4];
   assign burst_tail = burst_data[3:0];
 
+  // bursts whose AW has been taken at the port
+  logic [2:0] aw_ahead_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_ahead_q <= '0;
+    end else begin
+      aw_ahead_q <= aw_ahead_q + 3'(aw_taken) - 3'(burst_pop);
+    end
+  end
+
   // line reads
   // Each read becomes a W beat without a handshake when it returns, so a read
   // is issued only while the W FIFO reserves room for every read in flight.
+  // A burst's lines are read only after its AW has been taken at the port, so
+  // that inbound data stay in the buffer while the interconnect holds the address.
   logic request_valid_q;
   logic [3:0] request_bank_q;
   logic [7:0] request_line_q;
@@ -240,8 +250,9 @@ module h2b_writer import vailima_pkg::*; (
   logic [2:0] line_q;
   logic info_ready;
   logic info_valid;
-  logic [5:0] info_data;
+  logic [15:0] info_data;
   logic [3:0] info_count;
+  logic release_room;
   logic issue;
   logic beat_last;
   logic line_last;
@@ -250,7 +261,8 @@ module h2b_writer import vailima_pkg::*; (
   assign segment = segment_data[11:3];
   assign beat_last = (beat_q == burst_last_beat);
   assign line_last = (line_q == segment_data[2:0]);
-  assign issue = burst_valid & segment_valid & info_ready & w_ready & (!request_valid_q | request_ready);
+  assign issue = burst_valid & (aw_ahead_q != '0) & segment_valid & info_ready & w_ready
+                 & (!request_valid_q | request_ready) & (!line_last | release_room);
   assign burst_pop = issue & beat_last;
   assign segment_ready = issue & line_last;
 
@@ -278,14 +290,14 @@ module h2b_writer import vailima_pkg::*; (
   assign request_bank = request_bank_q;
   assign request_line = request_line_q;
 
-  // beat attributes of the reads in flight: {last, packet end, tail}
-  fifo #(.WIDTH(6), .DEPTH(8)) u_info (
+  // beat attributes of the reads in flight: {segment end, segment, last, packet end, tail}
+  fifo #(.WIDTH(16), .DEPTH(8)) u_info (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push_valid(issue),
     .push_ready(info_ready),
-    .push_data({beat_last, burst_is_final & beat_last, burst_tail}),
+    .push_data({line_last, segment, beat_last, burst_is_final & beat_last, burst_tail}),
     .pop_valid(info_valid),
     .pop_ready(read_valid),
     .pop_data(info_data),
@@ -330,64 +342,63 @@ module h2b_writer import vailima_pkg::*; (
   assign w_strb = ~w_strb_n_q;
   assign w_data = ~w_data_n_q;
 
-  // B responses and segment release
-  // A B response copies its slot's segment list into the release register and
-  // frees the slot at once; the segments then go out one per cycle.
-  logic b_take;
-  logic release_busy_q;
-  logic [2:0] release_index_q;
-  logic [2:0] release_last_q;
-  logic [SLOT_SEGMENTS-1:0][8:0] release_segments_q;
-  logic [7:0][8:0] release_padded;
-
-  // padded so that the index never reads past the end
-  assign release_padded = {{(8 - SLOT_SEGMENTS) * 9{1'b0}}, release_segments_q};
+  // segment release
+  // A segment is freed when the read of its last line returns. Its burst's AW has been
+  // taken by then, so the line is in the W FIFO and the segment is no longer needed.
+  logic release_push;
+  logic release_push_ready;
+  logic release_valid;
+  logic release_pop;
+  logic [8:0] release_seg;
+  logic [2:0] release_count;
+  logic [2:0] release_in_flight_q;
   logic free_valid_q;
   logic [8:0] free_seg_q;
   logic free_load;
-  logic release_step;
-  logic burst_done_q;
-  logic [4:0] burst_done_ctx_q;
-  logic burst_done_error_q;
-  logic response_gclk;
   logic free_load_segment;
   logic free_gclk;
 
-  assign b_ready = !release_busy_q;
-  assign b_take = b_valid & !release_busy_q;
-  assign free_load = !free_valid_q | free_ready;
-  assign release_step = release_busy_q & free_load;
-  assign drop_free_ready = free_load & !release_busy_q;
+  assign release_push = read_valid & info_data[15];
 
+  fifo #(.WIDTH(9), .DEPTH(RELEASE_DEPTH)) u_release (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push_valid(release_push),
+    .push_ready(release_push_ready),
+    .push_data(info_data[14:6]),
+    .pop_valid(release_valid),
+    .pop_ready(release_pop),
+    .pop_data(release_seg),
+    .count(release_count)
+  );
+
+  // a segment's last line is read only while the release FIFO keeps room for it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_busy_q <= 1'b0;
-      release_index_q <= '0;
-      free_valid_q <= 1'b0;
-      burst_done_q <= 1'b0;
+      release_in_flight_q <= '0;
     end else begin
-      burst_done_q <= b_take;
-
-      if (b_take) begin
-        release_busy_q <= (slot_count_q[b_id] != '0);
-        release_index_q <= '0;
-      end else if (release_step) begin
-        release_index_q <= release_index_q + 3'd1;
-        if (release_index_q == release_last_q) begin
-          release_busy_q <= 1'b0;
-        end
-      end
-
-      if (free_load_segment) begin
-        free_valid_q <= 1'b1;
-      end else if (free_ready) begin
-        free_valid_q <= 1'b0;
-      end
+      release_in_flight_q <= release_in_flight_q + 3'(issue & line_last) - 3'(release_push);
     end
   end
 
+  assign release_room = (release_count + release_in_flight_q) < 3'(RELEASE_DEPTH);
+
   // free register
-  assign free_load_segment = release_step | (drop_free_valid & drop_free_ready);
+  assign free_load = !free_valid_q | free_ready;
+  assign release_pop = release_valid & free_load;
+  assign drop_free_ready = free_load & !release_valid;
+  assign free_load_segment = release_pop | (drop_free_valid & drop_free_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid_q <= 1'b0;
+    end else if (free_load_segment) begin
+      free_valid_q <= 1'b1;
+    end else if (free_ready) begin
+      free_valid_q <= 1'b0;
+    end
+  end
 
   clock_gate u_cg_free (
     .clk(clk),
@@ -397,13 +408,31 @@ module h2b_writer import vailima_pkg::*; (
   );
 
   always_ff @(posedge free_gclk) begin
-    free_seg_q <= release_step ? release_padded[release_index_q] : drop_free_seg;
+    free_seg_q <= release_valid ? release_seg : drop_free_seg;
   end
 
-  // response registers
+  assign free_valid = free_valid_q;
+  assign free_seg = free_seg_q;
+
+  // B responses
+  logic burst_done_q;
+  logic [4:0] burst_done_ctx_q;
+  logic burst_done_error_q;
+  logic response_gclk;
+
+  assign b_ready = 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_done_q <= 1'b0;
+    end else begin
+      burst_done_q <= b_valid;
+    end
+  end
+
   clock_gate u_cg_response (
     .clk(clk),
-    .en(b_take),
+    .en(b_valid),
     .test_en(scan_en),
     .gclk(response_gclk)
   );
@@ -411,48 +440,30 @@ module h2b_writer import vailima_pkg::*; (
   always_ff @(posedge response_gclk) begin
     burst_done_ctx_q <= slot_ctx[b_id];
     burst_done_error_q <= (b_resp != RESP_OKAY);
-    release_last_q <= slot_count_q[b_id] - 3'd1;
-    release_segments_q <= slot_segments[b_id];
   end
 
   assign burst_done = burst_done_q;
   assign burst_done_ctx = burst_done_ctx_q;
   assign burst_done_error = burst_done_error_q;
-  assign free_valid = free_valid_q;
-  assign free_seg = free_seg_q;
 
   // slot bookkeeping
-  // A segment is listed on the burst that carries its last line.
-  logic append;
-
-  assign append = issue & line_last;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_busy_q <= '0;
-      slot_count_q <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
         if (plan_issue && slot_free == 4'(i)) begin
           slot_busy_q[i] <= 1'b1;
-          slot_count_q[i] <= '0;
-        end else begin
-          if (b_take && b_id == 4'(i)) begin
-            slot_busy_q[i] <= 1'b0;
-          end
-          if (append && burst_slot == 4'(i)) begin
-            slot_count_q[i] <= slot_count_q[i] + 3'd1;
-          end
+        end else if (b_valid && b_id == 4'(i)) begin
+          slot_busy_q[i] <= 1'b0;
         end
       end
     end
   end
 
-  // slot contexts and segment lists, gated per slot and per list entry
-  // The first free slot loads the planned context in every cycle until a burst takes it, and
-  // the entry at a slot's count loads the head segment in every cycle while the head burst
-  // uses the slot, so the enables come from flops alone and the request grant only moves the
-  // count.
+  // slot contexts
+  // The first free slot loads the planned context in every cycle until a burst takes it,
+  // so the enables come from flops alone.
   logic [SLOTS-1:0] slot_first_free;
 
   always_comb begin
@@ -464,6 +475,7 @@ module h2b_writer import vailima_pkg::*; (
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic ctx_gclk;
+    logic [4:0] ctx_q;
 
     clock_gate u_cg_ctx (
       .clk(clk),
@@ -472,36 +484,15 @@ module h2b_writer import vailima_pkg::*; (
       .gclk(ctx_gclk)
     );
 
-    logic [4:0] ctx_q;
-
     always_ff @(posedge ctx_gclk) begin
       ctx_q <= plan_ctx_q;
     end
 
     assign slot_ctx[i] = ctx_q;
-
-    for (genvar k = 0; k < SLOT_SEGMENTS; k++) begin : g_segment
-      logic segment_gclk;
-
-      clock_gate u_cg_segment (
-        .clk(clk),
-        .en(burst_valid & (burst_slot == 4'(i)) & (slot_count_q[i] == 3'(k))),
-        .test_en(scan_en),
-        .gclk(segment_gclk)
-      );
-
-      logic [8:0] segment_q;
-
-      always_ff @(posedge segment_gclk) begin
-        segment_q <= segment;
-      end
-
-      assign slot_segments[i][k] = segment_q;
-    end
   end
 
-  response_slot_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !b_take || slot_busy_q[b_id]);
-  slot_list_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !append || (slot_count_q[burst_slot] < 3'(SLOT_SEGMENTS)));
+  response_slot_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !b_valid || slot_busy_q[b_id]);
+  release_room_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !release_push || release_push_ready);
   return_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !read_valid || info_valid);
 
 endmodule

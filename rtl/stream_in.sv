@@ -31,6 +31,7 @@ module stream_in import vailima_pkg::*; #(
   input  logic [MAX_BANKS-1:0]     bank_leaving,
   output logic [MAX_BANKS-1:0]     busy_banks,
   output logic                     spare_held,
+  output logic [5:0]               packet_segments,
   input  logic                     start_hold,
   output logic                     packet_valid,
   input  logic                     packet_ready,
@@ -39,7 +40,6 @@ module stream_in import vailima_pkg::*; #(
 );
 
   localparam int BEAT_BITS = 8 + 1 + LINE_BYTES + LINE_BITS;
-  localparam logic [10:0] START_WAIT_LIMIT = 11'd1536;
 
   // receive fifo
   logic                  receive_push_ready;
@@ -142,7 +142,7 @@ module stream_in import vailima_pkg::*; #(
   logic                entry_event;
   logic                needs_spare;
   logic                start_held;
-  logic [10:0]         start_wait_q;
+  logic                request_waiting_q;
   logic                beat_allowed;
   logic                write_valid;
   logic                write_accept;
@@ -161,8 +161,9 @@ module stream_in import vailima_pkg::*; #(
   assign needs_spare = first_beat | segment_end;
 
   // a beat waits for the spare it takes and for a free entry stage, and a first beat also for the
-  // start hold, but for at most START_WAIT_LIMIT cycles
-  assign start_held = first_beat & start_hold & (start_wait_q != START_WAIT_LIMIT);
+  // start hold. A request already presented to the crossbar stays until it is taken, so the hold
+  // does not apply to it.
+  assign start_held = first_beat & start_hold & !request_waiting_q;
   assign beat_allowed = (!needs_spare | spare_valid_q) & (!entry_event | !entry_valid_q | entry_go) & !start_held;
   assign write_valid = receive_valid & !dropping_q & beat_allowed;
   assign write_accept = write_valid & request_ready;
@@ -173,14 +174,12 @@ module stream_in import vailima_pkg::*; #(
   assign request_line = {beat_seg[4:0], beat_line};
   assign request_wdata = beat_data;
 
-  // start hold wait
+  // request waiting at the crossbar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_wait_q <= '0;
-    end else if (!in_packet_q & receive_valid & !dropping_q) begin
-      start_wait_q <= start_held ? start_wait_q + 11'd1 : start_wait_q;
+      request_waiting_q <= 1'b0;
     end else begin
-      start_wait_q <= '0;
+      request_waiting_q <= request_valid & !request_ready;
     end
   end
 
@@ -214,6 +213,20 @@ module stream_in import vailima_pkg::*; #(
       end
     end
   end
+
+  // Segments that the packet in progress holds, for the b2h reserve. The count falls to 0 once the
+  // closing beat is presented, so it is never above the true count in the cycle after the packet ends.
+  logic [5:0] packet_segments_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_segments_q <= '0;
+    end else begin
+      packet_segments_q <= (in_packet_q && !(receive_valid && packet_close)) ? 6'(seg_count_q) + 6'd1 : 6'd0;
+    end
+  end
+
+  assign packet_segments = packet_segments_q;
 
   // packet head and tag
   // Both load in every cycle outside a packet while a beat waits, so they hold the

@@ -161,6 +161,7 @@ module vailima_bdm import vailima_pkg::*; #(
   logic [5:0][SEG_BITS-1:0]                 free_seg;
   logic [NUM_REQ-1:0][MAX_BANKS-1:0]        busy_banks;
   logic [1:0]                               spare_held;
+  logic [1:0][5:0]                          packet_segments;
   logic [1:0]                               start_hold;
 
   // partition, moves and credits
@@ -208,6 +209,7 @@ module vailima_bdm import vailima_pkg::*; #(
   logic [3:0]                               aw_id;
   logic [39:0]                              aw_addr;
   logic [7:0]                               aw_len;
+  logic                                     aw_taken;
   logic                                     w_valid;
   logic                                     w_ready;
   logic [127:0]                             w_data;
@@ -341,6 +343,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .bank_leaving(bank_leaving),
     .busy_banks(busy_banks[REQ_UAS_IN]),
     .spare_held(spare_held[SIDE_UAS]),
+    .packet_segments(packet_segments[SIDE_UAS]),
     .start_hold(start_hold[SIDE_UAS]),
     .packet_valid(in_packet_valid[SIDE_UAS]),
     .packet_ready(in_packet_ready[SIDE_UAS]),
@@ -381,6 +384,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .bank_leaving(bank_leaving),
     .busy_banks(busy_banks[REQ_PCIE_IN]),
     .spare_held(spare_held[SIDE_PCIE]),
+    .packet_segments(packet_segments[SIDE_PCIE]),
     .start_hold(start_hold[SIDE_PCIE]),
     .packet_valid(in_packet_valid[SIDE_PCIE]),
     .packet_ready(in_packet_ready[SIDE_PCIE]),
@@ -479,6 +483,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .free_seg(free_seg),
     .busy_banks(busy_banks),
     .spare_held(spare_held),
+    .packet_segments(packet_segments),
     .start_hold(start_hold),
     .bank_side(bank_side),
     .bank_leaving(bank_leaving),
@@ -559,6 +564,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .aw_id(aw_id),
     .aw_addr(aw_addr),
     .aw_len(aw_len),
+    .aw_taken(aw_taken),
     .w_valid(w_valid),
     .w_ready(w_ready),
     .w_data(w_data),
@@ -644,6 +650,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .aw_id(b2h_aw_id),
     .aw_addr(b2h_aw_addr),
     .aw_len(b2h_aw_len),
+    .aw_taken(1'b0),
     .w_valid(b2h_w_valid),
     .w_ready(1'b0),
     .w_data(b2h_w_data),
@@ -676,6 +683,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .aw_id(aw_id),
     .aw_addr(aw_addr),
     .aw_len(aw_len),
+    .aw_taken(aw_taken),
     .w_valid(w_valid),
     .w_ready(w_ready),
     .w_data(w_data),

@@ -27,6 +27,9 @@ package vailima_pkg;
   localparam int REQ_PCIE_OUT = 4;
   localparam int REQ_H2B = 5;
 
+  // segments in the b2h engine's ring
+  localparam int B2H_RING_DEPTH = 128;
+
   // segment table entry, 64 bits
   localparam int ENT_NEXT_LSB = 0;
   localparam int ENT_TAG_LSB = 9;
