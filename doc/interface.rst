@@ -103,8 +103,9 @@ axi_rready      out  1
 ==============  ===  =====  ==================================================================
 
 No burst crosses a 4 KB boundary. At most 16 write bursts and 16 read bursts are outstanding.
-W beats follow the order of their AW bursts, and a burst's first W beat reaches the port only
-after its AW has been accepted. An ID is issued again only after the response to its previous burst (the B
+W beats follow the order of their AW bursts. A burst's W beats can reach the port before its
+AW has been accepted, as AXI allows, so the interconnect must not wait for AWREADY before it
+takes write data. An ID is issued again only after the response to its previous burst (the B
 response, or the R beat with RLAST) has been accepted, so each ID has at most one burst
 outstanding, and responses may return in any order. Any response other than OKAY is an error of
 the command that issued the burst.
@@ -283,10 +284,13 @@ inbound packets while the b2h     While the b2h engine has a command that still 
 engine has a command              each stream-in port holds the first beat of a packet while its
                                   side's free segments and the b2h engine's segments on that side
                                   come to fewer than 192. On a side of fewer than eight banks the
-                                  bound is the side's segments less 64, so a side of two banks is
-                                  never held. Its ``tready`` falls when the receive FIFO fills
-                                  behind that beat. Beats of a packet already started are not
-                                  held, nor a first beat that already waits at the crossbar.
+                                  bound is the side's segments less 64. On a side of two or three
+                                  banks the port also holds a first beat once the b2h engine has
+                                  been refused there for 16 cycles in a row, while finished inbound
+                                  packets still wait for h2b, until the engine is granted again.
+                                  Its ``tready`` falls when the receive FIFO fills behind that
+                                  beat. Beats of a packet already started are not held, nor a
+                                  first beat that already waits at the crossbar.
 two allocations from one bank     A bank is never granted in two consecutive cycles. Once its 32
                                   never-used segments have been handed out, a grant pops its free
                                   list, and the bank is not offered again until the head read has

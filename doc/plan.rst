@@ -69,9 +69,11 @@ Inbound (host to back end)
    The h2b engine takes the records of both sides in arrival order, finds the open context of
    that side and tag (the first opened if two match), and writes the packet's chain to the
    context's current address in AXI write bursts. The address then advances by the packet's
-   byte count rounded up to 16, and the remaining count falls by the byte count. A burst's lines
-   are read from the buffer only after its address handshake on AW, and a segment is freed when
-   the read of its last line has returned, because the line is then in the W FIFO. The command
+   byte count rounded up to 16, and the remaining count falls by the byte count. A segment is
+   freed once the read of its last line has returned and the AW of that line's burst has been
+   accepted. Its data are then in the W FIFO, and while the interconnect holds the address the
+   inbound data keep their segments. A burst's lines are read as soon as the W FIFO has room, so
+   W never waits for AWREADY. The command
    completes when the remaining count reaches zero or below and every burst of it has its
    response. A context whose remaining count has reached zero takes no further packets and only
    waits for its responses. A packet for its side and tag then goes to another open context of
@@ -113,9 +115,11 @@ Outbound (back end to host)
    fewer than 192 (the 128-entry ring, a packet in the stream-out port and the reserve). Inbound
    data that arrive faster than h2b writes them out therefore leave b2h what it needs on both
    sides, including the side that its next command uses. On a side of fewer than eight banks the
-   bound is the side's segments less 64, so that inbound data can always hold two 4 KB packets,
-   and a side of two banks is never held. A request that the port already presents to the
-   crossbar is not withdrawn by the hold.
+   bound is the side's segments less 64, so that inbound data can always hold two 4 KB packets.
+   That leaves b2h too little on a side of two or three banks, so there the port also holds first
+   beats once b2h has been refused at the reserve for 16 cycles in a row, while finished inbound
+   packets wait for h2b, and lets them go as soon as b2h is granted again. A request that the
+   port already presents to the crossbar is not withdrawn by the hold.
 
 Throughput
    With 16 bursts outstanding in each direction, 16 banks and the reset partition, at least 0.9
@@ -306,9 +310,10 @@ Protocol models. They settled these rules:
   granted and every table entry write is done.
 - A stream-in spare whose bank is leaving is returned and replaced. The spare counts towards the
   b2h reserve, and the reserve test uses the exact free count of the side's owned banks that are
-  not leaving, less a grant still in the output register, plus the spare. A count that lags in
-  either direction either breaks the reserve or stops a 4 KB packet one segment short at a side
-  of two banks.
+  not leaving, less a grant still in the output register, plus the spare and the segments of the
+  port's packet in progress. A count that lags in either direction either breaks the reserve or
+  stops a 4 KB packet one segment short at a side of two banks, so the packet's count falls to
+  zero as soon as its closing beat is presented.
 - A b2h burst ends at the end of its packet.
 - A move request while another move is pending is refused, and the pending move goes on. The
   request sets the refused bit and state 3, or state 2 if the pending move completes in the

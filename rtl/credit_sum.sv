@@ -15,7 +15,9 @@ module credit_sum import vailima_pkg::*; #(
   input  logic [3:0]                 move_bank,
   input  logic [1:0]                 spare_held,
   input  logic [1:0][5:0]            packet_segments,
+  input  logic                       b2h_request,
   input  logic                       b2h_active,
+  input  logic                       b2h_side,
   input  logic                       b2h_grant,
   input  logic [1:0][1:0]            b2h_freed,
   output logic [1:0]                 reserve_ok,
@@ -116,8 +118,29 @@ module credit_sum import vailima_pkg::*; #(
   // free list, so that inbound data arriving faster than h2b writes them out cannot take what b2h
   // needs on either side. B2H_ROOM covers a full b2h ring, a packet in the stream-out port and
   // the reserve. Inbound data may always hold two 4 KB packets.
+
+  // On a side of two or three banks that bound leaves b2h too little, so there a port also holds
+  // first beats once b2h has been refused at the reserve for 16 cycles in a row, while finished
+  // inbound packets still wait for h2b, until b2h is granted again.
   localparam logic [9:0] B2H_ROOM = 10'(B2H_RING_DEPTH + 32 + 32);
   localparam logic [9:0] INBOUND_MIN = 10'd64;
+  localparam logic [9:0] SMALL_SIDE = 10'd128;
+
+  logic [1:0][3:0] refused_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused_q <= '0;
+    end else begin
+      for (int sd = 0; sd < 2; sd++) begin
+        if (!(b2h_request && (b2h_side == sd[0]) && !reserve_ok[sd])) begin
+          refused_q[sd] <= '0;
+        end else if (refused_q[sd] != 4'd15) begin
+          refused_q[sd] <= refused_q[sd] + 4'd1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,6 +149,13 @@ module credit_sum import vailima_pkg::*; #(
       for (int sd = 0; sd < 2; sd++) begin
         logic [9:0] room;
         logic [9:0] limit;
+        logic [10:0] not_waiting;
+        logic refused;
+        logic small_hold;
+        refused = b2h_request && (b2h_side == sd[0]) && !reserve_ok[sd];
+        not_waiting = 11'(side_free_q[sd]) + 11'(b2h_held_q[sd]) + 11'(packet_segments[sd]) + 11'(spare_held[sd]);
+        small_hold = (owned_q[sd] < SMALL_SIDE) && refused && (refused_q[sd] == 4'd15)
+                     && (not_waiting < 11'(owned_q[sd]));
         room = side_free_q[sd] + b2h_held_q[sd];
         if (owned_q[sd] >= B2H_ROOM + INBOUND_MIN) begin
           limit = B2H_ROOM;
@@ -134,7 +164,7 @@ module credit_sum import vailima_pkg::*; #(
         end else begin
           limit = '0;
         end
-        start_hold[sd] <= b2h_active && (room < limit);
+        start_hold[sd] <= (b2h_active && (room < limit)) || small_hold;
       end
     end
   end

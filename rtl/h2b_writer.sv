@@ -227,22 +227,23 @@ module h2b_writer import vailima_pkg::*; (
   assign burst_is_final = burst_data[4];
   assign burst_tail = burst_data[3:0];
 
-  // bursts whose AW has been taken at the port
-  logic [2:0] aw_ahead_q;
+  // burst numbers, modulo 32, of the burst being read and of the next AW to be taken at the port
+  logic [4:0] read_burst_q;
+  logic [4:0] aw_burst_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aw_ahead_q <= '0;
+      read_burst_q <= '0;
+      aw_burst_q <= '0;
     end else begin
-      aw_ahead_q <= aw_ahead_q + 3'(aw_taken) - 3'(burst_pop);
+      read_burst_q <= read_burst_q + 5'(burst_pop);
+      aw_burst_q <= aw_burst_q + 5'(aw_taken);
     end
   end
 
   // line reads
   // Each read becomes a W beat without a handshake when it returns, so a read
   // is issued only while the W FIFO reserves room for every read in flight.
-  // A burst's lines are read only after its AW has been taken at the port, so
-  // that inbound data stay in the buffer while the interconnect holds the address.
   logic request_valid_q;
   logic [3:0] request_bank_q;
   logic [7:0] request_line_q;
@@ -250,7 +251,7 @@ module h2b_writer import vailima_pkg::*; (
   logic [2:0] line_q;
   logic info_ready;
   logic info_valid;
-  logic [15:0] info_data;
+  logic [20:0] info_data;
   logic [3:0] info_count;
   logic release_room;
   logic issue;
@@ -261,8 +262,8 @@ module h2b_writer import vailima_pkg::*; (
   assign segment = segment_data[11:3];
   assign beat_last = (beat_q == burst_last_beat);
   assign line_last = (line_q == segment_data[2:0]);
-  assign issue = burst_valid & (aw_ahead_q != '0) & segment_valid & info_ready & w_ready
-                 & (!request_valid_q | request_ready) & (!line_last | release_room);
+  assign issue = burst_valid & segment_valid & info_ready & w_ready & (!request_valid_q | request_ready)
+                 & (!line_last | release_room);
   assign burst_pop = issue & beat_last;
   assign segment_ready = issue & line_last;
 
@@ -290,14 +291,14 @@ module h2b_writer import vailima_pkg::*; (
   assign request_bank = request_bank_q;
   assign request_line = request_line_q;
 
-  // beat attributes of the reads in flight: {segment end, segment, last, packet end, tail}
-  fifo #(.WIDTH(16), .DEPTH(8)) u_info (
+  // beat attributes of the reads in flight: {burst, segment end, segment, last, packet end, tail}
+  fifo #(.WIDTH(21), .DEPTH(8)) u_info (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push_valid(issue),
     .push_ready(info_ready),
-    .push_data({line_last, segment, beat_last, burst_is_final & beat_last, burst_tail}),
+    .push_data({read_burst_q, line_last, segment, beat_last, burst_is_final & beat_last, burst_tail}),
     .pop_valid(info_valid),
     .pop_ready(read_valid),
     .pop_data(info_data),
@@ -343,13 +344,17 @@ module h2b_writer import vailima_pkg::*; (
   assign w_data = ~w_data_n_q;
 
   // segment release
-  // A segment is freed when the read of its last line returns. Its burst's AW has been
-  // taken by then, so the line is in the W FIFO and the segment is no longer needed.
+  // A segment is freed once the read of its last line has returned and its burst's AW has been
+  // taken at the port. The line is then in the W FIFO, and while the interconnect holds the
+  // address the inbound data keep their segments.
   logic release_push;
   logic release_push_ready;
   logic release_valid;
   logic release_pop;
   logic [8:0] release_seg;
+  logic [4:0] release_burst;
+  logic [4:0] release_lead;
+  logic release_taken;
   logic [2:0] release_count;
   logic [2:0] release_in_flight_q;
   logic free_valid_q;
@@ -360,16 +365,16 @@ module h2b_writer import vailima_pkg::*; (
 
   assign release_push = read_valid & info_data[15];
 
-  fifo #(.WIDTH(9), .DEPTH(RELEASE_DEPTH)) u_release (
+  fifo #(.WIDTH(14), .DEPTH(RELEASE_DEPTH)) u_release (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push_valid(release_push),
     .push_ready(release_push_ready),
-    .push_data(info_data[14:6]),
+    .push_data({info_data[20:16], info_data[14:6]}),
     .pop_valid(release_valid),
     .pop_ready(release_pop),
-    .pop_data(release_seg),
+    .pop_data({release_burst, release_seg}),
     .count(release_count)
   );
 
@@ -384,10 +389,15 @@ module h2b_writer import vailima_pkg::*; (
 
   assign release_room = (release_count + release_in_flight_q) < 3'(RELEASE_DEPTH);
 
+  // The bursts read ahead of their AW are at most the AW register and queue, and a taken burst's
+  // segments leave within a few cycles, so the lead of the AW count stays far inside 16.
+  assign release_lead = aw_burst_q - release_burst;
+  assign release_taken = (release_lead != '0) & !release_lead[4];
+
   // free register
   assign free_load = !free_valid_q | free_ready;
-  assign release_pop = release_valid & free_load;
-  assign drop_free_ready = free_load & !release_valid;
+  assign release_pop = release_valid & release_taken & free_load;
+  assign drop_free_ready = free_load & !release_pop;
   assign free_load_segment = release_pop | (drop_free_valid & drop_free_ready);
 
   always_ff @(posedge clk) begin
@@ -408,7 +418,7 @@ module h2b_writer import vailima_pkg::*; (
   );
 
   always_ff @(posedge free_gclk) begin
-    free_seg_q <= release_valid ? release_seg : drop_free_seg;
+    free_seg_q <= release_pop ? release_seg : drop_free_seg;
   end
 
   assign free_valid = free_valid_q;
@@ -493,6 +503,8 @@ module h2b_writer import vailima_pkg::*; (
 
   response_slot_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !b_valid || slot_busy_q[b_id]);
   release_room_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !release_push || release_push_ready);
+  release_lead_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !release_valid || (release_lead < 5'd16) || (release_lead >= 5'd24));
   return_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !read_valid || info_valid);
 
 endmodule
