@@ -107,8 +107,9 @@ Outbound (back end to host)
 
    The b2h engine allocates only while its side's free segments, the stream-in port's spare and
    the segments of the port's packet in progress come to more than 32. The packet in progress,
-   at most 4 KB, can therefore always complete, and inbound data that wait for AW hold nothing
-   that b2h needs to finish a packet.
+   at most 4 KB, can therefore always complete. On a side of two or three banks b2h may have to
+   wait for inbound data that wait for AW, so an interconnect that holds AW until reads complete
+   would stop b2h there.
 
    While the b2h engine has a command that still needs segments, each stream-in port holds the
    first beat of a packet once its side's free segments and b2h's segments on that side come to

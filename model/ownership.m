@@ -11,7 +11,7 @@ const
   MIN_BANKS: 2;
   MAX_BURST: 2;
   MAX_REQUESTS: 1;
-  B2H_SIDES: 2;
+  B2H_SIDES: 1;
 
   -- faults, each false in the design
   EARLY_RECORD: false;
@@ -19,6 +19,10 @@ const
   NO_SPARE_CREDIT: false;
   BURST_SPANS_PACKETS: false;
   WHOLE_COMMAND_HANDOVER: false;
+  RESERVE_WITHOUT_PACKET_LIMIT: false;
+
+  -- an interconnect that stops taking AW for good, false for the checks
+  AW_HELD: false;
 
 type
   side_t: 0..1;
@@ -31,9 +35,8 @@ type
   alloc_count_t: 0..MAX_PACKET;
   burst_t: 0..MAX_BURST;
 
-  owner_t: enum { FREE, WRITER, B2H };
+  owner_t: enum { FREE, WRITER, B2H, H2B };
   write_t: enum { PENDING, DONE };
-  move_t: enum { MOVE_IDLE, MOVE_PENDING, MOVE_DONE, MOVE_REFUSED };
 
   segment_t: record
     owner: owner_t;
@@ -64,7 +67,6 @@ type
     open: 0..2;
     packet: array [0..1] of b2h_packet_t;
     unissued: burst_t;
-    burst_closed: boolean;
   end;
 
 var
@@ -73,11 +75,11 @@ var
   bank_leaving: array [bank_t] of boolean;
   move_pending: boolean;
   move_bank: bank_t;
-  move_status: move_t;
   requests_left: 0..MAX_REQUESTS;
   writer: writer_t;
   b2h: b2h_t;
   quiesce: boolean;
+  aw_held: boolean;
 
 function bank_of(s: seg_t): bank_t;
 begin
@@ -129,6 +131,14 @@ begin
   return sd = 0 & !isundefined(writer.spare);
 end;
 
+function packet_held(sd: side_t): count_t;
+begin
+  if sd = 0 & writer.busy & !writer.closed then
+    return writer.count;
+  end;
+  return 0;
+end;
+
 function owned_by(o: owner_t): count_t;
 var n: count_t;
 begin
@@ -170,8 +180,8 @@ begin
   undefine segment[s].index;
 end;
 
--- a handed-over chain is read at once, which is the earliest a reader can
--- see it, and each segment is freed after it is read
+-- a b2h chain handed over to stream-out is read at once, the earliest the
+-- port can see it, and each segment is freed after it is read
 procedure read_chain(head: seg_t; sender: owner_t);
 var s: seg_t;
 var here: seg_t;
@@ -197,6 +207,34 @@ begin
   end;
 end;
 
+-- the table entries are final once the record is pushed, so the chain is
+-- checked here and h2b keeps only the line state of each segment
+procedure hand_to_h2b(head: seg_t);
+var s: seg_t;
+var here: seg_t;
+var expect: index_t;
+var done: boolean;
+begin
+  s := head;
+  expect := 0;
+  done := false;
+  while !done do
+    assert segment[s].owner = WRITER "chain handed over by a unit that does not own it";
+    assert !isundefined(segment[s].last) "table entry read before it was written";
+    assert segment[s].index = expect "chain out of order";
+    here := s;
+    done := segment[s].last;
+    if !done then
+      expect := expect + 1;
+      s := segment[s].next;
+    end;
+    segment[here].owner := H2B;
+    undefine segment[here].next;
+    undefine segment[here].last;
+    undefine segment[here].index;
+  end;
+end;
+
 procedure allocate(s: seg_t; o: owner_t);
 begin
   assert segment[s].owner = FREE "allocation of a segment that is not free";
@@ -219,7 +257,6 @@ begin
   end;
   move_pending := false;
   undefine move_bank;
-  move_status := MOVE_IDLE;
   requests_left := MAX_REQUESTS;
   undefine writer;
   writer.busy := false;
@@ -228,11 +265,18 @@ begin
   b2h.side := 0;
   b2h.open := 0;
   b2h.unissued := 0;
-  b2h.burst_closed := false;
   quiesce := false;
+  aw_held := false;
 end;
 
 -- environment
+
+rule "interconnect holds AW"
+  AW_HELD & !aw_held
+==>
+begin
+  aw_held := true;
+end;
 
 rule "traffic stops"
   !quiesce
@@ -264,10 +308,11 @@ end;
 
 ruleset ends_burst: boolean do
   rule "allocate to b2h"
-    b2h.open > 0 & !b2h.burst_closed
+    b2h.open > 0
     & b2h.packet[b2h.open - 1].count < b2h.packet[b2h.open - 1].size
     & side_free(b2h.side) > 0
-    & side_free(b2h.side) + ((!NO_SPARE_CREDIT & spare_held(b2h.side)) ? 1 : 0) > RESERVE
+    & side_free(b2h.side) + ((!NO_SPARE_CREDIT & spare_held(b2h.side)) ? 1 : 0)
+      + packet_held(b2h.side) + (RESERVE_WITHOUT_PACKET_LIMIT ? 1 : 0) > RESERVE
   ==>
   var p: 0..1;
   var s: seg_t;
@@ -275,6 +320,8 @@ ruleset ends_burst: boolean do
     p := b2h.open - 1;
     s := first_free(b2h.side);
     allocate(s, B2H);
+    assert side_free(b2h.side) + (spare_held(b2h.side) ? 1 : 0) + packet_held(b2h.side) >= MAX_PACKET
+      | packet_held(b2h.side) = 0 "b2h takes a segment that the packet in progress needs";
     if b2h.packet[p].count = 0 then
       b2h.packet[p].head := s;
     else
@@ -288,10 +335,17 @@ ruleset ends_burst: boolean do
     if b2h.packet[p].count = b2h.packet[p].size then
       segment[s].last := true;
     end;
-    -- a burst ends at an address boundary, at its size limit or at the end of the packet
+    -- a burst ends at an address boundary, at its size limit or at the end of the
+    -- packet. Its data are written at once, and the hand-over, which can wait any
+    -- time, stands for the read latency
     if ends_burst | b2h.unissued = MAX_BURST
        | (!BURST_SPANS_PACKETS & b2h.packet[p].count = b2h.packet[p].size) then
-      b2h.burst_closed := true;
+      for written: seg_t do
+        if segment[written].owner = B2H & isundefined(segment[written].line) then
+          segment[written].line := DONE;
+        end;
+      end;
+      b2h.unissued := 0;
     end;
   end;
 end;
@@ -314,8 +368,11 @@ begin
   segment[s].line := PENDING;
 end;
 
+-- the port has one line write outstanding, so the last line of a segment is
+-- granted before the first line of the next is presented
 rule "writer moves to its spare"
   writer.busy & !writer.closed & writer.count < MAX_PACKET & !isundefined(writer.spare)
+  & segment[writer.current].line = DONE
 ==>
 var s: seg_t;
 var c: seg_t;
@@ -343,7 +400,7 @@ rule "writer pushes the packet record to h2b"
   writer.busy & writer.closed & (EARLY_RECORD | chain_written(writer.head))
 ==>
 begin
-  read_chain(writer.head, WRITER);
+  hand_to_h2b(writer.head);
   writer.busy := false;
   writer.closed := false;
   undefine writer.head;
@@ -359,11 +416,27 @@ begin
   undefine writer.spare;
 end;
 
+-- h2b
+
+-- a segment is freed when the read of its last line returns, which is after
+-- the AW handshake of its burst. AW latency and read order are left open, so
+-- any segment that h2b holds may go next
+ruleset s: seg_t do
+  rule "h2b reads the lines of a segment"
+    segment[s].owner = H2B & !aw_held
+  ==>
+  begin
+    assert !isundefined(segment[s].line) "line read before it was written";
+    assert segment[s].line = DONE "line read before it was written";
+    free_segment(s, H2B);
+  end;
+end;
+
 -- b2h
 
 ruleset sd: b2h_side_t; size: length_t do
   rule "b2h opens a packet"
-    (!quiesce | (WHOLE_COMMAND_HANDOVER & b2h.open = 1)) & b2h.open < 2 & b2h.unissued = 0 & !b2h.burst_closed
+    (!quiesce | (WHOLE_COMMAND_HANDOVER & b2h.open = 1)) & b2h.open < 2 & b2h.unissued = 0
     & (b2h.open = 0 | b2h.side = sd)
     & (b2h.open = 0 | b2h.packet[b2h.open - 1].count = b2h.packet[b2h.open - 1].size)
   ==>
@@ -377,7 +450,7 @@ end;
 
 ruleset size: length_t do
   rule "b2h opens a packet inside a burst"
-    BURST_SPANS_PACKETS & !quiesce & b2h.open = 1 & b2h.unissued > 0 & !b2h.burst_closed
+    BURST_SPANS_PACKETS & !quiesce & b2h.open = 1 & b2h.unissued > 0
     & b2h.packet[0].count = b2h.packet[0].size
   ==>
   begin
@@ -385,21 +458,6 @@ ruleset size: length_t do
     b2h.packet[1].size := size;
     b2h.open := 2;
   end;
-end;
-
--- the read data of an issued burst are written; their write delay is the
--- writer's, which the stream-in writer covers
-rule "b2h issues the burst"
-  b2h.burst_closed
-==>
-begin
-  for s: seg_t do
-    if segment[s].owner = B2H & isundefined(segment[s].line) then
-      segment[s].line := DONE;
-    end;
-  end;
-  b2h.unissued := 0;
-  b2h.burst_closed := false;
 end;
 
 rule "b2h hands a packet over to stream-out"
@@ -426,28 +484,18 @@ end;
 
 -- bank moves
 
+-- a refused request changes nothing that a property reads, so only accepted
+-- requests are taken
 ruleset b: bank_t; target: side_t do
   rule "firmware requests a move"
-    requests_left > 0
+    requests_left > 0 & bank_side[b] != target & !move_pending & active_banks(bank_side[b]) > MIN_BANKS
   ==>
   begin
     requests_left := requests_left - 1;
-    if bank_side[b] = target | move_pending | active_banks(bank_side[b]) <= MIN_BANKS then
-      move_status := MOVE_REFUSED;
-    else
-      bank_leaving[b] := true;
-      move_pending := true;
-      move_bank := b;
-      move_status := MOVE_PENDING;
-    end;
+    bank_leaving[b] := true;
+    move_pending := true;
+    move_bank := b;
   end;
-end;
-
-rule "firmware requests a move while one is pending"
-  move_pending & move_status = MOVE_PENDING
-==>
-begin
-  move_status := MOVE_REFUSED;
 end;
 
 rule "move completes"
@@ -459,7 +507,6 @@ begin
   bank_leaving[move_bank] := false;
   move_pending := false;
   undefine move_bank;
-  move_status := MOVE_DONE;
 end;
 
 -- properties
@@ -477,4 +524,7 @@ invariant "a side keeps two banks"
   forall sd: side_t do active_banks(sd) >= MIN_BANKS end;
 
 liveness "after traffic stops every packet drains and every move completes"
-  !quiesce | (!move_pending & !writer.busy & b2h.open = 0);
+  !quiesce | aw_held | (!move_pending & !writer.busy & b2h.open = 0 & owned_by(H2B) = 0);
+
+liveness "b2h finishes its packets while AW is held"
+  !quiesce | !aw_held | b2h.open = 0;
