@@ -19,6 +19,7 @@ include flow/flow.mk
 include flow/views_compare.mk
 -include model/model.mk
 include tb/tail_guard.mk
+include tests/bench/rates.mk
 
 .PHONY: all test bench lint signoff release clean mutant-proofs
 
@@ -84,10 +85,8 @@ signoff: gds views routed_image gates_image clock-report gate-report $(RELEASE_1
 	$(MAKE) power-breakdown || status=1; \
 	exit $$status
 
-# the release bars on the signed-off build, with reports of their own; nothing may stand open.
-# The simulator's build of the locked testbench follows the folder (README, Open items): release
-# 2.1's coverage build is correct in release-2.1 and not in release
-RELEASE_OUT ?= $(BUILD_DIR)/release-2.1
+# the release bars on the signed-off build, with reports of their own; nothing may stand open
+RELEASE_OUT ?= $(BUILD_DIR)/release
 release:
 	signoff run $(SIGNOFF_CONFIG) --release --out $(RELEASE_OUT) -j $(SIGNOFF_LAYOUT_CORES)
 

@@ -17,7 +17,8 @@ model = ["sim/fakeram7_128x64.sv"]
 top = "vailima_reset_fill_tb"
 files = ["tb/vailima_model_pkg.sv", "tb/vailima_bfm_pkg.sv", "tests/bench/vailima_reset_fill_tb.sv"]
 plusargs = ["+test=reset_pins", "+test=order_fill", "+test=reset_drop", "+test=rate_long_4k", "+test=rate_long_2k",
-            "+test=rate_long_both", "+test=rate_short_both", "+test=rate_flood"]
+            "+test=rate_long_both", "+test=rate_short_both", "+test=rate_flood", "+test=rate_long_seeds",
+            "+test=rate_flood_long", "+test=request_hold", "+test=review_cases"]
 
 [[mode]]
 name = "func"

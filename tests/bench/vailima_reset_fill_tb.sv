@@ -138,6 +138,7 @@ module vailima_reset_fill_tb;
 
   string test_name = "reset_pins";
   longint watchdog_cycles = 30000;
+  int banks;
 
   bit core_reset_request = 1;
   bit ctl_reset_request = 1;
@@ -355,6 +356,7 @@ module vailima_reset_fill_tb;
   localparam logic [15:0] CPL_COUNT = 16'h20;
   localparam logic [15:0] OPENED = 16'h24;
   localparam logic [15:0] CTRL = 16'h28;
+  localparam logic [15:0] MOVE = 16'h0028;
 
   function automatic logic [15:0] engine(bit h2b);
     return h2b ? H2B : B2H;
@@ -836,7 +838,7 @@ module vailima_reset_fill_tb;
     end
   endfunction
 
-  task automatic test_rate(int latency, int mps, bit inbound, bit flood);
+  task automatic test_rate(int latency, int mps, bit inbound, bit flood, int seed = 1);
     real r_rate;
     real out_rate;
     real w_rate;
@@ -847,8 +849,7 @@ module vailima_reset_fill_tb;
     int capacity;
 
     // set here, because the simulator loses the declared value of a variable passed to $random
-    rate_seed = 1;
-    void'($value$plusargs("rate_seed=%d", rate_seed));
+    rate_seed = seed;
     rate_latency = latency;
     rate_packet_bytes = mps_bytes(mps);
     rate_flood = flood;
@@ -856,6 +857,27 @@ module vailima_reset_fill_tb;
     slave.write_latency = 0;
     uas_source.valid_percent = 0;
     pcie_source.valid_percent = 0;
+
+    // counts of an earlier run
+    write_records.delete();
+    write_bursts_closed = 0;
+    window_r_beats = 0;
+    window_w_beats = 0;
+    window_out_beats = 0;
+    window_reads_in_flight = 0;
+    read_lines = '{0, 0};
+    out_lines = '{0, 0};
+    written_lines = '{0, 0};
+    read_lines_total = 0;
+    taken = '{uas_source.sent_beats, pcie_source.sent_beats};
+
+    // the credits after reset show the bank count that the model was given
+    for (int s = 0; s < 2; s++) begin
+      if ((s ? pcie_credit : uas_credit) !== 10'(model.idle_credit(s))) begin
+        report_error($sformatf("side %0d credit %0d after reset, expected %0d with %0d banks", s,
+                               s ? pcie_credit : uas_credit, model.idle_credit(s), model.num_banks));
+      end
+    end
     fork
       begin
         rate_active = 1;
@@ -908,8 +930,8 @@ module vailima_reset_fill_tb;
     if (inbound && !flood) begin
       offer = "0.475";
     end
-    $display("RATE %s latency %0d packet %0d inbound %s: axi_r %0.3f host_out %0.3f axi_w %0.3f reads_in_flight %0.1f",
-             test_name, latency, rate_packet_bytes, offer, r_rate, out_rate, w_rate, in_flight);
+    $display("RATE %s seed %0d latency %0d packet %0d inbound %s: axi_r %0.3f host_out %0.3f axi_w %0.3f reads_in_flight %0.1f",
+             test_name, seed, latency, rate_packet_bytes, offer, r_rate, out_rate, w_rate, in_flight);
     if (r_rate < 0.9) begin
       report_error($sformatf("axi R %0.3f beats per cycle, below 0.9", r_rate));
     end
@@ -925,7 +947,7 @@ module vailima_reset_fill_tb;
 
     // Without a drain, each side's lines in flight must fit in the side's banks, with a margin
     // for the port FIFOs.
-    taken = '{uas_source.sent_beats, pcie_source.sent_beats};
+    taken = '{uas_source.sent_beats - taken[0], pcie_source.sent_beats - taken[1]};
     for (int s = 0; s < 2; s++) begin
       capacity = 256 * model.banks_of(s) + 64;
       if (out_lines[s] > read_lines[s] || read_lines[s] - out_lines[s] > capacity) begin
@@ -940,6 +962,384 @@ module vailima_reset_fill_tb;
     reg_read(B2H + CPL_COUNT, count);
     repeat (count[7:0]) begin
       read_completion(0);
+    end
+  endtask
+
+  // rate_long_both's offer from six seeds of the inbound valid pattern, each after a reset. Each
+  // reset starts on the control clock phase of the first one, because the rates move by up to
+  // 0.05 with that phase, and each seed then gives the figures of a run of its own.
+  task automatic test_rate_seeds();
+    watchdog_cycles = 80000;
+    for (int seed = 1; seed <= 6; seed++) begin
+      if (seed > 1) begin
+        while (clk_ctl !== 1'b0) begin
+          wait_cycles(1);
+        end
+        uas_source.reset();
+        pcie_source.reset();
+        reset_all();
+      end
+      test_rate(480, 5, 1, 0, seed);
+    end
+  endtask
+
+  // a bank move that must complete
+  task automatic move_bank(int bank, bit side);
+    logic [31:0] value;
+    int start;
+    if (model.request_move(bank, side) != 1) begin
+      report_error($sformatf("bench: move of bank %0d to side %0d would be refused", bank, side));
+      return;
+    end
+    reg_write(MOVE, {23'h0, side, 4'h0, bank[3:0]});
+    start = cycle;
+    reg_read(MOVE, value);
+    while (value[1:0] == 1 && cycle - start < 2000) begin
+      wait_cycles(8);
+      reg_read(MOVE, value);
+    end
+    if (value[1:0] != 2 || value[7:4] != bank[3:0] || value[8] != side) begin
+      report_error($sformatf("move of bank %0d to side %0d reads MOVE 0x%08h", bank, side, value));
+    end
+    model.complete_move();
+  endtask
+
+  // UAS on banks 6 and 7 with inbound packets, b2h commands and h2b reads on the same two banks.
+  // b2h sits at its reserve, so the start hold rises with each command while first beats often
+  // wait behind a full crossbar queue.
+  localparam int HOLD_SEED = 11;
+  localparam int HOLD_CYCLES = 30000;
+
+  int hold_seed;
+  bit hold_active = 0;
+  int hold_valid = 100;
+  int hold_ready = 100;
+  int hold_reserve_cycles = 0;
+
+  function automatic int hold_random(int low, int high);
+    return low + $unsigned($random(hold_seed)) % (high - low + 1);
+  endfunction
+
+  function automatic void hold_sample();
+    hold_reserve_cycles += (uas_credit <= 32);
+    uas_source.valid_percent = (hold_random(0, 99) < hold_valid) ? 100 : 0;
+    uas_sink.ready_percent = (hold_random(0, 99) < hold_ready) ? 100 : 0;
+    if (hold_random(0, 299) == 0) begin
+      hold_valid = hold_random(20, 100);
+      hold_ready = hold_random(10, 100);
+    end
+  endfunction
+
+  // an h2b command of a few packets, mostly short ones
+  function automatic command hold_h2b();
+    command c;
+    host_packet p;
+    int packets;
+    int bytes;
+    c = model.make_command(1, 0, new_tag(0), region_next[39:0], 0, 0);
+    packets = hold_random(1, 6);
+    for (int i = 0; i < packets; i++) begin
+      case (hold_random(0, 7))
+        0, 1: bytes = hold_random(129, 4096);
+        2, 3, 4: bytes = hold_random(1, 16);
+        default: bytes = hold_random(17, 128);
+      endcase
+      p = new(0, c.tag, c.number);
+      for (int j = 0; j < bytes; j++) begin
+        p.data.push_back(8'($urandom_range(255, 1)));
+      end
+      c.packets.push_back(p);
+      c.count += bytes;
+      region_next += round16(bytes);
+    end
+    c.remaining = c.count;
+    region_next = (region_next + 4095) / 4096 * 4096;
+    return c;
+  endfunction
+
+  task automatic test_request_hold();
+    command c;
+    longint stop;
+    watchdog_cycles = 60000;
+
+    // set here, because the simulator loses the declared value of a variable passed to $random
+    hold_seed = HOLD_SEED;
+    void'($value$plusargs("hold_seed=%d", hold_seed));
+    $display("hold seed %0d", hold_seed);
+    start_engines();
+    for (int b = 0; b < 6; b++) begin
+      move_bank(b, 1);
+    end
+
+    // late write responses keep the inbound segments in the side
+    slave.read_latency = hold_random(40, 200);
+    slave.write_latency = hold_random(100, 400);
+    fork
+      begin
+        hold_active = 1;
+        while (hold_active) begin
+          @(negedge clk_core);
+          #0.2;
+          hold_sample();
+        end
+      end
+    join_none
+
+    stop = cycle + HOLD_CYCLES;
+    while (cycle < stop) begin
+      if (model.completions_due(0) < 3) begin
+        write_descriptor(0, new_b2h(0, hold_random(1, 64) * 128, hold_random(0, 5)));
+        doorbell(0);
+      end
+      if (model.completions_due(1) < 3) begin
+        c = hold_h2b();
+        write_descriptor(1, c);
+        doorbell(1);
+        wait_head(1, "hold h2b command");
+        send_data(c);
+      end
+      if (model.completions_due(0) > 0) begin
+        read_completion(0);
+      end
+      if (model.completions_due(1) > 0) begin
+        read_completion(1);
+      end
+      wait_cycles(8);
+    end
+    hold_active = 0;
+    wait_cycles(1);
+    uas_source.valid_percent = 100;
+    uas_sink.ready_percent = 100;
+    drain("request hold", 20000);
+    model.check_drained();
+    if (hold_reserve_cycles < HOLD_CYCLES / 2) begin
+      report_error($sformatf("UAS credit at the b2h reserve in only %0d cycles", hold_reserve_cycles));
+    end
+    $display("hold: %0d inbound packets, %0d outbound packets, %0d cycles at the reserve", uas_source.sent_packets,
+             uas_sink.received_packets, hold_reserve_cycles);
+  endtask
+
+  // The W data of a held AW must still reach the port, since AXI4 forbids a master to wait for
+  // AWREADY before WVALID. The burst's segments stay in the side until its AW is taken.
+  localparam int EARLY_W_BOUND = 200;
+
+  task automatic review_early_w();
+    command writes[2];
+    int start;
+    int bursts;
+    longint beats;
+    int expected[2];
+
+    start_engines();
+    slave.hold_writes = 1;
+    writes[0] = new_h2b(0, 1024);
+    writes[1] = new_h2b(1, 4096);
+    write_descriptor(1, writes[0]);
+    write_descriptor(1, writes[1]);
+    doorbell(1);
+    wait_head(1, "held writes");
+    bursts = slave.aw_bursts;
+    beats = slave.w_beats;
+    send_data(writes[0]);
+    send_data(writes[1]);
+
+    // first W beat while the AW waits
+    start = cycle;
+    while (!uas_source.idle() && cycle - start < 1000) begin
+      wait_cycles(1);
+    end
+    start = cycle;
+    while (axi_wvalid !== 1'b1 && cycle - start < EARLY_W_BOUND) begin
+      wait_cycles(1);
+    end
+    if (axi_wvalid !== 1'b1 || axi_awvalid !== 1'b1 || slave.aw_bursts != bursts) begin
+      report_error($sformatf("early W: wvalid %b, awvalid %b, %0d AW taken, %0d cycles after the last UAS beat",
+                             axi_wvalid, axi_awvalid, slave.aw_bursts - bursts, cycle - start));
+    end
+    $display("early W: wvalid %b %0d cycles after the last UAS beat, AW valid %b and held", axi_wvalid, cycle - start,
+             axi_awvalid);
+
+    // the credits keep both packets while the AW is held
+    start = cycle;
+    while (!pcie_source.idle() && cycle - start < 1000) begin
+      wait_cycles(1);
+    end
+    wait_cycles(100);
+    expected[0] = model.idle_credit(0) - 8;
+    expected[1] = model.idle_credit(1) - 32;
+    for (int i = 0; i < 200; i++) begin
+      if (uas_credit !== 10'(expected[0]) || pcie_credit !== 10'(expected[1])) begin
+        report_error($sformatf("credits %0d and %0d with AW held, expected %0d and %0d", uas_credit, pcie_credit,
+                               expected[0], expected[1]));
+        break;
+      end
+      wait_cycles(1);
+    end
+    if (slave.aw_bursts != bursts) begin
+      report_error("AW taken while held");
+    end
+    $display("early W: %0d W beats taken with AW held, credits %0d and %0d", slave.w_beats - beats, uas_credit, pcie_credit);
+
+    slave.hold_writes = 0;
+    drain("early W");
+    model.check_drained();
+    wait_cycles(8);
+    if (uas_credit !== 10'(model.idle_credit(0)) || pcie_credit !== 10'(model.idle_credit(1))) begin
+      report_error($sformatf("credits %0d and %0d after the drain", uas_credit, pcie_credit));
+    end
+  endtask
+
+  // A side of two or three banks, whose host offers a packet in every cycle while h2b drains
+  // slower, must still hand b2h packets over. Its b2h packets are 4 KB, the whole share that the
+  // reserve leaves b2h on two banks, and its inbound packets are first 1 KB and then 4 KB.
+  localparam int SMALL_WARMUP = 2000;
+  localparam int SMALL_PHASE = 8000;
+  localparam int SMALL_GAP = 4000;
+  localparam logic [39:0] SMALL_WRITE_BASE = 40'h54_0000_0000;
+
+  bit small_active = 0;
+  bit small_counting = 0;
+  bit small_side;
+  int small_bytes;
+  command small_write;
+  longint small_last_out;
+  longint small_last_in;
+  int small_phase;
+  longint small_out_gap[2];
+  longint small_in_gap[2];
+  int small_out_packets[2];
+  int small_in_packets[2];
+  int small_in_seen;
+
+  function automatic void small_sample();
+    stream_source source;
+    host_packet p;
+    bit handed;
+    source = small_side ? pcie_source : uas_source;
+    handed = small_side ? (pcie_out_tvalid && pcie_out_tready && pcie_out_tlast)
+                        : (uas_out_tvalid && uas_out_tready && uas_out_tlast);
+    if (small_counting && handed) begin
+      if (cycle - small_last_out > small_out_gap[small_phase]) begin
+        small_out_gap[small_phase] = cycle - small_last_out;
+      end
+      small_last_out = cycle;
+      small_out_packets[small_phase]++;
+    end
+    if (small_counting && source.sent_packets != small_in_seen) begin
+      if (cycle - small_last_in > small_in_gap[small_phase]) begin
+        small_in_gap[small_phase] = cycle - small_last_in;
+      end
+      small_last_in = cycle;
+      small_in_packets[small_phase]++;
+    end
+    small_in_seen = source.sent_packets;
+
+    if (source.queue.size() < 2) begin
+      p = new(small_side, small_write.tag, small_write.number);
+      for (int i = 0; i < small_bytes; i++) begin
+        p.data.push_back(8'($urandom_range(255, 1)));
+      end
+      source.send(p);
+    end
+  endfunction
+
+  // a gap still open at the end of a phase counts in that phase
+  function automatic void small_close_gaps();
+    if (cycle - small_last_out > small_out_gap[small_phase]) begin
+      small_out_gap[small_phase] = cycle - small_last_out;
+    end
+    if (cycle - small_last_in > small_in_gap[small_phase]) begin
+      small_in_gap[small_phase] = cycle - small_last_in;
+    end
+  endfunction
+
+  task automatic review_small_side(bit side, int banks);
+    longint stop;
+
+    start_engines();
+    for (int b = 0; b < model.num_banks; b++) begin
+      if (model.bank_side[b] == side && model.banks_of(side) > banks) begin
+        move_bank(b, !side);
+      end
+    end
+
+    // write responses 1,000 cycles after the last W beat hold h2b near half a beat per cycle
+    slave.read_latency = 200;
+    slave.write_latency = 1000;
+    small_side = side;
+    small_bytes = 1024;
+    small_write = model.make_command(1, side, new_tag(side), SMALL_WRITE_BASE, RATE_H2B_BYTES, 0);
+    write_descriptor(1, small_write);
+    doorbell(1);
+    wait_head(1, "small side h2b command");
+    model.open_command(small_write);
+    small_counting = 0;
+    small_in_seen = side ? pcie_source.sent_packets : uas_source.sent_packets;
+    fork
+      begin
+        small_active = 1;
+        while (small_active) begin
+          @(negedge clk_core);
+          #0.2;
+          small_sample();
+        end
+      end
+    join_none
+    wait_cycles(SMALL_WARMUP);
+
+    // b2h commands of four packets each, read as they complete
+    small_phase = 0;
+    small_out_gap = '{0, 0};
+    small_in_gap = '{0, 0};
+    small_out_packets = '{0, 0};
+    small_in_packets = '{0, 0};
+    small_last_out = cycle;
+    small_last_in = cycle;
+    small_counting = 1;
+    stop = cycle + 2 * SMALL_PHASE;
+    while (cycle < stop) begin
+      if (model.completions_due(0) < 3) begin
+        write_descriptor(0, new_b2h(side, 16384, 5));
+        doorbell(0);
+      end
+      if (model.completions_due(0) > 0) begin
+        read_completion(0);
+      end
+      if (cycle >= stop - SMALL_PHASE && small_phase == 0) begin
+        small_close_gaps();
+        small_phase = 1;
+        small_bytes = 4096;
+      end
+      wait_cycles(8);
+    end
+    small_counting = 0;
+    small_active = 0;
+    wait_cycles(1);
+
+    small_close_gaps();
+    for (int i = 0; i < 2; i++) begin
+      $display("side %0d with %0d banks, %0d B inbound: %0d b2h packets, longest gap %0d; %0d inbound packets, longest gap %0d",
+               side, banks, i ? 4096 : 1024, small_out_packets[i], small_out_gap[i], small_in_packets[i], small_in_gap[i]);
+      if (small_out_gap[i] > SMALL_GAP) begin
+        report_error($sformatf("side %0d with %0d banks, %0d B inbound: %0d cycles without a b2h packet", side, banks,
+                               i ? 4096 : 1024, small_out_gap[i]));
+      end
+      if (small_in_gap[i] > SMALL_GAP) begin
+        report_error($sformatf("side %0d with %0d banks, %0d B inbound: %0d cycles without an inbound packet", side, banks,
+                               i ? 4096 : 1024, small_in_gap[i]));
+      end
+    end
+  endtask
+
+  // each case from a reset, which drops the traffic of the one before
+  task automatic test_review_cases();
+    watchdog_cycles = 60000;
+    review_early_w();
+    for (int i = 0; i < 2; i++) begin
+      uas_source.reset();
+      pcie_source.reset();
+      reset_all();
+      review_small_side(i[0], 2 + i);
     end
   endtask
 
@@ -1032,6 +1432,12 @@ module vailima_reset_fill_tb;
     slave = new(model);
     cfg = new();
     void'($value$plusargs("test=%s", test_name));
+
+    // a build with fewer banks says so, since the bench cannot read the parameter
+    banks = 16;
+    void'($value$plusargs("banks=%d", banks));
+    model.num_banks = banks;
+    model.reset();
     $display("test %s period %0.3f ns", test_name, period_ns);
     reset_all();
     case (test_name)
@@ -1042,7 +1448,31 @@ module vailima_reset_fill_tb;
       "rate_long_both": test_rate(480, 5, 1, 0);
       "rate_short_both": test_rate(64, 3, 1, 0);
       "rate_flood": test_rate(64, 5, 1, 1);
+      "rate_flood_long": test_rate(480, 5, 1, 1);
+      "rate_short_4k_both": test_rate(64, 5, 1, 0);
+      "rate_long_seeds": test_rate_seeds();
+      "request_hold": test_request_hold();
+      // any rate workload, from plusargs
+      "rate": begin
+        int latency;
+        int mps;
+        int inbound;
+        int flood;
+        int seed;
+        latency = 480;
+        mps = 5;
+        inbound = 1;
+        flood = 0;
+        seed = 1;
+        void'($value$plusargs("latency=%d", latency));
+        void'($value$plusargs("mps=%d", mps));
+        void'($value$plusargs("inbound=%d", inbound));
+        void'($value$plusargs("flood=%d", flood));
+        void'($value$plusargs("rate_seed=%d", seed));
+        test_rate(latency, mps, inbound[0], flood[0], seed);
+      end
       "reset_drop": test_reset_drop();
+      "review_cases": test_review_cases();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     if (reset_cycles_checked == 0) begin
