@@ -153,3 +153,36 @@ No.    Severity  Failing case                                     Fix           
                  floor for any change of enables                  the SRAMs' saving is reported      and of release 2.0
                                                                   apart from the standard cells'     (run r27)
 =====  ========  ===============================================  =================================  ===========================
+
+Release 2.2 review
+------------------
+
+The release 2.2 change (inbound segments freed at their last line read, the b2h reserve counting
+the packet in progress, and the start hold bounded by b2h's share of the side) was reviewed
+against the requirements, the specification and the changed RTL, working segment counts at
+sides of two, three, four and eight banks, bank moves, held AXI channels, a stalled host output,
+write errors and core resets. The first two findings were against an intermediate version of
+the change and were fixed before its layout.
+
+=====  ========  ===============================================  =================================  ===========================
+No.    Severity  Failing case                                     Fix                                Covered by
+=====  ========  ===============================================  =================================  ===========================
+22     serious   h2b reads a burst's lines only after its AW      a burst's lines are read as the    ``review_cases``, W within
+                 handshake, so WVALID waits for AWREADY, which    W FIFO allows; a segment whose     200 cycles with AWREADY
+                 AXI4 forbids a master; with a slave that waits   last line is read waits, tagged    held and the inbound data
+                 for WVALID before AWREADY the first write burst  with its burst, until that         still held in the credits
+                 hangs and the side fills                         burst's AW is taken
+23     serious   at two or three owned banks, or during a move    on a side of two or three banks a  ``review_cases``, b2h
+                 from four, a host writing faster than h2b        first beat is also held once b2h   beside a host writing
+                 drains the side starves b2h: at 64 segments      has been refused 16 cycles in a    every cycle at two and
+                 its last 4 KB grant needs no finished inbound    row while finished inbound         three banks, each b2h and
+                 data waiting, and at 96 the hold releases when   packets wait, until b2h is         inbound packet within
+                 free and b2h's segments reach 32                 granted                            4,000 cycles
+24     minor     at four banks two packets waiting for AW and a   the specification no longer        ownership model with
+                 third in progress leave a b2h packet refused     claims it; on a side of two or     ``AW_HELD``
+                 with 31 free segments until AW moves, against    three banks b2h may wait for
+                 the claim that inbound data waiting for AW hold  inbound data that wait for AW
+                 nothing b2h needs
+25     minor     the integration notes, the model's rule list     restated from the new rules and    ``make model``, the rate
+                 and the Throughput figures predate the change    the release's rate runs            runs at 16 and 12 banks
+=====  ========  ===============================================  =================================  ===========================

@@ -138,15 +138,21 @@ Throughput
    ================  ==========  ======  ==================  ======  ========  ======
    rate_long_4k      480         4 KB    none                0.984   0.985     n/a
    rate_long_2k      480         2 KB    none                0.984   0.984     n/a
-   rate_long_both    480         4 KB    0.475               0.948   0.940     0.937
-   rate_short_both   64          1 KB    0.475               0.955   0.970     0.924
-   rate_flood        64          4 KB    1 (every cycle)     0.901   0.926     0.967
+   rate_long_both    480         4 KB    0.475               0.952   0.925     0.935
+   rate_long_seeds   480         4 KB    0.475, six seeds    0.946   0.916     0.920
+   rate_short_both   64          1 KB    0.475               0.964   0.953     0.925
+   rate_flood        64          4 KB    1 (every cycle)     0.946   0.965     0.946
+   rate_flood_long   480         4 KB    1 (every cycle)     0.938   0.922     0.943
    ================  ==========  ======  ==================  ======  ========  ======
 
-   With 12 banks the b2h rates stay above 0.9 in every run, but the inbound rate falls to 0.63
-   (``rate_long_both``) and 0.75 (``rate_short_both``), because the six banks of a side cannot
-   hold both directions' data in flight as well as the reserve. The figure does not cover
-   inbound and outbound traffic at full rate on the same side.
+   ``rate_long_seeds`` gives the lowest figure of its six seeds in each column. ``make rates-12``
+   runs the bench on a copy of the RTL with 12 banks. There the inbound direction keeps 0.907 to
+   0.940, but b2h falls to 0.790 to 0.903 at AXI R and 0.779 to 0.865 at the host output, so the
+   figure holds for 16 banks only. The limit is then the crossbar, not the segments. Four
+   streams share the six banks of b2h's side, and its stream-out port waits for a bank in 20% to
+   30% of cycles, behind b2h's writes and h2b's reads, which the arbiters serve first, and the
+   stream-in port. The figure does not cover inbound and outbound traffic at full rate on the
+   same side.
 
 Buffer organisation
 -------------------
@@ -500,10 +506,16 @@ Second testbench
 A second testbench top, ``vailima_reset_fill_tb``, drives the block with the main testbench's
 reference model and port models and has runs of its own, because the main testbench's twelve
 runs are fixed: ``+test=reset_pins``, ``+test=order_fill`` and ``+test=reset_drop`` below, and
-the five rate runs of the Throughput paragraph (``rate_long_4k``, ``rate_long_2k``,
-``rate_long_both``, ``rate_short_both``, ``rate_flood``). A rate run fails when AXI R or the host
-output moves fewer than 0.9 beats per cycle, or AXI W does with inbound traffic, and it also
-compares every packet and write beat with the model. The synchronized core reset asserts at the second ``clk_core`` edge after ``rst_core_n``
+the seven rate runs of the Throughput paragraph (``rate_long_4k``, ``rate_long_2k``,
+``rate_long_both``, ``rate_long_seeds``, ``rate_short_both``, ``rate_flood``,
+``rate_flood_long``). A rate run fails when AXI R or the host output moves fewer than 0.9 beats
+per cycle, or AXI W does with inbound traffic, and it also compares every packet and write beat
+with the model. ``request_hold`` keeps the UAS side at two banks with inbound packets, b2h and h2b
+on them, so that the start hold rises while first beats wait at a full crossbar queue, and fails
+on the stream input's ``request_held`` assertion. ``review_cases`` holds AWREADY and requires W
+within 200 cycles while the credits still show the inbound data, then runs b2h beside a host that
+writes in every cycle on sides of two and three banks, where every b2h packet and every inbound
+packet must come within 4,000 cycles of the one before. The synchronized core reset asserts at the second ``clk_core`` edge after ``rst_core_n``
 falls, so the payload pins are checked from the third edge until the edge at which the
 synchronized reset releases, that is in seven cycles of a reset of the minimum length.
 
