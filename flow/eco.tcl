@@ -20,10 +20,11 @@ foreach inst [$block getInsts] {
 }
 
 # the last setup and hold misses, repaired on the extracted routes with scan_en held; setup only
-# by larger cells and new buffers, since a full repair here resizes and moves cells across the
-# whole block
+# by larger cells, faster threshold voltages and new buffers, since a full repair here resizes
+# and moves cells across the whole block. The worst miss left is an input port's path through
+# an adder, which sizing alone did not close, and the SLVT share is far below its cap.
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -sequence "sizeup,buffer"
+repair_timing -setup -skip_pin_swap -sequence "sizeup,vt_swap,buffer"
 repair_timing -hold -hold_margin 8
 detailed_placement
 
