@@ -1262,3 +1262,36 @@ flops and 192 clock gates with the segment fields' own gates, and the binding's 
 reads the bank, command and bound flag of four consecutive entries and the segment of the chosen
 one, brings most of the 8,525 added logic cells. The choice is also the slowest path at the slow
 corner, at +24.5 ps (run r34).
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the inbound segment release, the b2h reserve and the start hold
+of the Data flow section, and with a first beat that already waits at the crossbar kept there,
+laid out anew in release 2.0's outline with release 2.0's flow. The write slots no longer keep
+their segment lists, so it synthesizes to 77,779 standard cells, is placed at 95,026 and routed
+at 102,166 (run r36). The routed netlist holds these cells by unit:
+
+========================  ======  ===========  =========  ======  =======  ============  =============  =======
+Unit                       Flops  Clock gates  Inverters   Logic  Buffers  Hold buffers  Clock buffers    Total
+========================  ======  ===========  =========  ======  =======  ============  =============  =======
+buffer manager             1,144           19      1,273   3,780      565           469              0    7,250
+h2b ring engine            5,206          139      1,247   6,640      916           109              0   14,257
+b2h ring engine            5,100          320      2,585  13,996    2,120           160              0   24,281
+stream-in ports (2)        2,222           34        343     849      406         1,572              0    5,426
+stream-out ports (2)       3,950           72        933   2,696    1,170            52              0    8,873
+crossbar                   2,301           21        851   6,391    5,480           681              0   15,725
+bank read registers (16)   2,048           32         74   1,968      257            51              0    4,430
+AXI master                 3,529           32        232   1,732    1,185           639              0    7,349
+configuration                645           10        496   1,488      629           966              0    4,234
+pass-through               1,088            0          0   1,632    1,792             0              0    4,512
+clock, reset and scan          6            0          8       5    2,152             0          1,258    3,429
+spares and their ties         75            0        150   2,100       75             0              0    2,400
+total                     27,314          679      8,192  43,277   16,747         4,699          1,258  102,166
+========================  ======  ===========  =========  ======  =======  ============  =============  =======
+
+The h2b ring engine loses 637 flops and 76 clock gates with the write slots' segment lists. The
+routed database's setup repair may now swap threshold voltages as well as size and buffer,
+because sizing alone left the path from ``pcie_out_tready`` through the stream-out port's
+reservation adder 4.9 ps short. It changed the threshold voltage of 14,810 cells, and the SLVT
+share is 3.5%.

@@ -17,20 +17,17 @@ the 755 clock gates in black. The routed layout of the same run is in
 [doc/layout.png](doc/layout.png), and release 1.2's placed cells by unit in
 [doc/units.png](doc/units.png).
 
-The design is **signed off and released** as **release 2.1**, a new layout of release 2.0 with
-four repairs: the b2h engine keeps 16 read bursts in flight at long round trips and chooses a
-segment's bank when its data arrive, a stream-in port holds its packet starts while inbound
-traffic keeps b2h at its reserve, the stream input's assertion no longer fires when a host drops
-`tvalid` at the shared core reset, and the approved cell list removes the fractional-drive clock
-gates. The ports, the pin order and side of every pin, the clocks, modes, port budgets, the
-outline, the locked testbench and the ID value 0x5644_4D03 are release 2.0's. A whole `make
-signoff SIGNOFF_FLAGS=--record` on commit 68cf302 (run r34, in a build folder that already held
-release 1.2's rebuild, as its record gives) built release 2.1 from its RTL to GDS, passed the
-project's own scripts and gave **SIGNOFF PASS** in both modes at the slow, typical and fast
-corners, with the lock and release 1.2's ports and pin order compared; its figures are in
-`runs/signoff.csv`. The release bars (`make release`, run r35, on run r34's build from a clean
-checkout of commit b9b4229) then gave **SIGNOFF PASS** with the same figures. The throughput
-repair and its trials are recorded in run r33.
+**Status.** Release 2.1 (below) is signed off and released. Release 2.2 is in progress on main:
+the inbound segments are freed at their last line read once their burst's AW is taken, the b2h
+reserve counts the stream-in packet in progress, the start hold keeps b2h's share of each side
+(with a refusal hold on sides of two or three banks), and a first beat waiting at the crossbar is
+kept. Its whole `make signoff` (run r36, commit 0d1cd1c) gave **SIGNOFF FAIL**, not signed off:
+24 checks passed (setup +5.3 ps SS, hold +7.8 ps FF, cell area 17,811.8 um2, power 131.04 mW with
+the standard cells at 38.99 mW, IR drop 0.93%, lines and branches 99.9% and 99.5% by the locked
+testbench alone, mutants 86.7% and 85%), while two slew pins on one buffered net, the unbuffered
+`rst_flash_n` port and four timing checks whose audit ran past 60 minutes stand open in
+`signoff/pending`. With 12 banks b2h stays below 0.9 (`make rates-12`, a listed miss). The
+figures below and in `runs/signoff.csv` are release 2.1's (run r34, commit 68cf302).
 
 ## Targets
 
