@@ -138,24 +138,12 @@ Open in release 2.1:
   hold both directions' data in flight with the reserve. `rate_flood` clears 0.9 at AXI R by
   0.001. Inbound and outbound traffic at full rate on one side is outside the stated workload and
   was not measured on release 2.1 (run r33);
-- tool: the coverage build of the locked testbench stops with a null-pointer error in some
-  folders, because the simulator (Verilator 5.046) emits the `&&` at `tb/vailima_bfm_pkg.sv:735`
-  as a bitwise `&` and reads `current.started` while `current` is still null. Which operator it
-  emits follows the folders (the checkout's and the build's paths, the folders' contents,
-  the job count), not the design or the environment. It stopped the coverage check in the first
-  checkout tried for run r34. The sign-off's own command line for that build was then run from
-  six checkouts of the commit at different paths, one of them emitted `&&`, and run r34 was made
-  from that checkout, where its coverage check passed. It also stopped CI on commit 6627363; the
-  same command line, run on that commit's sources from 34 folders of different names, emitted
-  `&` in 20 of them; four of them, run again with and without an empty environment, gave the
-  same operator each time. CI therefore makes its checks from `/tmp/vailima`, where the build
-  is correct for these sources: CI's script, run from a clean clone with an empty HOME, passed
-  there on commits 32ff3ea and 8f7b941, whose RTL and testbenches are 6627363's. A change to the RTL or the
-  testbenches can move the fault into that folder, which is then chosen again. The copy's own
-  lock item reads N/A, since the lock is compared in the checkout. For the same reason `make
-  release` writes to `build/release-2.1`, where the coverage builds were correct for run r35,
-  and not to `build/release`, where the locked testbench's was not. A one-line change to the
-  locked testbench (`cfg_request current = new;` at line 634) would avoid it;
+- the simulator (Verilator 5.046) emits the locked testbench's `&&` at `tb/vailima_bfm_pkg.sv:735`
+  as a bitwise `&` in some folders; since the locked testbench now creates its request object at
+  its declaration, that no longer reaches a null handle, and CI runs `make test` in its checkout;
+- the locked testbench's `move` run compares BANK_FREE read after the move may have completed, so
+  an allocation on the bank's new side can fail it; an intermediate RTL of release 2.2 (commit
+  0c8e979) failed it that way, the current RTL passes;
 - surviving mutants: with the second testbench, 2 of 30 in all logic (16, the h2b order queue's
   full bit in the free-context search, and 25, the bridge's acknowledge term) and 2 of 20 in
   control logic (90, the reset term of the bank move's accept register, and 100, the push term
@@ -231,9 +219,7 @@ Open in release 1.2:
 
 ## Building and testing
 
-The test command is `make test`, which CI runs through `.ci/run`. CI compares the lock in its
-checkout and then runs `make test` from a copy of the checkout in `/tmp/vailima`, because of the
-simulator fault under Open items. `make test` lints the RTL, runs the
+The test command is `make test`, which CI runs through `.ci/run` in its checkout. `make test` lints the RTL, runs the
 sign-off command's lock, design, testbench, coverage and mutant checks, checks the cell list
 against a bad netlist, runs the four-state check, synthesizes and places the design, holds the
 global placement to its constraints, macros and supplies (each check also shown failing on a bad
