@@ -24,9 +24,10 @@ reserve counts the stream-in packet in progress, the start hold keeps b2h's shar
 kept. Its whole `make signoff` (run r36, commit 0d1cd1c) gave **SIGNOFF FAIL**, not signed off:
 24 checks passed (setup +5.3 ps SS, hold +7.8 ps FF, cell area 17,811.8 um2, power 131.04 mW with
 the standard cells at 38.99 mW, IR drop 0.93%, lines and branches 99.9% and 99.5% by the locked
-testbench alone, mutants 86.7% and 85%), while two slew pins on one buffered net, the unbuffered
+testbench alone, mutants 86.7% and 85%), while two slew pins (0.487 ns against 0.32), the unbuffered
 `rst_flash_n` port and four timing checks whose audit ran past 60 minutes stand open in
-`signoff/pending`. With 12 banks b2h stays below 0.9 (`make rates-12`, a listed miss). The
+`signoff/pending` and in [run r36](runs/r36_whole_signoff.rst), with its routed cells by unit in
+[doc/gates_r36.png](doc/gates_r36.png). With 12 banks b2h stays below 0.9 (`make rates-12`, a listed miss). The
 figures below and in `runs/signoff.csv` are release 2.1's (run r34, commit 68cf302).
 
 ## Targets
