@@ -156,14 +156,15 @@ both waiting at that moment tie, and the read is served first. The write's respo
 accepted before the read's, as AXI4-Lite allows. The readies rise again at the edge at which the
 slave holds no access and its last response is accepted, so the master must not hold
 ``cfg_bready`` or ``cfg_rready`` back until it sees an address ready. Address handshakes are at
-least five ``clk_ctl`` cycles apart, except between a read and a write that are held together.
+least five ``clk_ctl`` cycles apart, except between a read and a write that are held together
+and after the address of an access that a core reset cancelled.
 
 An access to an unmapped address reads zero and answers DECERR, and a write there has no effect.
 A write to a read-only register has no effect and answers OKAY. A read answered SLVERR returns
 zero. ``cfg_awready`` and ``cfg_arready`` are registered on ``clk_ctl`` and fall at
 the first ``clk_ctl`` edge after the core reset has taken effect, because that reset can begin
-on a ``clk_core`` edge in the middle of a ``clk_ctl`` cycle. An address accepted at that edge is
-answered with SLVERR.
+on a ``clk_core`` edge in the middle of a ``clk_ctl`` cycle. An address or a write's data
+accepted at that edge belongs to a cancelled access, which is answered with SLVERR.
 
 Pass-through buses
 ------------------
@@ -409,7 +410,8 @@ reset                             core reset. An access of which any part is hel
 a register access and a control   The slave and the bridge are cleared, and an access not yet
 reset                             answered gets no response. A write that had reached the register
                                   file takes effect there. The AXI4-Lite master must therefore be
-                                  reset with ``rst_ctl_n``. ``cfg_irq`` is low while the control
-                                  reset is in effect and follows IRQ_STATUS and IRQ_ENABLE again
-                                  from the first ``clk_ctl`` edge after it.
+                                  reset with ``rst_ctl_n``. ``cfg_irq`` is low from the first
+                                  ``clk_ctl`` edge after the control reset has taken effect until
+                                  the reset ends, and follows IRQ_STATUS and IRQ_ENABLE again from
+                                  the first ``clk_ctl`` edge after it.
 ================================  =================================================================
