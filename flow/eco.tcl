@@ -27,6 +27,10 @@ global_route -start_incremental
 repair_timing -setup -skip_pin_swap -sequence "sizeup,vt_swap,buffer"
 repair_timing -hold -hold_margin 8
 detailed_placement
+# legalizing can leave a new buffer far from its driver or its loads: slew and capacitance are
+# repaired on the legal places, and the few buffers this adds are legalized in turn
+repair_design
+detailed_placement
 
 # every net whose pins changed or moved loses its wires and is routed again
 set changed 0

@@ -4,6 +4,20 @@ estimate_parasitics -placement
 
 # port buffers, then slew, capacitance and fan-out repair (the scan enable gets its tree here)
 buffer_ports -inputs -outputs
+# each port keeps its buffer: the net between a port and its one buffer is left as it is, so no
+# later repair can take the buffer out and join the port to logic
+set held_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {![string match BUF* [$master getName]]} continue
+  $net setDoNotTouch 1
+  incr held_ports
+}
+puts "place: $held_ports port nets held with their buffers"
 repair_design
 repair_timing -setup -skip_pin_swap
 

@@ -1,5 +1,8 @@
 include = "signoff/vailima_bdm.limits.toml"
 design = "design.json"
+# the timing audit of the routed block reads about 54,000 data pins on one thread: it took 50
+# minutes in run r34 and had not finished after the default time-out of 60 in run r36
+patience = 5
 
 [[macro]]
 name = "fakeram_256x128"
