@@ -257,9 +257,11 @@ Case                              Outcome
 two requesters on one bank in     One is granted and the others try again in the next cycle. The
 one cycle                         back-end class (b2h, h2b, and a host request that has gone 16
                                   cycles without a grant) is served ahead of the host class. Each
-                                  bank keeps a round-robin pointer for each class, and the first
-                                  requester of the class after the one last granted there wins,
-                                  in the order above.
+                                  bank keeps a round-robin pointer for the back-end class, and the
+                                  first requester of the class after the one last granted there
+                                  wins, in the order above. At one bank the host class holds at
+                                  most the stream-in and stream-out ports of the bank's side, and
+                                  the stream-out port wins.
 a read and a write of one line    A bank performs one access a cycle, in grant order. A read
                                   granted after a write returns the written data, and a read
                                   granted before it returns the old data. The bank's SRAM never

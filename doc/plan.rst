@@ -231,10 +231,14 @@ own side. The b2h and h2b requesters may use every bank.
 
 Each requester port holds a two-entry request queue whose head is the request register, so its
 ready signal comes from registers. Each bank's arbiter grants in one cycle under the partition
-mask, by round-robin within two classes. The back-end class (b2h, h2b) is served ahead of the
-host class (the four ports). A host request that has waited 16 cycles joins the back-end class.
-Plain round-robin over six requesters would hold h2b below 0.9 lines per cycle, because every
-host access to the bank that h2b is reading costs it a cycle.
+mask. The back-end class (b2h, h2b) is served ahead of the host class (the four ports), by
+round-robin. A host request that has waited 16 cycles joins the back-end class. Plain
+round-robin over six requesters would hold h2b below 0.9 lines per cycle, because every host
+access to the bank that h2b is reading costs it a cycle. At one bank the host class holds at
+most the stream input and the stream output of the bank's side, and the output is served
+first: it must keep up with b2h at close to a line a cycle, and a cycle it loses is a gap at the
+host, while the input carries about half a line a cycle behind a receive FIFO of eight beats,
+which absorbs its waits.
 
 =====  ===================================================================  =====================
 Cycle  Action                                                               Where
@@ -1125,7 +1129,7 @@ inverter wherever its reader wants the true value. Where the read path and the w
 both absorb the inversion, release 2.0 keeps the data inverted in the register (``_n_q``), and a
 register that keeps a reset resets to the inverted value, so every pin reads what it read
 before. This holds for the crossbar's return data and access payload, the table ports' write
-data, the bridge's write data and the AXI4-Lite read data, the arbiters' round-robin masks, the
+data, the bridge's write data and the AXI4-Lite read data, the arbiters' back-end round-robin masks, the
 stream output data and keep and the stream input record, the FIFOs' one-hot write pointers, the
 h2b writer's W and AW registers with the AXI W and address registers, the R queue words, four
 h2b context registers, and the b2h read data, read address, records, completions, ring pointer,

@@ -46,7 +46,7 @@ module stream_in import vailima_pkg::*; #(
   logic                  receive_valid;
   logic                  receive_pop;
   logic [BEAT_BITS-1:0]  receive_data;
-  logic [2:0]            receive_count;
+  logic [3:0]            receive_count;
   logic [LINE_BITS-1:0]  beat_data;
   logic [LINE_BYTES-1:0] beat_keep;
   logic                  beat_last;
@@ -54,7 +54,7 @@ module stream_in import vailima_pkg::*; #(
 
   fifo #(
     .WIDTH(BEAT_BITS),
-    .DEPTH(4)
+    .DEPTH(8)
   ) u_receive_fifo (
     .clk,
     .rst_n,
