@@ -138,21 +138,32 @@ Throughput
    ================  ==========  ======  ==================  ======  ========  ======
    rate_long_4k      480         4 KB    none                0.984   0.985     n/a
    rate_long_2k      480         2 KB    none                0.984   0.984     n/a
-   rate_long_both    480         4 KB    0.475               0.952   0.925     0.935
-   rate_long_seeds   480         4 KB    0.475, six seeds    0.946   0.916     0.920
-   rate_short_both   64          1 KB    0.475               0.964   0.953     0.925
-   rate_flood        64          4 KB    1 (every cycle)     0.946   0.965     0.946
-   rate_flood_long   480         4 KB    1 (every cycle)     0.938   0.922     0.943
+   rate_long_both    480         4 KB    0.475               0.956   0.963     0.951
+   rate_long_seeds   480         4 KB    0.475, six seeds    0.948   0.955     0.931
+   rate_short_both   64          1 KB    0.475               0.954   0.964     0.932
+   rate_flood        64          4 KB    1 (every cycle)     0.953   0.959     0.953
+   rate_flood_long   480         4 KB    1 (every cycle)     0.943   0.946     0.951
    ================  ==========  ======  ==================  ======  ========  ======
 
    ``rate_long_seeds`` gives the lowest figure of its six seeds in each column. ``make rates-12``
-   runs the bench on a copy of the RTL with 12 banks. There the inbound direction keeps 0.907 to
-   0.940, but b2h falls to 0.790 to 0.903 at AXI R and 0.779 to 0.865 at the host output, so the
-   figure holds for 16 banks only. The limit is then the crossbar, not the segments. Four
-   streams share the six banks of b2h's side, and its stream-out port waits for a bank in 20% to
-   30% of cycles, behind b2h's writes and h2b's reads, which the arbiters serve first, and the
-   stream-in port. The figure does not cover inbound and outbound traffic at full rate on the
-   same side.
+   runs the bench on a copy of the RTL with 12 banks, on three inbound seeds. At a round trip of
+   64 cycles every direction keeps at least 0.904 (the lowest figures of the seeds below). At
+   480 cycles the inbound direction keeps 0.913, but b2h falls below 0.9, so the figure holds
+   for 12 banks only up to the shorter round trip. The b2h engine is then refused at its side's
+   reserve in 70% to 77% of the cycles in which it asks for a segment. Of the side's 192
+   segments it holds about 125 on average, inbound data about 36, and about 31 are free, so
+   the side's segments bound it, not the crossbar. The figure does not cover inbound and
+   outbound traffic at full rate on the same side.
+
+   ===============  ==========  ======  ===============  ======  ========  ======
+   Case, 12 banks   Round trip  Packet  Inbound per port  AXI R   Host out  AXI W
+   ===============  ==========  ======  ===============  ======  ========  ======
+   short_4k_both    64          4 KB    0.475            0.941   0.939     0.904
+   short_both       64          1 KB    0.475            0.928   0.930     0.908
+   flood            64          4 KB    1 (every cycle)  0.909   0.928     0.942
+   long_both        480         4 KB    0.475            0.882   0.861     0.913
+   flood_long       480         4 KB    1 (every cycle)  0.840   0.834     0.934
+   ===============  ==========  ======  ===============  ======  ========  ======
 
 Buffer organisation
 -------------------
