@@ -186,3 +186,21 @@ No.    Severity  Failing case                                     Fix           
 25     minor     the integration notes, the model's rule list     restated from the new rules and    ``make model``, the rate
                  and the Throughput figures predate the change    the release's rate runs            runs at 16 and 12 banks
 =====  ========  ===============================================  =================================  ===========================
+
+The release's second change (the host class serving the stream output first, and a receive FIFO
+of eight beats) and the routed change's two repair rounds were then reviewed by reading the RTL,
+the testbenches, the ownership model and the flow scripts, with starvation, bank moves, widths
+and clock gates checked. That review ran no simulation or layout.
+
+=====  ========  ===============================================  =================================  ===========================
+No.    Severity  Failing case                                     Fix                                Covered by
+=====  ========  ===============================================  =================================  ===========================
+26     serious   with round-robin in the host class, a bank's     the host class serves the stream   ``make rates-12`` (64-cycle
+                 stream input and stream output take turns, and   output first; a waiting stream     cases), the second
+                 with 12 banks the stream output lost about a     input is promoted after 16 cycles  testbench's rate runs at
+                 quarter of its cycles and the host output fell   as before, and its receive FIFO    16 banks, run r38
+                 to 0.80 to 0.87                                  holds eight beats
+27     minor     the routed change's slew round repairs with no   open: listed in the README; in     final report and sign-off
+                 margin and is not timed again; a net just under  run r38 the round changed no net   of run r38
+                 the limit there can fail sign-off
+=====  ========  ===============================================  =================================  ===========================

@@ -30,7 +30,7 @@ ring_engine   u_ring_h2b, u_ring_b2h        128-entry descriptor ring (two 128x6
                                             command contexts or packet cutting, bursts,
                                             completions
 axi_master    u_axi                         AW, W, B, AR and R channels, W data FIFO
-xbar          u_xbar                        six requester ports, a round-robin arbiter per
+xbar          u_xbar                        six requester ports, a two-class arbiter per
                                             bank, bank muxes, read return buses
 sram_bank     g_bank[0..15].u_bank          one 256x128 macro and its read data register
 cfg_slave     u_cfg                         AXI4-Lite slave on clk_ctl
@@ -249,7 +249,7 @@ access to the bank that h2b is reading costs it a cycle. At one bank the host cl
 most the stream input and the stream output of the bank's side, and the output is served
 first: it must keep up with b2h at close to a line a cycle, and a cycle it loses is a gap at the
 host, while the input carries about half a line a cycle behind a receive FIFO of eight beats,
-which absorbs its waits.
+which absorbs most of its waits.
 
 =====  ===================================================================  =====================
 Cycle  Action                                                               Where
