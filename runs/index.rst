@@ -46,6 +46,7 @@ r33     34a3ab6  bench        n/a       n/a         n/a        n/a       n/a    
 r34     68cf302  sign-off     +24.5     0.0         +5.3       0         0      44,231      `Release 2.1 sign-off run`_
 r35     b9b4229  release      +24.5     0.0         +5.3       0         0      44,231      `Release 2.1`_
 r36     0d1cd1c  sign-off     +5.3      0.0         +7.8       n/a       0      n/a         `Release 2.2 sign-off run`_
+r37     f942ceb  GDS          n/a       n/a         n/a        n/a       n/a    n/a         `Port buffers, slew of the routed change and the timing audit`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
@@ -82,6 +83,7 @@ r36     0d1cd1c  sign-off     +5.3      0.0         +7.8       n/a       0      
 .. _Release 2.1 sign-off run: r34_whole_signoff.rst
 .. _Release 2.1: r35_release.rst
 .. _Release 2.2 sign-off run: r36_whole_signoff.rst
+.. _Port buffers, slew of the routed change and the timing audit: r37_flow_repairs.rst
 
 The closure of run r11 has a record for each class of miss that run r06 left:
 `static IR drop <closure_ir_drop.rst>`_, `record of the whole run <closure_record.rst>`_,

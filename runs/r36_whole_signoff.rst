@@ -67,11 +67,8 @@ stream-out port's reservation adder at -4.89 ps by the place-and-route tool's ow
 repair was allowed to swap threshold voltages (commit 0d1cd1c), which changed 14,810 cells and
 left the SLVT share at 3.5%.
 
-Not yet traced:
-
-- the two slew pins, ``rebuffer32751/Y`` and ``rebuffer32752/A``, at 0.487 ns against 0.32 ns;
-- ``rst_flash_n`` reaching its synchronizer's flop without a buffer;
-- the func/SS timing audit that did not finish in 60 minutes, which left the clocks, sdc,
-  constrained and exceptions checks unrun.
-
-Each stands in ``signoff/pending``. No release run was made.
+Three failures were left untraced in this run: the two slew pins, ``rebuffer32751/Y`` and
+``rebuffer32752/A``, at 0.487 ns against 0.32 ns; ``rst_flash_n`` reaching its synchronizer's flop
+without a buffer; and the func/SS timing audit that did not finish in 60 minutes, which left the
+clocks, sdc, constrained and exceptions checks unrun. Each was traced and fixed in the flow and
+the sign-off configuration in run r37. No release run was made.
