@@ -1,15 +1,16 @@
 # five faults on a good placed database, each of which the floorplan check must name
 set block [ord::get_db_block]
 
-# every AO and OA cell removed, which takes the utilization below the 46% that sized the core
+# every AO, OA, AND, OR, NAND, NOR, XOR and XNOR cell removed, which takes the utilization well
+# below the 46% that sized the core
 set removed 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(AO|OA)\d} [[$inst getMaster] getName]]} {
+  if {[regexp {^(AO\d|OA\d|AND|OR|NAND|NOR|XOR|XNOR)} [[$inst getMaster] getName]]} {
     odb::dbInst_destroy $inst
     incr removed
   }
 }
-puts "floorplan_faults: $removed AO and OA cells removed"
+puts "floorplan_faults: $removed AO, OA, AND, OR, NAND, NOR, XOR and XNOR cells removed"
 
 # bank 3 flipped about the x axis in its place
 foreach inst [$block getInsts] {
