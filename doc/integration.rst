@@ -484,6 +484,54 @@ For the SoC:
   91.52 mW). Its own static drop is 0.91% (6.38 mV) on ``VDD`` and 0.89% (6.26 mV) on ``VSS``, so
   the SoC's grid and bumps may take 2.09% and 2.11% of the 3%.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with a throughput repair, in a new layout of release 2.0's outline.
+An inbound segment is freed once its last line is read and its burst's AW is taken, the b2h
+reserve counts the stream-in packet in progress, the start hold keeps b2h's share of each side,
+a first beat that waits at the crossbar is kept, each bank's host class serves the stream
+output first, and each stream input has a receive FIFO of eight beats. The ports, the edge,
+layer and order of every pin, the outline, the clocks, modes, resets, port budgets, registers and
+the ID value 0x5644_4D03 are release 2.1's. The figures of this section are those of run r39 at
+commit b3f57e2.
+
+For the SoC:
+
+- A stream input holds ``tready`` low before the first beat of a packet while the b2h engine has
+  a command and the side's free segments and b2h's segments there fall below the bound of the
+  interface's Outcomes where requests meet. There is no longer a limit of 1,536 cycles a packet.
+  A host that waits for ``tready`` needs no change.
+- The throughput figure holds for the workload that the specification's Throughput paragraph
+  states, with 16 banks. With 12 banks it holds at a round trip of 64 cycles, and at 480 cycles
+  b2h moves only 0.840 to 0.895 beats per cycle at AXI R and 0.834 to 0.887 at the host output.
+- Every view is new. The clock arrives earlier at the ports than in release 2.1:
+
+  =============  ======  ==============  ====  =============
+  Clock          Corner  Insertion (ps)  Skew  Mean at ports
+  =============  ======  ==============  ====  =============
+  ``clk_core``   slow    334.1 to 409.1  75.0  348.5
+  ``clk_core``   typ     254.0 to 318.9  64.9  272.6
+  ``clk_core``   fast    209.4 to 267.3  57.9  229.9
+  ``clk_ctl``    slow    359.5 to 381.0  21.5  365.3
+  ``clk_ctl``    typ     258.5 to 274.6  16.1  262.8
+  ``clk_ctl``    fast    199.6 to 213.7  14.2  203.9
+  ``clk_flash``  slow    165.2 to 182.9  17.7  158.9
+  ``clk_flash``  typ     129.1 to 143.3  14.2  126.9
+  ``clk_flash``  fast    108.2 to 120.9  12.7  108.5
+  =============  ======  ==============  ====  =============
+
+  The mean ``clk_core`` arrival at the port registers is 27.7, 21.9 and 18.7 ps earlier than
+  release 2.1's at the slow, typical and fast corners, and the constraints carry it, so a top
+  balanced against release 2.1 must balance its trees again.
+- The test program takes the chains' order and inversion from the routed netlist again. Chains 6
+  to 83 hold 27,154 flops of ``clk_core`` at 348 or 349 each (release 2.1: 26,586 at 340 or 341),
+  and 75 spare flops stand outside the chains.
+- The power and drop budgets. At the typical corner on the workload the block draws 132.64 mW,
+  the standard cells 41.01 mW of it and the SRAMs 91.63 mW (release 2.1: 132.73, 41.25 and
+  91.49 mW). Its own static drop is 0.96% (6.69 mV) on ``VDD`` and 0.92% (6.45 mV) on ``VSS``, so
+  the SoC's grid and bumps may take 2.04% and 2.08% of the 3%.
+
 Views
 -----
 

@@ -145,7 +145,8 @@ Throughput
    rate_flood_long   480         4 KB    1 (every cycle)     0.943   0.946     0.951
    ================  ==========  ======  ==================  ======  ========  ======
 
-   ``rate_long_seeds`` gives the lowest figure of its six seeds in each column. ``make rates-12``
+   The figures are run r39's. ``rate_long_seeds`` gives the lowest figure of its six seeds in
+   each column. ``make rates-12``
    runs the bench on a copy of the RTL with 12 banks, on three inbound seeds. At a round trip of
    64 cycles every direction keeps at least 0.904 (the lowest figures of the seeds below). At
    480 cycles the inbound direction keeps 0.913, but b2h falls below 0.9, so the figure holds
@@ -1282,31 +1283,34 @@ Release 2.2
 -----------
 
 Release 2.2 is release 2.1 with the inbound segment release, the b2h reserve and the start hold
-of the Data flow section, and with a first beat that already waits at the crossbar kept there,
-laid out anew in release 2.0's outline with release 2.0's flow. The write slots no longer keep
-their segment lists, so it synthesizes to 77,779 standard cells, is placed at 95,026 and routed
-at 102,166 (run r36). The routed netlist holds these cells by unit:
+of the Data flow section, a first beat that already waits at the crossbar kept there, the host
+class of each bank arbiter serving the stream output first, and receive FIFOs of eight beats,
+laid out anew in release 2.0's outline with release 2.0's flow. It synthesizes to 79,145
+standard cells, is placed at 95,872 and routed at 105,242 (run r39). The routed netlist holds
+these cells by unit:
 
 ========================  ======  ===========  =========  ======  =======  ============  =============  =======
 Unit                       Flops  Clock gates  Inverters   Logic  Buffers  Hold buffers  Clock buffers    Total
 ========================  ======  ===========  =========  ======  =======  ============  =============  =======
-buffer manager             1,144           19      1,273   3,780      565           469              0    7,250
-h2b ring engine            5,206          139      1,247   6,640      916           109              0   14,257
-b2h ring engine            5,100          320      2,585  13,996    2,120           160              0   24,281
-stream-in ports (2)        2,222           34        343     849      406         1,572              0    5,426
-stream-out ports (2)       3,950           72        933   2,696    1,170            52              0    8,873
-crossbar                   2,301           21        851   6,391    5,480           681              0   15,725
-bank read registers (16)   2,048           32         74   1,968      257            51              0    4,430
-AXI master                 3,529           32        232   1,732    1,185           639              0    7,349
-configuration                645           10        496   1,488      629           966              0    4,234
-pass-through               1,088            0          0   1,632    1,792             0              0    4,512
-clock, reset and scan          6            0          8       5    2,152             0          1,258    3,429
+buffer manager             1,144           19      1,304   3,759      473           466              0    7,165
+h2b ring engine            5,206          139      1,288   6,699      844           133              0   14,309
+b2h ring engine            5,100          320      2,556  14,102    2,047           560              0   24,685
+stream-in ports (2)        3,458           42        355     997      447         1,509              0    6,808
+stream-out ports (2)       3,950           72        948   2,705    1,131           301              0    9,107
+crossbar                   2,237           21        516   6,301    5,467           885              0   15,427
+bank read registers (16)   2,048           32         57   2,242      296           200              0    4,875
+AXI master                 3,529           32        215   1,722    1,109           767              0    7,374
+configuration                645           10        500   1,483      634           820              0    4,092
+pass-through               1,088            0          0   1,632    1,649            54              0    4,423
+clock, reset and scan          6            0          6       5    2,212             0          2,348    4,577
 spares and their ties         75            0        150   2,100       75             0              0    2,400
-total                     27,314          679      8,192  43,277   16,747         4,699          1,258  102,166
+total                     28,486          687      7,895  43,747   16,384         5,695          2,348  105,242
 ========================  ======  ===========  =========  ======  =======  ============  =============  =======
 
-The h2b ring engine loses 637 flops and 76 clock gates with the write slots' segment lists. The
-routed database's setup repair may now swap threshold voltages as well as size and buffer,
-because sizing alone left the path from ``pcie_out_tready`` through the stream-out port's
-reservation adder 4.9 ps short. It changed the threshold voltage of 14,810 cells, and the SLVT
-share is 3.5%.
+The h2b ring engine loses 637 flops and 76 clock gates with the write slots' segment lists, and
+the stream inputs gain 1,236 flops and 8 clock gates with the deeper receive FIFOs. The routed
+database's setup repair may swap threshold voltages as well as size and buffer, and it times
+the routes on their SPEF read back, since the extraction alone left the placement's wire
+estimates in place. A second round repairs slew and capacitance on the new routes with
+``scan_en`` free. The placement keeps each port's buffer by holding the net between the port
+and the buffer. The SLVT share is 6.3%.

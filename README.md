@@ -8,64 +8,63 @@ subset of the cell library. The design is described in [the specification](doc/p
 [the interface](doc/interface.rst), [the integration notes](doc/integration.rst) and
 [the design review](doc/design_review.rst).
 
-![Release 2.1: the routed cells by unit, with the clock gates marked](doc/gates.png)
+![Release 2.2: the routed cells by unit, with the clock gates marked](doc/gates.png)
 
-The picture is drawn by `make gates_image` from the routed layout of run r34 (commit 68cf302):
-the sixteen banks in two rows with their channels, the table and ring SRAMs in the east column
-and the pass-through corridor with its two stage regions, the routed cells coloured by unit and
-the 755 clock gates in black. The routed layout of the same run is in
+The picture is drawn by `make gates_image` from the routed layout of runs r38 and r39 (commits
+4352aef and b3f57e2): the sixteen banks in two rows with their channels, the table and ring SRAMs
+in the east column and the pass-through corridor with its two stage regions, the routed cells
+coloured by unit and the 687 clock gates in black. The routed layout of the same run is in
 [doc/layout.png](doc/layout.png), and release 1.2's placed cells by unit in
 [doc/units.png](doc/units.png).
 
-**Status.** Release 2.1 (below) is signed off and released. Release 2.2 is in progress on main:
-the inbound segments are freed at their last line read once their burst's AW is taken, the b2h
-reserve counts the stream-in packet in progress, the start hold keeps b2h's share of each side
-(with a refusal hold on sides of two or three banks), and a first beat waiting at the crossbar is
-kept. Its whole `make signoff` (run r36, commit 0d1cd1c) gave **SIGNOFF FAIL**, not signed off:
-24 checks passed (setup +5.3 ps SS, hold +7.8 ps FF, cell area 17,811.8 um2, power 131.04 mW with
-the standard cells at 38.99 mW, IR drop 0.93%, lines and branches 99.9% and 99.5% by the locked
-testbench alone, mutants 86.7% and 85%), while two slew pins (0.487 ns against 0.32), the unbuffered
-`rst_flash_n` port and four timing checks whose audit ran past 60 minutes stand open in
-`signoff/pending` and in [run r36](runs/r36_whole_signoff.rst), with its routed cells by unit in
-[doc/gates_r36.png](doc/gates_r36.png). With 12 banks b2h stays below 0.9 (`make rates-12`, a listed miss). The
-figures below and in `runs/signoff.csv` are release 2.1's (run r34, commit 68cf302).
+**Status.** Release 2.2 is signed off: its whole `make signoff` (run r39, commit b3f57e2) gave
+**SIGNOFF PASS** with 29 checks passed, and its figures are in `runs/signoff.csv`. It is not
+released, because three targets are missed: with 12 banks and a 480-cycle round trip b2h moves
+below 0.9 beats per cycle (`make rates-12`, the row left in `signoff/pending`), the cell area and
+the standard cells' power. Release 2.1 (run r35) is the last release. The figures below are
+release 2.2's from run r39. Commits after b3f57e2 change documents, the 12-bank rate target and
+the floorplan check's bad case, none of them an input of the layout or of the sign-off checks.
 
 ## Targets
 
-Release 2.1's figures from the sign-off of run r34 (commit 68cf302), with release 2.0's run r31
+Release 2.2's figures from the sign-off of run r39 (commit b3f57e2), with release 2.1's run r34
 in brackets; the runs and the closure records are in [runs/](runs/index.rst).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Throughput to back end and host | >= 0.9 beats per cycle in each direction | AXI R, host output and AXI W at least 0.901, 0.926 and 0.924 in the five rate runs (release 2.0: 0.068, 0.130 and 0.925); the locked testbench's workload 0.962 and 0.960 (0.948 and 0.948) | runs r33 and r34; specification, Throughput |
-| Standard cells' power, TT, workload | <= 40 mW | **41.25 mW, missed** (36.11) | run r34, `make power-breakdown` |
-| Total power (`power_mw`) | <= 150 mW | 132.73 mW (127.63), SRAMs 91.49 mW of it, 76 mW of that stated for their access energy | run r34 |
-| Cell area (`cell_area_um2`) | <= 16,400 um2 | **18,545.1 um2, missed** (16,502.3) | run r34 |
-| Setup, slow corner | no worse than release 1.2's +36.5 ps, or the loss traced | func +24.5 ps (+33.0), 12.0 ps under release 1.2's, traced in run r34 to the segment binding's choice; shift +811.9 ps (+825.7) | run r34 |
-| Setup, typical and fast corners | slack >= 0 | func +150.3 / +206.9 ps, shift +857.1 / +881.3 ps | run r34 |
-| Hold, SS / TT / FF, both modes | >= 0 after the 8 ps uncertainty | +30.0 / +20.3 / +5.3 ps (+29.0 / +15.9 / +8.9) | run r34 |
-| Ports and pin order | release 1.2's | frozen check passed against release 1.2's rebuilt layout; views and abstract: the same pins, buses, arcs and order on every edge | run r34 |
-| ID revision | 0x5644_4D03 | 0x5644_4D03 | run r34, testbench `id_revision` |
+| Throughput to back end and host, 16 banks | >= 0.9 beats per cycle in each direction | AXI R, host output and AXI W at least 0.943, 0.946 and 0.931 in the second testbench's seven rate runs (0.901, 0.926 and 0.924 in five); the locked testbench's workload 0.973 and 0.978 (0.962 and 0.960) | run r39; specification, Throughput |
+| Throughput, 12 banks | the same; the architects accept 12 to 16 banks | 64-cycle round trip: at least 0.909, 0.928 and 0.904; **480 cycles: AXI R 0.840 to 0.895 and host output 0.834 to 0.887, missed**, AXI W at least 0.913 | `make rates-12` on the RTL of commit 3ea7f19 |
+| Standard cells' power, TT, workload | <= 40 mW | **41.01 mW, missed** (41.25) | run r39, `make power-breakdown` |
+| Total power (`power_mw`) | <= 150 mW | 132.64 mW (132.73), SRAMs 91.63 mW of it, 76 mW of that stated for their access energy | run r39 |
+| Cell area (`cell_area_um2`) | <= 16,400 um2 | **18,634.2 um2, missed** (18,545.1) | run r39 |
+| Setup, slow corner | no worse than release 1.2's +36.5 ps, or the loss traced | func +24.4 ps (+24.5), 12.1 ps under release 1.2's, traced to `pcie_out_tready`'s path through the stream-out port's reservation adder, with the b2h binding's choice next at +30.8 ps; shift +676.4 ps (+811.9) | run r39 |
+| Setup, typical and fast corners | slack >= 0 | func +138.2 / +197.4 ps, shift +769.2 / +819.3 ps | run r39 |
+| Hold, SS / TT / FF, both modes | >= 0 after the 8 ps uncertainty | +31.8 / +20.8 / +12.8 ps (+30.0 / +20.3 / +5.3) | run r39 |
+| Ports and pin order | release 1.2's | frozen check passed against release 1.2's rebuilt layout: no port or pin order changed | run r39 |
+| ID revision | 0x5644_4D03 | 0x5644_4D03 | run r39, testbench `id_revision` |
 | TAIL check | TAIL refused behind HEAD or over 128 ahead | **missed**, as in release 1.2; `make tail-guard` fails with 50 errors | runs r18 and r19 |
-| Outline | 46% starting utilization, aspect 1.5 | die 366.228 x 245.700 um, core 361.908 x 241.380 um (release 2.0's); 50.6% routed (48.3%) | run r34 |
-| Cells | about 51,000 as placed (requirements' estimate) | 79,488 synthesized, 97,669 placed, 107,003 routed, of them 5,801 hold buffers and 2,301 clock buffers (91,821, 5,777 and 1,370); specification, Release 2.1 | run r34 |
-| Macros | 22 SRAMs | 22, each behind a clock gate | run r34 |
-| SLVT share | <= 32% of instances | 7.0% (3.0%) | run r34 |
-| Cell list | only approved cells; the list removes every fractional-drive logic cell, clock gates included | every routed instance approved; 393 cells approved (399 before the clock gates ICGx2p67DC, ICGx5p33DC and ICGx6p67DC left) | run r34 |
-| Scan chains | <= 350 flops, one clock each | 84 chains, all flushed at 10 ns, at most 341 flops a chain; 75 spare flops outside them | run r34 |
-| Equivalence and RTL match, routed netlist | pass | pass | run r34 |
-| DRC | no marker beyond a stock block's | pass (sampled windows) | run r34 |
-| LVS | pins and ports on their nets | pass (connectivity only, the kit has no device deck) | run r34 |
-| Static IR drop | <= 3% per rail | VDD 0.91% (6.38 mV), VSS 0.89% (6.26 mV) (0.92%, 0.88%) | run r34 |
-| Clocks | port skew <= 47 ps, clock-pin slew <= 60 ps at TT | port skew 40.0 ps (19.2), clock-pin slew 34.7 ps (40.1); `clk_core` insertion 363 to 449 ps at SS (317 to 405) | run r34, `make clock-report` |
-| Clock gates | enables from flops, no port input | 755 gates; worst enable +63.1 ps at SS, hold behind the gates +5.6 ps at FF (+94.9, +10.0) | run r34, `make gate-report` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 90% (18 of 20) with the second testbench; the locked testbench alone, which binds at a release, catches 90% and 75% | run r34 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (100% and 99.6% by the locked testbench alone) | run r34 |
+| Outline | 46% starting utilization, aspect 1.5 | die 366.228 x 245.700 um, core 361.908 x 241.380 um (release 2.0's); 50.7% routed (50.6%) | run r39 |
+| Cells | about 51,000 as placed (requirements' estimate) | 79,145 synthesized, 95,872 placed, 105,242 routed, of them 5,695 hold buffers and 2,348 clock buffers (79,488, 97,669, 107,003, 5,801 and 2,301); specification, Release 2.2 | run r39 |
+| Macros | 22 SRAMs | 22, each behind a clock gate | run r39 |
+| SLVT share | <= 32% of instances | 6.3% (7.0%) | run r39 |
+| Cell list | only approved cells; the list removes every fractional-drive logic cell, clock gates included | every routed instance approved; 393 cells approved | run r39 |
+| Scan chains | <= 350 flops, one clock each | 84 chains, all flushed at 10 ns, at most 349 flops a chain (341); 75 spare flops outside them | run r39 |
+| Equivalence and RTL match, routed netlist | pass | pass | run r39 |
+| DRC | no marker beyond a stock block's | pass (sampled windows) | run r39 |
+| LVS | pins and ports on their nets | pass (connectivity only, the kit has no device deck) | run r39 |
+| Static IR drop | <= 3% per rail | VDD 0.96% (6.69 mV), VSS 0.92% (6.45 mV) (0.91%, 0.89%) | run r39 |
+| Clocks | port skew <= 47 ps, clock-pin slew <= 60 ps at TT | port skew 22.6 ps (40.0), clock-pin slew 36.4 ps (34.7); `clk_core` insertion 334 to 409 ps at SS (363 to 449) | run r39, `make clock-report` |
+| Clock gates | enables from flops, no port input | 687 gates; worst enable +41.5 ps at SS, hold behind the gates +13.7 ps at FF (+63.1, +5.6) | run r39, `make gate-report` |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 80% (16 of 20) with the second testbench; the locked testbench alone, which binds at a release, catches 83.3% and 70% | run r39 |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches (99.9% and 99.5% by the locked testbench alone) | run r39 |
 | Read latency | <= 6 cycles | 4 at the requester, 5 at the port | specification |
 
 ## Earlier releases
 
-Release 2.0 (commit f185f37, runs r31 and r32) is release 1.2's function in a new layout that
+Release 2.1 (commit 68cf302, runs r34 and r35) is release 2.0 with the b2h engine's throughput
+repair, the start hold of inbound packets, the stream input's assertion at the shared core reset
+and the cell list without fractional-drive clock gates, in a new layout; its figures are in
+brackets in the table above and in run r34's record. Release 2.0 (commit f185f37, runs r31 and r32) is release 1.2's function in a new layout that
 draws less power and takes less area: its stores load through clock gates enabled from flops,
 its data stores have no reset, and each SRAM is clocked only in its access cycles, all of which
 release 2.1 keeps. Release 1.2 (commit 2312223, runs r23 and r24) is a change in metal alone on
@@ -78,7 +77,7 @@ rebuilt releases 1.0, 1.1 and 1.2 for the frozen comparison. Each release was si
 `make signoff` on its own commit against the limits of its time. The locked limits now hold
 release 2.0's outline, so a sign-off of an earlier release against them fails `die_area_um2`
 (goal 89,981 to 89,983 um2 against release 1.2's 94,007 um2) and the record check against
-`runs/signoff.csv`, which holds release 2.1's figures; their figures stand in their runs'
+`runs/signoff.csv`, which holds release 2.2's figures; their figures stand in their runs'
 records.
 
 ## What is closed and what is open
@@ -101,72 +100,82 @@ b2h moving while the hosts offer more than the back end takes; the stream input'
 the shared core reset, with the `reset_drop` run; the approved cell list without fractional-drive
 clock gates, with a bad case for the cell check; the specification's statement of the workload
 that the throughput figure holds for; the whole sign-off of the new layout (run r34); and its
-release run (run r35). The pending list is empty.
+release run (run r35). Release 2.2: the inbound segments freed at their last line read, the b2h
+reserve with the packet in progress, the start hold by b2h's share of the side, the waiting first
+beat kept at the crossbar, the host class serving the stream output first and the eight-beat
+receive FIFOs, with the second testbench's runs `rate_long_seeds`, `rate_flood_long`,
+`request_hold` and `review_cases` and the 12-bank rate target; the design review rows 22 to 26;
+the placement's held port buffers, the routed change's repair on its read-back SPEF and the
+audit's patience (run r37); and the whole sign-off of the new layout (run r39). The pending list
+holds the 12-bank row alone.
 
 `make signoff` runs the project's own scripts on the routed netlist, and each also runs on a
 bad case that it must reject:
 
-| Script | Routed design (run r34) | Bad case |
+| Script | Routed design (run r39) | Bad case |
 |---|---|---|
-| scan shift | 84 of 84 chains flushed at 10 ns (27,843 flops, at most 341 a chain), 75 spare flops outside them | a chain whose scan enable is tied low |
+| scan shift | 84 of 84 chains flushed at 10 ns (28,411 flops, at most 349 a chain), 75 spare flops outside them | a chain whose scan enable is tied low |
 | four-state run (DR-12) | 26 control outputs known over 64 cycles after reset | a clock gate closed through reset |
-| cell list and SLVT share | every instance approved, SLVT 7.0% | a netlist with removed cells, a fractional-drive clock gate among them |
+| cell list and SLVT share | every instance approved, SLVT 6.3% | a netlist with removed cells, a fractional-drive clock gate among them |
 | floorplan | die and core against the frozen outline, utilization, macros, pins, chains, layers | low utilization, a flipped bank, a cut chain, a spare flop that drives a load, a grown die |
-| views and abstract against release 1.2's | the same pins, buses, arcs and pin order on every edge; differences reported by corner | models with a removed pin and arc and a reversed bus; an abstract with a removed, an added, a moved and two swapped pins and a changed layer (`make test`) |
-| netlist comparison of a change (outside `make test`) | n/a, release 2.1 is laid out anew | a patch with a copied cell left out |
+| views and abstract against release 1.2's | not run on run r39's views (run r34: the same pins, buses, arcs and pin order on every edge) | models with a removed pin and arc and a reversed bus; an abstract with a removed, an added, a moved and two swapped pins and a changed layer (`make test`) |
+| netlist comparison of a change (outside `make test`) | n/a, release 2.2 is laid out anew | a patch with a copied cell left out |
 
 Skew and insertion delay at the port registers are judged by the sign-off command's clock
 check, which the project does not duplicate; `make clock-report` gives each clock's insertion
 and skew at each corner for the integration notes, and `make gate-report` the clock gates'
 enable and hold slack. The level is flat, so flat cross-hierarchy timing does not apply.
 
-Open in release 2.1:
+Open in release 2.2:
 
-- **cell area missed**: 18,545.1 um2 against at most 16,400 um2 (release 2.0: 16,502.3 um2). The
-  128-entry b2h ring with its 128 entry gates and the segment binding, whose choice reads four
-  ring entries and whose segment fields have a gate each, add the most; no area attempt was made
-  on release 2.1. What limits it otherwise is release 2.0's: the flops are most of the area and
-  set by the RTL, the input pins' hold buffers follow from the derates on the clock tree's
-  insertion against the port budgets, and the placement's buffers serve the stores' wide
-  fan-outs;
-- **standard cells' power missed**: 41.25 mW at the typical corner on the workload against at
-  most 40 mW (release 2.0: 36.11 mW). The clock network draws 11.24 mW (7.59), because the 192
-  added clock gates of the b2h ring deepen the tree and add 931 clock buffers; the flops' clock
-  pins draw 9.93 mW (9.11) and the combinational logic 14.73 mW (13.93). No power attempt was
-  made on release 2.1;
-- the throughput figure holds for 16 banks. With 12 banks the inbound direction moves 0.632 and
-  0.752 beats per cycle in `rate_long_both` and `rate_short_both`, because six banks a side cannot
-  hold both directions' data in flight with the reserve. `rate_flood` clears 0.9 at AXI R by
-  0.001. Inbound and outbound traffic at full rate on one side is outside the stated workload and
-  was not measured on release 2.1 (run r33);
+- **throughput with 12 banks at a 480-cycle round trip missed**: b2h moves 0.840 to 0.895 beats
+  per cycle at AXI R and 0.834 to 0.887 at the host output in `make rates-12`'s `long_both` and
+  `flood_long` cases (the 64-cycle cases and the inbound direction meet 0.9). The stream-out port
+  of b2h's side is granted only 81% to 83% of the cycles in which it asks, losing them to b2h's
+  writes and h2b's reads, so its backlog holds segments and b2h is refused at its side's reserve.
+  A trial that changed only the b2h binding (it avoids only the readers' banks, chooses among six
+  entries and shows the bank it writes next to the allocator) reached 0.944 / 0.949 / 0.913 in
+  `long_both` and 0.900 / 0.895 / 0.939 in `flood_long` with every 16-bank case above 0.9; it is
+  not in the RTL, and its timing was not tried;
+- the host class of each bank arbiter serves the stream output ahead of the stream input, with
+  the stream input promoted after 16 cycles as before, where the requirements name a round-robin
+  arbiter per bank and the design review's DR-1 round-robin within two classes;
+- **cell area missed**: 18,634.2 um2 against at most 16,400 um2 (release 2.0: 16,502.3 um2). The
+  128-entry b2h ring with its gates and the segment binding add the most, and the eight-beat
+  receive FIFOs 1,236 flops; no area attempt was made on release 2.1 or 2.2. What limits it
+  otherwise is release 2.0's: the flops are most of the area and set by the RTL, the input pins'
+  hold buffers follow from the derates on the clock tree's insertion against the port budgets,
+  and the placement's buffers serve the stores' wide fan-outs;
+- **standard cells' power missed**: 41.01 mW at the typical corner on the workload against at
+  most 40 mW (release 2.0: 36.11 mW). The clock network draws 10.72 mW with 2,348 clock buffers;
+  run r36's layout of the earlier RTL had 1,258 and drew 38.99 mW, and why its tree was smaller
+  was not traced. No power attempt was made;
+- the routed change's second round repairs slew and capacitance with no margin, and its result
+  is not timed again before the final stage (design review row 27); in run r39 it changed no net;
+- surviving mutants with the second testbench: 4 of 30 in all logic and 4 of 20 in control
+  logic. 17 (the h2b order queue's full bit in the free-context search), 25 (the bridge's
+  acknowledge term) and 90 (the reset term of the bank move's accept register) are proved
+  without effect at the ports by `make mutant-proofs`, which passed again on release 2.2's RTL. 100 (the push term held high in word 9 of the h2b order FIFO) changes a queued
+  side only in a full FIFO, which the 32 contexts never allow. No test catches 1 (the side
+  compare of the owned-segment count, read only by the rules for sides under eight banks), 31
+  (one bit of the busy-bank hint), 94 (the binding pointer's step, which costs only throughput,
+  and which `rate_long_both` no longer catches since the rates rose) or 101 (the free list's
+  read threshold); each still needs a better test;
+- the RTL comparison of the routed netlist rests 8 of its 89,095 compare points on random cycles
+  (the owned-segment counts of the credit sum among them);
 - the simulator (Verilator 5.046) emits the locked testbench's `&&` at `tb/vailima_bfm_pkg.sv:735`
-  as a bitwise `&` in some folders; since the locked testbench now creates its request object at
-  its declaration, that no longer reaches a null handle, and CI runs `make test` in its checkout;
+  as a bitwise `&` in some folders; since the locked testbench creates its request object at its
+  declaration, that no longer reaches a null handle, and CI runs `make test` in its checkout;
 - the locked testbench's `move` run compares BANK_FREE read after the move may have completed, so
   an allocation on the bank's new side can fail it; an intermediate RTL of release 2.2 (commit
   0c8e979) failed it that way, the current RTL passes;
-- surviving mutants: with the second testbench, 2 of 30 in all logic (16, the h2b order queue's
-  full bit in the free-context search, and 25, the bridge's acknowledge term) and 2 of 20 in
-  control logic (90, the reset term of the bank move's accept register, and 100, the push term
-  held high in word 9 of the h2b order FIFO). 16, 25 and 90 are proved without effect at the
-  ports by `make mutant-proofs` (run on release 2.0's RTL; release 2.1 leaves the units they lie
-  in unchanged). 100 changes a queued side only in a full FIFO, which the 32 contexts and the
-  head register never allow (at most 31 entries are queued; `order_fill` holds the FIFO at 31
-  with the pointer on word 9 and sees no change), so no test at the ports reaches it; a formal
-  proof that the FIFO never fills was tried on release 2.0 and its induction did not close
-  within 90 minutes. The locked testbench alone also misses 31 and 94 (the binding's bank mask
-  and its pointer step, which cost only throughput and which `rate_long_both` catches), 92 (the
-  AXI W register's gate reset term, caught by `reset_pins`) and 97 (caught by `order_fill`);
-- the RTL comparison of the routed netlist rests 4 of its 87,391 compare points on random cycles
-  (`u_pcie_in.record_n_q[18]`, `u_pcie_in.table_bytes_q[1]`, `u_uas_in.record_n_q[18]` and one
-  more);
-- a gate's enable reaches back up to 18 cells, buffers included, from flops: the b2h table-write
-  gate through the ring's bound flags, with the worst enable slack (+63.1 ps at SS); the b2h
-  ring's segment gates take theirs through the bound flag of the beat's entry;
+- a gate's enable reaches back up to 18 cells, buffers included, from flops (run r34): the b2h
+  table-write gate through the ring's bound flags has the worst enable slack (+41.5 ps at SS in
+  run r39);
 - the AXI master's write-data FIFO and W register sit in the central band beside the crossbar's
   readers that fill them, about 200 um from the AXI pins on the east edge (run r31's record
   gives the reason from the data flow and the outputs' slack);
-- **listed miss**, as in release 1.2: the TAIL write check is not in release 2.1; `make
+- **listed miss**, as in release 1.2: the TAIL write check is not in release 2.2; `make
   tail-guard` fails on its RTL with 50 errors, and `make tail-guard-fixed` passes. Firmware must
   keep TAIL moving forward and within 128 entries of HEAD on every release (integration notes);
 - the power figures' SRAM share rests on the SRAMs' Liberty power, whose access energy the kit's
@@ -230,15 +239,16 @@ SoC constraint generator refusing a constraint on an inner pin, runs the sign-of
 early checks on it, and shows the comparisons of the timing views and of the abstract's pins
 rejecting their bad cases. `make model` runs the two
 protocol models (outside CI). `make mutant-proofs` runs the SymbiYosys proofs that three
-surviving mutants change nothing at the ports (outside CI, run r14; passed on release 2.0's
-RTL, whose `bank_move`, `cfg_bridge` and h2b units release 2.1 keeps unchanged). The sign-off
-configuration adds a second testbench (`tests/bench/vailima_reset_fill_tb.sv`, runs
-`reset_pins`, `order_fill`, `reset_drop` and the five rate runs `rate_long_4k`, `rate_long_2k`,
-`rate_long_both`, `rate_short_both` and `rate_flood`) to the coverage and mutant checks, since
+surviving mutants change nothing at the ports (outside CI, run r14; passed again on release
+2.2's RTL, the RTL of commit 3ea7f19). The sign-off configuration adds a second testbench (`tests/bench/vailima_reset_fill_tb.sv`,
+runs `reset_pins`, `order_fill`, `reset_drop`, the seven rate runs `rate_long_4k`,
+`rate_long_2k`, `rate_long_both`, `rate_short_both`, `rate_flood`, `rate_long_seeds` and
+`rate_flood_long`, `request_hold` and `review_cases`) to the coverage and mutant checks, since
 the locked testbench already has the twelve runs that the command allows; it does not count at a
-release.
+release. `make rates-12` runs the second testbench's rate test with 12 banks (outside CI, a
+listed miss).
 
-`make signoff` builds release 2.1 from its RTL to GDS: synthesis, the floorplan with release
+`make signoff` builds release 2.2 from its RTL to GDS: synthesis, the floorplan with release
 1.2's pin order, the power grid, placement with the spare cells, the clock trees with the SRAM
 clock gates fed from the tree, routing, the post-route repair and fill, then the hand-off views,
 the pictures, the clock and clock-gate reports, the project's own scripts on the routed netlist,
@@ -250,10 +260,10 @@ inputs changes. From an empty build folder, `make -j2 signoff THREADS=8` builds 
 rebuilds release 1.2's layout, the frozen check's start (`make release-1.2`), side by side: in
 run r31 release 2.0 took 44 minutes to GDS and 52 with its views, pictures and reports, release
 1.2's rebuild 65 minutes, the project's own scripts with the views comparison 10, and the
-sign-off command 94 on 10 cores. Run r34, which started with release 1.2's rebuild in place, took 13 minutes from synthesis to detailed routing, 16 more to the sign-off command, and 91 minutes of sign-off on 10 cores. `make tail-guard` runs the listed miss.
+sign-off command 94 on 10 cores. Run r34, which started with release 1.2's rebuild in place, took 13 minutes from synthesis to detailed routing, 16 more to the sign-off command, and 91 minutes of sign-off on 10 cores; run r39's sign-off took 105 minutes, 56 of them in the timing audit. `make tail-guard` runs the listed miss.
 
-The change stage on a routed database is not part of release 2.1's build or of CI, since
-release 2.1 is laid out anew. A later change sets `ECO_BASE_DIR` and the other change variables
+The change stage on a routed database is not part of release 2.2's build or of CI, since
+release 2.2 is laid out anew. A later change sets `ECO_BASE_DIR` and the other change variables
 of the Makefile. The cell change (`flow/eco_change.tcl`) ran at commit 773801b for release 1.1,
 the metal change (`flow/eco_metal.tcl`, `flow/eco_metal_route.tcl`, `flow/splice_routes.py`,
 `flow/eco_metal_finish.tcl`) at commit 2312223 for release 1.2, and the netlist comparison of a
