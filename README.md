@@ -19,11 +19,12 @@ coloured by unit and the 687 clock gates in black. The routed layout of the same
 
 **Status.** Release 2.2 is signed off: its whole `make signoff` (run r39, commit b3f57e2) gave
 **SIGNOFF PASS** with 29 checks passed, and its figures are in `runs/signoff.csv`. It is not
-released, because three targets are missed: with 12 banks and a 480-cycle round trip b2h moves
-below 0.9 beats per cycle (`make rates-12`, the row left in `signoff/pending`), the cell area and
-the standard cells' power. Release 2.1 (run r35) is the last release. The figures below are
-release 2.2's from run r39. Commits after b3f57e2 change documents, the 12-bank rate target and
-the floorplan check's bad case, none of them an input of the layout or of the sign-off checks.
+released: with 12 banks and a 480-cycle round trip b2h moves below 0.9 beats per cycle (`make
+rates-12`), which stays open in `signoff/pending`, and nothing may be open at a release. Cell
+area and the standard cells' power are missed, as in release 2.1. Release 2.1 (run r35) is the
+last release. The figures below are release 2.2's from run r39. The commits after b3f57e2
+change documents and the floorplan check's bad case, neither of them an input of the layout or
+of the sign-off checks.
 
 ## Targets
 
