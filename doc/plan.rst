@@ -146,25 +146,25 @@ Throughput
    ================  ==========  ======  ==================  ======  ========  ======
 
    The figures are run r39's. ``rate_long_seeds`` gives the lowest figure of its six seeds in
-   each column. ``make rates-12``
-   runs the bench on a copy of the RTL with 12 banks, on three inbound seeds. At a round trip of
-   64 cycles every direction keeps at least 0.904 (the lowest figures of the seeds below). At
-   480 cycles the inbound direction keeps 0.913, but b2h falls below 0.9, so the figure holds
-   for 12 banks only up to the shorter round trip. The b2h engine is then refused at its side's
-   reserve in 70% to 77% of the cycles in which it asks for a segment. Of the side's 192
-   segments it holds about 125 on average, inbound data about 36, and about 31 are free, so
-   the side's segments bound it, not the crossbar. The figure does not cover inbound and
-   outbound traffic at full rate on the same side.
+   each column. ``make rates-12`` runs the bench on a copy of the RTL with 12 banks, on three
+   inbound seeds, and the table below is its result on the RTL of commit 3ea7f19. At a round
+   trip of 64 cycles every direction keeps at least 0.904 (the lowest figures of the seeds). At
+   480 cycles the inbound direction keeps 0.913, but b2h falls below 0.9, so the figure holds for
+   12 banks only up to the shorter round trip. Monitors added to a copy of that RTL (seed 1) show
+   the cause. The b2h engine is then refused at its side's reserve in 70% to 77% of the cycles in
+   which it asks for a segment. Of the side's 192 segments it holds about 125 on average, inbound
+   data about 36, and about 31 are free, so the side's segments bound it, not the crossbar. The
+   figure does not cover inbound and outbound traffic at full rate on the same side.
 
-   ===============  ==========  ======  ===============  ======  ========  ======
+   ===============  ==========  ======  ================  ======  ========  ======
    Case, 12 banks   Round trip  Packet  Inbound per port  AXI R   Host out  AXI W
-   ===============  ==========  ======  ===============  ======  ========  ======
-   short_4k_both    64          4 KB    0.475            0.941   0.939     0.904
-   short_both       64          1 KB    0.475            0.928   0.930     0.908
-   flood            64          4 KB    1 (every cycle)  0.909   0.928     0.942
-   long_both        480         4 KB    0.475            0.882   0.861     0.913
-   flood_long       480         4 KB    1 (every cycle)  0.840   0.834     0.934
-   ===============  ==========  ======  ===============  ======  ========  ======
+   ===============  ==========  ======  ================  ======  ========  ======
+   short_4k_both    64          4 KB    0.475             0.941   0.939     0.904
+   short_both       64          1 KB    0.475             0.928   0.930     0.908
+   flood            64          4 KB    1 (every cycle)   0.909   0.928     0.942
+   long_both        480         4 KB    0.475             0.882   0.861     0.913
+   flood_long       480         4 KB    1 (every cycle)   0.840   0.834     0.934
+   ===============  ==========  ======  ================  ======  ========  ======
 
 Buffer organisation
 -------------------

@@ -20,9 +20,9 @@ Slew on the routed change
    did not time the routed parasitics. After extraction the timer gave one of the nets 8.3 fF
    of wire, and 29.6 fF once the extracted SPEF was written and read back, which is what the
    final stage does. The 8.3 fF is most likely the placement's estimate, which extraction alone
-   did not replace. Commit 4352aef
-   makes the routed change do the same after each routing, repair timing on it, and add a second
-   round of slew and capacitance repair with ``scan_en`` free.
+   did not replace. Commit 4352aef makes the routed change do the same after each routing,
+   repair timing on it, and add a second round of slew and capacitance repair with ``scan_en``
+   free.
 
    Run again on run r37's routed database, the new stage left no slew or capacitance violator at
    the slow corner, with ``scan_en`` free, on its own SPEF:
@@ -32,8 +32,8 @@ Slew on the routed change
       eco timing: 430 nets routed again
       eco limits: 0 nets routed again
 
-   The second round repairs with no margin and its result is not timed again; in runs r37 and r38
-   it changed no net.
+   The second round repairs with no margin and its result is not timed again. On run r37's
+   routed database and in run r38 it changed no net.
 
 Timing audit
    The sign-off command's timing audit of func mode at the slow corner reads every data pin on one

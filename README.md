@@ -131,8 +131,9 @@ Open in release 2.2:
 
 - **throughput with 12 banks at a 480-cycle round trip missed**: b2h moves 0.840 to 0.895 beats
   per cycle at AXI R and 0.834 to 0.887 at the host output in `make rates-12`'s `long_both` and
-  `flood_long` cases (the 64-cycle cases and the inbound direction meet 0.9). The stream-out port
-  of b2h's side is granted only 81% to 83% of the cycles in which it asks, losing them to b2h's
+  `flood_long` cases (the 64-cycle cases and the inbound direction meet 0.9). Monitors added to a
+  copy of commit 3ea7f19's RTL show that the stream-out port of b2h's side is granted only 81% to
+  83% of the cycles in which it asks, losing them to b2h's
   writes and h2b's reads, so its backlog holds segments and b2h is refused at its side's reserve.
   A trial that changed only the b2h binding (it avoids only the readers' banks, chooses among six
   entries and shows the bank it writes next to the allocator) reached 0.944 / 0.949 / 0.913 in
