@@ -16,6 +16,7 @@ module alloc_select import vailima_pkg::*; #(
   input  logic [MAX_BANKS-1:0][4:0]        grant_slot,
   // b2h reserve
   input  logic [1:0]                       reserve_ok,
+  input  logic [1:0]                       start_hold,
   // decision
   output logic [MAX_BANKS-1:0]             grant_bank,
   output logic [2:0]                       alloc_grant,
@@ -24,12 +25,19 @@ module alloc_select import vailima_pkg::*; #(
   output logic                             grant_side
 );
 
+  // Each flow keeps to its own banks of a side: inbound data (the stream-in ports) to the banks
+  // whose number is a multiple of three, outbound data (b2h) to the others, so that the reader of
+  // each flow seldom meets the other flow's writer or reader. A stream-in port whose own banks are
+  // all in use by other requesters takes another free bank of its side, unless its first beats are
+  // held; otherwise a flow leaves its banks only when none of them can be allocated.
+  localparam logic [MAX_BANKS-1:0] INBOUND_BANKS = 16'h9249;
+  localparam logic [2:0][MAX_BANKS-1:0] FLOW_BANKS = {~INBOUND_BANKS, INBOUND_BANKS, INBOUND_BANKS};
   localparam logic [MAX_BANKS-1:0] PRESENT = MAX_BANKS'((17'd1 << NUM_BANKS) - 17'd1);
 
   logic [2:0][MAX_BANKS-1:0] others_busy_q;
   logic [2:0][MAX_BANKS-1:0] candidates_q;
   logic                      b2h_side_q;
-  logic [1:0][MAX_BANKS-1:0] after_q;
+  logic [2:0][3:0]           rotate_bank_q;
   logic [MAX_BANKS-1:0]      last_bank_q;
   logic                      last_valid_q;
   logic                      last_side_q;
@@ -75,11 +83,19 @@ module alloc_select import vailima_pkg::*; #(
     for (int c = 0; c < 3; c++) begin
       side = (c == 2) ? alloc_b2h_side : c[0];
       available = side_available[side];
-      preferred = available & ~others_busy_q[c];
+      // own banks not in use, then any bank not in use (stream-in ports), own banks, any bank
+      preferred = available & FLOW_BANKS[c] & ~others_busy_q[c];
+      if (preferred == '0 && (c != 2) && !start_hold[c[0]]) begin
+        preferred = available & ~others_busy_q[c];
+      end
+      if (preferred == '0) begin
+        preferred = available & FLOW_BANKS[c];
+      end
       if (preferred == '0) begin
         preferred = available;
       end
-      upper = preferred & after_q[side];
+      // rotation past the client's last bank
+      upper = preferred & ~((MAX_BANKS'(2) << rotate_bank_q[c]) - MAX_BANKS'(1));
       candidates_d[c] = (upper != '0) ? upper : preferred;
     end
   end
@@ -171,12 +187,16 @@ module alloc_select import vailima_pkg::*; #(
     end
   end
 
-  // rotation pointers follow the last grant of each side
+  // rotation pointers follow the last grant of each client
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      after_q <= '0;
+      rotate_bank_q <= '1;
     end else if (last_valid_q) begin
-      after_q[last_side_q] <= ~(last_bank_q | (last_bank_q - MAX_BANKS'(1)));
+      for (int c = 0; c < 3; c++) begin
+        if (grant_q[c]) begin
+          rotate_bank_q[c] <= seg_q[8:5];
+        end
+      end
     end
   end
 

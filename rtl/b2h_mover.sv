@@ -57,7 +57,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   localparam int WRITE_DEPTH = 4;
   localparam int WRITE_WIDTH = RING_BITS + 4 + LINE_ADDR_BITS + LINE_BITS;
   localparam int TRACK_DEPTH = 4;
-  localparam int BIND_CHOICES = 4;
+  localparam int BIND_CHOICES = 6;
 
   typedef enum logic [1:0] {
     ISSUE_PACKET,
@@ -220,6 +220,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   logic bind_pick_valid_q;
   logic [RING_BITS-1:0] bind_pick_q;
   logic [RING_BITS-1:0] bind_pick_next;
+  logic [8:0] bind_pick_seg_next;
   logic [8:0] bind_pick_seg_q;
   logic s1_bind;
   logic s1_swap;
@@ -239,7 +240,6 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   logic [2:0] alloc_want;
   logic alloc_want_one_q;
   logic alloc_want_two_q;
-  logic [3:0] alloc_bank_q;
 
   // table writes
   logic [RING_BITS:0] table_ptr_q;
@@ -768,7 +768,6 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
       alloc_small_q <= 1'b0;
       alloc_tail_lines_q <= '0;
       alloc_index_q <= '0;
-      alloc_bank_q <= '0;
       alloc_want_one_q <= 1'b0;
       alloc_want_two_q <= 1'b0;
     end else begin
@@ -784,7 +783,6 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
         alloc_remaining_q <= alloc_small_q ? 24'd0 : alloc_remaining_q - 24'd128;
         alloc_small_q <= alloc_small_q || (alloc_remaining_q <= 24'd256);
         alloc_index_q <= alloc_last ? 5'd0 : alloc_index_q + 1'b1;
-        alloc_bank_q <= alloc_seg[8:5];
       end
     end
   end
@@ -879,9 +877,10 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
 
   // segment binding
   // An entry's segment is fixed only by its first beat. That beat may take instead the segment of one
-  // of the next three entries of the same command that are still unbound, in a bank that no other
-  // requester is using, so that the write seldom meets a read of the same bank. The choice is made a
-  // cycle ahead for the oldest unbound entry, and table entries are written only for bound segments.
+  // of the next five entries of the same command that are still unbound, in a bank that no reader
+  // (the stream-out ports and h2b) is using, so that the write seldom meets a read of the same bank.
+  // The choice is made a cycle ahead for the oldest unbound entry, and table entries are written only
+  // for bound segments.
   assign bind_slot = bind_ptr_q[RING_BITS-1:0];
   assign bind_step = (bind_ptr_q != alloc_ptr_q) && (ring_bound_q[bind_slot] || cmd_error_q[ring_cmd_q[bind_slot]]
                                                     || (s1_bind && s1_ring_q == bind_slot));
@@ -900,20 +899,25 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
     end
   end
 
+  // each choice's segment is read in parallel, so the pick selects among them and not through the ring
   always_comb begin
     bind_pick_next = bind_slot;
+    bind_pick_seg_next = ring_seg_q[bind_slot];
     for (int k = BIND_CHOICES - 1; k >= 0; k--) begin
       logic [RING_BITS-1:0] c;
+      logic [8:0] seg;
       c = bind_slot + RING_BITS'(k);
+      seg = ring_seg_q[c];
       if (((alloc_ptr_q - bind_ptr_q) > (RING_BITS+1)'(k)) && !ring_bound_q[c]
-          && (ring_cmd_q[c] == ring_cmd_q[bind_slot]) && !other_banks[ring_seg_q[c][8:5]]) begin
+          && (ring_cmd_q[c] == ring_cmd_q[bind_slot]) && !other_banks[seg[8:5]]) begin
         bind_pick_next = c;
+        bind_pick_seg_next = seg;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    bind_pick_seg_q <= ring_seg_q[bind_pick_next];
+    bind_pick_seg_q <= bind_pick_seg_next;
   end
 
   // table entry writes once the next segment is known
@@ -1147,7 +1151,8 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
   assign free_valid = free_valid_q;
   assign free_seg = free_seg_q;
 
-  // banks in use for the allocation of other writers
+  // banks in use for the allocation of other writers: the bank written now and the bank of the
+  // oldest unbound entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_bank_q <= '0;
@@ -1157,7 +1162,7 @@ module b2h_mover import vailima_pkg::*; #(parameter int NUM_BANKS = 16) (
         write_bank_q <= s1_seg[8:5];
       end
       busy_banks_q <= ((s1_valid_q || write_pop_valid) ? (16'd1 << write_bank_q) : 16'd0)
-                      | ((alloc_ptr_q != issue_ring_q) ? (16'd1 << alloc_bank_q) : 16'd0);
+                      | ((bind_ptr_q != alloc_ptr_q) ? (16'd1 << ring_seg_q[bind_slot][8:5]) : 16'd0);
     end
   end
 

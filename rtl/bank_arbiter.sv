@@ -7,14 +7,13 @@ module bank_arbiter import vailima_pkg::*; (
   output logic [NUM_REQ-1:0] grant
 );
 
-  localparam logic [NUM_REQ-1:0] OUTPUTS = (NUM_REQ'(1) << REQ_UAS_OUT) | (NUM_REQ'(1) << REQ_PCIE_OUT);
-
   logic [NUM_REQ-1:0] allowed;
   logic [NUM_REQ-1:0] high;
   logic [NUM_REQ-1:0] low;
   logic [NUM_REQ-1:0] high_after;
-  logic [NUM_REQ-1:0] low_outputs;
+  logic [NUM_REQ-1:0] low_after;
   logic [NUM_REQ-1:0] high_mask_n_q;
+  logic [NUM_REQ-1:0] low_mask_n_q;
   logic [NUM_REQ-1:0] grant_after;
 
   function automatic logic [NUM_REQ-1:0] first_one(input logic [NUM_REQ-1:0] vector);
@@ -35,26 +34,25 @@ module bank_arbiter import vailima_pkg::*; (
     allowed[REQ_PCIE_OUT] = (side == SIDE_PCIE);
   end
 
-  // classes; round robin in the back-end class, and in the host class, which holds at most the
-  // stream input and the stream output of the bank's side, the output first
+  // classes and round-robin candidates
   assign high = request & allowed & high_class;
   assign low = request & allowed & ~high_class;
   assign high_after = high & ~high_mask_n_q;
-  assign low_outputs = low & OUTPUTS;
+  assign low_after = low & ~low_mask_n_q;
 
   always_comb begin
     if (|high_after) begin
       grant = first_one(high_after);
     end else if (|high) begin
       grant = first_one(high);
-    end else if (|low_outputs) begin
-      grant = first_one(low_outputs);
+    end else if (|low_after) begin
+      grant = first_one(low_after);
     end else begin
       grant = first_one(low);
     end
   end
 
-  // back-end class pointer, held inverted
+  // pointers, one for each class, held inverted
   always_comb begin
     logic granted_below;
     granted_below = 1'b0;
@@ -67,8 +65,11 @@ module bank_arbiter import vailima_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       high_mask_n_q <= '1;
+      low_mask_n_q <= '1;
     end else if (|high) begin
       high_mask_n_q <= ~grant_after;
+    end else if (|low) begin
+      low_mask_n_q <= ~grant_after;
     end
   end
 

@@ -279,6 +279,7 @@ module buffer_manager import vailima_pkg::*; #(
     .push_selected(push_selected),
     .grant_slot(grant_slot),
     .reserve_ok(reserve_ok),
+    .start_hold(start_hold),
     .grant_bank(grant_bank),
     .alloc_grant(alloc_grant),
     .alloc_seg(alloc_seg),

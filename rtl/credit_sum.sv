@@ -126,7 +126,22 @@ module credit_sum import vailima_pkg::*; #(
   localparam logic [9:0] INBOUND_MIN = 10'd64;
   localparam logic [9:0] SMALL_SIDE = 10'd128;
 
+  // On a side of fewer than eight banks both hosts can offer more than h2b writes out. While
+  // finished inbound packets of at least 32 segments wait for h2b on both sides, h2b has work for
+  // two 4 KB packets, so the ports also hold first beats and leave the segments to b2h.
+  localparam logic [9:0] FULL_SIDE = 10'd256;
+
   logic [1:0][3:0] refused_q;
+  logic [1:0][10:0] not_waiting;
+  logic [1:0] backlog;
+
+  // segments not held by finished inbound packets, and a backlog of those
+  always_comb begin
+    for (int sd = 0; sd < 2; sd++) begin
+      not_waiting[sd] = 11'(side_free_q[sd]) + 11'(b2h_held_q[sd]) + 11'(packet_segments[sd]) + 11'(spare_held[sd]);
+      backlog[sd] = (owned_q[sd] < FULL_SIDE) && (11'(owned_q[sd]) >= not_waiting[sd] + 11'd32);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,13 +164,11 @@ module credit_sum import vailima_pkg::*; #(
       for (int sd = 0; sd < 2; sd++) begin
         logic [9:0] room;
         logic [9:0] limit;
-        logic [10:0] not_waiting;
         logic refused;
         logic small_hold;
         refused = b2h_request && (b2h_side == sd[0]) && !reserve_ok[sd];
-        not_waiting = 11'(side_free_q[sd]) + 11'(b2h_held_q[sd]) + 11'(packet_segments[sd]) + 11'(spare_held[sd]);
         small_hold = (owned_q[sd] < SMALL_SIDE) && refused && (refused_q[sd] == 4'd15)
-                     && (not_waiting < 11'(owned_q[sd]));
+                     && (not_waiting[sd] < 11'(owned_q[sd]));
         room = side_free_q[sd] + b2h_held_q[sd];
         if (owned_q[sd] >= B2H_ROOM + INBOUND_MIN) begin
           limit = B2H_ROOM;
@@ -164,7 +177,7 @@ module credit_sum import vailima_pkg::*; #(
         end else begin
           limit = '0;
         end
-        start_hold[sd] <= (b2h_active && (room < limit)) || small_hold;
+        start_hold[sd] <= (b2h_active && ((room < limit) || (backlog[0] && backlog[1]))) || small_hold;
       end
     end
   end

@@ -636,8 +636,7 @@ module vailima_bdm import vailima_pkg::*; #(
     .free_ready(free_ready[FREE_B2H]),
     .free_seg(free_seg[FREE_B2H]),
     .busy_banks(busy_banks[REQ_B2H]),
-    .other_banks(busy_banks[REQ_UAS_IN] | busy_banks[REQ_PCIE_IN] | busy_banks[REQ_UAS_OUT]
-                 | busy_banks[REQ_PCIE_OUT] | busy_banks[REQ_H2B]),
+    .other_banks(busy_banks[REQ_UAS_OUT] | busy_banks[REQ_PCIE_OUT] | busy_banks[REQ_H2B]),
     .in_packet_valid(2'b00),
     .in_packet_ready(b2h_in_packet_ready),
     .in_packet_record('0),
