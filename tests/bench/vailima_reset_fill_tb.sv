@@ -530,11 +530,11 @@ module vailima_reset_fill_tb;
     end
   endtask
 
-  task automatic reset_all();
+  task automatic reset_all(int cycles = 12);
     core_reset_request = 1;
     ctl_reset_request = 1;
     flash_reset_request = 1;
-    wait_cycles(12);
+    wait_cycles(cycles);
     core_reset_request = 0;
     ctl_reset_request = 0;
     flash_reset_request = 0;
@@ -838,7 +838,9 @@ module vailima_reset_fill_tb;
     end
   endfunction
 
-  task automatic test_rate(int latency, int mps, bit inbound, bit flood, int seed = 1);
+  // A phase above 0 moves the register writes by a few cycles, so that runs of one workload start
+  // their traffic at other points of the control clock and of each other.
+  task automatic test_rate(int latency, int mps, bit inbound, bit flood, int seed = 1, int phase = 0);
     real r_rate;
     real out_rate;
     real w_rate;
@@ -894,8 +896,10 @@ module vailima_reset_fill_tb;
     for (int i = 0; i < 4; i++) begin
       rate_reads[i] = model.make_command(0, i[0], new_tag(i[0]), RATE_READ_BASE + 40'(i) * 40'h2_0000, RATE_B2H_BYTES, mps);
       write_descriptor(0, rate_reads[i]);
+      wait_cycles(phase % 3);
     end
     doorbell(0);
+    wait_cycles(phase);
     window_first = cycle + RATE_WARMUP;
     window_last = window_first + RATE_WINDOW;
 
@@ -1459,17 +1463,27 @@ module vailima_reset_fill_tb;
         int inbound;
         int flood;
         int seed;
+        int phase;
         latency = 480;
         mps = 5;
         inbound = 1;
         flood = 0;
         seed = 1;
+        phase = 0;
         void'($value$plusargs("latency=%d", latency));
         void'($value$plusargs("mps=%d", mps));
         void'($value$plusargs("inbound=%d", inbound));
         void'($value$plusargs("flood=%d", flood));
         void'($value$plusargs("rate_seed=%d", seed));
-        test_rate(latency, mps, inbound[0], flood[0], seed);
+        void'($value$plusargs("phase=%d", phase));
+        // a phase also starts the run from a second reset of another length
+        if (phase > 0) begin
+          wait_cycles(phase);
+          uas_source.reset();
+          pcie_source.reset();
+          reset_all(12 + phase % 5);
+        end
+        test_rate(latency, mps, inbound[0], flood[0], seed, phase);
       end
       "reset_drop": test_reset_drop();
       "review_cases": test_review_cases();
