@@ -20,6 +20,7 @@ include flow/views_compare.mk
 -include model/model.mk
 include tb/tail_guard.mk
 include tests/bench/rates.mk
+include tests/arbiter/arbiter.mk
 
 .PHONY: all test bench lint signoff release clean mutant-proofs
 
@@ -56,7 +57,8 @@ bench:
 # the checks of every landing
 test: lint bench check-cells-negative reset-x reset-x-negative check-flow check-flow-negative equivalence \
   check-placed check-floorplan-negative early views-sdc-negative \
-  views-compare-negative views-compare-case views-release-compare-negative pins-compare-negative
+  views-compare-negative views-compare-case views-release-compare-negative pins-compare-negative \
+  arbiter-check arbiter-check-negative
 
 # the whole run's DRC windows and simulations share these cores; its peak memory was about 16 GB
 SIGNOFF_LAYOUT_CORES ?= 10
