@@ -195,12 +195,46 @@ and clock gates checked. That review ran no simulation or layout.
 =====  ========  ===============================================  =================================  ===========================
 No.    Severity  Failing case                                     Fix                                Covered by
 =====  ========  ===============================================  =================================  ===========================
-26     serious   with round-robin in the host class, a bank's     the host class serves the stream   ``make rates-12`` (64-cycle
-                 stream input and stream output take turns, and   output first; a waiting stream     cases), the second
-                 with 12 banks the stream output lost about a     input is promoted after 16 cycles  testbench's rate runs at
-                 quarter of its cycles and the host output fell   as before, and its receive FIFO    16 banks, run r38
-                 to 0.80 to 0.87                                  holds eight beats
+26     serious   with round-robin in the host class, a bank's     the stream input's receive FIFO    ``make rates-12``, ``make
+                 stream input and stream output take turns, and   holds eight beats; the fixed       arbiter-check``, the second
+                 with 12 banks the stream output lost about a     order that served the stream       testbench's rate runs at 16
+                 quarter of its cycles and the host output fell   output first is replaced by        banks
+                 to 0.80 to 0.87                                  round-robin again and by rows 28
+                                                                  to 30
 27     minor     the routed change's slew round repairs with no   open: listed in the README; in     final report and sign-off
                  margin and is not timed again; a net just under  run r38 the round changed no net   of run r38
                  the limit there can fail sign-off
+=====  ========  ===============================================  =================================  ===========================
+
+The RTL's second change for release 2.2 (commit 0f89ec5) follows the 12-bank rate runs. Monitors
+added to a copy of the RTL counted, for each crossbar requester, the cycles in which it asked,
+was granted or lost and to which requester, the b2h engine's refusals at the reserve, and each
+side's segments by holder. These rows come from those runs; no separate review was held.
+
+=====  ========  ===============================================  =================================  ===========================
+No.    Severity  Failing case                                     Fix                                Covered by
+=====  ========  ===============================================  =================================  ===========================
+28     serious   with 12 banks and a 480-cycle round trip the     inbound data in the banks whose    ``make rates-12``
+                 stream-out port of b2h's side lost about a       number is a multiple of three,     (``long_both``,
+                 fifth of its requests to h2b's reads, the        outbound data in the others;       ``flood_long``), the second
+                 stream-in port and b2h's writes; its backlog     b2h's binding avoids only the      testbench's rate runs at 16
+                 filled the side, and b2h moved 0.84 to 0.90      readers' banks and chooses among   banks
+                 beats a cycle                                    the next five entries, not three
+29     serious   with both hosts sending on every cycle, inbound  on a side of fewer than eight      ``make rates-12``
+                 packets waiting for h2b held up to half of a     banks the ports hold first beats   (``flood_long``, ``flood``)
+                 12-bank side, and b2h was refused at the         while finished inbound packets of
+                 reserve in about 70% of its requests             32 segments or more wait on both
+                                                                  sides
+30     minor     with two inbound banks on a side, a stream-in    the port takes another free bank   ``make rates-12``
+                 port whose banks h2b was reading waited behind   of its side unless its first       (``short_both``, ``flood``)
+                 it, and AXI W fell to 0.897 in one 64-cycle run  beats are held; each allocation
+                                                                  client rotates past its own last
+                                                                  bank
+31     minor     a receive FIFO of 16 beats gave AXI W about      the FIFO stays at eight beats      synthesis of commit
+                 0.01 more but needs about 2,400 flops, more                                         0f89ec5: 34 flops more than
+                 than the 84 frozen scan chains of at most 350                                       commit 3ea7f19
+                 flops can take
+32     minor     with 16 banks the inbound banks lie at other     the specification's Symmetry       none
+                 places on the two sides, so the same requests    paragraph says so; no test relies
+                 on either side no longer give the same activity  on the sides' symmetry
 =====  ========  ===============================================  =================================  ===========================

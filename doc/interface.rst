@@ -257,11 +257,11 @@ Case                              Outcome
 two requesters on one bank in     One is granted and the others try again in the next cycle. The
 one cycle                         back-end class (b2h, h2b, and a host request that has gone 16
                                   cycles without a grant) is served ahead of the host class. Each
-                                  bank keeps a round-robin pointer for the back-end class, and the
-                                  first requester of the class after the one last granted there
-                                  wins, in the order above. At one bank the host class holds at
-                                  most the stream-in and stream-out ports of the bank's side, and
-                                  the stream-out port wins.
+                                  bank keeps a round-robin pointer for each class, and the first
+                                  requester of the class after the one last granted in it wins, in
+                                  the order above. At one bank the host class holds at most the
+                                  stream-in and stream-out ports of the bank's side, so while both
+                                  ask in the host class they take turns.
 a read and a write of one line    A bank performs one access a cycle, in grant order. A read
                                   granted after a write returns the written data, and a read
                                   granted before it returns the old data. The bank's SRAM never
@@ -291,7 +291,9 @@ engine has a command              each stream-in port holds the first beat of a 
                                   banks the port also holds a first beat once the b2h engine has
                                   been refused there for 16 cycles in a row, while finished inbound
                                   packets still wait for h2b, until the engine is granted again.
-                                  Its ``tready`` falls when the receive FIFO fills behind that
+                                  On a side of fewer than eight banks both ports also hold first
+                                  beats while finished inbound packets of 32 segments or more wait
+                                  for h2b on each side. Its ``tready`` falls when the receive FIFO fills behind that
                                   beat. Beats of a packet already started are not held, nor a
                                   first beat that already waits at the crossbar.
 two allocations from one bank     A bank is never granted in two consecutive cycles. Once its 32

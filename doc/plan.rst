@@ -101,9 +101,9 @@ Outbound (back end to host)
    packet's entries when the packet is handed over, so that 16 read bursts of 512 B stay
    outstanding behind a partly written 4 KB packet. An entry's segment is granted ahead of its
    read burst, but fixed only by the entry's first beat. That beat may take instead the segment
-   of one of the next three unbound entries of the same command, in a bank that no other
-   requester is using or about to use, so that the engine's writes seldom meet the reads of the
-   same bank. A table entry is written once its segment and the following one are fixed.
+   of one of the next five unbound entries of the same command, in a bank that no reader (the
+   stream-out ports and h2b) is using or about to use, so that the engine's writes seldom meet
+   the reads of the same bank. A table entry is written once its segment and the following one are fixed.
 
    The b2h engine allocates only while its side's free segments, the stream-in port's spare and
    the segments of the port's packet in progress come to more than 32. The packet in progress,
@@ -119,52 +119,56 @@ Outbound (back end to host)
    bound is the side's segments less 64, so that inbound data can always hold two 4 KB packets.
    That leaves b2h too little on a side of two or three banks, so there the port also holds first
    beats once b2h has been refused at the reserve for 16 cycles in a row, while finished inbound
-   packets wait for h2b, and lets them go as soon as b2h is granted again. A request that the
-   port already presents to the crossbar is not withdrawn by the hold.
+   packets wait for h2b, and lets them go as soon as b2h is granted again. On a side of fewer
+   than eight banks both ports also hold first beats while finished inbound packets of 32
+   segments or more wait for h2b on each side: h2b then has two 4 KB packets of work, and hosts
+   that offer more than h2b writes out leave the segments to b2h. A request that the port already
+   presents to the crossbar is not withdrawn by the hold.
 
 Throughput
-   With 16 bursts outstanding in each direction, 16 banks and the reset partition, at least 0.9
-   beats per cycle are sustained in each direction for this workload. The interconnect keeps
-   its readies high, answers each address handshake after a fixed round trip of up to 480 core
-   cycles (the first R beat, or B), and returns a burst's R beats back to back. b2h commands
-   alternate between the sides, each large enough to keep the engine busy, with packets of
-   1 KB, 2 KB or 4 KB. Inbound packets of the same sizes arrive on both ports, each port
-   offering up to 0.475 beats per cycle, or both ports offering a beat in every cycle. Both
-   stream outputs keep tready high. The second testbench's rate runs measure this workload
-   over 8,000 cycles after 3,000 cycles of warm-up.
+   With 16 bursts outstanding in each direction, 12 to 16 banks and the reset partition, at
+   least 0.9 beats per cycle are sustained in each direction for this workload. The interconnect
+   keeps its readies high, answers each address handshake after a fixed round trip of up to 480
+   core cycles (the first R beat, or B), and returns a burst's R beats back to back. b2h commands
+   alternate between the sides, each large enough to keep the engine busy, with packets of 1 KB,
+   2 KB or 4 KB. Inbound packets of the same sizes arrive on both ports, each port offering up to
+   0.475 beats per cycle, or both ports offering a beat in every cycle. Both stream outputs keep
+   tready high. The second testbench's rate runs measure this workload with 16 banks over 8,000
+   cycles after 3,000 cycles of warm-up.
 
    ================  ==========  ======  ==================  ======  ========  ======
    Run               Round trip  Packet  Inbound per port    AXI R   Host out  AXI W
    ================  ==========  ======  ==================  ======  ========  ======
-   rate_long_4k      480         4 KB    none                0.984   0.985     n/a
-   rate_long_2k      480         2 KB    none                0.984   0.984     n/a
-   rate_long_both    480         4 KB    0.475               0.956   0.963     0.951
-   rate_long_seeds   480         4 KB    0.475, six seeds    0.948   0.955     0.931
-   rate_short_both   64          1 KB    0.475               0.954   0.964     0.932
-   rate_flood        64          4 KB    1 (every cycle)     0.953   0.959     0.953
-   rate_flood_long   480         4 KB    1 (every cycle)     0.943   0.946     0.951
+   rate_long_4k      480         4 KB    none                0.984   0.984     n/a
+   rate_long_2k      480         2 KB    none                0.984   0.985     n/a
+   rate_long_both    480         4 KB    0.475               0.981   0.982     0.944
+   rate_long_seeds   480         4 KB    0.475, six seeds    0.981   0.982     0.930
+   rate_short_both   64          1 KB    0.475               0.999   0.998     0.943
+   rate_flood        64          4 KB    1 (every cycle)     1.000   1.002     1.000
+   rate_flood_long   480         4 KB    1 (every cycle)     0.983   0.985     0.998
    ================  ==========  ======  ==================  ======  ========  ======
 
-   The figures are run r39's. ``rate_long_seeds`` gives the lowest figure of its six seeds in
-   each column. ``make rates-12`` runs the bench on a copy of the RTL with 12 banks, on three
-   inbound seeds, and the table below is its result on the RTL of commit 3ea7f19. At a round
-   trip of 64 cycles every direction keeps at least 0.904 (the lowest figures of the seeds). At
-   480 cycles the inbound direction keeps 0.913, but b2h falls below 0.9, so the figure holds for
-   12 banks only up to the shorter round trip. Monitors added to a copy of that RTL (seed 1) show
-   the cause. The b2h engine is then refused at its side's reserve in 70% to 77% of the cycles in
-   which it asks for a segment. Of the side's 192 segments it holds about 125 on average, inbound
-   data about 36, and about 31 are free, so the side's segments bound it, not the crossbar. The
-   figure does not cover inbound and outbound traffic at full rate on the same side.
+   The 16-bank figures are run r40's. ``rate_long_seeds`` gives the lowest figure of its six
+   seeds in each column; a figure above 1 counts beats that the port had buffered before the
+   window. ``make rates-12`` runs the bench on a copy of the RTL with 12 banks: each case several
+   times, run N with seed N for the inbound pattern and the data and with phase N-1, which
+   lengthens the reset and moves the register writes. The table below gives the lowest figure of
+   each case's runs on commit acd205f.
 
-   ===============  ==========  ======  ================  ======  ========  ======
-   Case, 12 banks   Round trip  Packet  Inbound per port  AXI R   Host out  AXI W
-   ===============  ==========  ======  ================  ======  ========  ======
-   short_4k_both    64          4 KB    0.475             0.941   0.939     0.904
-   short_both       64          1 KB    0.475             0.928   0.930     0.908
-   flood            64          4 KB    1 (every cycle)   0.909   0.928     0.942
-   long_both        480         4 KB    0.475             0.882   0.861     0.913
-   flood_long       480         4 KB    1 (every cycle)   0.840   0.834     0.934
-   ===============  ==========  ======  ================  ======  ========  ======
+   ===============  ==========  ======  ================  ====  ======  ========  ======
+   Case, 12 banks   Round trip  Packet  Inbound per port  Runs  AXI R   Host out  AXI W
+   ===============  ==========  ======  ================  ====  ======  ========  ======
+   long_both        480         4 KB    0.475             8     0.963   0.977     0.928
+   flood_long       480         4 KB    1 (every cycle)   8     0.925   0.934     0.976
+   short_4k_both    64          4 KB    0.475             4     0.980   0.981     0.928
+   short_both       64          1 KB    0.475             4     0.992   0.992     0.922
+   flood            64          4 KB    1 (every cycle)   12    0.982   0.986     0.980
+   ===============  ==========  ======  ================  ====  ======  ========  ======
+
+   What holds the rates with 12 banks: the allocation's banks for each flow keep the stream-out
+   port of b2h's side clear of h2b's reads and of the stream-in port, the b2h binding keeps b2h's
+   writes off the readers' banks, and the first-beat hold while both sides have inbound packets
+   waiting keeps hosts that offer more than h2b writes out from taking b2h's segments.
 
 Buffer organisation
 -------------------
@@ -200,9 +204,14 @@ Free lists and never-used counters
    and the segment counts as free only once that write is done.
 
 Allocation
-   Allocation rotates over the banks of the requesting side that are owned, not leaving and not
-   empty. Where another bank qualifies, it skips the banks that other requesters use now or
-   will use next (the current and next segment of each chain walk and of each writer).
+   Each flow has its own banks on a side: inbound data (the stream-in ports) the banks whose
+   number is a multiple of three (0, 3, 6, 9, 12 and 15), outbound data (b2h) the others. A
+   flow's reader then seldom meets the other flow's writer or reader. Allocation rotates, for
+   each client past its own last bank, over the banks of the requesting side that are owned, not
+   leaving and not empty. It takes the first of these that holds: one of the flow's banks that no
+   other requester uses now or will use next (the current and next segment of each chain walk and
+   of each writer); for a stream-in port whose first beats are not held, any such bank of the
+   side; one of the flow's banks; any bank of the side.
 
 Partition and bank moves
    At reset the lower half of the banks belongs to the UAS side and the upper half to the PCIe
@@ -227,12 +236,12 @@ Credits
    and the PCIe credit in the fifth.
 
 Symmetry
-   The two sides follow the same rules through the same pipeline stages. From reset, with 16
-   banks and the reset partition, the same requests on either side with the other side idle give
-   the same port and AXI activity in the same cycles, for requests that begin in the fourth cycle
-   after the reset or later. Before that the PCIe spare arrives a cycle after the UAS spare. After
-   bank moves the allocator's state can differ between the sides, so the activity can differ
-   too.
+   The two sides follow the same rules through the same pipeline stages. The inbound banks lie at
+   the same places in the two halves with 12 banks (0 and 3, 6 and 9) but not with 16 (0, 3 and
+   6, 9, 12 and 15), so with 16 banks the same requests on either side can take other banks and
+   meet other requesters, and the port and AXI activity can differ by some cycles. The PCIe spare
+   arrives a cycle after the UAS spare. After bank moves the allocator's state can differ between
+   the sides too.
 
 Crossbar and pipeline
 ---------------------
@@ -244,13 +253,12 @@ own side. The b2h and h2b requesters may use every bank.
 Each requester port holds a two-entry request queue whose head is the request register, so its
 ready signal comes from registers. Each bank's arbiter grants in one cycle under the partition
 mask. The back-end class (b2h, h2b) is served ahead of the host class (the four ports), by
-round-robin. A host request that has waited 16 cycles joins the back-end class. Plain
-round-robin over six requesters would hold h2b below 0.9 lines per cycle, because every host
-access to the bank that h2b is reading costs it a cycle. At one bank the host class holds at
-most the stream input and the stream output of the bank's side, and the output is served
-first: it must keep up with b2h at close to a line a cycle, and a cycle it loses is a gap at the
-host, while the input carries about half a line a cycle behind a receive FIFO of eight beats,
-which absorbs most of its waits.
+round-robin within each class. A host request that has waited 16 cycles joins the back-end
+class. Plain round-robin over six requesters would hold h2b below 0.9 lines per cycle, because
+every host access to the bank that h2b is reading costs it a cycle. At one bank the host class
+holds at most the stream input and the stream output of the bank's side, which take turns
+while both ask; the allocation's banks for each flow keep such meetings rare, and the input's
+receive FIFO of eight beats absorbs most of its waits.
 
 =====  ===================================================================  =====================
 Cycle  Action                                                               Where
