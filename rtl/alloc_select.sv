@@ -17,6 +17,8 @@ module alloc_select import vailima_pkg::*; #(
   // b2h reserve
   input  logic [1:0]                       reserve_ok,
   input  logic [1:0]                       start_hold,
+  input  logic [1:0]                       b2h_present,
+  input  logic [1:0]                       inbound_present,
   // decision
   output logic [MAX_BANKS-1:0]             grant_bank,
   output logic [2:0]                       alloc_grant,
@@ -25,12 +27,19 @@ module alloc_select import vailima_pkg::*; #(
   output logic                             grant_side
 );
 
-  // Each flow keeps to its own banks of a side: inbound data (the stream-in ports) to the banks
-  // whose number is a multiple of three, outbound data (b2h) to the others, so that the reader of
-  // each flow seldom meets the other flow's writer or reader. A stream-in port whose own banks are
-  // all in use by other requesters takes another free bank of its side, unless its first beats are
-  // held; otherwise a flow leaves its banks only when none of them can be allocated.
-  localparam logic [MAX_BANKS-1:0] INBOUND_BANKS = 16'h9249;
+  // While the other flow holds segments on a side, each flow keeps to its own banks there:
+  // inbound data (the stream-in ports) to the banks whose place in their half of the banks is a
+  // multiple of three, outbound data (b2h) to the others, so that the reader of each flow seldom
+  // meets the other flow's writer or reader. A stream-in port whose own banks are all in use by
+  // other requesters takes another free bank of its side, unless its first beats are held;
+  // otherwise a flow leaves its banks only when none of them can be allocated.
+  function automatic logic [MAX_BANKS-1:0] inbound_banks();
+    for (int b = 0; b < MAX_BANKS; b++) begin
+      inbound_banks[b] = (((b < NUM_BANKS / 2) ? b : b - NUM_BANKS / 2) % 3) == 0;
+    end
+  endfunction
+
+  localparam logic [MAX_BANKS-1:0] INBOUND_BANKS = inbound_banks();
   localparam logic [2:0][MAX_BANKS-1:0] FLOW_BANKS = {~INBOUND_BANKS, INBOUND_BANKS, INBOUND_BANKS};
   localparam logic [MAX_BANKS-1:0] PRESENT = MAX_BANKS'((17'd1 << NUM_BANKS) - 17'd1);
 
@@ -80,16 +89,18 @@ module alloc_select import vailima_pkg::*; #(
     logic [MAX_BANKS-1:0] available;
     logic [MAX_BANKS-1:0] preferred;
     logic [MAX_BANKS-1:0] upper;
+    logic [MAX_BANKS-1:0] own;
     for (int c = 0; c < 3; c++) begin
       side = (c == 2) ? alloc_b2h_side : c[0];
       available = side_available[side];
       // own banks not in use, then any bank not in use (stream-in ports), own banks, any bank
-      preferred = available & FLOW_BANKS[c] & ~others_busy_q[c];
+      own = ((c == 2) ? inbound_present[side] : b2h_present[side]) ? FLOW_BANKS[c] : '1;
+      preferred = available & own & ~others_busy_q[c];
       if (preferred == '0 && (c != 2) && !start_hold[c[0]]) begin
         preferred = available & ~others_busy_q[c];
       end
       if (preferred == '0) begin
-        preferred = available & FLOW_BANKS[c];
+        preferred = available & own;
       end
       if (preferred == '0) begin
         preferred = available;

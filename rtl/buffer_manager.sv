@@ -94,6 +94,8 @@ module buffer_manager import vailima_pkg::*; #(
   logic                       move_accept;
   logic                       move_complete;
   logic [3:0]                 pending_bank;
+  logic [1:0]                 b2h_present;
+  logic [1:0]                 inbound_present;
   logic [1:0]                 reserve_ok;
   logic [1:0][9:0]            side_free;
   logic                       grant_valid;
@@ -280,6 +282,8 @@ module buffer_manager import vailima_pkg::*; #(
     .grant_slot(grant_slot),
     .reserve_ok(reserve_ok),
     .start_hold(start_hold),
+    .b2h_present(b2h_present),
+    .inbound_present(inbound_present),
     .grant_bank(grant_bank),
     .alloc_grant(alloc_grant),
     .alloc_seg(alloc_seg),
@@ -419,6 +423,8 @@ module buffer_manager import vailima_pkg::*; #(
     .b2h_freed(b2h_freed),
     .reserve_ok(reserve_ok),
     .start_hold(start_hold),
+    .b2h_present(b2h_present),
+    .inbound_present(inbound_present),
     .side_free(side_free)
   );
 

@@ -22,6 +22,8 @@ module credit_sum import vailima_pkg::*; #(
   input  logic [1:0][1:0]            b2h_freed,
   output logic [1:0]                 reserve_ok,
   output logic [1:0]                 start_hold,
+  output logic [1:0]                 b2h_present,
+  output logic [1:0]                 inbound_present,
   output logic [1:0][9:0]            side_free
 );
 
@@ -178,6 +180,19 @@ module credit_sum import vailima_pkg::*; #(
           limit = '0;
         end
         start_hold[sd] <= (b2h_active && ((room < limit) || (backlog[0] && backlog[1]))) || small_hold;
+      end
+    end
+  end
+
+  // each flow's presence on a side, for the allocation's banks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b2h_present <= '0;
+      inbound_present <= '0;
+    end else begin
+      for (int sd = 0; sd < 2; sd++) begin
+        b2h_present[sd] <= (b2h_held_q[sd] != '0) || (b2h_active && (b2h_side == sd[0]));
+        inbound_present[sd] <= 11'(owned_q[sd]) > 11'(side_free_q[sd]) + 11'(b2h_held_q[sd]) + 11'd1;
       end
     end
   end
