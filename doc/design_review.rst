@@ -206,20 +206,21 @@ No.    Severity  Failing case                                     Fix           
                  the limit there can fail sign-off
 =====  ========  ===============================================  =================================  ===========================
 
-The RTL's second change for release 2.2 (commit 0f89ec5) follows the 12-bank rate runs. Monitors
-added to a copy of the RTL counted, for each crossbar requester, the cycles in which it asked,
-was granted or lost and to which requester, the b2h engine's refusals at the reserve, and each
-side's segments by holder. These rows come from those runs; no separate review was held.
+The RTL's second change for release 2.2 (commits 0f89ec5 and c99e538) follows the 12-bank rate
+runs. Monitors added to a copy of the RTL counted, for each crossbar requester, the cycles in which
+it asked, was granted or lost and to which requester, the b2h engine's refusals at the reserve, and
+each side's segments by holder. These rows come from those runs; no separate review was held.
 
 =====  ========  ===============================================  =================================  ===========================
 No.    Severity  Failing case                                     Fix                                Covered by
 =====  ========  ===============================================  =================================  ===========================
-28     serious   with 12 banks and a 480-cycle round trip the     inbound data in the banks whose    ``make rates-12``
-                 stream-out port of b2h's side lost about a       number is a multiple of three,     (``long_both``,
-                 fifth of its requests to h2b's reads, the        outbound data in the others;       ``flood_long``), the second
-                 stream-in port and b2h's writes; its backlog     b2h's binding avoids only the      testbench's rate runs at 16
-                 filled the side, and b2h moved 0.84 to 0.90      readers' banks and chooses among   banks
-                 beats a cycle                                    the next five entries, not three
+28     serious   with 12 banks and a 480-cycle round trip the     while both flows hold segments on  ``make rates-12``
+                 stream-out port of b2h's side lost about a       a side, inbound data take a third  (``long_both``,
+                 fifth of its requests to h2b's reads, the        of its banks and outbound data     ``flood_long``), the second
+                 stream-in port and b2h's writes; its backlog     the rest; b2h's binding avoids     testbench's rate runs at 16
+                 filled the side, and b2h moved 0.84 to 0.90      only the readers' banks and        banks
+                 beats a cycle                                    chooses among the next five
+                                                                  entries, not three
 29     serious   with both hosts sending on every cycle, inbound  on a side of fewer than eight      ``make rates-12``
                  packets waiting for h2b held up to half of a     banks the ports hold first beats   (``flood_long``, ``flood``)
                  12-bank side, and b2h was refused at the         while finished inbound packets of
@@ -234,7 +235,11 @@ No.    Severity  Failing case                                     Fix           
                  0.01 more but needs about 2,400 flops, more                                         0f89ec5: 34 flops more than
                  than the 84 frozen scan chains of at most 350                                       commit 3ea7f19
                  flops can take
-32     minor     with 16 banks the inbound banks lie at other     the specification's Symmetry       none
-                 places on the two sides, so the same requests    paragraph says so; no test relies
-                 on either side no longer give the same activity  on the sides' symmetry
+32     serious   with each flow held to its banks at all times,   a flow keeps to its banks only     the locked testbench's
+                 a side with inbound traffic alone kept it to     while the other flow holds         ``split``, ``reserve`` and
+                 three of its eight banks, and the locked         segments on the side, and the      ``last_segment`` runs
+                 testbench's split run gave the back end 0.812;   banks mirror in the two halves     (commit c99e538)
+                 with the inbound banks at other places in the
+                 two halves, the reserve and last-segment runs
+                 found the sides' activity different
 =====  ========  ===============================================  =================================  ===========================

@@ -141,11 +141,11 @@ Throughput
    ================  ==========  ======  ==================  ======  ========  ======
    rate_long_4k      480         4 KB    none                0.984   0.984     n/a
    rate_long_2k      480         2 KB    none                0.984   0.985     n/a
-   rate_long_both    480         4 KB    0.475               0.981   0.982     0.944
-   rate_long_seeds   480         4 KB    0.475, six seeds    0.981   0.982     0.930
-   rate_short_both   64          1 KB    0.475               0.999   0.998     0.943
-   rate_flood        64          4 KB    1 (every cycle)     1.000   1.002     1.000
-   rate_flood_long   480         4 KB    1 (every cycle)     0.983   0.985     0.998
+   rate_long_both    480         4 KB    0.475               0.983   0.986     0.945
+   rate_long_seeds   480         4 KB    0.475, six seeds    0.983   0.986     0.932
+   rate_short_both   64          1 KB    0.475               1.000   1.003     0.946
+   rate_flood        64          4 KB    1 (every cycle)     0.996   0.994     0.995
+   rate_flood_long   480         4 KB    1 (every cycle)     0.980   0.981     0.995
    ================  ==========  ======  ==================  ======  ========  ======
 
    The 16-bank figures are run r40's. ``rate_long_seeds`` gives the lowest figure of its six
@@ -153,16 +153,16 @@ Throughput
    window. ``make rates-12`` runs the bench on a copy of the RTL with 12 banks: each case several
    times, run N with seed N for the inbound pattern and the data and with phase N-1, which
    lengthens the reset and moves the register writes. The table below gives the lowest figure of
-   each case's runs on commit acd205f.
+   each case's runs on commit c99e538.
 
    ===============  ==========  ======  ================  ====  ======  ========  ======
    Case, 12 banks   Round trip  Packet  Inbound per port  Runs  AXI R   Host out  AXI W
    ===============  ==========  ======  ================  ====  ======  ========  ======
-   long_both        480         4 KB    0.475             8     0.963   0.977     0.928
-   flood_long       480         4 KB    1 (every cycle)   8     0.925   0.934     0.976
-   short_4k_both    64          4 KB    0.475             4     0.980   0.981     0.928
-   short_both       64          1 KB    0.475             4     0.992   0.992     0.922
-   flood            64          4 KB    1 (every cycle)   12    0.982   0.986     0.980
+   long_both        480         4 KB    0.475             8     0.965   0.970     0.931
+   flood_long       480         4 KB    1 (every cycle)   8     0.940   0.941     0.978
+   short_4k_both    64          4 KB    0.475             4     0.976   0.989     0.926
+   short_both       64          1 KB    0.475             4     0.990   0.998     0.928
+   flood            64          4 KB    1 (every cycle)   12    0.986   0.989     0.985
    ===============  ==========  ======  ================  ====  ======  ========  ======
 
    What holds the rates with 12 banks: the allocation's banks for each flow keep the stream-out
@@ -205,13 +205,16 @@ Free lists and never-used counters
 
 Allocation
    Each flow has its own banks on a side: inbound data (the stream-in ports) the banks whose
-   number is a multiple of three (0, 3, 6, 9, 12 and 15), outbound data (b2h) the others. A
-   flow's reader then seldom meets the other flow's writer or reader. Allocation rotates, for
-   each client past its own last bank, over the banks of the requesting side that are owned, not
-   leaving and not empty. It takes the first of these that holds: one of the flow's banks that no
-   other requester uses now or will use next (the current and next segment of each chain walk and
-   of each writer); for a stream-in port whose first beats are not held, any such bank of the
-   side; one of the flow's banks; any bank of the side.
+   place in their half of the banks is a multiple of three (0, 3, 6 and 8, 11, 14 with 16 banks;
+   0, 3 and 6, 9 with 12), outbound data (b2h) the others. A flow keeps to its banks while the
+   other flow holds segments on the side (b2h holds or allocates segments there, or inbound data
+   hold more than the port's spare), and otherwise may take any bank of the side. A flow's reader
+   then seldom meets the other flow's writer or reader. Allocation rotates, for each client past
+   its own last bank, over the banks of the requesting side that are owned, not leaving and not
+   empty. It takes the first of these that holds: one of the flow's banks that no other
+   requester uses now or will use next (the current and next segment of each chain walk and of
+   each writer); for a stream-in port whose first beats are not held, any such bank of the side;
+   one of the flow's banks; any bank of the side.
 
 Partition and bank moves
    At reset the lower half of the banks belongs to the UAS side and the upper half to the PCIe
@@ -236,12 +239,12 @@ Credits
    and the PCIe credit in the fifth.
 
 Symmetry
-   The two sides follow the same rules through the same pipeline stages. The inbound banks lie at
-   the same places in the two halves with 12 banks (0 and 3, 6 and 9) but not with 16 (0, 3 and
-   6, 9, 12 and 15), so with 16 banks the same requests on either side can take other banks and
-   meet other requesters, and the port and AXI activity can differ by some cycles. The PCIe spare
-   arrives a cycle after the UAS spare. After bank moves the allocator's state can differ between
-   the sides too.
+   The two sides follow the same rules through the same pipeline stages. From reset, with 16
+   banks and the reset partition, the same requests on either side with the other side idle give
+   the same port and AXI activity in the same cycles, for requests that begin in the fourth cycle
+   after the reset or later. Before that the PCIe spare arrives a cycle after the UAS spare. After
+   bank moves the allocator's state can differ between the sides, so the activity can differ
+   too.
 
 Crossbar and pipeline
 ---------------------
