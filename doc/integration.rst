@@ -490,11 +490,12 @@ Release 2.2
 Release 2.2 is release 2.1 with a throughput repair, in a new layout of release 2.0's outline.
 An inbound segment is freed once its last line is read and its burst's AW is taken, the b2h
 reserve counts the stream-in packet in progress, the start hold keeps b2h's share of each side,
-a first beat that waits at the crossbar is kept, each bank's host class serves the stream
-output first, and each stream input has a receive FIFO of eight beats. The ports, the edge,
+a first beat that waits at the crossbar is kept, each stream input has a receive FIFO of eight
+beats, and while both flows hold segments on a side, inbound and outbound data are allocated in
+banks of their own. The ports, the edge,
 layer and order of every pin, the outline, the clocks, modes, resets, port budgets, registers and
-the ID value 0x5644_4D03 are release 2.1's. The figures of this section are those of run r39 at
-commit b3f57e2.
+the ID value 0x5644_4D03 are release 2.1's. The figures of this section are those of run r40 at
+commit ea61bcd.
 
 For the SoC:
 
@@ -503,34 +504,37 @@ For the SoC:
   interface's Outcomes where requests meet. There is no longer a limit of 1,536 cycles a packet.
   A host that waits for ``tready`` needs no change.
 - The throughput figure holds for the workload that the specification's Throughput paragraph
-  states, with 16 banks. With 12 banks it holds at a round trip of 64 cycles, and at 480 cycles
-  b2h moves only 0.840 to 0.895 beats per cycle at AXI R and 0.834 to 0.887 at the host output.
-- Every view is new. The clock arrives earlier at the ports than in release 2.1:
+  states, with 12 to 16 banks and round trips up to 480 cycles. On a side of fewer than eight
+  banks a stream input also holds the first beat of a packet while finished inbound packets of
+  32 segments or more wait for h2b on both sides, so hosts that offer more than the back end
+  writes out see ``tready`` low between packets more often.
+- Every view is new. The clock arrives at the ports about as in release 2.1 (``make
+  clock-report`` and the sign-off command's clock check, run r40):
 
   =============  ======  ==============  ====  =============
   Clock          Corner  Insertion (ps)  Skew  Mean at ports
   =============  ======  ==============  ====  =============
-  ``clk_core``   slow    334.1 to 409.1  75.0  348.5
-  ``clk_core``   typ     254.0 to 318.9  64.9  272.6
-  ``clk_core``   fast    209.4 to 267.3  57.9  229.9
-  ``clk_ctl``    slow    359.5 to 381.0  21.5  365.3
-  ``clk_ctl``    typ     258.5 to 274.6  16.1  262.8
-  ``clk_ctl``    fast    199.6 to 213.7  14.2  203.9
-  ``clk_flash``  slow    165.2 to 182.9  17.7  158.9
-  ``clk_flash``  typ     129.1 to 143.3  14.2  126.9
-  ``clk_flash``  fast    108.2 to 120.9  12.7  108.5
+  ``clk_core``   slow    341.7 to 419.9  78.2  372.6
+  ``clk_core``   typ     263.0 to 331.8  68.7  292.9
+  ``clk_core``   fast    216.8 to 282.2  65.4  248.5
+  ``clk_ctl``    slow    364.1 to 381.3  17.2  372.3
+  ``clk_ctl``    typ     263.4 to 277.6  14.2  270.3
+  ``clk_ctl``    fast    206.0 to 219.3  13.3  212.3
+  ``clk_flash``  slow    145.2 to 161.9  16.7  160.5
+  ``clk_flash``  typ     112.0 to 126.3  14.3  125.4
+  ``clk_flash``  fast     93.4 to 106.4  13.0  105.7
   =============  ======  ==============  ====  =============
 
-  The mean ``clk_core`` arrival at the port registers is 27.7, 21.9 and 18.7 ps earlier than
-  release 2.1's at the slow, typical and fast corners, and the constraints carry it, so a top
-  balanced against release 2.1 must balance its trees again.
+  The mean ``clk_core`` arrival at the port registers is 3.6, 1.6 and 0.1 ps earlier than release
+  2.1's at the slow, typical and fast corners, and the constraints carry it,
+  so a top balanced against release 2.1 should check its trees again.
 - The test program takes the chains' order and inversion from the routed netlist again. Chains 6
-  to 83 hold 27,154 flops of ``clk_core`` at 348 or 349 each (release 2.1: 26,586 at 340 or 341),
+  to 83 hold 27,198 flops of ``clk_core`` at 348 or 349 each (release 2.1: 26,586 at 340 or 341),
   and 75 spare flops stand outside the chains.
-- The power and drop budgets. At the typical corner on the workload the block draws 132.64 mW,
-  the standard cells 41.01 mW of it and the SRAMs 91.63 mW (release 2.1: 132.73, 41.25 and
-  91.49 mW). Its own static drop is 0.96% (6.69 mV) on ``VDD`` and 0.92% (6.45 mV) on ``VSS``, so
-  the SoC's grid and bumps may take 2.04% and 2.08% of the 3%.
+- The power and drop budgets. At the typical corner on the workload the block draws 134.30 mW,
+  the standard cells 41.73 mW of it and the SRAMs 92.57 mW (release 2.1: 132.73, 41.25 and
+  91.49 mW). Its own static drop is 1.28% (8.99 mV) on ``VDD`` and 0.95% (6.62 mV) on ``VSS``, so
+  the SoC's grid and bumps may take 1.72% and 2.05% of the 3%.
 
 Views
 -----

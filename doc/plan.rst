@@ -1294,34 +1294,38 @@ Release 2.2
 -----------
 
 Release 2.2 is release 2.1 with the inbound segment release, the b2h reserve and the start hold
-of the Data flow section, a first beat that already waits at the crossbar kept there, the host
-class of each bank arbiter serving the stream output first, and receive FIFOs of eight beats,
-laid out anew in release 2.0's outline with release 2.0's flow. It synthesizes to 79,145
-standard cells, is placed at 95,872 and routed at 105,242 (run r39). The routed netlist holds
-these cells by unit:
+of the Data flow section, a first beat that already waits at the crossbar kept there, receive
+FIFOs of eight beats, the allocation's banks for each flow and the wider b2h binding, laid out
+anew in release 2.0's outline with release 2.0's flow. It synthesizes to 84,045 standard cells,
+is placed at 101,464 and routed at 109,484 (run r40). The routed netlist holds these cells by
+unit:
 
 ========================  ======  ===========  =========  ======  =======  ============  =============  =======
 Unit                       Flops  Clock gates  Inverters   Logic  Buffers  Hold buffers  Clock buffers    Total
 ========================  ======  ===========  =========  ======  =======  ============  =============  =======
-buffer manager             1,144           19      1,304   3,759      473           466              0    7,165
-h2b ring engine            5,206          139      1,288   6,699      844           133              0   14,309
-b2h ring engine            5,100          320      2,556  14,102    2,047           560              0   24,685
-stream-in ports (2)        3,458           42        355     997      447         1,509              0    6,808
-stream-out ports (2)       3,950           72        948   2,705    1,131           301              0    9,107
-crossbar                   2,237           21        516   6,301    5,467           885              0   15,427
-bank read registers (16)   2,048           32         57   2,242      296           200              0    4,875
-AXI master                 3,529           32        215   1,722    1,109           767              0    7,374
-configuration                645           10        500   1,483      634           820              0    4,092
-pass-through               1,088            0          0   1,632    1,649            54              0    4,423
-clock, reset and scan          6            0          6       5    2,212             0          2,348    4,577
+buffer manager             1,128           19      1,394   3,859      465           516              0    7,381
+h2b ring engine            5,206          139      1,268   6,719      788           130              0   14,250
+b2h ring engine            5,096          320      3,563  17,266    2,230           153              0   28,628
+stream-in ports (2)        3,458           42        331   1,001      420         1,483              0    6,735
+stream-out ports (2)       3,950           72        950   2,712    1,130           175              0    8,989
+crossbar                   2,301           21        529   6,762    5,406           583              0   15,602
+bank read registers (16)   2,048           32         71   2,092      292            59              0    4,594
+AXI master                 3,529           32        181   1,725    1,277         1,335              0    8,079
+configuration                645           10        496   1,501      612         1,402              0    4,666
+pass-through               1,088            0          0   1,632    1,702             6              0    4,428
+clock, reset and scan          6            0          6       7    2,212             0          1,501    3,732
 spares and their ties         75            0        150   2,100       75             0              0    2,400
-total                     28,486          687      7,895  43,747   16,384         5,695          2,348  105,242
+total                     28,530          687      8,939  47,376   16,609         5,842          1,501  109,484
 ========================  ======  ===========  =========  ======  =======  ============  =============  =======
 
-The h2b ring engine loses 637 flops and 76 clock gates with the write slots' segment lists, and
-the stream inputs gain 1,236 flops and 8 clock gates with the deeper receive FIFOs. The routed
-database's setup repair may swap threshold voltages as well as size and buffer, and it times
-the routes on their SPEF read back, since the extraction alone left the placement's wire
-estimates in place. A second round repairs slew and capacitance on the new routes with
-``scan_en`` free. The placement keeps each port's buffer by holding the net between the port
-and the buffer. The SLVT share is 6.3%.
+Against release 2.1, the h2b ring engine loses 637 flops and 76 clock gates with the write slots'
+segment lists, and the stream inputs gain 1,236 flops and 8 clock gates with the deeper receive
+FIFOs. Against run r39's layout of the first RTL of release 2.2 (commit 3ea7f19), the b2h ring
+engine gains 3,943 cells, most of them in the binding's choice among six entries, which reads each
+entry's segment, command and bound flag from the 128-entry ring in parallel, and the crossbar 175
+with the host class's round-robin pointers; the clock tree has 1,501 buffers against 2,348. The
+routed database's setup repair may swap threshold voltages as well as size and buffer, and it times
+the routes on their SPEF read back, since the extraction alone left the placement's wire estimates
+in place. A second round repairs slew and capacitance on the new routes with ``scan_en`` free. The
+placement keeps each port's buffer by holding the net between the port and the buffer. The SLVT
+share is 5.9%.

@@ -4,7 +4,7 @@ Runs
 Each row is a run of the flow that decided something. The commit is the one whose files the run
 was made from. Slacks are at the slow corner (SS, 0.63 V, 100 C) in func mode, from the
 place-and-route tool's own timing with estimated wires and ideal clocks unless the record says
-otherwise; runs r06, r10, r11, r12, r16, r17, r21, r23, r24, r27, r28, r29, r31, r32, r34, r35, r36, r38 and r39 give the sign-off command's figures on the extracted layout. Hold is at the
+otherwise; runs r06, r10, r11, r12, r16, r17, r21, r23, r24, r27, r28, r29, r31, r32, r34, r35, r36, r38, r39 and r40 give the sign-off command's figures on the extracted layout. Hold is at the
 fast corner once the clock trees are built. Cells count the placed standard cells without taps and fill.
 
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
@@ -49,6 +49,7 @@ r36     0d1cd1c  sign-off     +5.3      0.0         +7.8       n/a       0      
 r37     f942ceb  GDS          n/a       n/a         n/a        n/a       n/a    n/a         `Port buffers, slew of the routed change and the timing audit`_
 r38     4352aef  sign-off     n/a       n/a         n/a        0         0      n/a         `Release 2.2 sign-off run, stopped`_
 r39     b3f57e2  sign-off     +24.4     0.0         +12.8      0         0      44,342      `Release 2.2 sign-off`_
+r40     ea61bcd  sign-off     +26.5     0.0         +11.3      0         0      44,618      `Release 2.2 sign-off, second RTL`_
 ======  =======  ===========  ========  ==========  =========  ========  =====  ==========  ==============================
 
 .. _First synthesis: r01_first_synthesis.rst
@@ -88,6 +89,7 @@ r39     b3f57e2  sign-off     +24.4     0.0         +12.8      0         0      
 .. _Port buffers, slew of the routed change and the timing audit: r37_flow_repairs.rst
 .. _Release 2.2 sign-off run, stopped: r38_stopped_signoff.rst
 .. _Release 2.2 sign-off: r39_whole_signoff.rst
+.. _Release 2.2 sign-off, second RTL: r40_whole_signoff.rst
 
 The closure of run r11 has a record for each class of miss that run r06 left:
 `static IR drop <closure_ir_drop.rst>`_, `record of the whole run <closure_record.rst>`_,

@@ -10,54 +10,55 @@ subset of the cell library. The design is described in [the specification](doc/p
 
 ![Release 2.2: the routed cells by unit, with the clock gates marked](doc/gates.png)
 
-The picture is drawn by `make gates_image` from the routed layout of runs r38 and r39 (commits
-4352aef and b3f57e2): the sixteen banks in two rows with their channels, the table and ring SRAMs
+The picture is drawn by `make gates_image` from the routed layout of run r40 (commit ea61bcd,
+with the RTL of commit c99e538): the sixteen banks in two rows with their channels, the table and ring SRAMs
 in the east column and the pass-through corridor with its two stage regions, the routed cells
 coloured by unit and the 687 clock gates in black. The routed layout of the same run is in
 [doc/layout.png](doc/layout.png), and release 1.2's placed cells by unit in
 [doc/units.png](doc/units.png).
 
-**Status.** Release 2.2 is signed off: its whole `make signoff` (run r39, commit b3f57e2) gave
-**SIGNOFF PASS** with 29 checks passed, and its figures are in `runs/signoff.csv`. It is not
-released: with 12 banks and a 480-cycle round trip b2h moves below 0.9 beats per cycle (`make
-rates-12`), which stays open in `signoff/pending`, and nothing may be open at a release. Cell
-area and the standard cells' power are missed, as in release 2.1. Release 2.1 (run r35) is the
-last release. The figures below are release 2.2's from run r39. The commits after b3f57e2
-change documents and the floorplan check's bad case, neither of them an input of the layout or
-of the sign-off checks.
+**Status.** Release 2.2 is signed off: its whole sign-off (run r40, commit ea61bcd, with the
+RTL of commit c99e538) gave **SIGNOFF PASS** with 29 checks passed, and its figures are in
+`runs/signoff.csv`. The project's own scripts on the routed netlist passed in the same run. Its
+throughput holds 0.9 beats per cycle in each direction with 12 to 16 banks at round trips up to
+480 cycles, and each bank's host class is round-robin again. The pending list is empty, but
+release 2.2 is not released: the release run (`make release`) has not been made, and cell area
+and the standard cells' power are missed, as in release 2.1. Release 2.1 (run r35) is the last
+release. The figures below are release 2.2's from run r40; the commits after ea61bcd change
+documents and run records only.
 
 ## Targets
 
-Release 2.2's figures from the sign-off of run r39 (commit b3f57e2), with release 2.1's run r34
+Release 2.2's figures from the sign-off of run r40 (commit ea61bcd), with release 2.1's run r34
 in brackets; the runs and the closure records are in [runs/](runs/index.rst).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Throughput to back end and host, 16 banks | >= 0.9 beats per cycle in each direction | AXI R, host output and AXI W at least 0.943, 0.946 and 0.931 in the second testbench's seven rate runs (0.901, 0.926 and 0.924 in five); the locked testbench's workload 0.973 and 0.978 (0.962 and 0.960) | run r39; specification, Throughput |
-| Throughput, 12 banks | the same; the architects accept 12 to 16 banks | 64-cycle round trip: at least 0.909, 0.928 and 0.904; **480 cycles: AXI R 0.840 to 0.895 and host output 0.834 to 0.887, missed**, AXI W at least 0.913 | `make rates-12` on the RTL of commit 3ea7f19 |
-| Standard cells' power, TT, workload | <= 40 mW | **41.01 mW, missed** (41.25) | run r39, `make power-breakdown` |
-| Total power (`power_mw`) | <= 150 mW | 132.64 mW (132.73), SRAMs 91.63 mW of it, 76 mW of that stated for their access energy | run r39 |
-| Cell area (`cell_area_um2`) | <= 16,400 um2 | **18,634.2 um2, missed** (18,545.1) | run r39 |
-| Setup, slow corner | no worse than release 1.2's +36.5 ps, or the loss traced | func +24.4 ps (+24.5), 12.1 ps under release 1.2's, traced to `pcie_out_tready`'s path through the stream-out port's reservation adder, with the b2h binding's choice next at +30.8 ps; shift +676.4 ps (+811.9) | run r39 |
-| Setup, typical and fast corners | slack >= 0 | func +138.2 / +197.4 ps, shift +769.2 / +819.3 ps | run r39 |
-| Hold, SS / TT / FF, both modes | >= 0 after the 8 ps uncertainty | +31.8 / +20.8 / +12.8 ps (+30.0 / +20.3 / +5.3) | run r39 |
-| Ports and pin order | release 1.2's | frozen check passed against release 1.2's rebuilt layout: no port or pin order changed | run r39 |
-| ID revision | 0x5644_4D03 | 0x5644_4D03 | run r39, testbench `id_revision` |
+| Throughput to back end and host, 16 banks | >= 0.9 beats per cycle in each direction | AXI R, host output and AXI W at least 0.980, 0.981 and 0.932 in the second testbench's seven rate runs (0.901, 0.926 and 0.924 in five); the locked testbench's workload 0.987 and 0.992 (0.962 and 0.960), its split run 1.000 and 0.999 | run r40; specification, Throughput |
+| Throughput, 12 banks | the same; the architects accept 12 to 16 banks | AXI R, host output and AXI W at least 0.940, 0.941 and 0.926 over `make rates-12`'s 36 runs at round trips of 64 and 480 cycles | `make rates-12` on commit c99e538 |
+| Standard cells' power, TT, workload | <= 40 mW | **41.73 mW, missed** (41.25) | run r40, `make power-breakdown` |
+| Total power (`power_mw`) | <= 150 mW | 134.30 mW (132.73), SRAMs 92.57 mW of it, 76 mW of that stated for their access energy | run r40 |
+| Cell area (`cell_area_um2`) | <= 16,400 um2 | **18,932.1 um2, missed** (18,545.1) | run r40 |
+| Setup, slow corner | no worse than release 1.2's +36.5 ps, or the loss traced | func +26.5 ps (+24.5), 10.0 ps under release 1.2's, traced to the b2h engine's table pointer through the table entry's byte count (`u_ring_b2h.g_b2h.u_mover.table_bytes_q[7]`); shift +597.6 ps (+811.9) | run r40 |
+| Setup, typical and fast corners | slack >= 0 | func +166.9 / +224.3 ps, shift +710.0 / +771.4 ps | run r40 |
+| Hold, SS / TT / FF, both modes | >= 0 after the 8 ps uncertainty | +32.5 / +20.3 / +11.3 ps (+30.0 / +20.3 / +5.3) | run r40 |
+| Ports and pin order | release 1.2's | frozen check passed against release 1.2's rebuilt layout: no port or pin order changed | run r40 |
+| ID revision | 0x5644_4D03 | 0x5644_4D03 | run r40, testbench `id_revision` |
 | TAIL check | TAIL refused behind HEAD or over 128 ahead | **missed**, as in release 1.2; `make tail-guard` fails with 50 errors | runs r18 and r19 |
-| Outline | 46% starting utilization, aspect 1.5 | die 366.228 x 245.700 um, core 361.908 x 241.380 um (release 2.0's); 50.7% routed (50.6%) | run r39 |
-| Cells | about 51,000 as placed (requirements' estimate) | 79,145 synthesized, 95,872 placed, 105,242 routed, of them 5,695 hold buffers and 2,348 clock buffers (79,488, 97,669, 107,003, 5,801 and 2,301); specification, Release 2.2 | run r39 |
-| Macros | 22 SRAMs | 22, each behind a clock gate | run r39 |
-| SLVT share | <= 32% of instances | 6.3% (7.0%) | run r39 |
-| Cell list | only approved cells; the list removes every fractional-drive logic cell, clock gates included | every routed instance approved; 393 cells approved | run r39 |
-| Scan chains | <= 350 flops, one clock each | 84 chains, all flushed at 10 ns, at most 349 flops a chain (341); 75 spare flops outside them | run r39 |
-| Equivalence and RTL match, routed netlist | pass | pass | run r39 |
-| DRC | no marker beyond a stock block's | pass (sampled windows) | run r39 |
-| LVS | pins and ports on their nets | pass (connectivity only, the kit has no device deck) | run r39 |
-| Static IR drop | <= 3% per rail | VDD 0.96% (6.69 mV), VSS 0.92% (6.45 mV) (0.91%, 0.89%) | run r39 |
-| Clocks | port skew <= 47 ps, clock-pin slew <= 60 ps at TT | port skew 22.6 ps (40.0), clock-pin slew 36.4 ps (34.7); `clk_core` insertion 334 to 409 ps at SS (363 to 449) | run r39, `make clock-report` |
-| Clock gates | enables from flops, no port input | 687 gates; worst enable +41.5 ps at SS, hold behind the gates +13.7 ps at FF (+63.1, +5.6) | run r39, `make gate-report` |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 80% (16 of 20) with the second testbench; the locked testbench alone, which binds at a release, catches 83.3% and 70% | run r39 |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches (99.9% and 99.5% by the locked testbench alone) | run r39 |
+| Outline | 46% starting utilization, aspect 1.5 | die 366.228 x 245.700 um, core 361.908 x 241.380 um (release 2.0's); 51% routed (50.6%) | run r40 |
+| Cells | about 51,000 as placed (requirements' estimate) | 84,023 synthesized, 101,464 placed, 109,484 routed, of them 5,842 hold buffers and 1,501 clock buffers (79,488, 97,669, 107,003, 5,801 and 2,301); specification, Release 2.2 | run r40 |
+| Macros | 22 SRAMs | 22, each behind a clock gate | run r40 |
+| SLVT share | <= 32% of instances | 5.9% (7.0%) | run r40 |
+| Cell list | only approved cells; the list removes every fractional-drive logic cell, clock gates included | every routed instance approved; 393 cells approved | run r40 |
+| Scan chains | <= 350 flops, one clock each | 84 chains, all flushed at 10 ns, at most 349 flops a chain (341); 75 spare flops outside them | run r40 |
+| Equivalence and RTL match, routed netlist | pass | pass | run r40 |
+| DRC | no marker beyond a stock block's | pass (sampled windows) | run r40 |
+| LVS | pins and ports on their nets | pass (connectivity only, the kit has no device deck) | run r40 |
+| Static IR drop | <= 3% per rail | VDD 1.28% (8.99 mV), VSS 0.95% (6.62 mV) (0.91%, 0.89%) | run r40 |
+| Clocks | port skew <= 47 ps, clock-pin slew <= 60 ps at TT | port skew 38.8 ps (40.0), clock-pin slew 40.4 ps (34.7); `clk_core` insertion 342 to 420 ps at SS (363 to 449) | run r40, `make clock-report` |
+| Clock gates | enables from flops, no port input | 687 gates; worst enable +30.1 ps at SS, hold behind the gates +11.8 ps at FF (+63.1, +5.6) | run r40, `make gate-report` |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30, 2 more proved equivalent) and 80% (16 of 20) with the second testbench; the locked testbench alone, which binds at a release, catches 86.7% and 70% | run r40 |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches (99.9% and 99.5% by the locked testbench alone) | run r40 |
 | Read latency | <= 6 cycles | 4 at the requester, 5 at the port | specification |
 
 ## Earlier releases
@@ -103,23 +104,27 @@ clock gates, with a bad case for the cell check; the specification's statement o
 that the throughput figure holds for; the whole sign-off of the new layout (run r34); and its
 release run (run r35). Release 2.2: the inbound segments freed at their last line read, the b2h
 reserve with the packet in progress, the start hold by b2h's share of the side, the waiting first
-beat kept at the crossbar, the host class serving the stream output first and the eight-beat
-receive FIFOs, with the second testbench's runs `rate_long_seeds`, `rate_flood_long`,
-`request_hold` and `review_cases` and the 12-bank rate target; the design review rows 22 to 26;
-the placement's held port buffers, the routed change's repair on its read-back SPEF and the
-audit's patience (run r37); and the whole sign-off of the new layout (run r39). The pending list
-holds the 12-bank row alone.
+beat kept at the crossbar and the eight-beat receive FIFOs, with the second testbench's runs
+`rate_long_seeds`, `rate_flood_long`, `request_hold` and `review_cases`; the design review rows
+22 to 32; the placement's held port buffers, the routed change's repair on its read-back SPEF and
+the audit's patience (run r37); the throughput with 12 banks at round trips up to 480 cycles
+(inbound and outbound data in banks of their own while both hold segments on a side, the b2h
+binding that avoids the readers' banks among six entries, the first-beat hold while both sides
+have inbound packets waiting), with `make rates-12`'s 36 runs, which fail on commit 3ea7f19's
+RTL and pass on commit c99e538's; the round-robin host class of each bank arbiter, with its unit
+testbench (`make arbiter-check`), which fails on commit 3ea7f19's arbiter; and the whole sign-off
+of the new layout (run r40). The pending list is empty.
 
 `make signoff` runs the project's own scripts on the routed netlist, and each also runs on a
 bad case that it must reject:
 
-| Script | Routed design (run r39) | Bad case |
+| Script | Routed design (run r40) | Bad case |
 |---|---|---|
-| scan shift | 84 of 84 chains flushed at 10 ns (28,411 flops, at most 349 a chain), 75 spare flops outside them | a chain whose scan enable is tied low |
+| scan shift | 84 of 84 chains flushed at 10 ns (28,455 flops, at most 349 a chain), 75 spare flops outside them | a chain whose scan enable is tied low |
 | four-state run (DR-12) | 26 control outputs known over 64 cycles after reset | a clock gate closed through reset |
-| cell list and SLVT share | every instance approved, SLVT 6.3% | a netlist with removed cells, a fractional-drive clock gate among them |
+| cell list and SLVT share | every instance approved, SLVT 5.9% | a netlist with removed cells, a fractional-drive clock gate among them |
 | floorplan | die and core against the frozen outline, utilization, macros, pins, chains, layers | low utilization, a flipped bank, a cut chain, a spare flop that drives a load, a grown die |
-| views and abstract against release 1.2's | not run on run r39's views (run r34: the same pins, buses, arcs and pin order on every edge) | models with a removed pin and arc and a reversed bus; an abstract with a removed, an added, a moved and two swapped pins and a changed layer (`make test`) |
+| views and abstract against release 1.2's | the same pins, buses, arcs and pin order on every edge (2,421 pins, 4,812 arcs in each corner's model) | models with a removed pin and arc and a reversed bus; an abstract with a removed, an added, a moved and two swapped pins and a changed layer (`make test`) |
 | netlist comparison of a change (outside `make test`) | n/a, release 2.2 is laid out anew | a patch with a copied cell left out |
 
 Skew and insertion delay at the port registers are judged by the sign-off command's clock
@@ -129,42 +134,29 @@ enable and hold slack. The level is flat, so flat cross-hierarchy timing does no
 
 Open in release 2.2:
 
-- **throughput with 12 banks at a 480-cycle round trip missed**: b2h moves 0.840 to 0.895 beats
-  per cycle at AXI R and 0.834 to 0.887 at the host output in `make rates-12`'s `long_both` and
-  `flood_long` cases (the 64-cycle cases and the inbound direction meet 0.9). Monitors added to a
-  copy of commit 3ea7f19's RTL show that the stream-out port of b2h's side is granted only 81% to
-  83% of the cycles in which it asks, losing them to b2h's
-  writes and h2b's reads, so its backlog holds segments and b2h is refused at its side's reserve.
-  A trial that changed only the b2h binding (it avoids only the readers' banks, chooses among six
-  entries and shows the bank it writes next to the allocator) reached 0.944 / 0.949 / 0.913 in
-  `long_both` and 0.900 / 0.895 / 0.939 in `flood_long` with every 16-bank case above 0.9; it is
-  not in the RTL, and its timing was not tried;
-- the host class of each bank arbiter serves the stream output ahead of the stream input, with
-  the stream input promoted after 16 cycles as before, where the requirements name a round-robin
-  arbiter per bank and the design review's DR-1 round-robin within two classes;
-- **cell area missed**: 18,634.2 um2 against at most 16,400 um2 (release 2.0: 16,502.3 um2). The
-  128-entry b2h ring with its gates and the segment binding add the most, and the eight-beat
-  receive FIFOs 1,236 flops; no area attempt was made on release 2.1 or 2.2. What limits it
-  otherwise is release 2.0's: the flops are most of the area and set by the RTL, the input pins'
-  hold buffers follow from the derates on the clock tree's insertion against the port budgets,
-  and the placement's buffers serve the stores' wide fan-outs;
-- **standard cells' power missed**: 41.01 mW at the typical corner on the workload against at
-  most 40 mW (release 2.0: 36.11 mW). The clock network draws 10.72 mW with 2,348 clock buffers;
-  run r36's layout of the earlier RTL had 1,258 and drew 38.99 mW, and why its tree was smaller
-  was not traced. No power attempt was made;
+- **cell area missed**: 18,932.1 um2 against at most 16,400 um2 (release 2.0: 16,502.3 um2). The
+  128-entry b2h ring with its gates and the segment binding, whose choice among six entries reads
+  the ring six times in parallel, add the most, and the eight-beat receive FIFOs 1,236 flops; no
+  area attempt was made on release 2.1 or 2.2. What limits it otherwise is release 2.0's: the
+  flops are most of the area and set by the RTL, the input pins' hold buffers follow from the
+  derates on the clock tree's insertion against the port budgets, and the placement's buffers
+  serve the stores' wide fan-outs;
+- **standard cells' power missed**: 41.73 mW at the typical corner on the workload against at
+  most 40 mW (release 2.0: 36.11 mW), the clock network 10.35 mW of it with 1,501 clock buffers
+  (run r40). No power attempt was made;
 - the routed change's second round repairs slew and capacitance with no margin, and its result
-  is not timed again before the final stage (design review row 27); in run r39 it changed no net;
-- surviving mutants with the second testbench: 4 of 30 in all logic and 4 of 20 in control
-  logic. 17 (the h2b order queue's full bit in the free-context search), 25 (the bridge's
-  acknowledge term) and 90 (the reset term of the bank move's accept register) are proved
-  without effect at the ports by `make mutant-proofs`, which passed again on release 2.2's RTL. 100 (the push term held high in word 9 of the h2b order FIFO) changes a queued
-  side only in a full FIFO, which the 32 contexts never allow. No test catches 1 (the side
-  compare of the owned-segment count, read only by the rules for sides under eight banks), 31
-  (one bit of the busy-bank hint), 94 (the binding pointer's step, which costs only throughput,
-  and which `rate_long_both` no longer catches since the rates rose) or 101 (the free list's
+  is not timed again before the final stage (design review row 27); in run r40 it changed no net;
+- surviving mutants with the second testbench (run r40): 3 of 30 in all logic, 2 more proved
+  equivalent, and 4 of 20 in control logic. 17 (the h2b order queue's full bit in the
+  free-context search), 25 (the bridge's acknowledge term) and 90 (the reset term of the bank
+  move's accept register) are proved without effect at the ports by `make mutant-proofs`, which
+  passed again on commit c99e538's RTL. 100 (the push term held high in word 9 of the h2b order
+  FIFO) changes a queued side only in a full FIFO, which the 32 contexts never allow. No test
+  catches 30 (bit 8 of the stream-out banks in b2h's binding hint, which costs only a bank
+  choice), 94 (the binding pointer's step, which costs only throughput) or 101 (the free list's
   read threshold); each still needs a better test;
-- the RTL comparison of the routed netlist rests 8 of its 89,095 compare points on random cycles
-  (the owned-segment counts of the credit sum among them);
+- the RTL comparison of the routed netlist rests 10 of its 89,227 compare points on random cycles
+  (the owned-segment counts of the credit sum among them, run r40);
 - the simulator (Verilator 5.046) emits the locked testbench's `&&` at `tb/vailima_bfm_pkg.sv:735`
   as a bitwise `&` in some folders; since the locked testbench creates its request object at its
   declaration, that no longer reaches a null handle, and CI runs `make test` in its checkout;
@@ -172,8 +164,8 @@ Open in release 2.2:
   an allocation on the bank's new side can fail it; an intermediate RTL of release 2.2 (commit
   0c8e979) failed it that way, the current RTL passes;
 - a gate's enable reaches back up to 18 cells, buffers included, from flops (run r34): the b2h
-  table-write gate through the ring's bound flags has the worst enable slack (+41.5 ps at SS in
-  run r39);
+  table-write gate through the ring's bound flags has the worst enable slack (+30.1 ps at SS in
+  run r40);
 - the AXI master's write-data FIFO and W register sit in the central band beside the crossbar's
   readers that fill them, about 200 um from the AXI pins on the east edge (run r31's record
   gives the reason from the data flow and the outputs' slack);
@@ -238,17 +230,19 @@ global placement to its constraints, macros and supplies (each check also shown 
 case), proves the global-placement netlist equal to the RTL, holds the placed design to the
 floorplan and scan targets (and shows that check failing on a copy with five faults), shows the
 SoC constraint generator refusing a constraint on an inner pin, runs the sign-off command's
-early checks on it, and shows the comparisons of the timing views and of the abstract's pins
-rejecting their bad cases. `make model` runs the two
+early checks on it, shows the comparisons of the timing views and of the abstract's pins
+rejecting their bad cases, and runs the bank arbiter's unit testbench (`make arbiter-check`) on
+the RTL and on a bad arbiter whose host class serves the stream output first, which it must
+reject (`make arbiter-check-negative`). `make model` runs the two
 protocol models (outside CI). `make mutant-proofs` runs the SymbiYosys proofs that three
 surviving mutants change nothing at the ports (outside CI, run r14; passed again on release
-2.2's RTL, the RTL of commit 3ea7f19). The sign-off configuration adds a second testbench (`tests/bench/vailima_reset_fill_tb.sv`,
+2.2's RTL of commit c99e538). The sign-off configuration adds a second testbench (`tests/bench/vailima_reset_fill_tb.sv`,
 runs `reset_pins`, `order_fill`, `reset_drop`, the seven rate runs `rate_long_4k`,
 `rate_long_2k`, `rate_long_both`, `rate_short_both`, `rate_flood`, `rate_long_seeds` and
 `rate_flood_long`, `request_hold` and `review_cases`) to the coverage and mutant checks, since
 the locked testbench already has the twelve runs that the command allows; it does not count at a
-release. `make rates-12` runs the second testbench's rate test with 12 banks (outside CI, a
-listed miss).
+release. `make rates-12` runs the second testbench's rate test with 12 banks, 36 runs that
+differ in reset length, register-write timing and data (outside CI, about two minutes).
 
 `make signoff` builds release 2.2 from its RTL to GDS: synthesis, the floorplan with release
 1.2's pin order, the power grid, placement with the spare cells, the clock trees with the SRAM
@@ -262,7 +256,7 @@ inputs changes. From an empty build folder, `make -j2 signoff THREADS=8` builds 
 rebuilds release 1.2's layout, the frozen check's start (`make release-1.2`), side by side: in
 run r31 release 2.0 took 44 minutes to GDS and 52 with its views, pictures and reports, release
 1.2's rebuild 65 minutes, the project's own scripts with the views comparison 10, and the
-sign-off command 94 on 10 cores. Run r34, which started with release 1.2's rebuild in place, took 13 minutes from synthesis to detailed routing, 16 more to the sign-off command, and 91 minutes of sign-off on 10 cores; run r39's sign-off took 105 minutes, 56 of them in the timing audit. `make tail-guard` runs the listed miss.
+sign-off command 94 on 10 cores. Run r34, which started with release 1.2's rebuild in place, took 13 minutes from synthesis to detailed routing, 16 more to the sign-off command, and 91 minutes of sign-off on 10 cores; run r39's sign-off took 105 minutes, 56 of them in the timing audit, and run r40's 92 minutes with the project's own scripts beside it. `make tail-guard` runs the listed miss.
 
 The change stage on a routed database is not part of release 2.2's build or of CI, since
 release 2.2 is laid out anew. A later change sets `ECO_BASE_DIR` and the other change variables
