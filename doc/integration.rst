@@ -487,15 +487,14 @@ For the SoC:
 Release 2.2
 -----------
 
-Release 2.2 is release 2.1 with a throughput repair, in a new layout of release 2.0's outline.
-An inbound segment is freed once its last line is read and its burst's AW is taken, the b2h
-reserve counts the stream-in packet in progress, the start hold keeps b2h's share of each side,
-a first beat that waits at the crossbar is kept, each stream input has a receive FIFO of eight
-beats, and while both flows hold segments on a side, inbound and outbound data are allocated in
-banks of their own. The ports, the edge,
-layer and order of every pin, the outline, the clocks, modes, resets, port budgets, registers and
-the ID value 0x5644_4D03 are release 2.1's. The figures of this section are those of run r40 at
-commit ea61bcd.
+Release 2.2 is release 2.1 with a throughput repair, in a new layout of release 2.0's outline. An
+inbound segment is freed once its last line is read and its burst's AW is taken, the b2h reserve
+counts the stream-in packet in progress, the start hold keeps b2h's share of each side, a first
+beat that waits at the crossbar is kept, each stream input has a receive FIFO of eight beats, and
+while both flows hold segments on a side, inbound and outbound data are allocated in banks of their
+own. The ports, the edge, layer and order of every pin, the outline, the clocks, modes, resets,
+port budgets, registers and the ID value 0x5644_4D03 are release 2.1's. The figures of this section
+are those of run r40 at commit ea61bcd.
 
 For the SoC:
 
@@ -526,8 +525,8 @@ For the SoC:
   =============  ======  ==============  ====  =============
 
   The mean ``clk_core`` arrival at the port registers is 3.6, 1.6 and 0.1 ps earlier than release
-  2.1's at the slow, typical and fast corners, and the constraints carry it,
-  so a top balanced against release 2.1 should check its trees again.
+  2.1's at the slow, typical and fast corners, and the constraints carry it, so a top balanced
+  against release 2.1 should check its trees again.
 - The test program takes the chains' order and inversion from the routed netlist again. Chains 6
   to 83 hold 27,198 flops of ``clk_core`` at 348 or 349 each (release 2.1: 26,586 at 340 or 341),
   and 75 spare flops stand outside the chains.
